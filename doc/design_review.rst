@@ -1,0 +1,149 @@
+============================
+Chameleon-VPE design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in writing it and were given only the
+requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and
+reported only faults that they could show with a failing case. The plan was corrected for every finding, and the
+corrected plan was reviewed again in the same way. The second review found the last six cases below. All fixes
+are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a model or a flow
+check.
+
+A finding is high when it loses or corrupts data, hangs the block or misses a target, medium when it breaks an
+internal budget, a check or a test procedure, and low when it removes a margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 7 31 30 16
+
+   * - finding
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covering test or run
+   * - The second tone of a fabric beat misses the latency.
+     - high
+     - A peer beat of tones 2n and 2n + 1 is the last sample of both. At 14 cycles for tone 2n, tone 2n + 1 is read
+       three cycles later and leaves at 17.
+     - The read address is registered on the store-write edge, and the shift and saturation feed the output
+       register. The tones leave at 12 and 15 at the worst synchronizer phase.
+     - latency
+   * - A release by the smallest write count stops at the count wrap.
+     - high
+     - At release tone 470 the local line wraps into the next symbol. Its count becomes the smallest, never passes
+       the release count, and every line stalls.
+     - Tone r is released when (w\ :sub:`k` - r) modulo 2,048 lies from 1 to 512 for every line.
+     - line_ahead, Murphi store model
+   * - Lines lock onto different symbols after a reset.
+     - high
+     - The local line leaves reset at tone 40 of symbol 8 and a peer at tone 252 of symbol 7. They resume at
+       symbols 9 and 8, and every tone mixes two symbols unseen.
+     - Every beat carries the symbol number modulo 4, and the store aligns all lines to one target symbol after a
+       reset, discarding older symbols.
+     - reset_core, Murphi store model
+   * - A core reset alone doubles the peer credits.
+     - high
+     - A peer FIFO is empty and its sender holds all 16 credits. A core reset announces 16 more, and the sender
+       later sends 32 beats into 16 entries.
+     - FIFO pointers and credit counters are reset by ``fab_rst_n`` alone, credits are announced only after a fab
+       reset, and each beat returns exactly one.
+     - reset_core, Murphi credit-link model
+   * - A framing error hangs the block or releases stale samples.
+     - high
+     - A peer beat of tones 200 and 201 carries ``tlast``. The line restarts at the next symbol and stalls at tone
+       200, while the release waits for tone 200 of the old symbol.
+     - The line's remaining tones are filled with zeros and the error is counted. The line resumes at its next
+       tone-0 beat.
+     - framing_local, framing_peer
+   * - The fabric FIFOs do not fit at the east end of the logic band.
+     - high
+     - The band's east end offers 0.102 mm\ :sup:`2`, and the FIFO flip-flops alone take 0.113 mm\ :sup:`2` at
+       depth 16.
+     - A fabric column along the east edge, beside port 0 of the peer stores, is sized from the cell area. The
+       outline follows from the first synthesis.
+     - placement run record
+   * - FIFO words cross between ``fab_clk`` and ``core_clk`` without a bound.
+     - medium
+     - Timed as synchronous, the nearest edges are 0.44 ns apart. Cut by a clock group, the paths lose the bound
+       that sign-off requires.
+     - The storage-to-read-register paths are listed crossings with a maximum delay of one ``core_clk`` period and
+       no hold check, and the read registers sit beside the storage.
+     - signoff --early in CI
+   * - A reset of one FIFO side makes a Gray pointer jump.
+     - medium
+     - A fab reset clears the write pointer from 13 to 0 while the core side still reads it, sees 19 or 2
+       entries, and pops stale words.
+     - The FIFO reset reaches both sides from ``fab_rst_n`` and is released through each side's own synchronizer.
+     - reset_fab, four-state reset simulation
+   * - The spine carries too many through wires.
+     - medium
+     - With all lanes at one crossing, about 320 wires pass beside row 3, half of its tracks before any lane net.
+     - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
+       global route sets its width.
+     - global-route congestion map
+   * - The insertion estimate is low, and shift mode has no budget.
+     - medium
+     - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns
+       at ss against 3.3 ns.
+     - Every domain is budgeted in every mode from the port that clocks it, and the core and scan trunks are
+       designed.
+     - insertion-delay and skew report
+   * - The port-1 pins lie on three faces of each macro.
+     - low
+     - ``clk1`` and ``addr1[1:0]`` lie on the read edge and ``addr1[8:7]`` on the port-0 edge.
+     - The pin sides are taken from the LEF. Every port-1 control pin lies within 91 um of the east end, which
+       faces the spine.
+     - floorplan check in CI
+   * - The read-pin load limit binds the capture distance.
+     - low
+     - Each read pin allows 27.6 fF, about 120 um of met3, where the plan allowed 150 um.
+     - The capture flops sit within 100 um of their read pins.
+     - electrical check of the full sign-off run
+   * - A peer line that misses the start of a symbol hangs all four lines.
+     - high
+     - At tone 200 of symbol 0, ``fab_rst_n`` is held for 25 us and the peers' tone-0 beats of symbol 1 are lost.
+       The peers fill symbol 0 and restart at symbol 2, the release waits for tone 0 of symbol 1, and the peers
+       may not write tone 0 of symbol 2 before it is read. A truncated symbol hangs in the same way when its early
+       tone-0 beat is dropped.
+     - A fab reset starts alignment. A tone-0 beat one or two symbols ahead fills the lost symbols with zeros (the
+       d rule), and the early tone-0 beat of a truncated symbol is kept to start the next one.
+     - reset_fab, framing_peer, Murphi store model
+   * - Start-up alignment combines symbols four periods apart.
+     - high
+     - Lines 0, 2 and 3 take symbol 0 and stall at the write-ahead limit. Line 1 starts four symbols later, again
+       with number 0, and the release combines its symbol 4 with symbol 0 of the others, with no error counted.
+     - Lines never stall during alignment, and the target is the symbol after the newest one once every line has
+       started.
+     - startup, Murphi store model
+   * - Tones are released without room at the outputs, and two local entries are too few.
+     - high
+     - Reads in cycles 1, 4 and 7 give results in 9, 12 and 15. If ``m_line_tready`` falls in cycle 9, the third
+       result is lost from a two-entry buffer. Reserving an entry before each read would allow two reads in nine
+       cycles, 2,304 cycles per symbol. The fabric FIFO has the same gap when credits run out.
+     - A tone is released only with room at both outputs. The local buffer has four entries and counts tones in
+       flight, and the fabric egress reserves FIFO beats at each odd tone.
+     - backpressure, workload
+   * - Asynchronous reset assertion corrupts logic that is still running.
+     - high
+     - ``axi_rst_n`` falling just before a core edge during a coefficient write lets the core take the write
+       enable with some address bits cleared. ``core_rst_n`` can change the pop enable in the setup window of
+       read-pointer flops reset by ``fab_rst_n`` only, and ``fab_rst_n`` clears core-side pointers under running
+       core logic.
+     - Every reset is asserted and released on its domain's clock in func mode. ``fab_rst_n`` reaches the core side
+       through its own synchronizer, and minimum pulse widths clear both pointers before either side leaves reset.
+     - four-state reset simulation, reset_core, reset_axi, reset_fab
+   * - Credits announced right after ``fab_rst_n`` can be lost.
+     - medium
+     - The fabric pulses ``m_fab_credit`` from the first edge after the reset while the block's counters are still
+       held by their synchronizer, so about two credits per destination are lost for good. The other direction
+       fails alike.
+     - Every side counts credits from at most 8 ``fab_clk`` cycles after the rise and announces its own from cycle
+       16 on.
+     - Murphi credit-link model, startup, reset_fab
+   * - Capture mode sets no order between ``scan_clk`` and the controller pulses.
+     - medium
+     - The register domain's ``scan_clk`` edge can come before, between or after the two core pulses, and an edge
+       while a controller still selects ``scan_clk`` is a third capture pulse.
+     - The tester holds ``scan_clk`` low until both controllers have given their pulses, then pulses it once, and
+       raises ``scan_en`` while it is low.
+     - clock-controller netlist simulation

@@ -1,0 +1,722 @@
+===========================
+Chameleon-VPE specification
+===========================
+
+Design
+======
+
+Chameleon-VPE is the downstream vectoring precoder of one G.fast transceiver chip. A distribution-point unit
+carries four lines on four such chips, and each chip precodes 512 of the 2,048 tones for all four lines. Line 0
+is the local line and lines 1 to 3 are the peers, numbered as the vectoring control entity numbers them for the
+coefficients. For every tone the block waits until the samples of one symbol from all four lines are stored, and
+then forms
+
+.. math::
+
+   y_k = x_k + \sum_{j \ne k} c_{kj} \, x_j \qquad k = 0 \ldots 3
+
+The local result y\ :sub:`0` goes to the local transmitter, and y\ :sub:`1` to y\ :sub:`3` go to the peer chips
+over the fabric. The peers' samples arrive over the same fabric.
+
+The block is one flat level, ``vpe``, with top module ``vpe``, built in sky130hd for 90 MHz at the ss corner
+(1.60 V, 100 C). The clocks are ``core_clk``, ``axi_clk``, ``fab_clk`` and ``scan_clk``, the modes are ``func``,
+``shift`` and ``capture``, and the ports carry the prefixes ``s_line_``, ``m_line_``, ``s_fab_``, ``m_fab_``,
+``s_axil_`` and ``scan_``. The ports and registers are specified in the Chameleon-VPE interface document.
+
+Data flow
+=========
+
+A tone moves through the block as follows. The local line's samples enter on ``s_line`` in the core domain. The
+peers' samples enter on ``s_fab`` in the fab domain, each beat holding two tones of one peer line, and are written
+into that line's own dual-clock FIFO. On the core side each FIFO word is unpacked into two samples. Each of the
+four lines writes its samples into its own sample store at the tone's address. When all four lines have written a
+tone, the store releases it. One release reads the four samples of the tone and its whole coefficient matrix in
+the same cycle. The four precoder lanes each form one result, the lane-0 result leaves on ``m_line``, and the
+results of lanes 1 to 3 are paired by tone, framed with a CRC and sent on ``m_fab`` through one dual-clock FIFO.
+
+.. table:: Units
+
+   ======================= ========= ====== ============================================================================
+   unit                    domain    cells  function
+   ======================= ========= ====== ============================================================================
+   line ingress            core      400    local AXI4-Stream input register and item stream
+   fabric ingress          fab, core 4,500  three dual-clock FIFOs (one per peer line, each with its own credits),
+                                            unpacking
+   sample store            core      1,200  four 512 x 32 stores, write counts, framing check, release, write-ahead
+                                            limit, alignment
+   coefficient store       core      800    six 512 x 32 stores, register access on port 0, lane reads on port 1
+   read capture            core      1,000  320 capture flops at the stores' read pins, distribution to the lanes
+   precoder lane (4)       core      14,000 one complex product per cycle, accumulation, shift, rounding, saturation
+   line egress             core      300    four-entry output buffer whose head is the ``m_line`` port register
+   fabric egress           core, fab 2,500  tone pairing, CRC-32 per frame, one dual-clock FIFO, credits per destination
+   register file           axi       1,500  AXI4-Lite slave, shifts, control, status, error counts, coefficient window
+   clock controllers       core, fab 100    one on-chip clock controller for each of ``core_clk`` and ``fab_clk``
+   clock and reset support all       200    test clock mux of the register domain, reset synchronizers, clock-gate
+                                            wrappers
+   ======================= ========= ====== ============================================================================
+
+The plan totals about 26,500 cells at a FIFO depth of 16, and the first synthesis replaces these figures. The
+fabric FIFO depth ``FIFO_DEPTH`` (a power of two from 8 to 32) is the one sizing parameter. Each entry adds about
+280 cells and 7,000 um\ :sup:`2` of flip-flops over the four FIFOs. The depth is set to the value whose synthesis
+comes nearest 36,000 cells. If 32 entries still fall short, the planned size is corrected, and no logic is added
+to reach it.
+
+Every SRAM, clock gate, clock mux and synchronizer is instantiated through a wrapper. Each lane has an integrated
+clock gate (``sky130_fd_sc_hd__sdlclkp``) enabled by pipeline activity, and every FIFO entry has one enabled by
+its write. The test enable of each gate is ``scan_en``.
+
+Number formats and arithmetic
+=============================
+
+A sample is a complex number with 16-bit two's complement parts, I in bits 31:16 and Q in bits 15:0. A
+coefficient is a complex number with 8-bit two's complement parts, I in the upper and Q in the lower byte of a
+16-bit half word, and its value is c / 128.
+
+Lane k starts its accumulator at its own sample shifted left by 7, for I and Q alike. It then adds the three
+products c\ :sub:`kj` x\ :sub:`j` for j in ascending order, skipping j = k. Each complex product adds
+c\ :sub:`I` x\ :sub:`I` - c\ :sub:`Q` x\ :sub:`Q` to the real part and c\ :sub:`I` x\ :sub:`Q` + c\ :sub:`Q`
+x\ :sub:`I` to the imaginary part. The accumulator is 27 bits signed and exact. Its largest magnitude is
+2\ :sup:`22` + 3 x 2\ :sup:`23`, below 2\ :sup:`25`, and no intermediate value can overflow.
+
+Each group of 64 tones (tones 64g to 64g + 63) has its own shift s from 0 to 15. With s = 0 the result is the
+accumulator itself. With s of 1 or more it is (acc + 2\ :sup:`s-1`) shifted right arithmetically by s, which
+rounds half up. The result is then saturated to the range -32,768 to 32,767. The reset shift of 7 gives unity gain
+for zero off-diagonal coefficients. Real and imaginary parts are treated alike and independently.
+
+Sample store and release
+========================
+
+Write counts
+------------
+
+Each line k keeps a write count w\ :sub:`k`, an 11-bit number made of the symbol number modulo 4 (bits 10:9) and
+the tone (bits 8:0). It is the position of the line's next write. A write stores the sample at the tone's address
+of the line's store and advances the count by one. Tone 511 of symbol n is followed by tone 0 of symbol n + 1.
+The release count r has the same form and names the next tone to release.
+
+Both ingress units present one item per line and cycle to the store. An item carries a sample, a tone-0 mark, a
+last mark and a symbol number. A local beat gives one item. A peer FIFO word gives two, first the low word
+(tone 2n, with the beat's tone-0 mark) and then the high word (tone 2n + 1, with the beat's ``tlast``). Both carry
+the beat's symbol number. The store accepts or refuses the item in the same cycle, and an accepted item leaves
+the ingress register on that edge, whether it was written or dropped.
+
+Release rule
+------------
+
+Tone r is released in a cycle when all of the following hold:
+
+* for every line k, (w\ :sub:`k` - r) modulo 2,048 lies from 1 to 512, counting this cycle's writes,
+* no tone was released in the two previous cycles,
+* the line egress and the fabric egress both have room for the tone's results (see Output room),
+* the store is aligned (see Alignment after reset).
+
+The modular difference keeps the rule valid when a line wraps into the next symbol before the others, and no line
+is ever compared by the size of its count. A release loads the read address register with the tone part of r.
+On the next edge all ten stores take that address on port 1. The release also starts a tag that travels with the
+tone through the pipeline. It holds the symbol, the tone and the shift of the tone's group, sampled from the
+register file at the release.
+
+Write-ahead limit
+-----------------
+
+Because each sample store holds one symbol, a line may write tone t of symbol n + 1 only after the store has taken
+the read of tone t of symbol n at an earlier edge. The read is taken one edge after the release, and the write
+decision therefore uses the release count delayed by one cycle, r\ :sub:`d`. A write at w\ :sub:`k` is allowed when
+(w\ :sub:`k` - r\ :sub:`d`) modulo 2,048 is less than 512. A write and a read of the same address therefore never
+reach a store in the same cycle.
+
+A line that reaches the limit stalls alone. The local line then holds ``s_line_tready`` low, and a peer line is
+no longer popped from its FIFO, which stops only that line's credits. Because each peer line has its own FIFO and
+credit pool, a line that runs up to a symbol ahead does not block the others, and the slowest line can always
+write.
+
+Output room
+-----------
+
+A tone is released only when both outputs can take its results. No result is dropped, and the pipeline has no
+stall.
+
+The line egress keeps a four-entry buffer whose head is the ``m_line`` port register. It counts the tones in
+flight (released, result not yet buffered) plus the occupied entries, and reports room when this sum is below 4.
+The sum is registered. At full rate at most three tones are in flight, and four entries keep the full rate while
+``m_line_tready`` is high. Reserving an entry before each read with two entries would allow only two reads in nine
+cycles, or 2,304 cycles per symbol.
+
+The fabric egress counts in FIFO beats. An odd tone reserves 3 beats at its release, and tone 511 reserves 6 (three
+data beats and three CRC beats). Even tones reserve nothing, since their results wait in the pair registers. The
+free space is FIFO_DEPTH less the occupied and reserved beats, registered as a 7-bit number. The occupied count
+uses the write pointer and the synchronized read pointer and errs towards full. Tone t is released only when
+the free space is at least the beats that t needs. When ``m_fab_credit`` pulses are missing, the FIFO fills and the
+release stops, and nothing is lost.
+
+Throughput
+----------
+
+With one release in three cycles at most, a symbol takes 1,536 core cycles against the 1,875 cycles of a
+48 kHz symbol period. Each line writes one item per cycle, and the three peer stores are written in parallel, each
+from its own unpack register. Writing both samples of each peer beat through one port in turn would take all
+1,536 cycles. At full rate the fabric output carries 3 x 256 + 3 = 771 beats per 1,536 core cycles, about 72% of
+the ``fab_clk`` cycles.
+
+Lanes
+=====
+
+One release reads four samples and six coefficient words. The read capture registers load them in the cycle after
+the read, and a distribution register per lane follows. Counting from the capture edge c, each lane forms its
+first product at c + 2 while the accumulator loads its own sample shifted by 7, its second at c + 3 while adding the
+first, its third at c + 4, and adds the third at c + 5. The shift, rounding and saturation are combinational into
+the result register loaded at c + 6. Each lane uses four 16 x 8 multipliers. Lanes 1 to 3 deliver the results of
+one tone in the same cycle.
+
+Output framing
+==============
+
+The local output carries the marks of the local input. ``m_line_tuser[0]`` marks tone 0,
+``m_line_tuser[2:1]`` carries the symbol number modulo 4, and ``m_line_tlast`` marks tone 511.
+
+The fabric egress pairs the results of tones 2n and 2n + 1 for each peer line. An even tone waits in a pair
+register per lane. When the odd tone arrives, three beats are written into the egress FIFO, for destinations 1, 2
+and 3 in that order, each holding the line's result of tone 2n in the low word and of tone 2n + 1 in the high
+word. A frame is one peer line's 512 tones of one symbol, 256 data beats, and the frames of the three destinations
+are interleaved beat by beat. The first beat of a frame carries ``m_fab_tuser[0]``. Every beat carries the symbol
+number in ``m_fab_tuser[2:1]``. After the pair of tones 510 and 511, three CRC beats follow, again for
+destinations 1, 2 and 3, each with ``m_fab_tlast`` set and the frame's CRC in the low word.
+
+The CRC is CRC-32 with the IEEE 802.3 polynomial, reflected, with initial value and final XOR of all ones. It
+covers the frame's 256 data beats, each taken as eight bytes with the least significant byte first. It equals the
+common zlib CRC-32 of those bytes. One CRC circuit serves the three frames with three state registers.
+
+A tone 0 that arrives while a frame is open restarts the frame, and the old frame gets no CRC beat. An odd tone
+without its even partner is dropped. Both happen only after alignment restarts the release.
+
+Fabric credit link
+==================
+
+Both fabric directions use credit flow control with one credit pool per peer line. A credit is a one-cycle pulse
+on the line's bit, and each beat consumes one.
+
+On ``s_fab`` each beat with ``s_fab_tvalid`` high is written into the FIFO of the line named by ``s_fab_tid``,
+whose storage is the port register. When a word is popped on the core side, the block returns one credit for that
+line on ``s_fab_credit``. Pops are seen through the synchronized read pointer, and a counter per line keeps every
+credit that is owed, and pops that come close together are all returned. After a fab reset the block announces
+FIFO_DEPTH credits for each peer line, one pulse per cycle and all three lines in parallel, and from then on the
+total of credits held by the sender, beats in flight, FIFO entries and credits owed stays FIFO_DEPTH.
+
+On ``m_fab`` the block keeps an 8-bit credit counter per destination, increased by each ``m_fab_credit`` pulse
+and decreased by each beat sent. A beat leaves only while its destination's counter is above zero, and at most one
+beat leaves per cycle.
+
+A beat that finds its FIFO full, which only a sender that breaks the credit rule can cause, is dropped and sets
+the sticky status bit OVERFLOW of its line. Such a beat, like one with a ``s_fab_tid`` of 0, returns no credit, so
+its sender's pool stays one short until the next fab reset.
+
+Announcement timing
+-------------------
+
+Credits announced before the far side counts them would be lost for good. The rule for all sides of the fabric
+is therefore that each side counts credit pulses from at most 8 ``fab_clk`` cycles after ``fab_rst_n`` rises, and
+announces its own credits no earlier than cycle 16. The block counts ``m_fab_credit`` pulses from the first edge at
+which its fab domain is out of reset, at most 3 cycles after the rise. It counts its own announcement from its
+synchronized release, so that its first ``s_fab_credit`` pulse comes no earlier than the 16th ``fab_clk`` edge
+after the rise, and the FIFO_DEPTH pulses of each line follow in consecutive cycles. The exact window is given in
+the Chameleon-VPE interface, section Announcement timing. The sender of each peer chip is reset by ``fab_rst_n``
+as well.
+
+Memories
+========
+
+All ten stores are ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, 512 words of 32 bits with one read-write port
+(port 0) and one read port (port 1). Both ports of all ten are clocked by ``core_clk``.
+
+.. table:: Store use
+
+   ============================ =================================================== ==========================
+   store                        port 0 (read-write)                                 port 1 (read)
+   ============================ =================================================== ==========================
+   sample store k (0 to 3)      line k writes tone t at address t, I in bits 31:16  read at the release count
+   coefficient store m (0 to 5) register access, byte mask from ``s_axil_wstrb``    read at the release count
+   ============================ =================================================== ==========================
+
+The twelve coefficients of one tone are listed row by row as c01, c02, c03, c10, c12, c13, c20, c21, c23, c30,
+c31, c32 (indices 0 to 11). Coefficient store m holds coefficient 2m in bits 15:0 and coefficient 2m + 1 in bits
+31:16 at the tone's address, which gives this layout.
+
+.. table:: Coefficient store layout
+
+   ===== ========== ========= ============
+   store bits 31:16 bits 15:0 lanes served
+   ===== ========== ========= ============
+   0     c02        c01       0
+   1     c10        c03       0, 1
+   2     c13        c12       1
+   3     c21        c20       2
+   4     c30        c23       2, 3
+   5     c32        c31       3
+   ===== ========== ========= ============
+
+Stores 0 to 2 therefore serve lanes 0 and 1, and stores 3 to 5 serve lanes 2 and 3.
+
+The macros take the address at the rising edge and drive read data 0.38 to 0.53 ns after the falling edge. Their
+model drives the outputs unknown 1 ns after each rising edge, and read data is therefore captured at the edge
+after the one that took the address. A write takes effect at the falling edge of its cycle, and a read taken one
+edge later sees the new word. A write and a read of the same address in one cycle give undefined data, and the design
+never issues them. A coefficient write that meets the lane read of the same address is held for one cycle, and
+the lanes read the old word. Each 32-bit word is updated at once, but a matrix of six words is not. The chip
+selects of both ports are held inactive while ``scan_en`` is high. The macros have a typical Liberty view only and
+are timed with a 10% derate. Figures below that rest on their timing are estimates.
+
+Latency
+=======
+
+The latency counts from the ``core_clk`` edge at which the last of a tone's four samples is taken at its port to
+the edge at which ``m_line_tvalid`` rises with that tone. For a fabric beat the start is the first ``core_clk``
+edge after the ``fab_clk`` edge that takes the beat. It must be 16 cycles or less without contention.
+
+.. table:: Latency in core cycles
+
+   =========================================================== =========== ==========
+   step                                                        fabric beat local beat
+   =========================================================== =========== ==========
+   beat taken at the port (FIFO storage or ingress register)   0           0
+   write pointer through two synchronizer stages (worst phase) 2
+   FIFO read register beside the storage                       1
+   store write, read address registered on the same edge       1           1
+   store read, address then data captured at the macro         2           2
+   distribution to the lanes                                   1           1
+   three products and their accumulation                       4           4
+   shift, rounding and saturation into the output register     1           1
+   first tone                                                  12          9
+   second tone of the beat                                     15
+   =========================================================== =========== ==========
+
+The read address can be registered on the write edge because the store writes at the falling edge of the write
+cycle. The second tone of a fabric beat is released three cycles after the first and sets the figure, 15 cycles with
+one to spare. Pipeline stages cannot be added to this table to close timing. Long paths are fixed by
+restructuring logic or by placement instead.
+
+Framing check, zero fill and discard
+====================================
+
+A line that breaks the framing rules is cut short and filled with zeros. The release keeps moving, and a bad
+line does not stop the others. Each line's write control is in one of three states. In RUN it expects the item at
+w\ :sub:`k`. In FILL it writes one zero word per cycle at w\ :sub:`k`, subject to the write-ahead limit, and
+leaves further items waiting. In DISCARD it drops items until one carries a tone-0 mark. Each line has a 16-bit
+framing-error counter that saturates at its maximum.
+
+When the expected tone is 0, the item must carry a tone-0 mark. For a marked item the line computes
+d = (item symbol - w\ :sub:`k` symbol) modulo 4 and acts on it as follows.
+
+.. table:: The d rule
+
+   ====== ============================================================================================================
+   d      action
+   ====== ============================================================================================================
+   0      The item is written as tone 0 and the line is in RUN.
+   1 or 2 Symbols were lost. One error is counted, d whole symbols are filled with zeros, and the item is then taken
+          again, now with d = 0.
+   3      The item belongs to an older symbol. It is dropped and the line discards up to its next marked item.
+   ====== ============================================================================================================
+
+An unmarked item at an expected tone 0 is dropped silently in DISCARD. In RUN it is a framing error, and the line
+fills the whole symbol and then discards.
+
+At any other expected tone t, the item is a framing error when it carries a tone-0 mark (a truncated symbol),
+when its symbol number differs from that of w\ :sub:`k`, or when its last mark is set at t other than 511 or
+missing at 511. On an error one error is counted and tones t to 511 are filled with zeros. A marked item is kept
+and taken again after the fill as the start of the next symbol, with the d rule. Any other erroneous item is
+dropped, and the line discards after the fill. A last mark on the tone-0 item itself is not checked.
+
+A peer beat with ``s_fab_tid`` of 0 never reaches the store. It is dropped in the fabric ingress, sets the sticky
+status bit BAD_TID and returns no credit, because the pool it was sent against is unknown. Its two tones are
+missing from their line, which shows later as a framing error of that line.
+
+Alignment after reset
+=====================
+
+After a core reset, and whenever the core side sees ``fab_rst_n`` asserted, the store enters the ALIGN state, in
+which it releases nothing. In ALIGN each line accepts and drops all items and does not stall. Each line records
+whether it has taken a marked item since ALIGN began, and the symbol number of its latest marked item,
+cur\ :sub:`k`.
+
+When all four lines have taken a marked item, the store picks the target symbol as follows. L is the cur of the
+line that started last, the lowest line number winning a tie. For each line, d\ :sub:`k` = (cur\ :sub:`k` - L)
+modulo 4, with 0, 1, 2 and 3 read as 0, 1, 2 and -1. The newest symbol is N = L + max d\ :sub:`k`, and the target
+is T = N + 1 modulo 4. The store then sets r and all w\ :sub:`k` to tone 0 of symbol T, puts all lines in
+DISCARD at tone 0, and leaves ALIGN. A line that is in symbol N meets T next and writes it (d = 0). A line still in
+N - 1 meets N next, drops it (d = 3) and writes T after it.
+
+No tone is ever formed from samples of different symbols, because the lines never stall in ALIGN. A line that
+starts four or more symbols after the others, with the same symbol number, is combined with them in the right
+time order, since the others have kept dropping their items meanwhile. Symbol numbers are compared modulo 4, so
+lines whose positions differ by three or more symbols at alignment cannot be told apart, and the rule above
+decides for them.
+
+Tones not released before ALIGN are abandoned. Frames in progress at the outputs end without their last beat, the
+local frame without ``tlast`` and the fabric frames without CRC beats, and the next frame starts with its tone-0
+mark. The block leaves ALIGN only after all lines have started. While one line is silent, nothing is released and the
+local line is taken and dropped. After alignment a silent line stops the release, and only a reset
+restarts it.
+
+Clocks and modes
+================
+
+.. table:: Clocks
+
+   ======== ========== =========== ===================================== =============================================
+   clock    period     setup       source and entry                      domain
+                       uncertainty
+   ======== ========== =========== ===================================== =============================================
+   core_clk 11.111 ns  0.33 ns     chip PLL, west edge                   stores, lanes, ingress read sides, egress
+                                                                         write side, all ten macros
+   axi_clk  22.222 ns  0.5 ns      ``core_clk`` divided by 2 in the chip register file
+                                   clock unit, rising edges aligned,
+                                   west edge
+   fab_clk  16.000 ns  0.5 ns      fabric SerDes reference, east edge,   FIFO write sides and storage, egress read
+                                   asynchronous                          side, credit logic
+   scan_clk 40.000 ns  1.0 ns      test pad, south edge                  every domain in shift, the register domain
+                                                                         in capture
+   ======== ========== =========== ===================================== =============================================
+
+Hold uncertainty is 50 ps on all clocks. Paths between ``core_clk`` and ``axi_clk`` are timed as synchronous, and
+their trees are balanced to each other. Between ``fab_clk`` and ``core_clk`` only these paths cross: Gray-coded
+FIFO pointers and reset requests through two-stage synchronizers, quasi-static status bits through synchronizers,
+and the FIFO words from the storage to the read register beside it, which the synchronized pointer qualifies.
+Each of these paths is bounded by a maximum delay of one ``core_clk`` period (11.111 ns) that ignores clock
+latency, has no hold check, and carries a written reason.
+
+.. table:: Modes
+
+   ======= ========= ======= =========================================================================================
+   mode    test_mode scan_en live clocks
+   ======= ========= ======= =========================================================================================
+   func    0         0       core_clk, axi_clk, fab_clk
+   shift   1         1       scan_clk through every domain's test mux, 25 MHz
+   capture 1         0       two controller pulses each of core_clk and fab_clk, one scan_clk pulse on the register
+                             domain
+   ======= ========= ======= =========================================================================================
+
+Clock controllers
+-----------------
+
+A clock controller sits at the root of each of the core and fab trees. It passes its functional clock through a
+latch-based gate and a mux. The mux selects ``scan_clk`` when ``test_mode`` and ``scan_en`` are both high. The
+gate is open while ``test_mode`` is low. In test mode it opens for exactly two functional cycles after
+``scan_en`` falls, counted after the fall has passed two synchronizer flops in the functional clock, and it
+opens again only after ``scan_en`` has been high. The mux select changes only while both of its inputs are low.
+The register domain has a test mux only, selecting ``scan_clk`` whenever ``test_mode`` is high. The functional
+clocks must run throughout test mode, since the controllers count on them.
+
+Test mode is entered by raising ``test_mode`` while ``scan_en`` and ``scan_clk`` are low, which closes the
+controller gates, and then raising ``scan_en``. The register domain's state is undefined from the rise of
+``test_mode`` until the first shift is complete. After test mode all domains are reset before functional use.
+
+Capture sequence
+----------------
+
+The controllers and the register domain's ``scan_clk`` pulse are ordered by the tester as follows:
+
+1. After the last shift edge, ``scan_clk`` is held low and ``scan_en`` falls. The controller muxes move to their
+   gated clocks with both inputs low.
+2. Each controller passes its two functional pulses. The tester keeps ``scan_clk`` low for at least 6 ``core_clk``
+   and 6 ``fab_clk`` cycles after the fall of ``scan_en``.
+3. ``scan_clk`` pulses once. Both controller muxes still select their gated clocks, whose gates have closed
+   again, so the pulse reaches the register domain only.
+4. ``scan_en`` rises while ``scan_clk`` is low, and shift resumes.
+
+Core-to-fabric paths are not captured and keep their bounds. Paths from the register domain into the core domain
+are bounded by a maximum delay in capture mode, since the register domain does not change during the core pulses.
+
+Resets
+======
+
+Each domain has its own active-low reset port, ``core_rst_n``, ``axi_rst_n`` and ``fab_rst_n``. In func mode a
+reset synchronizer passes the port through two flip-flops without asynchronous clear. Assertion and release are
+then synchronous to the domain's clock, and all flops of the domain enter and leave reset on the same edge. The
+domain flops use their asynchronous reset pins, driven by the synchronizer. In test mode the synchronizer is
+bypassed and the port drives the domain's reset directly, under the tester's control.
+
+``fab_rst_n`` has a second synchronizer in the core domain, which resets the core side of all four FIFOs and
+starts alignment. Each side therefore enters reset before it can see the other side's cleared pointer through its
+two-stage pointer synchronizer. With the minimum pulse below, both pointers are zero before either side leaves
+reset, and no pointer jumps on one side only.
+
+.. table:: Minimum reset pulse, clocks running
+
+   ========== ======================================
+   reset      held low for at least
+   ========== ======================================
+   core_rst_n 4 core_clk cycles
+   axi_rst_n  4 axi_clk cycles
+   fab_rst_n  8 fab_clk cycles and 8 core_clk cycles
+   ========== ======================================
+
+While a domain is in reset no port behind it accepts a transfer. ``s_line_tready`` is low in core reset, no
+``s_fab_credit`` pulse leaves in fab reset, and all AXI readies are low in register reset. The register file also
+holds its ready low for accesses to the coefficient window while the core domain is in reset.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - cleared
+     - kept, and what follows
+   * - core_rst_n
+     - line ingress, unpack registers, store control and write counts, coefficient-store control, capture and lane
+       valid bits, line egress buffer, fabric egress framer and CRC states, framing-error counters
+     - FIFO pointers and contents, credit counters, registers, coefficients. The peer FIFOs keep filling until
+       their credits run out, and beats already in the egress FIFO still leave. After the reset the store aligns.
+       The fabric frame in progress ends without CRC beats.
+   * - fab_rst_n
+     - pointers of all four FIFOs on both sides, credit counters and announcement, egress port registers, the
+       sticky bits OVERFLOW and BAD_TID
+     - Core logic, registers and coefficients. The core side aligns, so all four lines restart at the target
+       symbol, and tones released before the reset still leave on ``m_line``. The block announces FIFO_DEPTH
+       credits per peer line from cycle 16, and the peer senders, reset with it, announce theirs.
+   * - axi_rst_n
+     - registers to their reset values, the access in progress
+     - Coefficients, counters and the data path. Tones released after the reset use the reset shifts.
+
+Floorplan
+=========
+
+Macros and pins
+---------------
+
+The ten macros measure 683.1 x 416.54 um each, 2.845 mm\ :sup:`2` together, and take most of the outline. Their
+LEF blocks met1 and met2 over the whole macro and most of met3 and met4, and no signal crosses a macro. In R0 the
+pins lie as follows.
+
+.. table:: Macro pins in R0
+
+   ===== =============================================================================================================
+   edge  pins
+   ===== =============================================================================================================
+   north read data ``dout1`` along x = 144 to 531 um, ``clk1`` and ``addr1[1:0]`` within 91 um of the east end
+   east  ``addr1[6:2]`` and ``csb1``
+   south ``din0``, ``dout0``, ``wmask0`` and ``addr0[1:0]`` along x = 80 to 530 um, ``addr1[8:7]`` within 91 um of the
+         east end
+   west  ``clk0``, ``csb0``, ``web0`` and ``addr0[8:2]``
+   ===== =============================================================================================================
+
+The port-1 control pins are therefore all near the east end, and the port-0 control pins at the west end.
+
+Placement
+---------
+
+From west to east the die holds a routing margin, a west column of five macros, a logic spine, an east column of
+five macros and a fabric column along the east edge. Rows are numbered 1 to 5 from the south. West-column macros
+are placed R0 or MX and east-column macros MY or R180. Each macro's port-1 end then faces the spine and its port-0
+end faces outward. Rows 1, 3 and 5 read to the north and rows 2 and 4 to the south, so the read edges of rows 1
+and 2, and of rows 3 and 4, face a shared gap, and row 5 reads into the north margin. The gaps between rows
+2 and 3 and between rows 4 and 5 carry the write data.
+
+.. table:: Regions
+
+   ================ ==================================================================================================
+   region           contents
+   ================ ==================================================================================================
+   west column      coefficient stores 0 and 1 in rows 1 and 2, sample store 0 in row 3, coefficient stores 3 and 4 in
+                    rows 4 and 5
+   east column      coefficient store 2 in row 1, sample stores 1, 2 and 3 in rows 2, 3 and 4, coefficient store 5 in
+                    row 5
+   spine            lanes 0 and 1 beside rows 1 to 3, lanes 2 and 3 beside rows 3 to 5, release and read control at
+                    mid-height, register file at the south end
+   fabric column    ingress FIFOs beside port 0 of their sample stores, egress framer, CRC and FIFO, the fabric pins
+   gaps and margins capture flops within 100 um of the read pins, write registers at port 0, line ingress and egress
+                    at the west end of the gap beside sample store 0
+   ================ ==================================================================================================
+
+The west pins enter through the gap beside sample store 0 and the south pins through the spine. The 150 east pins
+are spread along the east edge beside rows 2 to 4, where the fab-domain logic lies, so that the fab tree stays
+short (see Clock trees). About 130 signals run the length of the spine (128 bits of samples to the four lanes),
+beside the coefficient data of each lane pair, the register path to the coefficient stores and the read address.
+The spine offers about 3.3 vertical tracks per um of width on met2 and met4 together, so these signals need about
+40 um of it. Its width is confirmed by a global route with no overflow there, and soft blockages keep the placer
+out of the gap mouths.
+
+Outline and utilization
+-----------------------
+
+Starting utilization U is the standard-cell area A\ :sub:`cells` at the start of placement (scan flops in, before
+clock tree and repair) over the core area outside the macro footprints. With west margin m\ :sub:`w`, macro size
+w\ :sub:`M` x h\ :sub:`M`, spine width s, fabric column width f, row gap g and south and north margins
+m\ :sub:`sn`, the core measures
+
+.. math::
+
+   W = m_w + 2 w_M + s + f, \qquad H = 2 m_{sn} + 5 h_M + 4 g, \qquad
+   U = \frac{A_{cells}}{W H - 10 \, w_M h_M} = 0.45
+
+The outline is derived from the first synthesis at the chosen depth so that U is 0.45. The margins stay fixed,
+and the spine, the fabric column and the gaps are widened or narrowed in proportion to the cell area placed in
+them. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells, which at 45% is about 7 um of fabric-column width over
+the full height. The outline is fixed at RTL freeze. The table below holds the outline figures. Its first values
+are the plan's, and they are replaced from the first synthesis.
+
+.. table:: Outline
+
+   ============================== ======================== ======================
+   quantity                       symbol                   value
+   ============================== ======================== ======================
+   west margin, without cells     m\ :sub:`w`              20 um
+   macro width and height         w\ :sub:`M`, h\ :sub:`M` 683.1 um, 416.54 um
+   spine width                    s                        200 um
+   fabric column width            f                        250 um
+   gap between rows               g                        45 um
+   south and north margins        m\ :sub:`sn`             40 um
+   FIFO_DEPTH                                              16
+   core width and height          W, H                     1,836.2 um, 2,342.7 um
+   aspect (limit 2)               H / W                    1.28
+   core area                      W H                      4.302 mm\ :sup:`2`
+   area outside the macros                                 1.456 mm\ :sup:`2`
+   standard-cell area at U = 0.45 A\ :sub:`cells`          0.655 mm\ :sup:`2`
+   standard cells                                          26,500 (plan)
+   ============================== ======================== ======================
+
+Power grid and IR drop
+----------------------
+
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps. The straps also run over the macros,
+whose vccd1 and vssd1 rings join the met5 straps through via4. Signals route on met1 to met4. The chip grid
+continues the met5 straps at the west and east edges, and the static IR analysis feeds each rail only there.
+
+The budget is 5 mW for each SRAM at full read rate and about 25 mW of logic, 75 mW in all, so each rail carries
+about 42 mA. The limit is 3% of 1.8 V, 54 mV per rail, at the typical corner. The SRAM figure is a budget, not a
+result of the typical-only model. For N horizontal met5 straps of width w per rail, fed from both ends with the
+current spread evenly across the width W, the met5 part of the drop is
+
+.. math::
+
+   V_{met5} = \frac{I \, \rho_{met5} \, W}{8 \, w N} \approx \frac{0.27 \ \mathrm{V \, um}}{w N}
+
+with 0.0285 ohm per square for met5. Keeping w N at 10 um or more per rail holds the met5 share to about half of
+the limit and leaves the rest for met4, the rails and the vias. Because the macros draw their current locally,
+the analysis decides, not this estimate.
+
+Clock trees
+-----------
+
+The core tree starts at its controller and the register tree at its test mux, both at mid-height in the spine.
+Both are reached from the west pins by a buffered trunk on met3 and met4 with a double-width rule. The fab tree
+starts at its controller in the fabric column beside the ``fab_clk`` pin and covers rows 2 to 4 of the column.
+The macro clock pins are balanced with the capture flops, not given an early branch, so a store is never clocked
+ahead of the flops that capture its data. ``scan_clk`` reaches each root over its own trunk from the south edge.
+Its pin is placed about 0.2 mm east of the spine's centre line, which balances the margins of the core and fab
+trees in test modes.
+
+Insertion delay is measured from the port that clocks the domain in each mode to every flop and SRAM clock pin.
+The estimates below use about 0.6 ns per mm of ``clkbuf_16`` trunk, 0.5 ns for the controller and 0.6 ns of leaf
+levels, and the wire to the farthest pin in the plan's outline. The farthest core pins are the ``clk0`` pins of
+the row 1 and row 5 macros at the outer edges, about 1.9 mm from the core root.
+
+.. table:: Insertion budget
+
+   ====== ============== ======== ==================== ======== ======
+   domain mode           port     wire to farthest pin estimate limit
+   ====== ============== ======== ==================== ======== ======
+   core   func, capture  core_clk 2.9 mm               2.8 ns   3.3 ns
+   core   shift          scan_clk 3.2 mm               3.0 ns   3.3 ns
+   axi    func           axi_clk  balanced to core     2.8 ns   3.3 ns
+   axi    shift, capture scan_clk balanced to core     3.0 ns   3.3 ns
+   fab    func, capture  fab_clk  1.0 mm               1.7 ns   3.0 ns
+   fab    shift          scan_clk 2.8 mm               2.8 ns   3.0 ns
+   ====== ============== ======== ==================== ======== ======
+
+The core and scan trunks are designed and not left to the tree builder, because the tree builder alone would spend
+the margin. Skew within each domain is 0.6 ns or less, macro clock pins included.
+
+Budgets
+=======
+
+.. table:: Timing budgets
+
+   ================ ==================================================================================================
+   item             figure
+   ================ ==================================================================================================
+   store read       From the falling edge, 5.556 ns less 0.58 ns (clock to output with derate), 0.33 ns (uncertainty)
+                    and about 0.6 ns (setup, skew and OCV) leaves about 4.0 ns for the wire (estimate). The binding
+                    limit is the 27.6 fF load on each read pin, which with one flop input is about 120 um of met3, so
+                    each capture flop sits within 100 um of its pin with no logic between.
+   west ports       11.111 - 4.4 - 0.33 = 6.4 ns inside the block, register at the pin
+   east ports       16.0 - 8.0 - 0.5 = 7.5 ns inside the block
+   south AXI ports  22.222 - 12.2 - 0.5 = 9.5 ns inside the block
+   south scan ports 40.0 - 18.0 - 1.0 = 21.0 ns inside the block, in shift
+   ================ ==================================================================================================
+
+Every port is registered inside the block, and no path runs combinationally from an input to an output. Port
+budgets count from the mean clock arrival at the port registers, since the neighbouring blocks are balanced to the
+insertion limits. The scan ports exist in the RTL with outputs tied low until the chains are stitched. Eight chains
+are planned, each inside one clock domain so that no lockup latch is needed, and no chain ends on the first stage
+of a synchronizer.
+
+Verification
+============
+
+The reference model is written in Python. It implements the arithmetic, the framing check and the alignment rule
+of this specification, and it generates the stimulus and the expected output streams for the workload, saturation
+and framing runs. The self-checking testbench is written from this specification and the interface document. It
+compares each output beat with the expected stream, and a run fails on any missing or extra beat.
+
+.. table:: Testbench runs
+
+   ============= =====================================================================================================
+   run           checks
+   ============= =====================================================================================================
+   workload      A lead-in symbol and six symbols at full rate with random samples, coefficients and shifts. Measures
+                 the cycles per symbol and gives the switching activity for power.
+   latency       Uncontended tones. Measures the local beat and both tones of a peer beat at several ``fab_clk``
+                 phases, and reports the worst against the latency table.
+   reset_core    A core reset in mid-traffic with the lines skewed and a peer line held at its write-ahead limit.
+                 Checks ready low during the reset, alignment to the target symbol, frames cut without their last
+                 beat, that credits held plus returned always equal FIFO_DEPTH, and a transfer in the first cycle
+                 after the reset.
+   reset_axi     A register reset in mid-traffic during a coefficient write. Checks the reset values, that the
+                 coefficients and the data stream are kept, and an access in the first cycle after the reset.
+   reset_fab     A fab reset in mid-traffic, held for 25 us from tone 200 of a symbol. Checks that the FIFOs empty on
+                 both sides, the announcement timing, re-alignment with no hang, and a beat in the first cycle after
+                 the reset.
+   line_ahead    One line a full symbol ahead of the others across several symbol boundaries. Checks that the release
+                 passes the count wrap and that the line stalls alone.
+   backpressure  ``m_line_tready`` low in the cycles where results arrive, and ``m_fab_credit`` withheld. Checks that
+                 nothing is lost or reordered and that the release stops and resumes.
+   coefficients  Register and coefficient accesses in traffic, including a write that meets the lane read of the same
+                 address, byte masks, unmapped addresses, and a read and a write in the same cycle.
+   framing_local A misplaced ``tlast``, a truncated symbol and a symbol number change on the local line.
+   framing_peer  The same errors on a peer line, and a beat with ``s_fab_tid`` of 0.
+   saturation    Extreme samples and coefficients with shifts 0, 1, 7 and 15, positive and negative saturation and
+                 rounding ties.
+   startup       Lines that start at different symbols, one of them four symbols after the others with the same
+                 number, and the timing of the credit announcement.
+   ============= =====================================================================================================
+
+Two figures are goals. The workload run prints the cycles per symbol, which must be 1,536 or less, and the latency
+run prints the worst latency, which must be 16 cycles or less. No other run reports either figure, because
+contention would distort them.
+
+Model checking
+--------------
+
+The credit link and the store's rules are model-checked in Murphi before their RTL is written, at the smallest
+size at which requests collide. They run outside CI.
+
+.. table:: Models
+
+   ================== ================================================================================================
+   model              scope
+   ================== ================================================================================================
+   fabric credit link One sender, the receiving FIFO and the credit return, with resets of either side and the
+                      announcement rule. A message that a state does not expect is an error. Checks that no beat
+                      overflows the FIFO, that credits are conserved, and that the link cannot deadlock.
+   store pipeline     The write counts, release, write-ahead limit with the delayed release count, framing states and
+                      alignment, cycle by cycle, with the stalls that this specification states. Checks that no write
+                      meets a read of the same address, that no tone mixes symbols, that tones leave in order, and
+                      that the release cannot deadlock.
+   ================== ================================================================================================
+
+Model-checking results
+~~~~~~~~~~~~~~~~~~~~~~
+
+Neither model had been run when this version was written. Their results, what each model leaves out, and the
+decisions their writer had to make are recorded here when they are available, and each counterexample becomes a
+testbench run.
