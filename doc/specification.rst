@@ -338,18 +338,23 @@ which it releases nothing. In ALIGN each line accepts and drops all items and do
 whether it has taken a marked item since ALIGN began, and the symbol number of its latest marked item,
 cur\ :sub:`k`.
 
-When all four lines have taken a marked item, the store picks the target symbol as follows. L is the cur of the
-line that started last, the lowest line number winning a tie. For each line, d\ :sub:`k` = (cur\ :sub:`k` - L)
-modulo 4, with 0, 1, 2 and 3 read as 0, 1, 2 and -1. The newest symbol is N = L + max d\ :sub:`k`, and the target
-is T = N + 1 modulo 4. The store then sets r and all w\ :sub:`k` to tone 0 of symbol T, puts all lines in
-DISCARD at tone 0, and leaves ALIGN. A line that is in symbol N meets T next and writes it (d = 0). A line still in
-N - 1 meets N next, drops it (d = 3) and writes T after it.
+The store leaves ALIGN in the first cycle in which all four lines have taken a marked item and all cur\ :sub:`k`
+are equal (N). The target is T = N + 1 modulo 4. The store sets r and all w\ :sub:`k` to tone 0 of symbol T, puts
+all lines in DISCARD at tone 0, and leaves ALIGN. Every line is then inside symbol N, meets T at its next marked
+item and writes it (d = 0).
 
-No tone is ever formed from samples of different symbols, because the lines never stall in ALIGN. A line that
-starts four or more symbols after the others, with the same symbol number, is combined with them in the right
-time order, since the others have kept dropping their items meanwhile. Symbol numbers are compared modulo 4, so
-lines whose positions differ by three or more symbols at alignment cannot be told apart, and the rule above
-decides for them.
+No tone is ever formed from samples of different symbols, because the lines never stall in ALIGN and leave it only
+while all of them are inside one symbol number. A line that starts four or more symbols after the others, with the
+same symbol number, is combined with them in the right time order, since the others have kept dropping their items
+meanwhile. The rule assumes what the store itself needs: the four lines' sources run at the symbol rate and their
+symbol starts lie within one symbol period of each other, since a store holds one symbol. Lines that stay further
+apart never show one symbol number together, and the block then stays in ALIGN with ALIGNED low in STATUS rather than
+combine different symbols.
+
+An earlier form of the rule took the newest of the lines' symbol numbers at the moment the last line started. The
+store model showed that a false tone-0 mark arriving while a line still finishes an older symbol is then read as
+d = 2 and makes that line's symbol n meet the others' symbol n + 4 for good, with no further error counted. The
+same-number rule has no such case in the model.
 
 Tones not released before ALIGN are abandoned. Frames in progress at the outputs end without their last beat, the
 local frame without ``tlast`` and the fabric frames without CRC beats, and the next frame starts with its tone-0
@@ -717,6 +722,52 @@ size at which requests collide. They run outside CI.
 Model-checking results
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Neither model had been run when this version was written. Their results, what each model leaves out, and the
-decisions their writer had to make are recorded here when they are available, and each counterexample becomes a
-testbench run.
+Both models are run by ``make model``. Each check is also run on a variant of its model with the fault it guards
+against, and that variant must fail.
+
+.. table:: Model-checking results
+
+   ================================================ =================================== ============ ========
+   run                                              verdict                             states       time
+   ================================================ =================================== ============ ========
+   credit link, two lines, depth 2                  pass                                3,054,220    57 s
+   credit link, credits announced before counting   fails as it must                    32           0 s
+   credit link, core side sees the cleared pointer  fails as it must                    1,689        0 s
+   store, two lines, two tones                      pass                                15,899       15 s
+   store, two lines, four tones, tone check off     pass                                76,415       104 s
+   store, three lines, safety properties only       pass                                200,574      74 s
+   store, alignment by the newest symbol number     fails: different symbols combined   2,107        1 s
+   store, symbol fault on a tone-0 beat             fails: different symbols combined   5,252        1 s
+   store, write-ahead limit on the undelayed count  fails: write meets read of address  1,703        1 s
+   ================================================ =================================== ============ ========
+
+The credit-link model has one FIFO of depth 2 for each of two lines that share the ``s_fab`` wire, the sender's
+credit counter, one-cycle credit pulses, Gray pointers copied across at any time (which covers any synchronizer
+lag), the read register and the credit return from the synchronized read pointer. Both resets are modelled, with
+``fab_rst_n`` entered in any order by the sender and the two FIFO sides and left only when all three are in reset.
+It checks credit conservation outside a fabric reset, no overflow, beats in order with none lost or duplicated,
+and progress of each line, and shows that a line held stalled never blocks the other. It leaves out the data, the
+unpacking of beats into samples and the third line.
+
+The store model runs two lines (and three without liveness, which ran past the time limit) with two or four tones
+per symbol, symbol numbers modulo 4, the release rule, the write-ahead limit on the delayed release count, RUN, FILL
+and DISCARD with the d rule, ALIGN, both resets and a nondeterministic output stall. Every stored word carries its
+absolute symbol and tone. It checks that a release never mixes symbols or tones, that releases come in order, that
+no read meets a write of its address in one cycle, that no word is overwritten before it is read, and that a
+release can always follow. Its sources run in real time and may lag by at most three items in ALIGN, and one fault
+and one reset are allowed per run. The release may come every cycle in the model, which includes the three-cycle
+spacing (also checked separately). Lanes, data, coefficients and the output room are abstracted to the stall.
+
+The models found the following, and each case is a testbench run or a stated limit.
+
+* The earlier alignment rule could combine symbols four periods apart after a false tone-0 mark. It was replaced
+  by the same-number rule above (startup and reset_core runs).
+* A symbol number that is wrong on a tone-0 beat only cannot be told from a lost symbol before the release. The line
+  zero-fills one symbol and writes that beat as the next symbol, so its one or two tones meet the other lines' next
+  symbol. The next beat is then a framing error, and the rest of the symbol is filled. This outcome is stated here
+  rather than prevented.
+* A sample lost inside a symbol (a ``tid`` of 0, for example) shifts the line's later tones until its last mark,
+  where the framing check fills the rest. Tone numbers are implicit, so this cannot be seen earlier (framing_peer).
+* The write-ahead limit must use the release count of the previous cycle, or a write meets the read of the same
+  address in one macro cycle (line_ahead).
+* Credits announced before the sender counts are lost for good, so the announcement waits 16 cycles (reset_fab).

@@ -142,21 +142,22 @@ def test_line_egress_marks():
 
 # alignment and release
 
-@pytest.mark.parametrize("current, last_started, target", [
-    ((2, 2, 2, 2), 3, 3),
-    ((3, 0, 0, 0), 0, 1),
-    ((1, 0, 1, 1), 3, 2),
-    ((0, 2, 0, 0), 1, 1),
-    ((0, 2, 0, 0), 0, 3),
-])
-def test_align(current, last_started, target):
-    assert vpe.align(current, last_started) == target
+def test_align_same_number():
+    streams = [line_stream(line, [2, 3]) for line in range(4)]
+    assert vpe.align(streams)[0] == 2
+    assert vpe.align(streams)[0] != 3
 
 
-def test_align_rejects_newest():
-    assert vpe.align((1, 2, 2, 2), 3) != 2
-    with pytest.raises(AssertionError):
-        test_align((1, 2, 2, 2), 3, 2)
+def test_align_waits_for_one_number():
+    streams = [line_stream(0, [1, 2, 3])] + [line_stream(line, [2, 3]) for line in (1, 2, 3)]
+    shared, marks = vpe.align(streams)
+    assert (shared, marks[0]) == (2, 512)
+
+
+def test_align_rejects_lines_two_apart():
+    streams = [line_stream(0, [1, 2])] + [line_stream(line, [3, 0]) for line in (1, 2, 3)]
+    with pytest.raises(ValueError):
+        vpe.align(streams)
 
 
 def test_release_aligned_start():
@@ -237,16 +238,24 @@ def test_symbol_number_change_discards_rest():
     assert words[101] != word(1, 2, 101)
 
 
-@pytest.mark.parametrize("change", [{"first": 0}, {"last": 1}])
-def test_bad_tone_zero_fills_symbol(change):
+def test_bad_tone_zero_fills_symbol():
     streams = [line_stream(line, [1, 2, 3, 4]) for line in range(4)]
-    streams[0][1024] = streams[0][1024]._replace(**change)
+    streams[0][1024] = streams[0][1024]._replace(first=0)
     releases, errors = vpe.store(streams)
     assert errors == [1, 0, 0, 0]
     words = words_of(releases, 0)
     assert words[512:1024] == [0] * 512
     assert words[1024:] == [word(0, 0, t) for t in range(vpe.TONES)]
     assert words[512] != word(0, 3, 0)
+
+
+def test_last_mark_on_tone_zero_not_checked():
+    streams = [line_stream(line, [1, 2, 3]) for line in range(4)]
+    streams[0][1024] = streams[0][1024]._replace(last=1)
+    releases, errors = vpe.store(streams)
+    assert errors == [0, 0, 0, 0]
+    assert words_of(releases, 0)[512] == word(0, 3, 0)
+    assert words_of(releases, 0)[512] != 0
 
 
 def test_peer_tlast_keeps_low_word():

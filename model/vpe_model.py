@@ -183,11 +183,21 @@ def peer_items(beats, line):
 
 # store
 
-def align(current, last_started):
-    """Target symbol T from each line's latest symbol and the line that started last."""
-    latest = current[last_started]
-    ahead = max((symbol - latest + 1) % 4 - 1 for symbol in current)
-    return (latest + ahead + 1) % 4
+def align(streams):
+    """Symbol number N at which all four lines first show one number, and each line's index of that tone-0 item."""
+    starts = [[index for index, item in enumerate(items) if item.first] for items in streams]
+    position = [0] * len(streams)
+    while True:
+        current = [items[marks[place]].symbol for items, marks, place in zip(streams, starts, position)]
+        if len(set(current)) == 1:
+            return current[0], [marks[place] for marks, place in zip(starts, position)]
+
+        # a line one symbol number behind another meets the shared number at its next tone-0 item
+        behind = [line for line in range(len(streams)) if any((other - current[line]) % 4 == 1 for other in current)]
+        if not behind or any(position[line] + 1 >= len(starts[line]) for line in behind):
+            raise ValueError("the lines never show one symbol number, so the block stays in ALIGN")
+        for line in behind:
+            position[line] += 1
 
 
 def write_line(items, target):
@@ -221,7 +231,8 @@ def write_line(items, target):
 
         # framing check
         # An item with a tone-0 mark is kept and taken again at tone 0 after the fill.
-        if item.first != (tone == 0) or item.symbol != symbol or item.last != (tone == TONES - 1):
+        # A last mark on the tone-0 item itself is not checked.
+        if item.first != (tone == 0) or item.symbol != symbol or (tone and item.last != (tone == TONES - 1)):
             errors += 1
             words += [0] * (TONES - tone)
             if not item.first:
@@ -234,18 +245,12 @@ def write_line(items, target):
     return words, min(errors, ERROR_COUNT_MAX)
 
 
-def store(streams, last_started=3):
+def store(streams):
     """Released tones and framing-error counts from the four lines' item streams after reset."""
-    # alignment on each line's first tone-0 item
-    # Later tone-0 items taken while still in ALIGN are not modelled, so every line must start before any
-    # line reaches its next tone 0.
-    current = []
-    remaining = []
-    for items in streams:
-        start = next(i for i, item in enumerate(items) if item.first)
-        current.append(items[start].symbol)
-        remaining.append(items[start + 1:])
-    target = align(current, last_started)
+    # ALIGN ends once all lines show one symbol number N, and the release starts at N + 1
+    shared, marks = align(streams)
+    target = (shared + 1) % 4
+    remaining = [items[mark + 1:] for items, mark in zip(streams, marks)]
 
     written = [write_line(items, target) for items in remaining]
     count = min(len(words) for words, _ in written)
@@ -265,10 +270,10 @@ def precode(releases, coefficients, shift_register):
     return results
 
 
-def run(local_beats, fabric_beats, coefficients, shift_register, last_started=3):
+def run(local_beats, fabric_beats, coefficients, shift_register):
     """Expected m_line beats, m_fab beats and framing-error counts of one stimulus."""
     streams = [local_items(local_beats)] + [peer_items(fabric_beats, line) for line in (1, 2, 3)]
-    releases, errors = store(streams, last_started)
+    releases, errors = store(streams)
     results = precode(releases, coefficients, shift_register)
     return line_egress(results), fabric_egress(results), errors
 

@@ -186,6 +186,7 @@ module vpe #(
     logic              count_clear;
     logic [3:0][15:0]  framing_errors;
     logic              aligned;
+    logic [1:0]        count_symbol;
     logic [1:0]        release_symbol;
     logic [8:0]        release_tone;
     logic [3:0]        release_shift;
@@ -215,7 +216,8 @@ module vpe #(
         .sample_rdata   (sample_rdata),
         .count_clear    (count_clear),
         .framing_errors (framing_errors),
-        .aligned        (aligned)
+        .aligned        (aligned),
+        .count_symbol   (count_symbol)
     );
 
     // coefficient store
@@ -365,7 +367,7 @@ module vpe #(
         .framing_errors  (framing_errors),
         .core_in_reset   (~core_reset_n),
         .aligned         (aligned),
-        .release_symbol  (release_symbol),
+        .release_symbol  (count_symbol),
         .fifo_overflow   (fifo_overflow),
         .bad_tid         (bad_tid),
         .cfg_request     (cfg_request),
