@@ -40,7 +40,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_fab",
+      "+test=line_ahead",
+      "+test=backpressure",
+      "+test=coefficients",
+      "+test=framing_local",
+      "+test=framing_peer",
+      "+test=saturation",
+      "+test=startup"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vpe_model.py",

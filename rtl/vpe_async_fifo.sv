@@ -119,7 +119,7 @@ module vpe_async_fifo #(
 
     // checks
     always @(posedge wr_clk) begin
-        if (write_take) begin
+        if (wr_rst_n && write_take) begin
             level_bound: assert (wr_level < (ADDR + 1)'(DEPTH));
         end
     end

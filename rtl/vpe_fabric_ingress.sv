@@ -116,7 +116,7 @@ module vpe_fabric_ingress #(
 
         // checks
         always @(posedge fab_clk) begin
-            if (credit_due[peer]) begin
+            if (fab_rst_n && credit_due[peer]) begin
                 credit_bound: assert ((read_pointer[peer] - credited[peer]) <= POINTER'(FIFO_DEPTH));
             end
         end

@@ -213,10 +213,10 @@ module vpe_line_writer (
 
     // checks
     always @(posedge clk) begin
-        if (write) begin
+        if (rst_n && write) begin
             write_ahead: assert (distance < 11'd512);
         end
-        if (write_last || release_last) begin
+        if (rst_n && (write_last || release_last)) begin
             distance_bound: assert (distance <= 11'd512);
         end
     end

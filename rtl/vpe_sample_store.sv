@@ -86,7 +86,7 @@ module vpe_sample_store (
 
         // checks
         always @(posedge clk) begin
-            if (release_valid && write_enable[line]) begin
+            if (rst_n && release_valid && write_enable[line]) begin
                 read_write_apart: assert (write_address[line] != release_tone);
             end
         end
