@@ -1,0 +1,106 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+OPENROAD ?= $(shell command -v openroad)
+YOSYS ?= $(shell command -v yosys)
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
+
+BUILD_DIR ?= $(CURDIR)/build/vpe
+VERILOG_FILES ?= $(addprefix $(CURDIR)/,$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
+SDC_FILE ?= $(CURDIR)/constraints/vpe_flow.sdc
+export BUILD_DIR VERILOG_FILES SDC_FILE
+
+ORFS_WORK = $(BUILD_DIR)/orfs
+RESULTS = $(ORFS_WORK)/results/sky130hd/vpe/base
+LOGS = $(ORFS_WORK)/logs/sky130hd/vpe/base
+STAMPS = $(BUILD_DIR)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
+
+# SRAM timing view
+# Run-time copy without the 0.04 ns input slew limit, which stops repair_design.
+SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIB = $(BUILD_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
+
+$(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+	mkdir -p $(dir $@)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+# Stages run again when the content of their inputs changes. Each stamp holds the
+# hash of the inputs that built the stage, and each stage's inputs include the
+# stamp of the stage before it.
+define run_stage
+	@mkdir -p $(STAMPS)
+	@hash=$$({ echo "$(1) $(NUM_CORES) $(2)"; cat $(2); } | sha256sum | cut -c1-32); \
+	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): up to date"; \
+	else \
+		rm -f $(STAMPS)/$(1); \
+		start=$$(date +%s); \
+		( $(3) ) || exit 1; \
+		echo "$(1): $$(( $$(date +%s) - start )) s"; \
+		echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# OpenSTA's write_sdc drops the cell lists of the crossing exceptions, which turns
+# them into set_max_delay and hold false paths on every path of a clock. Each stage
+# therefore reads the project's constraints in place of the copy the flow writes.
+SDC_SOURCE = echo "source $(SDC_FILE)" | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
+
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/synth.mk $(SRAM_LIB)
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py \
+	flow/scan_replace.tcl flow/pdn.tcl flow/post_pdn.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk
+
+.PHONY: synth floorplan place model ci-place place-report clean
+
+synth: $(SRAM_LIB)
+	$(call run_stage,synth,$(SYNTH_INPUTS),\
+		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
+		$(call SDC_SOURCE,1_synth.sdc) && \
+		cp $(RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth.v)
+
+floorplan: synth
+	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),\
+		$(OPENROAD) -python -exit flow/floorplan.py $(RESULTS)/1_synth.odb $(BUILD_DIR)/floorplan \
+			$(FLOORPLAN_ARGS) && \
+		$(ORFS) do-floorplan && \
+		$(call SDC_SOURCE,2_1_floorplan.sdc 2_floorplan.sdc) && \
+		cp $(RESULTS)/2_floorplan.odb $(BUILD_DIR)/floorplan.odb)
+
+place: floorplan
+	$(call run_stage,place,$(PLACE_INPUTS),\
+		$(ORFS) do-place && \
+		cp $(RESULTS)/3_place.odb $(BUILD_DIR)/placed.odb && \
+		cp $(RESULTS)/3_place.sdc $(BUILD_DIR)/placed.sdc)
+
+# timing, areas and the layout picture of the placed design
+place-report: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	ADDITIONAL_LEFS=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef QT_QPA_PLATFORM=offscreen \
+		klayout -z -rd def_file=$(BUILD_DIR)/placed.def -rd image_file=$(BUILD_DIR)/placed.png \
+		-r flow/layout_image.py
+
+# The CI fails on an unconstrained endpoint, an SDC name that matches nothing, an
+# illegal macro or an unconnected supply, then holds the placed design to the floorplan.
+ci-place: export SKIP_REPORT_METRICS = 1
+ci-place: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks
+	@sed -n '/^sdc read begin/,/^sdc read end/p' $(LOGS)/ci_checks.log | grep 'STA-' \
+		&& { echo "CI FAIL: the constraints name objects that do not exist"; exit 1; } || true
+	@grep -q '^sdc read end' $(LOGS)/ci_checks.log || { echo "CI FAIL: constraints were not read"; exit 1; }
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb \
+		$(BUILD_DIR)/floorplan/floorplan.json flow/config.mk
+
+model:
+	model/run_models.sh
+
+clean:
+	rm -rf $(BUILD_DIR)

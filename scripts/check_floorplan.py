@@ -1,0 +1,219 @@
+import json
+import re
+import sys
+from pathlib import Path
+
+import odb
+
+SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
+TAP_MASTER = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+
+# The specification's outline and I/O rules
+TARGET_UTILIZATION = 45.0
+UTILIZATION_TOLERANCE = 1.5
+MAXIMUM_ASPECT = 2.0
+PIN_EDGES = [
+    ("west", ("s_line_", "m_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n")),
+    ("east", ("s_fab_", "m_fab_", "fab_clk", "fab_rst_n")),
+    ("south", ("s_axil_", "scan_clk", "test_mode", "scan_en", "scan_in", "scan_out")),
+]
+COLUMN_ORIENTATIONS = {"west": {"R0", "MX"}, "east": {"MY", "R180"}}
+SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+GRID_LAYERS = {"met1", "met4", "met5"}
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL: {message}")
+
+
+def passed(message):
+    print(f"pass: {message}")
+
+
+def load(path):
+    if not Path(path).is_file():
+        sys.exit(f"FAIL: {path} does not exist")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, str(path))
+    return db, db.getChip().getBlock()
+
+
+def microns(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area_um2(block, box):
+    return microns(block, box.xMax() - box.xMin()) * microns(block, box.yMax() - box.yMin())
+
+
+def standard_cells(block):
+    return [inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE"
+            or inst.getMaster().getType().startswith("CORE_")]
+
+
+def utilization(block):
+    core = block.getCoreArea()
+    macros = sum(area_um2(block, inst.getBBox()) for inst in block.getInsts()
+                 if inst.getMaster().isBlock())
+    cells = sum(area_um2(block, inst.getBBox()) for inst in standard_cells(block))
+    return 100.0 * cells / (area_um2(block, core) - macros)
+
+
+def edge_of(block, bterm):
+    die = block.getDieArea()
+    sides = set()
+    for bpin in bterm.getBPins():
+        for box in bpin.getBoxes():
+            if box.xMin() <= die.xMin():
+                sides.add("west")
+            elif box.xMax() >= die.xMax():
+                sides.add("east")
+            elif box.yMin() <= die.yMin():
+                sides.add("south")
+            elif box.yMax() >= die.yMax():
+                sides.add("north")
+            else:
+                sides.add("inside")
+    return sides
+
+
+def expected_edge(port):
+    for edge, prefixes in PIN_EDGES:
+        for prefix in prefixes:
+            if port == prefix or port.startswith(prefix + "[") or prefix.endswith("_") and port.startswith(prefix):
+                return edge
+    return None
+
+
+def main():
+    if len(sys.argv) != 5:
+        sys.exit("FAIL: usage: check_floorplan.py FLOORPLAN_ODB PLACED_ODB FLOORPLAN_JSON CONFIG_MK")
+    start_path, placed_path, plan_path, config_path = sys.argv[1:]
+    _, start = load(start_path)
+    _, block = load(placed_path)
+    plan = json.loads(Path(plan_path).read_text())
+    config = Path(config_path).read_text()
+
+    # outline and utilization
+    die = block.getDieArea()
+    width = microns(block, die.xMax() - die.xMin())
+    height = microns(block, die.yMax() - die.yMin())
+    aspect = max(width, height) / min(width, height)
+    if aspect > MAXIMUM_ASPECT:
+        fail(f"outline {width:.1f} x {height:.1f} um is wider than {MAXIMUM_ASPECT}:1")
+    else:
+        passed(f"outline {width:.1f} x {height:.1f} um, aspect {aspect:.2f}")
+    starting = utilization(start)
+    if abs(starting - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+        fail(f"starting utilization {starting:.1f}% is not {TARGET_UTILIZATION}% "
+             f"(within {UTILIZATION_TOLERANCE} points)")
+    else:
+        passed(f"starting utilization {starting:.1f}%")
+    print(f"info: utilization after placement {utilization(block):.1f}%")
+
+    # routing-only west margin
+    core = block.getCoreArea()
+    margin = microns(block, core.xMin() - die.xMin())
+    if abs(margin - plan["west_margin"][2]) > 0.01 or margin < 20.0:
+        fail(f"west margin is {margin:.2f} um, not the planned 20 um")
+    intruders = [inst.getName() for inst in block.getInsts()
+                 if inst.isPlaced() and not inst.getMaster().isBlock() and inst.getBBox().xMin() < core.xMin()]
+    if intruders:
+        fail(f"{len(intruders)} cells in the west routing margin, first {intruders[0]}")
+    else:
+        passed(f"west margin {margin:.2f} um holds no cell")
+
+    # soft blockages at the gap mouths
+    dbu = block.getDbUnitsPerMicron()
+    soft = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
+            for b in block.getBlockages() if b.isSoft()}
+    missing = [box for box in plan["soft_blockages"]
+               if tuple(int(round(v * dbu)) for v in box) not in soft]
+    if not plan["soft_blockages"] or missing:
+        fail(f"{len(missing)} of {len(plan['soft_blockages'])} soft blockages at the gap mouths are missing")
+    else:
+        passed(f"{len(plan['soft_blockages'])} soft blockages at the gap mouths")
+
+    # macros and their orientation by column
+    macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER]
+    if len(macros) != 10:
+        fail(f"{len(macros)} stores placed, 10 expected")
+    spine = plan["spine"]
+    for inst in macros:
+        box = inst.getBBox()
+        center = microns(block, (box.xMin() + box.xMax()) / 2)
+        column = "west" if center < spine[0] else "east" if center > spine[2] else "spine"
+        orient = inst.getOrient()
+        if column == "spine" or orient not in COLUMN_ORIENTATIONS[column]:
+            fail(f"{inst.getName()} is {orient} in the {column} column")
+        if not inst.isFixed():
+            fail(f"{inst.getName()} is not fixed")
+    if macros and not any("orient" in f or "column" in f for f in failures):
+        passed("stores face port 1 to the spine in both columns")
+
+    # pins by prefix
+    wrong = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        port = bterm.getName()
+        want = expected_edge(port)
+        got = edge_of(block, bterm)
+        if want is None or got != {want}:
+            wrong.append(f"{port} on {'/'.join(sorted(got)) or 'no edge'}, expected {want}")
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                if box.getTechLayer().getName() not in SIGNAL_LAYERS:
+                    wrong.append(f"{port} on {box.getTechLayer().getName()}")
+    if wrong:
+        fail(f"{len(wrong)} pins on the wrong edge or layer, first {wrong[0]}")
+    else:
+        passed("every pin on its edge by prefix")
+
+    # routing layers
+    top = re.search(r"^export MAX_ROUTING_LAYER\s*=\s*(\S+)", config, re.M)
+    if not top or top.group(1) != "met4":
+        fail("the flow does not stop signal routing at met4")
+    grid_layers = set()
+    for net_name in ("VDD", "VSS"):
+        net = block.findNet(net_name)
+        if net is None:
+            fail(f"supply net {net_name} is missing")
+            continue
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                # via stacks leave short pads on met2 and met3
+                length = max(wire.xMax() - wire.xMin(), wire.yMax() - wire.yMin())
+                if not wire.isVia() and microns(block, length) > 10:
+                    grid_layers.add(wire.getTechLayer().getName())
+        if not any(b.getBPins() for b in net.getBTerms()):
+            fail(f"supply net {net_name} has no pins")
+    if grid_layers != GRID_LAYERS:
+        fail(f"the grid uses {' '.join(sorted(grid_layers))}, expected {' '.join(sorted(GRID_LAYERS))}")
+    else:
+        passed("signals on met1 to met4, grid on met1, met4 and met5")
+
+    # scan flops
+    scan = 0
+    plain = []
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if re.match(r"sky130_fd_sc_hd__(sdf|sedf)", name):
+            scan += 1
+        elif re.match(r"sky130_fd_sc_hd__(df|edf)", name):
+            plain.append(inst.getName())
+    if scan == 0 or plain:
+        fail(f"{scan} scan flops and {len(plain)} plain flops" + (f", first {plain[0]}" if plain else ""))
+    else:
+        passed(f"{scan} flops, all scan flops")
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        sys.exit(1)
+    print("check_floorplan: pass")
+
+
+main()
