@@ -22,6 +22,7 @@ module vpe_coefficient_store (
     // because the macro gives undefined data for a write and a read of one
     // address in one cycle. The lanes then read the old word.
     logic access_issued;
+    logic access_captured;
     logic read_conflict;
     logic access_issue;
 
@@ -31,10 +32,12 @@ module vpe_coefficient_store (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             access_issued <= 1'b0;
+            access_captured <= 1'b0;
             cfg_done <= 1'b0;
         end else begin
             access_issued <= access_issue;
-            if (access_issued) begin
+            access_captured <= access_issued;
+            if (access_captured) begin
                 cfg_done <= 1'b1;
             end else if (!cfg_request) begin
                 cfg_done <= 1'b0;
@@ -62,9 +65,21 @@ module vpe_coefficient_store (
     end
 
     // read data
+    // Port-0 data arrives after the falling edge, so each store's word is taken
+    // by a register beside its pins before the select that crosses the die.
+    logic [5:0][31:0] access_word;
+
+    for (genvar m = 0; m < 6; m++) begin : g_capture
+        always_ff @(posedge clk) begin
+            if (access_issued && cfg_store == 3'(m)) begin
+                access_word[m] <= access_rdata[m];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (access_issued) begin
-            cfg_rdata <= access_rdata[cfg_store];
+        if (access_captured) begin
+            cfg_rdata <= access_word[cfg_store];
         end
     end
 

@@ -161,23 +161,29 @@ module vpe_fabric_egress #(
         return 3'd0;
     endfunction
 
+    // The sum is taken from one registered snapshot, a cycle late. That is safe
+    // because the store releases at most every third cycle, so no reservation
+    // is missed, and a late snapshot only under-counts the space.
     logic [4:0] reserved;
     logic [4:0] reserved_next;
     logic [2:0] pending;
+    logic [7:0] occupied;
     logic [7:0] committed;
     logic [7:0] free;
 
     assign reserved_next = reserved + (release_valid ? 5'(tone_beats(release_tone)) : 5'd0) - (result_valid ? 5'(tone_beats(result_tone)) : 5'd0);
     assign pending = beat_active ? (beat_last ? 3'd6 : 3'd3) - beat_step : 3'd0;
-    assign committed = 8'(fifo_level) + 8'(reserved_next) + 8'(pending) + (pair_start ? 8'(tone_beats(result_tone)) : 8'd0);
+    assign committed = occupied + 8'(reserved);
     assign free = 8'(FIFO_DEPTH) - committed;
 
     always_ff @(posedge core_clk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             reserved <= 5'd0;
+            occupied <= 8'd0;
             fab_space <= 7'd0;
         end else begin
             reserved <= reserved_next;
+            occupied <= 8'(fifo_level) + 8'(pending) + (pair_start ? 8'(tone_beats(result_tone)) : 8'd0);
             fab_space <= free[7] ? 7'd0 : free[6:0];
         end
     end

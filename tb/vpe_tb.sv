@@ -11,6 +11,8 @@ module vpe_tb;
     localparam int MAX_BEATS = 16384;
     localparam int FAB_CAPACITY = 8192;
     localparam int LOG_CAPACITY = 64;
+    localparam int MARKED_CAPACITY = 64;
+    localparam int PEER_STORE_DELAY = 48;
     localparam int RECEIVER_DEPTH = 16;
     localparam int RECEIVER_ANNOUNCE = 16;
     localparam int CREDIT_RETURN_DELAY = 3;
@@ -23,6 +25,7 @@ module vpe_tb;
     localparam int ERROR_LIMIT = 5;
     localparam int GOAL_CYCLES_PER_SYMBOL = 1536;
     localparam int GOAL_LATENCY = 16;
+    localparam int SYMBOL_PERIOD = 1875;
     localparam real DRIVE = 1.0;
     localparam real RESET_DRIVE = 0.5;
 
@@ -171,6 +174,8 @@ module vpe_tb;
     int last_disturb_edge;
     int core_reset_fall_edge;
     int core_reset_rise_edge;
+    int fab_reset_fall_edge;
+    int fab_reset_rise_edge;
     real last_core_edge_time;
 
     // stimulus and model state
@@ -187,6 +192,10 @@ module vpe_tb;
     int take_edge [4][SYMBOLS][TONES];
     int line_appear [SYMBOLS][TONES];
     int max_symbol_sent [4];
+    int marked_count [4];
+    int marked_symbol [4][MARKED_CAPACITY];
+    int marked_edge [4][MARKED_CAPACITY];
+    int start_rise_edge;
     bit line_skip [4][SYMBOLS];
 
     // local line sender
@@ -463,9 +472,19 @@ module vpe_tb;
             take_edge[line][symbol][2 * pair] = core_edge;
             take_edge[line][symbol][2 * pair + 1] = core_edge;
         end
+        if (pair == 0)
+            record_marked(line, symbol, core_edge);
         bin = int'($floor(delay / core_period * 8.0));
         if (bin >= 0 && bin < 8)
             phase_bins[bin]++;
+    endtask
+
+    task automatic record_marked(input int line, input int symbol, input int taken);
+        if (marked_count[line] < MARKED_CAPACITY) begin
+            marked_symbol[line][marked_count[line]] = symbol;
+            marked_edge[line][marked_count[line]] = taken;
+            marked_count[line]++;
+        end
     endtask
 
     task automatic core_drive();
@@ -508,6 +527,8 @@ module vpe_tb;
                 take_edge[0][tag / TONES][tag % TONES] = core_edge + 1;
                 if (tag % TONES == 0 && tag / TONES > max_symbol_sent[0])
                     max_symbol_sent[0] = tag / TONES;
+                if (tag % TONES == 0)
+                    record_marked(0, tag / TONES, core_edge + 1);
             end
             void'(local_queue.pop_front());
             void'(local_tag.pop_front());
@@ -576,7 +597,7 @@ module vpe_tb;
             s_fab_tvalid = 1;
             overflow_sent[line] = 1;
             $display("note: beat sent to line %0d without a credit at %0.3f ns", line + 1, $realtime);
-        end else if (fab_sender_enable && fab_edge >= fab_hold_until) begin
+        end else if (fab_sender_enable && fab_edge > fab_hold_until) begin
             for (int i = 0; i < 3; i++) begin
                 line = (fab_round_robin + i) % 3;
                 if (sender_credit[line] > 0 && fab_waiting(line) > 0) begin
@@ -1085,6 +1106,7 @@ module vpe_tb;
         bit b_done;
         bit r_done;
         int waited;
+        int held;
         int ready_delay;
         if (!start_now)
             axi_drive_point();
@@ -1112,6 +1134,7 @@ module vpe_tb;
         s_axil_bready = (ready_delay == 0);
         s_axil_rready = (ready_delay == 0);
         waited = 0;
+        held = 0;
         while (!(aw_done && w_done && ar_done && b_done && r_done)) begin
             axi_sample_point();
             if (!axi_rst_n) begin
@@ -1149,7 +1172,11 @@ module vpe_tb;
             if (ar_done)
                 s_axil_arvalid = 0;
             waited++;
-            if (waited >= ready_delay) begin
+
+            // a random delay holds the response ready low while the response waits
+            if (s_axil_bvalid || s_axil_rvalid)
+                held++;
+            if (held >= ready_delay) begin
                 s_axil_bready = 1;
                 s_axil_rready = 1;
             end
@@ -1274,15 +1301,27 @@ module vpe_tb;
         end
     endtask
 
-    // symbol a of a paced line becomes available at start + offset + a * period core cycles
+    // a paced line follows a real-time schedule: tone t of symbol a is produced at start + offset + a * period + t * period / 512
+    // core cycles and never sent earlier, while a backlog that the block stalled may leave faster
     task automatic feeder(input int line, input int first, input int last, input int start, input int offset, input int period);
         for (int a = first; a <= last; a++) begin
             if (line_skip[line][a])
                 continue;
-            if (period > 0)
-                while (core_edge < start + offset + a * period)
-                    @(posedge core_clk);
-            push_symbol(line, a);
+            if (period == 0) begin
+                push_symbol(line, a);
+            end else if (line == 0) begin
+                for (int t = 0; t < TONES; t++) begin
+                    while (core_edge < start + offset + a * period + t * period / TONES)
+                        @(posedge core_clk);
+                    push_local(a, t);
+                end
+            end else begin
+                for (int n = 0; n < PAIRS; n++) begin
+                    while (core_edge < start + offset + a * period + (2 * n + 1) * period / TONES)
+                        @(posedge core_clk);
+                    push_peer(line, a, n);
+                end
+            end
         end
     endtask
 
@@ -1385,6 +1424,21 @@ module vpe_tb;
         end
     endtask
 
+    task automatic wait_resumed(input int after_edge, input int limit, output int line_symbol);
+        int fab_symbol [3];
+        int start;
+        start = core_edge;
+        first_symbol_after(after_edge, line_symbol, fab_symbol);
+        while (line_symbol < 0 || !line_complete(line_symbol) || !fab_complete(line_symbol)) begin
+            wait_core(100);
+            first_symbol_after(after_edge, line_symbol, fab_symbol);
+            if (core_edge > start + limit) begin
+                report_error($sformatf("no complete symbol on m_line and m_fab %0d core cycles after core cycle %0d", limit, after_edge));
+                finish_run();
+            end
+        end
+    endtask
+
     task automatic expect_first_symbol_after(input int after_edge, input int expected, input string what);
         int line_symbol;
         int fab_symbol [3];
@@ -1394,6 +1448,147 @@ module vpe_tb;
         for (int d = 0; d < 3; d++)
             if (fab_symbol[d] != expected)
                 report_error($sformatf("%s: first m_fab symbol to line %0d is %0d, expected %0d", what, d + 1, fab_symbol[d], expected));
+    endtask
+
+    // window of core edges in which the store takes a marked item that its port took at a given edge. A peer item
+    // waits for the pointer synchronizer and the words ahead of it in the FIFO, which a core reset holds until gate.
+    function automatic void marked_window(input int line, input int index, input int gate, output int low, output int high);
+        int taken;
+        taken = marked_edge[line][index];
+        if (line == 0) begin
+            low = taken;
+            high = taken + 3;
+        end else begin
+            low = (taken + 1 > gate) ? taken + 1 : gate;
+            high = ((taken > gate) ? taken : gate) + PEER_STORE_DELAY;
+        end
+    endfunction
+
+    function automatic bit marked_in(input int line, input int index, input int first, input int gate, input int align_low,
+                                     input int symbol);
+        int low;
+        int high;
+        if (index < first || number_of(marked_symbol[line][index]) != number_of(symbol))
+            return 0;
+        marked_window(line, index, gate, low, high);
+        return high >= align_low;
+    endfunction
+
+    // the store leaves ALIGN in the first cycle in which every line has taken a marked item since ALIGN began and all
+    // show one symbol number N, and resumes with the symbol after N. The take windows leave a few candidates near a
+    // symbol boundary, and the resumed symbol must be one that can come first. A core reset keeps the FIFOs, so the
+    // last marked peer item taken before kept_before may still reach the store. A fab reset empties them, and peer
+    // items taken at the port up to peer_cut may have been lost.
+    task automatic check_alignment(input int align_low, input int align_high, input int kept_before, input int peer_cut,
+                                   input int resumed, input string what);
+        localparam int NEVER = 1 << 30;
+        int gate;
+        int first [4];
+        int index [4];
+        int low [4];
+        int high [4];
+        int next_low [4];
+        int next_high [4];
+        int number;
+        int possible_low;
+        int possible_high;
+        int definite_low;
+        int definite_high;
+        bit sure;
+        bit skip;
+        int earliest_definite;
+        int candidate_symbol [$];
+        int candidate_start [$];
+        string accepted;
+        bit found;
+        earliest_definite = NEVER;
+        gate = (kept_before >= 0) ? align_high : -NEVER;
+        for (int k = 0; k < 4; k++) begin
+            first[k] = 0;
+            if (k > 0 && kept_before >= 0) begin
+                for (int i = 0; i < marked_count[k]; i++)
+                    if (marked_edge[k][i] < kept_before)
+                        first[k] = i;
+
+                // a FIFO that took FIFO_DEPTH more words of the line had popped the marked one
+                if (marked_count[k] > 0 && marked_edge[k][first[k]] < kept_before && marked_symbol[k][first[k]] < SYMBOLS
+                    && take_edge[k][marked_symbol[k][first[k]]][2 * FIFO_DEPTH] >= 0
+                    && take_edge[k][marked_symbol[k][first[k]]][2 * FIFO_DEPTH] < kept_before)
+                    first[k]++;
+            end
+        end
+        for (int i0 = 0; i0 < marked_count[0]; i0++) begin
+            if (!marked_in(0, i0, first[0], gate, align_low, marked_symbol[0][i0]))
+                continue;
+            for (int i1 = 0; i1 < marked_count[1]; i1++) begin
+                if (!marked_in(1, i1, first[1], gate, align_low, marked_symbol[0][i0]))
+                    continue;
+                for (int i2 = 0; i2 < marked_count[2]; i2++) begin
+                    if (!marked_in(2, i2, first[2], gate, align_low, marked_symbol[0][i0]))
+                        continue;
+                    for (int i3 = 0; i3 < marked_count[3]; i3++) begin
+                        if (!marked_in(3, i3, first[3], gate, align_low, marked_symbol[0][i0]))
+                            continue;
+                        index = '{i0, i1, i2, i3};
+                        number = int'(number_of(marked_symbol[0][i0]));
+                        skip = 0;
+                        sure = 1;
+                        for (int k = 0; k < 4 && !skip; k++) begin
+                            if (int'(number_of(marked_symbol[k][index[k]])) != number) begin
+                                skip = 1;
+                                break;
+                            end
+                            marked_window(k, index[k], gate, low[k], high[k]);
+                            if (high[k] < align_low) begin
+                                skip = 1;
+                                break;
+                            end
+                            if (low[k] < align_high || (k > 0 && (marked_edge[k][index[k]] <= peer_cut
+                                                                  || marked_edge[k][index[k]] < kept_before)))
+                                sure = 0;
+                            if (index[k] + 1 < marked_count[k]) begin
+                                marked_window(k, index[k] + 1, gate, next_low[k], next_high[k]);
+                            end else begin
+                                next_low[k] = NEVER;
+                                next_high[k] = NEVER;
+                            end
+                            if (low[k] >= next_high[0] || next_high[k] <= low[0])
+                                skip = 1;
+                        end
+                        if (skip)
+                            continue;
+                        possible_low = low[0];
+                        possible_high = next_high[0];
+                        definite_low = high[0];
+                        definite_high = next_low[0];
+                        for (int k = 1; k < 4; k++) begin
+                            possible_low = (low[k] > possible_low) ? low[k] : possible_low;
+                            possible_high = (next_high[k] < possible_high) ? next_high[k] : possible_high;
+                            definite_low = (high[k] > definite_low) ? high[k] : definite_low;
+                            definite_high = (next_low[k] < definite_high) ? next_low[k] : definite_high;
+                        end
+                        if (possible_low >= possible_high)
+                            continue;
+                        candidate_symbol.push_back(marked_symbol[0][i0] + 1);
+                        candidate_start.push_back(possible_low);
+                        if (sure && definite_low < definite_high && definite_low < earliest_definite)
+                            earliest_definite = definite_low;
+                    end
+                end
+            end
+        end
+        accepted = "";
+        found = 0;
+        for (int c = 0; c < candidate_symbol.size(); c++)
+            if (candidate_start[c] <= earliest_definite) begin
+                accepted = {accepted, $sformatf(" %0d", candidate_symbol[c])};
+                if (candidate_symbol[c] == resumed)
+                    found = 1;
+            end
+        $display("%s: the alignment rule gives symbol%s, the block resumed with %0d", what, accepted, resumed);
+        if (!found)
+            report_error($sformatf("%s: the block resumed with symbol %0d, the alignment rule gives%s", what, resumed,
+                                   accepted == "" ? " no symbol" : accepted));
     endtask
 
     // resets
@@ -1412,10 +1607,12 @@ module vpe_tb;
         #(RESET_DRIVE);
         axi_rst_n = 1;
         core_rst_n = 1;
+        start_rise_edge = core_edge;
         check_announcement();
     endtask
 
-    // the sender waits until the announcement must be over, so the count is exact
+    // the sender waits until the announcement must be over, so the count is exact. It sends from the edge after
+    // fab_hold_until, because the check below may wake at that edge before or after the edge counter moves.
     task automatic check_announcement();
         fab_hold_until = fab_edge + ANNOUNCE_EARLIEST + FIFO_DEPTH + 40;
         fab_sender_enable = 1;
@@ -1449,11 +1646,13 @@ module vpe_tb;
         #(RESET_DRIVE);
         fab_rst_n = 0;
         last_disturb_edge = core_edge;
+        fab_reset_fall_edge = core_edge;
         #(duration_ns);
         @(posedge fab_clk);
         #(RESET_DRIVE);
         probe_armed = probe;
         fab_rst_n = 1;
+        fab_reset_rise_edge = core_edge;
         check_announcement();
     endtask
 
@@ -1463,6 +1662,8 @@ module vpe_tb;
         int waited;
         bit settled;
         wait_core(400);
+        if (line_log_symbol.size() > 0 && line_log_symbol[0] >= 0)
+            check_alignment(start_rise_edge, start_rise_edge + 3, -1, -1, line_log_symbol[0], "start-up");
         if (local_queue.size() > 0 || fab_waiting(0) > 0 || fab_waiting(1) > 0 || fab_waiting(2) > 0)
             report_error($sformatf("stimulus left unsent: local %0d, peers %0d %0d %0d", local_queue.size(), fab_waiting(0),
                                    fab_waiting(1), fab_waiting(2)));
@@ -1709,14 +1910,34 @@ module vpe_tb;
 
     task automatic run_framing(input string name, input logic [3:0] status_flags);
         int framing [4];
+        int counted;
         logic [1:0] response;
+        logic [1:0] read_response;
+        logic [31:0] data;
         run_case(name, 0, framing);
         $display("framing errors expected per line: %0d %0d %0d %0d", framing[0], framing[1], framing[2], framing[3]);
         final_checks(status_flags, framing);
+
+        // only CLEAR_COUNTS with its strobe clears the counts
+        expect_write(ADDRESS_ID, 32'hffff_ffff, OKAY);
+        expect_write(ADDRESS_STATUS, 32'hffff_ffff, OKAY);
+        for (int k = 0; k < 4; k++)
+            expect_write(14'(ADDRESS_FRAMING + 4 * k), 32'hffff_ffff, OKAY);
+        expect_write(14'h0020, 32'hffff_ffff, SLVERR);
+        expect_write(ADDRESS_CONTROL, 32'hffff_fffe, OKAY);
         axi_write(ADDRESS_CONTROL, 32'h1, 4'b1110, response);
         for (int k = 0; k < 4; k++)
             expect_read(14'(ADDRESS_FRAMING + 4 * k), 32'(framing[k]), 32'hffff_ffff, OKAY);
-        expect_write(ADDRESS_CONTROL, 32'h1, OKAY);
+
+        // a count read presented with the clear follows its response and reads 0
+        counted = 0;
+        for (int k = 1; k < 4; k++)
+            if (framing[k] > framing[counted])
+                counted = k;
+        axi_access(1, ADDRESS_CONTROL, 32'h1, 4'hf, 1, 14'(ADDRESS_FRAMING + 4 * counted), 0, response, data, read_response);
+        if (response !== OKAY || read_response !== OKAY || data !== 32'h0)
+            report_error($sformatf("FRAMING_ERRORS_%0d read with the clear: %h (responses %b %b), expected 0", counted, data,
+                                   response, read_response));
         for (int k = 0; k < 4; k++)
             expect_read(14'(ADDRESS_FRAMING + 4 * k), 32'h0, 32'hffff_ffff, OKAY);
         lost_symbols(name == "framing_local" ? 0 : 3, status_flags);
@@ -1749,6 +1970,13 @@ module vpe_tb;
             if (!line_complete(a) || !fab_complete(a))
                 report_error($sformatf("symbol %0d missing after lost symbols", a));
         final_checks(status_flags, framing);
+
+        // later accesses after a clear leave the new counts
+        expect_write(ADDRESS_SHIFT, shift_now, OKAY);
+        expect_read(ADDRESS_ID, ID_VALUE, 32'hffff_ffff, OKAY);
+        expect_write(ADDRESS_CONTROL, 32'h0, OKAY);
+        for (int k = 0; k < 4; k++)
+            expect_read(14'(ADDRESS_FRAMING + 4 * k), 32'(framing[k]), 32'hffff_ffff, OKAY);
     endtask
 
     task automatic prepare_generated();
@@ -1848,35 +2076,35 @@ module vpe_tb;
     endtask
 
     task automatic run_reset_core();
-        localparam int PERIOD = 1600;
-        localparam int LAST = 9;
+        localparam int LAST = 11;
         int lead;
         int line_symbol;
         int fab_symbol [3];
         logic [1:0] write_response;
         int period [4];
         int offset [4];
-        int start;
         logic [31:0] data;
         logic [1:0] response;
         prepare_generated();
-        period = '{PERIOD, PERIOD, PERIOD, PERIOD};
-        offset = '{2 * PERIOD, 2 * PERIOD + 150, 2 * PERIOD - 2000, 2 * PERIOD + 300};
-        start = core_edge;
+        period = '{SYMBOL_PERIOD, SYMBOL_PERIOD, SYMBOL_PERIOD, SYMBOL_PERIOD};
+        offset = '{600, 750, 0, 900};
         start_feeders(LAST, period, offset);
-        wait_symbol_out(3, 12 * PERIOD);
+        wait_symbol_out(3, 6 * SYMBOL_PERIOD);
 
-        // line 2 runs more than a symbol ahead and waits at its write-ahead limit, and the local line has beats waiting
+        // the output stalls, so the release stops and line 2, which leads in real time, waits at its write-ahead limit
+        // while the local line builds a backlog
+        ready_low_until = core_edge + 100 * SYMBOL_PERIOD;
         while (local_queue.size() < 300)
             @(posedge core_clk);
         wait_core(100);
         lead = 2 * fab_beats_sent[1] - (line_frame_symbol * TONES + line_tone + 1);
         $display("line 2 is %0d tones ahead of the output and holds %0d credits when the core reset starts", lead, sender_credit[1]);
-        if (lead < 448)
+        if (lead < 448 || sender_credit[1] != 0)
             report_error("line 2 is not held at its write-ahead limit");
         fork
             begin
                 core_reset(80);
+                ready_low_until = 0;
                 if (!s_line_tvalid)
                     report_error("no local beat waits in the first cycle after the core reset");
             end
@@ -1904,10 +2132,21 @@ module vpe_tb;
             end
         join
         $display("core reset from core cycle %0d to %0d", core_reset_fall_edge, core_reset_rise_edge);
-        wait_symbol_out(LAST, 12 * PERIOD);
-        first_symbol_after(core_reset_rise_edge, line_symbol, fab_symbol);
+        wait_resumed(core_reset_rise_edge, 8 * SYMBOL_PERIOD, line_symbol);
         $display("after the core reset the block resumed with symbol %0d", line_symbol);
         expect_first_symbol_after(core_reset_rise_edge, line_symbol, "core reset");
+        check_alignment(core_reset_rise_edge, core_reset_rise_edge + 3, core_reset_fall_edge, -1, line_symbol, "core reset");
+
+        // a short core reset while tones are released and results are in flight
+        while (!line_open || line_tone < 300)
+            @(posedge core_clk);
+        core_reset(6);
+        wait_resumed(core_reset_rise_edge, 4 * SYMBOL_PERIOD, line_symbol);
+        $display("after the core reset in mid-frame the block resumed with symbol %0d", line_symbol);
+        expect_first_symbol_after(core_reset_rise_edge, line_symbol, "core reset in mid-frame");
+        check_alignment(core_reset_rise_edge, core_reset_rise_edge + 3, core_reset_fall_edge, -1, line_symbol,
+                        "core reset in mid-frame");
+        wait_symbol_out(LAST, 4 * SYMBOL_PERIOD);
         final_checks(4'b0000, '{0, 0, 0, 0});
     endtask
 
@@ -2007,7 +2246,7 @@ module vpe_tb;
     endtask
 
     task automatic run_reset_fab();
-        localparam int PERIOD = 1600;
+        localparam int PERIOD = SYMBOL_PERIOD;
         localparam int LAST = 11;
         int period [4];
         int offset [4];
@@ -2027,16 +2266,9 @@ module vpe_tb;
         // short reset in mid-frame, with a beat offered in the first cycle after it
         fab_reset(16.0 * 40, 1);
         rise = core_edge;
-        first_symbol_after(rise, line_symbol, fab_symbol);
-        while (line_symbol < 0 || !line_complete(line_symbol) || !fab_complete(line_symbol)) begin
-            wait_core(100);
-            first_symbol_after(rise, line_symbol, fab_symbol);
-            if (core_edge > rise + 5 * PERIOD) begin
-                report_error("no complete symbol after the short fab reset");
-                finish_run();
-            end
-        end
+        wait_resumed(rise, 5 * PERIOD, line_symbol);
         $display("after the short fab reset the block resumed with symbol %0d", line_symbol);
+        check_alignment(fab_reset_fall_edge + 1, fab_reset_fall_edge + 4, -1, fab_reset_rise_edge, line_symbol, "short fab reset");
 
         // reset longer than a symbol, from tone 200 of the local input
         symbol = max_symbol_sent[0] + 1;
@@ -2050,6 +2282,7 @@ module vpe_tb;
         if (line_symbol < 0 || line_symbol > LAST)
             report_error("the block did not resume after the long fab reset");
         expect_first_symbol_after(rise, line_symbol, "long fab reset");
+        check_alignment(fab_reset_fall_edge + 1, fab_reset_fall_edge + 4, -1, fab_reset_rise_edge, line_symbol, "long fab reset");
         final_checks(4'b0000, '{0, 0, 0, 0});
     endtask
 
@@ -2059,10 +2292,10 @@ module vpe_tb;
         int offset [4];
         prepare_generated();
         overflow_armed[1] = 1;
-        period = '{0, 1700, 0, 1700};
+        period = '{0, SYMBOL_PERIOD, 0, SYMBOL_PERIOD};
         offset = '{0, 0, 0, 200};
         start_feeders(LAST, period, offset);
-        wait_symbol_out(LAST, (LAST + 3) * 1700);
+        wait_symbol_out(LAST, (LAST + 3) * SYMBOL_PERIOD);
         $display("local line lead %0d tones, line 2 lead %0d tones", local_lead_max, peer_lead_max);
         if (local_lead_max < 448 || peer_lead_max < 448)
             report_error("the lines did not run a symbol ahead");
@@ -2291,7 +2524,7 @@ module vpe_tb;
     endtask
 
     task automatic run_startup();
-        localparam int PERIOD = 1600;
+        localparam int PERIOD = SYMBOL_PERIOD;
         localparam int LAST = 13;
         int period [4];
         int offset [4];
@@ -2321,6 +2554,7 @@ module vpe_tb;
             $display("line 1 three symbols late after a core reset: the block resumed with symbol %0d", line_symbol);
         end
         expect_first_symbol_after(core_reset_rise_edge, 12, "line 1 three symbols late");
+        check_alignment(core_reset_rise_edge, core_reset_rise_edge + 3, core_reset_fall_edge, -1, 12, "line 1 three symbols late");
         final_checks(4'b0000, '{0, 0, 0, 0});
     endtask
 
@@ -2341,6 +2575,9 @@ module vpe_tb;
         last_disturb_edge = -1000000;
         core_reset_fall_edge = -1000000;
         core_reset_rise_edge = -1000000;
+        fab_reset_fall_edge = -1000000;
+        fab_reset_rise_edge = -1000000;
+        start_rise_edge = 0;
         last_core_edge_time = 0.0;
         fab_phase_jump = 0.0;
         scan_clk = 0;
@@ -2384,6 +2621,7 @@ module vpe_tb;
             end
         for (int k = 0; k < 4; k++) begin
             max_symbol_sent[k] = -1;
+            marked_count[k] = 0;
             for (int a = 0; a < SYMBOLS; a++) begin
                 line_skip[k][a] = 0;
                 for (int t = 0; t < TONES; t++) begin
