@@ -46,11 +46,23 @@ module vpe_line_egress (
     end
 
     // port register
+    // The marks are reset and change only with a beat, so they are never unknown.
     always_ff @(posedge clk) begin
         if (skid_pop) begin
-            {m_line_tdata, m_line_tuser, m_line_tlast} <= skid_beat[0];
-        end else if (port_free) begin
-            {m_line_tdata, m_line_tuser, m_line_tlast} <= result_beat;
+            m_line_tdata <= skid_beat[0][35:4];
+        end else if (port_free && result_valid) begin
+            m_line_tdata <= result_beat[35:4];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            m_line_tuser <= 3'd0;
+            m_line_tlast <= 1'b0;
+        end else if (skid_pop) begin
+            {m_line_tuser, m_line_tlast} <= skid_beat[0][3:0];
+        end else if (port_free && result_valid) begin
+            {m_line_tuser, m_line_tlast} <= result_beat[3:0];
         end
     end
 
