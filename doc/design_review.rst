@@ -5,9 +5,10 @@ Chameleon-VPE design review
 The plan was reviewed before any design work by reviewers who had no part in writing it and were given only the
 requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. The plan was corrected for every finding, and the
-corrected plan was reviewed again in the same way. The second review found the last six cases below. All fixes
-are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a model or a flow
-check.
+corrected plan was reviewed again in the same way. The first twelve rows are the first review's findings and the
+next six the second review's cases. The last two rows were found later by the project's own models and checks.
+All fixes are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a model or
+a flow check.
 
 A finding is high when it loses or corrupts data, hangs the block or misses a target, medium when it breaks an
 internal budget, a check or a test procedure, and low when it removes a margin.
@@ -112,8 +113,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - high
      - Lines 0, 2 and 3 take symbol 0 and stall at the write-ahead limit. Line 1 starts four symbols later, again
        with number 0, and the release combines its symbol 4 with symbol 0 of the others, with no error counted.
-     - Lines never stall during alignment, and the target is the symbol after the newest one once every line has
-       started.
+     - Lines never stall during alignment, and alignment ends only when every line has started and all show one
+       symbol number. The target is the symbol after it.
      - startup, Murphi store model
    * - Tones are released without room at the outputs, and two local entries are too few.
      - high
@@ -147,3 +148,18 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - The tester holds ``scan_clk`` low until both controllers have given their pulses, then pulses it once, and
        raises ``scan_en`` while it is low.
      - clock-controller netlist simulation
+   * - Alignment by the newest symbol number combines symbols four periods apart after a false tone-0 mark.
+     - high
+     - Found by the store model. The peers start at symbol 1 and the local line at symbol 0, so the target is 2. A
+       false tone-0 mark in the rest of the local symbol 0 reads as two lost symbols, and the local symbol n then
+       meets the peers' symbol n + 4 for good, with no further error counted.
+     - Alignment ends only while every line shows one symbol number, which assumes, as the stores do, that the
+       lines' symbol starts lie within one symbol period.
+     - Murphi store model, startup, reset_core
+   * - The local output marks are unknown until the first beat.
+     - low
+     - Found by the four-state reset simulation. ``m_line_tuser`` and ``m_line_tlast`` were loaded from the lanes'
+       idle tags whenever the port was free, and were never reset.
+     - The marks are reset and change only with a beat.
+     - four-state reset simulation
+

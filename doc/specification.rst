@@ -59,7 +59,9 @@ The plan totals about 26,500 cells at a FIFO depth of 16, and the first synthesi
 fabric FIFO depth ``FIFO_DEPTH`` (a power of two from 8 to 32) is the one sizing parameter. Each entry adds about
 280 cells and 7,000 um\ :sup:`2` of flip-flops over the four FIFOs. The depth is set to the value whose synthesis
 comes nearest 36,000 cells. If 32 entries still fall short, the planned size is corrected, and no logic is added
-to reach it.
+to reach it. The first synthesis gave 50,514 cells at depth 16, above the planned size, with the mapping for delay
+that the clock needs. Depth 8 would come nearer in count but cannot keep full rate at the fabric egress, so the
+depth is 16, the smallest that meets the throughput, and the planned size is corrected to the synthesized one.
 
 Every SRAM, clock gate, clock mux and synchronizer is instantiated through a wrapper. Each lane has an integrated
 clock gate (``sky130_fd_sc_hd__sdlclkp``) enabled by pipeline activity, and every FIFO entry has one enabled by
@@ -556,28 +558,31 @@ m\ :sub:`sn`, the core measures
 The outline is derived from the first synthesis at the chosen depth so that U is 0.45. The margins stay fixed,
 and the spine, the fabric column and the gaps are widened or narrowed in proportion to the cell area placed in
 them. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells, which at 45% is about 7 um of fabric-column width over
-the full height. The outline is fixed at RTL freeze. The table below holds the outline figures. Its first values
-are the plan's, and they are replaced from the first synthesis.
+the full height. The outline is fixed at RTL freeze. The table below holds the outline derived from the first
+synthesis at depth 16. The spine and the fabric column came out narrower by area (133.7 um and 118.5 um) and were
+held at 150 um for the samples that run the length of the spine and 120 um for the 150 east pins, so the measured
+starting utilization includes well taps to reach 45%.
 
 .. table:: Outline
 
-   ============================== ======================== ======================
+   ============================== ======================== ========================
    quantity                       symbol                   value
-   ============================== ======================== ======================
-   west margin, without cells     m\ :sub:`w`              20 um
+   ============================== ======================== ========================
+   west margin, without cells     m\ :sub:`w`              20.24 um
    macro width and height         w\ :sub:`M`, h\ :sub:`M` 683.1 um, 416.54 um
-   spine width                    s                        200 um
-   fabric column width            f                        250 um
+   spine width                    s                        150.0 um
+   fabric column width            f                        120.1 um
    gap between rows               g                        45 um
-   south and north margins        m\ :sub:`sn`             40 um
+   south and north margins        m\ :sub:`sn`             41 um
    FIFO_DEPTH                                              16
-   core width and height          W, H                     1,836.2 um, 2,342.7 um
-   aspect (limit 2)               H / W                    1.28
-   core area                      W H                      4.302 mm\ :sup:`2`
-   area outside the macros                                 1.456 mm\ :sup:`2`
-   standard-cell area at U = 0.45 A\ :sub:`cells`          0.655 mm\ :sup:`2`
-   standard cells                                          26,500 (plan)
-   ============================== ======================== ======================
+   die width and height                                    1,657.4 um, 2,350.1 um
+   core width and height          W, H                     1,637.1 um, 2,344.6 um
+   aspect (limit 2)               H / W                    1.43
+   core area                      W H                      3.838 mm\ :sup:`2`
+   area outside the macros                                 0.993 mm\ :sup:`2`
+   starting utilization           U                        45.1% (taps included)
+   cells at synthesis                                      50,514
+   ============================== ======================== ========================
 
 Power grid and IR drop
 ----------------------
@@ -765,7 +770,7 @@ The models found the following, and each case is a testbench run or a stated lim
 * A symbol number that is wrong on a tone-0 beat only cannot be told from a lost symbol before the release. The line
   zero-fills one symbol and writes that beat as the next symbol, so its one or two tones meet the other lines' next
   symbol. The next beat is then a framing error, and the rest of the symbol is filled. This outcome is stated here
-  rather than prevented.
+  rather than prevented (framing_local, framing_peer).
 * A sample lost inside a symbol (a ``tid`` of 0, for example) shifts the line's later tones until its last mark,
   where the framing check fills the rest. Tone numbers are implicit, so this cannot be seen earlier (framing_peer).
 * The write-ahead limit must use the release count of the previous cycle, or a write meets the read of the same

@@ -44,7 +44,7 @@ def interleave(lines):
 
 
 def corrupt(beats, positions, first_symbol):
-    """Misplaced tlast, truncated symbol and symbol number change in one line's beats."""
+    """Misplaced tlast, truncated symbol, symbol number change and a wrong number on a tone-0 beat in one line's beats."""
     per_symbol = vpe.TONES if beats[0].line == 0 else vpe.TONES // 2
     tlast_at, mark_at, change_at = positions
 
@@ -57,6 +57,10 @@ def corrupt(beats, positions, first_symbol):
     changed = (first_symbol + 4) % 4
     for index in range(start + change_at, start + per_symbol):
         beats[index] = beats[index]._replace(user=changed << 1 | beats[index].user & 1)
+
+    # symbol 4 opens with a tone-0 beat whose number is one ahead, which reads as a lost symbol
+    start = 4 * per_symbol
+    beats[start] = beats[start]._replace(user=(first_symbol + 5) % 4 << 1 | 1)
 
     # symbol 3 starts in place of beat mark_at of symbol 2
     # The cut is made last so that the positions above still hold.
@@ -247,17 +251,17 @@ def main(cases=CASES):
     print("saturation: every limit, shift and tie reached")
 
     # framing on the local line
-    shift_register, coefficients, local, peers = random_case(3, 1, 5)
+    shift_register, coefficients, local, peers = random_case(3, 1, 6)
     local = corrupt(local, (200, 300, 100), 1)
-    _, errors = write_case(cases / "framing_local", 1, 5, shift_register, coefficients, local, interleave(peers))
+    _, errors = write_case(cases / "framing_local", 1, 6, shift_register, coefficients, local, interleave(peers))
     print("framing_local: errors {}".format(errors))
 
     # framing on peer line 2 and a tid of 0 on line 3
-    shift_register, coefficients, local, peers = random_case(4, 0, 5)
+    shift_register, coefficients, local, peers = random_case(4, 0, 6)
     peers[1] = corrupt(peers[1], (100, 150, 50), 0)
     bad = 4 * vpe.TONES // 2 + 20
     peers[2][bad] = peers[2][bad]._replace(line=0)
-    _, errors = write_case(cases / "framing_peer", 0, 5, shift_register, coefficients, local, interleave(peers))
+    _, errors = write_case(cases / "framing_peer", 0, 6, shift_register, coefficients, local, interleave(peers))
     print("framing_peer: errors {}".format(errors))
 
 

@@ -284,9 +284,10 @@ def test_saturation_check():
     assert make_cases.saturation_misses(releases, coefficients, 0x77777777) != []
 
 
-def framing_by_hand(seed, first_symbol, zeroed, shifted):
+def framing_by_hand(seed, first_symbol, zeroed, shifted, early):
     """Expected streams of a framing case from its clean samples, with the lost tones placed by hand."""
-    shift_register, coefficients, local, peers = make_cases.random_case(seed, first_symbol, 5)
+    count = 6
+    shift_register, coefficients, local, peers = make_cases.random_case(seed, first_symbol, count)
     streams = [vpe.local_items(local)] + [vpe.peer_items(beats, line) for line, beats in zip((1, 2, 3), peers)]
     words = [[item.data for item in items[vpe.TONES:]] for items in streams]
     for line, symbol, tone in shifted:
@@ -295,8 +296,15 @@ def framing_by_hand(seed, first_symbol, zeroed, shifted):
     for line, symbol, tone in zeroed:
         start = (symbol - 1) * vpe.TONES
         words[line][start + tone:start + vpe.TONES] = [0] * (vpe.TONES - tone)
+
+    # a tone-0 beat one symbol ahead: its symbol is filled, the beat opens the next one, and the rest of that is filled
+    for line, symbol, kept in early:
+        start = (symbol - 1) * vpe.TONES
+        opening = words[line][start:start + kept]
+        words[line][start:start + 2 * vpe.TONES] = [0] * vpe.TONES + opening + [0] * (vpe.TONES - kept)
+    positions = (count - 1) * vpe.TONES
     releases = [vpe.Release((first_symbol + 1 + p // vpe.TONES) % 4, p % vpe.TONES,
-                            [vpe.unpack_sample(words[line][p]) for line in range(4)]) for p in range(4 * vpe.TONES)]
+                            [vpe.unpack_sample(words[line][p]) for line in range(4)]) for p in range(positions)]
     results = vpe.precode(releases, coefficients, shift_register)
     return vpe.line_egress(results), vpe.fabric_egress(results)
 
@@ -322,15 +330,16 @@ def read_case(name):
             [fabric(value) for value in entries("expected_fabric.hex")])
 
 
-@pytest.mark.parametrize("name, seed, first_symbol, zeroed, shifted, errors", [
-    ("framing_local", 3, 1, [(0, 1, 200), (0, 2, 300), (0, 3, 100)], [], [3, 0, 0, 0]),
-    ("framing_peer", 4, 0, [(2, 1, 201), (2, 2, 300), (2, 3, 100), (3, 4, 509)], [(3, 4, 40)], [0, 0, 3, 1]),
+@pytest.mark.parametrize("name, seed, first_symbol, zeroed, shifted, early, errors", [
+    ("framing_local", 3, 1, [(0, 1, 200), (0, 2, 300), (0, 3, 100)], [], [(0, 4, 1)], [5, 0, 0, 0]),
+    ("framing_peer", 4, 0, [(2, 1, 201), (2, 2, 300), (2, 3, 100), (3, 4, 509)], [(3, 4, 40)], [(2, 4, 2)], [0, 0, 5, 1]),
 ])
-def test_framing_cases_by_hand(name, seed, first_symbol, zeroed, shifted, errors):
+def test_framing_cases_by_hand(name, seed, first_symbol, zeroed, shifted, early, errors):
     config, coefficients, local, fabric, expected_local, expected_fabric = read_case(name)
     assert vpe.run(local, fabric, coefficients, config[0]) == (expected_local, expected_fabric, errors)
-    assert framing_by_hand(seed, first_symbol, zeroed, shifted) == (expected_local, expected_fabric)
-    assert framing_by_hand(seed, first_symbol, zeroed[1:], shifted) != (expected_local, expected_fabric)
+    assert framing_by_hand(seed, first_symbol, zeroed, shifted, early) == (expected_local, expected_fabric)
+    assert framing_by_hand(seed, first_symbol, zeroed[1:], shifted, early) != (expected_local, expected_fabric)
+    assert framing_by_hand(seed, first_symbol, zeroed, shifted, []) != (expected_local, expected_fabric)
 
 
 def differing_files(first, second):

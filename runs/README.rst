@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is setup at the slow corner (ss, 1.60 V,
+100 C) with 5% derates, uncertainty and ideal clocks, worst over core_clk, axi_clk, fab_clk and scan_clk unless
+the record says otherwise. Area is standard-cell area without well taps.
+
+.. table:: Runs
+
+   ================= ==================== ========= ========= ========= ========== ======= =========== ===================
+   run               stage reached        WNS (ns)  TNS (ns)  hold (ns) overflow   DRC     area (um2)  record
+   ================= ==================== ========= ========= ========= ========== ======= =========== ===================
+   first_synthesis   synthesis            n/a       n/a       n/a       n/a        n/a     428,108     first_synthesis
+   placement_1       detailed placement   -2.15     -12.71    not read  not run    not run 542,259     placement_1
+   placement_2       detailed placement   0.00      0.00      not read  see record not run 539,313     placement_2
+   ================= ==================== ========= ========= ========= ========== ======= =========== ===================
+
+Hold was not read at placement because the clocks are still ideal there. No run has reached the clock tree,
+routing or a DRC deck yet.

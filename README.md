@@ -1,0 +1,66 @@
+# Chameleon-VPE
+
+Chameleon-VPE is the downstream vectoring precoder of one G.fast transceiver chip. It precodes 512 of the
+2,048 tones for four lines: for every tone it stores one symbol of samples from the local line and from three
+peer chips, reads the tone's 4 x 4 precoder matrix, forms y_k = x_k + sum of c_kj x_j in four precoder lanes,
+and sends the local result to the transmitter and the peers' results over the fabric with a CRC-32 per frame.
+It is one flat level, `vpe`, in sky130hd with ten 512 x 32 SRAMs, four clocks (core_clk 90 MHz, axi_clk
+45 MHz, fab_clk 62.5 MHz, scan_clk 25 MHz) and three modes (func, shift, capture), timed at ss, 1.60 V, 100 C.
+
+![placed design](runs/placement_2/placed.png)
+
+The placed design (run placement_2): stores in dark grey, lanes 0 and 1 (orange) and 2 and 3 (purple) in
+the spine, fabric ingress (blue) and egress (teal) in the east column, line ports on the west edge.
+
+## Status
+
+The design is not signed off. It has been synthesized at full size and placed on its designed floorplan.
+Clock trees, routing and GDS are not done yet, so the full `signoff` run has not been made, and every check
+that needs a routed layout is open.
+
+| target (specification) | limit | measured | run |
+|---|---|---|---|
+| throughput, cycles per symbol | 1,536 | 1,536 | bench workload |
+| latency, last sample to local result | 16 cycles | 14 cycles | bench latency |
+| setup at placement, core_clk (5% of the period) | -0.56 ns | FIGURE_CORE | placement_2 |
+| setup at placement, axi_clk / fab_clk / scan_clk | | FIGURE_OTHER | placement_2 |
+| starting utilization | 45% | FIGURE_UTIL | placement_2 |
+| outline aspect | 2:1 at most | FIGURE_ASPECT | placement_2 |
+| cells (synthesized) | 36,000 planned | FIGURE_CELLS | first_synthesis |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
+| coverage, lines and branches | 90% | 98.1%, 97.9% | signoff coverage |
+| setup and hold, every mode and corner | 0 ns | not measured | open |
+| insertion delay (core, axi 3.3 ns; fab 3.0 ns) | | not measured | open |
+| skew per domain | 0.6 ns | not measured | open |
+| static IR drop per rail | 3% | not measured | open |
+
+Figures come from commit COMMIT. The runs are recorded in runs/.
+
+Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
+models (fabric credit link, store pipeline); the full RTL; the self-checking testbench (12 runs, both goals
+met); mutants and coverage bars; per-mode constraints with every crossing bounded; synthesis, floorplan,
+power grid and placement; the four-state reset and clock-controller simulations.
+
+Open: scan stitching, clock trees, routing, GDS, the full sign-off run and everything it judges after layout
+(listed in signoff/pending), the insertion-delay and skew report, the scan shift simulation, and RTL freeze.
+The design has one level, so flat timing across a hierarchy does not apply.
+
+## Use
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, `signoff` on lock, design, bench, mutants and coverage, the flow through placement with its checks, and `signoff --early` on the placed design |
+| `make place` | synthesis, floorplan, power grid, global and detailed placement in build/vpe |
+| `make place-report`, `make place-congestion` | timing and area by unit, the layout picture, a trial global route |
+| `make checks` | the four-state reset simulation and the clock-controller netlist simulation |
+| `make model` | the Murphi models (outside CI) |
+
+Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
+OpenROAD and Yosys (read_slang), Verilator 5, Icarus Verilog 13, rumur and gcc, Python 3 with pytest, and the
+sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros. build/ holds every result and is not committed.
+
+## Documents
+
+doc/specification.rst is the specification with its floorplan, clocking and derived budgets.
+doc/interface.rst gives every port and register and the outcome wherever requests meet.
+doc/design_review.rst is the review table of the plan.
