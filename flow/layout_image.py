@@ -1,35 +1,79 @@
-import os
+import struct
+import sys
+import zlib
 
-import pya
+import odb
 
-# def_file and image_file come from klayout -rd
-platform = os.environ["PLATFORM_DIR"]
+# openroad -python -exit flow/layout_image.py DATABASE IMAGE [WIDTH]
+database, image = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 600
 
-options = pya.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = [f"{platform}/lef/sky130_fd_sc_hd.tlef", f"{platform}/lef/sky130_fd_sc_hd_merged.lef",
-                    *os.environ["ADDITIONAL_LEFS"].split()]
-lefdef.produce_cell_outlines = True
-lefdef.cell_outline_layer = "OUTLINE (200/0)"
-lefdef.read_lef_with_def = False
-options.lefdef_config = lefdef
+db = odb.dbDatabase.create()
+odb.read_db(db, database)
+block = db.getChip().getBlock()
+die = block.getDieArea()
+scale = width / (die.xMax() - die.xMin())
+height = int((die.yMax() - die.yMin()) * scale) + 1
 
-view = pya.LayoutView()
-view.load_layout(def_file, options, True)
-view.max_hier()
-view.set_config("text-visible", "false")
+# colours by unit
+UNIT_COLOURS = [
+    ("g_lane[0]", (230, 120, 40)),
+    ("g_lane[1]", (240, 170, 60)),
+    ("g_lane[2]", (200, 90, 150)),
+    ("g_lane[3]", (160, 80, 200)),
+    ("u_fabric_ingress", (40, 140, 220)),
+    ("u_fabric_egress", (40, 190, 170)),
+    ("u_sample_store", (220, 60, 60)),
+    ("u_coefficient_store", (120, 200, 80)),
+    ("u_read_capture", (250, 220, 70)),
+    ("u_register_file", (150, 150, 255)),
+    ("u_line_", (255, 120, 200)),
+]
+OTHER = (120, 120, 120)
+MACRO = (60, 60, 70)
+BACKGROUND = (255, 255, 255)
+CORE = (235, 235, 235)
 
-# outlines of cells and stores, the met5 straps and the pins
-layers = view.begin_layers()
-while not layers.at_end():
-    props = layers.current()
-    name = props.source
-    props.visible = name.startswith("OUTLINE") or name.startswith("met5 ") or "PIN" in name
-    if name.startswith("met5 "):
-        props.dither_pattern = 1
-        props.fill_color = 0x4060a0
-    view.set_layer_properties(layers, props)
-    layers.next()
+pixels = [[BACKGROUND] * width for _ in range(height)]
 
-view.zoom_fit()
-view.save_image(image_file, 1000, 1260)
+
+def paint(box, colour):
+    x0 = int((box.xMin() - die.xMin()) * scale)
+    x1 = max(x0 + 1, int((box.xMax() - die.xMin()) * scale))
+    y0 = int((box.yMin() - die.yMin()) * scale)
+    y1 = max(y0 + 1, int((box.yMax() - die.yMin()) * scale))
+    for y in range(max(0, y0), min(height, y1)):
+        row = pixels[height - 1 - y]
+        for x in range(max(0, x0), min(width, x1)):
+            row[x] = colour
+
+
+paint(block.getCoreArea(), CORE)
+
+# stores, then standard cells by unit (taps and fill left out)
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock():
+        paint(inst.getBBox(), MACRO)
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or "tapvpwrvgnd" in master.getName():
+        continue
+    name = inst.getName().replace("\\", "")
+    colour = next((colour for key, colour in UNIT_COLOURS if key in name), OTHER)
+    paint(inst.getBBox(), colour)
+
+# png
+raw = b"".join(b"\x00" + bytes(channel for pixel in row for channel in pixel) for row in pixels)
+
+
+def chunk(kind, data):
+    return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
+
+
+with open(image, "wb") as file:
+    file.write(b"\x89PNG\r\n\x1a\n")
+    file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+    file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+    file.write(chunk(b"IEND", b""))
+print(f"wrote {image}: {width} x {height}")

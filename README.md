@@ -22,11 +22,11 @@ that needs a routed layout is open.
 |---|---|---|---|
 | throughput, cycles per symbol | 1,536 | 1,536 | bench workload |
 | latency, last sample to local result | 16 cycles | 14 cycles | bench latency |
-| setup at placement, core_clk (5% of the period) | -0.56 ns | FIGURE_CORE | placement_2 |
-| setup at placement, axi_clk / fab_clk / scan_clk | | FIGURE_OTHER | placement_2 |
-| starting utilization | 45% | FIGURE_UTIL | placement_2 |
-| outline aspect | 2:1 at most | FIGURE_ASPECT | placement_2 |
-| cells (synthesized) | 36,000 planned | FIGURE_CELLS | first_synthesis |
+| setup at placement, core_clk (5% of the period) | -0.56 ns | +0.14 ns | placement_2 |
+| setup at placement, axi_clk / fab_clk / scan_clk | | +4.02 / +4.03 / +10.28 ns | placement_2 |
+| starting utilization | 45% | 45.1% | placement_2 |
+| outline aspect (die 1,657 x 2,350 um) | 2:1 at most | 1.42 | placement_2 |
+| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 50,514 | first_synthesis |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 98.1%, 97.9% | signoff coverage |
 | setup and hold, every mode and corner | 0 ns | not measured | open |
@@ -34,7 +34,8 @@ that needs a routed layout is open.
 | skew per domain | 0.6 ns | not measured | open |
 | static IR drop per rail | 3% | not measured | open |
 
-Figures come from commit COMMIT. The runs are recorded in runs/.
+Figures come from commit f40265c; placement_2 ran on the same RTL and flow scripts. The runs are recorded in
+runs/, and the placement slack is setup at the slow corner with ideal clocks.
 
 Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
 models (fabric credit link, store pipeline); the full RTL; the self-checking testbench (12 runs, both goals
