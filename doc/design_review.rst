@@ -81,7 +81,7 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - With all lanes at one crossing, about 320 wires pass beside row 3, half of its tracks before any lane net.
      - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
        global route sets its width.
-     - global-route congestion map
+     - global-route congestion map; still open, since the trial route of the current placement overflows
    * - The insertion estimate is low, and shift mode has no budget.
      - medium
      - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns

@@ -13,8 +13,9 @@ the record says otherwise. Area is standard-cell area without well taps.
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
    first_synthesis   synthesis            n/a       n/a       n/a       n/a        n/a     428,108     first_synthesis
    placement_1       detailed placement   -2.15     -12.71    not read  not run    not run 542,259     placement_1
-   placement_2       detailed placement   0.00      0.00      not read  see record not run 539,313     placement_2
+   placement_2       detailed placement   0.00      0.00      not read  65,208     not run 539,313     placement_2
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
-Hold was not read at placement because the clocks are still ideal there. No run has reached the clock tree,
+Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
+of the placed design (GCells, layer adjustment 0.2). No run has reached the clock tree,
 routing or a DRC deck yet.

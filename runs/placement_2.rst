@@ -40,9 +40,36 @@ area, the fabric ingress 25% and the fabric egress 18%. Utilization is 45.1% at 
 after repair. ``scripts/check_floorplan.py`` passes: outline, starting utilization, empty west margin, twelve soft
 blockages, store orientations, pin edges, routing layers and scan flops.
 
+Congestion
+==========
+
+A trial global route of this placement (``make place-congestion``, met1 to met4, the platform's layer adjustment
+of 0.2, clocks not yet built) does not converge. After 30 extra iterations it leaves 65,208 GCell overflows
+(``congestion.txt``), with met2 at 107% of its capacity while met3 and met4 stay under 60%. A first trial with the
+larger adjustments that speed up detailed routing (0.45, 0.35, 0.2 and 0.15) left 93,227.
+
+.. image:: placement_2/congestion.png
+   :width: 400
+
+The map draws the overflow that the router reports (its report holds the first 10,000 GCells of each
+direction) over the store footprints in grey. Of that sample, 86% lies over the stores, where met1 to met3 have no
+capacity, 5% in the spine, 5% in the gaps and under 2% each in the fabric column and the west margin. The nets that
+cross the stores are mostly the coefficient stores' port-0 access nets with the buffers that repair put on them
+(9,600 of the GCells), then lane nets (3,600) and the fabric egress (1,800). The router takes them across the stores
+because the vertical channels are full. The spine (150 um), the fabric column (120 um) and the west margin (20 um)
+are the only vertical routes past the five rows, and the spine and the fabric column run at 58% and 73% cell
+density at the start of placement while the gaps hold 5%. The outline keeps 45% overall only because the gaps
+and margins are nearly empty. The register file's access bus, fanned out to six stores whose port 0 faces the
+outer sides, adds long vertical runs that the plan did not count.
+
+So finding 9 of the design review (the spine sized by global route with no overflow) is not met by this
+floorplan. The next floorplan must give the vertical channels their routing and not only their cells: a wider
+spine at the cost of narrower gaps, a west margin that carries the access bus of the four west coefficient stores,
+and the read-back select placed per column so that one 32-bit bus returns. Detailed routing is not started until a
+global route shows no overflow.
+
 What was not checked
 ====================
 
-Hold is not read here, since the clocks are ideal. The congestion map comes from a trial global route of this
-placement (``make place-congestion``), described below. The clock tree, routing and sign-off have not been run on
-this placement.
+Hold is not read here, since the clocks are ideal. The clock tree, routing and sign-off have not been run on this
+placement.

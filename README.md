@@ -27,6 +27,7 @@ that needs a routed layout is open.
 | starting utilization | 45% | 45.1% | placement_2 |
 | outline aspect (die 1,657 x 2,350 um) | 2:1 at most | 1.42 | placement_2 |
 | cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 50,514 | first_synthesis |
+| trial global route overflow (spine sized by route) | 0 | 65,208 GCells | placement_2 |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 98.1%, 97.9% | signoff coverage |
 | setup and hold, every mode and corner | 0 ns | not measured | open |
@@ -42,7 +43,9 @@ models (fabric credit link, store pipeline); the full RTL; the self-checking tes
 met); mutants and coverage bars; per-mode constraints with every crossing bounded; synthesis, floorplan,
 power grid and placement; the four-state reset and clock-controller simulations.
 
-Open: scan stitching, clock trees, routing, GDS, the full sign-off run and everything it judges after layout
+Open: routability of the floorplan (the trial global route of placement_2 overflows, mostly across the stores,
+because the vertical channels are too narrow for the spine logic and the register file's access bus), scan
+stitching, clock trees, routing, GDS, the full sign-off run and everything it judges after layout
 (listed in signoff/pending), the insertion-delay and skew report, the scan shift simulation, and RTL freeze.
 The design has one level, so flat timing across a hierarchy does not apply.
 
