@@ -18,9 +18,11 @@ ORFS_WORK = $(BUILD_DIR)/orfs
 RESULTS = $(ORFS_WORK)/results/sky130hd/vpe/base
 LOGS = $(ORFS_WORK)/logs/sky130hd/vpe/base
 STAMPS = $(BUILD_DIR)/stamps
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) \
-	OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
+ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(OPENROAD) YOSYS_EXE=$(YOSYS)
+ORFS = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
+# stages after placement add their own settings
+ORFS_BACKEND = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
 
 # SRAM timing view
 # Run-time copy without the 0.04 ns input slew limit, which stops repair_design.
@@ -52,13 +54,20 @@ endef
 # them into set_max_delay and hold false paths on every path of a clock. Each stage
 # therefore reads the project's constraints in place of the copy the flow writes.
 SDC_SOURCE = echo "source $(SDC_FILE)" | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
+# From the clock tree on, port budgets count from the built tree.
+SDC_SOURCE_BUILT = printf 'set ::clock_tree_built 1\nsource $(SDC_FILE)\n' | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/synth.mk $(SRAM_LIB)
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py \
 	flow/scan_replace.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk
+SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
+CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS = $(STAMPS)/grt
+FINAL_INPUTS = $(STAMPS)/route
 
-.PHONY: synth floorplan place model ci-place place-report clean
+.PHONY: synth floorplan place model ci ci-place place-report place-congestion clean
 
 synth: $(SRAM_LIB)
 	$(call run_stage,synth,$(SYNTH_INPUTS),\
@@ -80,13 +89,51 @@ place: floorplan
 		cp $(RESULTS)/3_place.odb $(BUILD_DIR)/placed.odb && \
 		cp $(RESULTS)/3_place.sdc $(BUILD_DIR)/placed.sdc)
 
+.PHONY: scan cts grt route final
+
+# The chains are stitched on the placed design, and the tree step of the flow
+# reads the result under the name of the placed database.
+scan: place
+	$(call run_stage,scan,$(SCAN_INPUTS),\
+		rm -f $(RESULTS)/3_scan.odb && \
+		$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scan_stitch.tcl RUN_LOG_NAME_STEM=3_6_scan_stitch && \
+		test -f $(RESULTS)/3_scan.odb && \
+		cp $(RESULTS)/3_scan.odb $(RESULTS)/3_place.odb && \
+		cp $(RESULTS)/3_scan.odb $(BUILD_DIR)/scan.odb)
+
+cts: scan
+	$(call run_stage,cts,$(CTS_INPUTS),\
+		$(ORFS_BACKEND) do-cts && \
+		$(call SDC_SOURCE_BUILT,4_cts.sdc) && \
+		cp $(RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb)
+
+# Detailed routing starts only from a global route without overflow.
+grt: cts
+	$(call run_stage,grt,$(GRT_INPUTS),\
+		$(ORFS_BACKEND) do-5_1_grt && \
+		$(call SDC_SOURCE_BUILT,5_1_grt.sdc) && \
+		! grep -q 'GRT-0116\|GRT-0118' $(LOGS)/5_1_grt.log && \
+		cp $(RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt.odb)
+
+route: grt
+	$(call run_stage,route,$(ROUTE_INPUTS),\
+		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		cp $(RESULTS)/5_route.odb $(BUILD_DIR)/route.odb)
+
+final: route
+	$(call run_stage,final,$(FINAL_INPUTS),\
+		$(ORFS_BACKEND) do-finish do-gds && \
+		cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
+		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds)
+
 # timing, areas and the layout picture of the placed design
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	ADDITIONAL_LEFS=$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef QT_QPA_PLATFORM=offscreen \
-		klayout -z -rd def_file=$(BUILD_DIR)/placed.def -rd image_file=$(BUILD_DIR)/placed.png \
-		-r flow/layout_image.py
+	$(OPENROAD) -python -exit flow/layout_image.py $(BUILD_DIR)/placed.odb $(BUILD_DIR)/placed.png 600
+
+# trial global route of the placed design, for the congestion map
+place-congestion: place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_congestion.tcl RUN_LOG_NAME_STEM=place_congestion
 
 # The CI fails on an unconstrained endpoint, an SDC name that matches nothing, an
 # illegal macro or an unconnected supply, then holds the placed design to the floorplan.
@@ -104,3 +151,26 @@ model:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# the README's test command
+ci:
+	scripts/ci.sh
+
+# project checks that the sign-off command does not make
+CHECKS_DIR = $(BUILD_DIR)/checks
+
+.PHONY: checks check-reset-x check-controller
+
+check-reset-x: synth
+	python3 scripts/check_reset_x.py --netlist $(BUILD_DIR)/synth.v --work $(CHECKS_DIR)/reset_x
+
+check-controller: synth
+	python3 scripts/check_controller.py --netlist $(BUILD_DIR)/synth.v --work $(CHECKS_DIR)/controller
+
+# every check runs, and the target fails if any of them failed
+checks:
+	@status=0; \
+	for check in check-reset-x check-controller; do \
+		$(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
