@@ -65,6 +65,6 @@ sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros. build/ holds every resu
 
 ## Documents
 
-doc/specification.rst is the specification with its floorplan, clocking and derived budgets.
-doc/interface.rst gives every port and register and the outcome wherever requests meet.
-doc/design_review.rst is the review table of the plan.
+The documents are in doc/: the Chameleon-VPE specification, with its floorplan, clocking and derived budgets; the
+Chameleon-VPE interface, which gives every port and register and the outcome wherever requests meet; and the
+Chameleon-VPE design review, the table of the plan's review findings with their fixes and covering runs.
