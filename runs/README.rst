@@ -14,6 +14,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    first_synthesis   synthesis            n/a       n/a       n/a       n/a        n/a     428,108     first_synthesis
    placement_1       detailed placement   -2.15     -12.71    not read  not run    not run 542,259     placement_1
    placement_2       detailed placement   0.00      0.00      not read  65,208     not run 539,313     placement_2
+   routability_1     global route (trial) -0.60     -3.18     not read  54,282     not run not read    routability_1
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
