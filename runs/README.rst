@@ -15,8 +15,9 @@ the record says otherwise. Area is standard-cell area without well taps.
    placement_1       detailed placement   -2.15     -12.71    not read  not run    not run 542,259     placement_1
    placement_2       detailed placement   0.00      0.00      not read  65,208     not run 539,313     placement_2
    routability_1     global route (trial) -0.60     -3.18     not read  54,282     not run not read    routability_1
+   cts_1             clock tree           -18.70    -2,546    0.00      not run    not run 635,000     cts_1
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
-of the placed design (GCells, layer adjustment 0.2). No run has reached the clock tree,
+of the placed design (GCells, layer adjustment 0.2). cts_1 reads hold at the fast corner after the tree. No run has reached
 routing or a DRC deck yet.

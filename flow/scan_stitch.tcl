@@ -1,0 +1,292 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(BUILD_DIR)/placed.odb
+read_sdc $::env(SDC_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set chain_count 8
+set root_domains {
+  u_core_clock_controller/u_mux/u_cell core
+  u_fab_clock_controller/u_mux/u_cell fab
+  u_axi_test_mux/u_cell axi
+}
+
+# The clock domain of a register, found by walking its clock net back through
+# buffers, inverters and clock gates to a root mux. A register that reaches a
+# port first runs on a raw functional clock and stays out of the chains.
+proc clock_domain {iterm} {
+  global root_domains
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return port
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if { [dict exists $root_domains $name] } {
+      return [dict get $root_domains $name]
+    }
+    set next "NULL"
+    foreach pin_name {CLK A} {
+      set input [$inst findITerm $pin_name]
+      if { $input != "NULL" } {
+        set next $input
+        break
+      }
+    }
+    if { $next == "NULL" } {
+      utl::error FLW 910 "clock of [$iterm getInst] stops at $name"
+    }
+    set net [$next getNet]
+  }
+  return none
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# scan registers by domain
+set domains {core {} fab {} axi {}}
+set left_out 0
+foreach inst [$block getInsts] {
+  if { [$inst findITerm SCD] == "NULL" || [$inst findITerm SCE] == "NULL" } {
+    continue
+  }
+  set domain [clock_domain [$inst findITerm CLK]]
+  if { ![dict exists $domains $domain] } {
+    incr left_out
+    continue
+  }
+  dict lappend domains $domain $inst
+}
+utl::info FLW 911 "scan registers: core [llength [dict get $domains core]],\
+ fab [llength [dict get $domains fab]], axi [llength [dict get $domains axi]],\
+ $left_out on raw functional clocks left out"
+
+# Each synchronizer's first stage goes into its chain right before its second
+# stage, whose functional input it already drives, so the first stage never feeds
+# another register or a scan output.
+proc scan_units {insts} {
+  set second_stages {}
+  set units {}
+  foreach inst $insts {
+    if { ![regexp {_sync/stage\\?\[} [$inst getName]] } {
+      continue
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set second [[lindex $loads 0] getInst]
+    if { [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] != "D" } {
+      # the reset synchronizer's second stage, which drives the domain's clears
+      set driver [[[$inst findITerm D] getNet] getFirstOutput]
+      if { $driver != "NULL" && [regexp {_sync/stage\\?\[} [[$driver getInst] getName]] } {
+        continue
+      }
+      utl::error FLW 912 "[$inst getName] does not feed exactly one register"
+    }
+    dict set second_stages [$second getName] $inst
+  }
+  foreach inst $insts {
+    set name [$inst getName]
+    if { [dict exists $second_stages $name] } {
+      lappend units [list [dict get $second_stages $name] $inst]
+    } elseif { [lsearch -exact [dict values $second_stages] $inst] < 0 } {
+      lappend units [list $inst]
+    }
+  }
+  return $units
+}
+
+# chains per domain
+# The eight chains are shared out so that the longest chain is shortest.
+set sizes {}
+foreach domain {core fab axi} {
+  dict set sizes $domain [llength [dict get $domains $domain]]
+}
+set best {}
+for {set fab 1} {$fab <= $chain_count - 2} {incr fab} {
+  for {set axi 1} {$axi <= $chain_count - 1 - $fab} {incr axi} {
+    set core [expr {$chain_count - $fab - $axi}]
+    set longest 0
+    foreach {domain count} [list core $core fab $fab axi $axi] {
+      set longest [expr {max($longest, ($count + [dict get $sizes $domain] - 1) / $count)}]
+    }
+    if { $best == {} || $longest < [lindex $best 0] } {
+      set best [list $longest $core $fab $axi]
+    }
+  }
+}
+lassign $best longest core_chains fab_chains axi_chains
+
+# Order units along a chain: split the domain into stripes of equal register
+# count by x, and within a stripe go north along its west half and back south
+# along its east half in bands of a few rows, so both chain ends lie at the
+# south edge beside the scan pins.
+set band_height 20.0
+proc snake {units direction} {
+  global band_height
+  set keyed {}
+  foreach unit $units {
+    lassign [location [lindex $unit 0]] x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $unit]
+  }
+  set order [expr {$direction == "north" ? "-increasing" : "-decreasing"}]
+  set result {}
+  foreach entry [lsort -integer $order -index 0 [lsort -real -index 1 $keyed]] {
+    lappend result [lindex $entry 2]
+  }
+
+  # Registers behind one clock gate stay together, in the order of their
+  # first appearance, so that shift paths cross between leaves of the tree
+  # only where a group ends.
+  set first {}
+  set grouped {}
+  set index 0
+  foreach unit $result {
+    set group [[[[lindex $unit 0] findITerm CLK] getNet] getName]
+    if { ![dict exists $first $group] } {
+      dict set first $group $index
+    }
+    lappend grouped [list [dict get $first $group] $unit]
+    incr index
+  }
+  set result {}
+  foreach entry [lsort -integer -index 0 $grouped] {
+    lappend result [lindex $entry 1]
+  }
+  return $result
+}
+
+proc split_by_x {units parts} {
+  set keyed {}
+  foreach unit $units {
+    lappend keyed [list [lindex [location [lindex $unit 0]] 0] $unit]
+  }
+  set total 0
+  foreach unit $units {
+    incr total [llength $unit]
+  }
+  set groups {}
+  set group {}
+  set taken 0
+  foreach entry [lsort -real -index 0 $keyed] {
+    set unit [lindex $entry 1]
+    lappend group $unit
+    incr taken [llength $unit]
+    if { [llength $groups] < $parts - 1 && $taken >= $total * ([llength $groups] + 1) / $parts } {
+      lappend groups $group
+      set group {}
+    }
+  }
+  lappend groups $group
+  return $groups
+}
+
+set chains {}
+foreach {domain count} [list core $core_chains fab $fab_chains axi $axi_chains] {
+  foreach stripe [split_by_x [scan_units [dict get $domains $domain]] $count] {
+    lassign [split_by_x $stripe 2] west east
+    set registers {}
+    foreach unit [concat [snake $west north] [snake $east south]] {
+      lappend registers {*}$unit
+    }
+    lappend chains [list $domain $registers]
+  }
+}
+
+# scan enable
+# Every scan register takes the enable behind the port buffer, and
+# repair_design below builds its tree.
+set scan_en_net [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_en_net getITerms] {
+  set driver [$iterm getInst]
+  if { [$iterm isInputSignal] && [string match *buf* [[$driver getMaster] getName]] } {
+    set scan_en_net [[$driver findITerm X] getNet]
+  }
+}
+foreach {domain registers} [concat {*}$chains] {
+  foreach inst $registers {
+    [$inst findITerm SCE] connect $scan_en_net
+  }
+}
+
+# port buffers
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+proc port_buffer {name port_net} {
+  global block buffer_master
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set bbox [[$block findBTerm $name] getBBox]
+  $buffer setLocation [$bbox xMin] [expr {[$bbox yMax] + 2000}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm VPWR] connect [$block findNet VDD]
+  [$buffer findITerm VPB] connect [$block findNet VDD]
+  [$buffer findITerm VGND] connect [$block findNet VSS]
+  [$buffer findITerm VNB] connect [$block findNet VSS]
+  return $buffer
+}
+
+# chains
+set report [open $::env(BUILD_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-6s %8s  %s" chain domain length "first and last register"]
+set index 0
+foreach chain $chains {
+  lassign $chain domain registers
+  set scan_in_name "scan_in\[$index\]"
+  set scan_out_name "scan_out\[$index\]"
+
+  set buffer [port_buffer $scan_in_name [[$block findBTerm $scan_in_name] getNet]]
+  [$buffer findITerm A] connect [[$block findBTerm $scan_in_name] getNet]
+  set net [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
+  [$buffer findITerm X] connect $net
+
+  foreach inst $registers {
+    [$inst findITerm SCD] connect $net
+    set q [$inst findITerm Q]
+    set net [$q getNet]
+    if { $net == "NULL" } {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $q connect $net
+    }
+  }
+
+  # The RTL ties scan_out low. The tie cell goes, and the last register drives
+  # the port through its buffer.
+  set out_net [[$block findBTerm $scan_out_name] getNet]
+  foreach iterm [$out_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if { [[$tie findITerm HI] getNet] == "NULL" && [[$tie findITerm LO] getNet] == "NULL" } {
+      odb::dbInst_destroy $tie
+    }
+  }
+  set buffer [port_buffer $scan_out_name $out_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out_net
+
+  puts $report [format "%-6d %-6s %8d  %s %s" $index $domain [llength $registers] \
+    [[lindex $registers 0] getName] [[lindex $registers end] getName]]
+  incr index
+}
+close $report
+utl::info FLW 913 "$index chains, longest $longest registers"
+
+# buffering and legalization
+estimate_parasitics -placement
+repair_design_helper
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+
+write_db $::env(RESULTS_DIR)/3_scan.odb
