@@ -2,7 +2,8 @@
 CTS 1
 =====
 
-The first pass of scan stitching and the clock tree, on a placement of the same RTL with the fabric column widened
+The first pass of scan stitching and the clock tree, on a placement of the RTL as it stood before the local output
+marks were reset (a change that does not touch the clocks), with the fabric column widened
 to 188 um by the floorplan's unit-area option (``FLOORPLAN_ARGS="--unit-area u_fabric_ingress=199300"``), because
 the 120 um column could not be legalized after the tree. It ran ``make scan cts`` in a build folder of its own.
 Global routing was started and stopped while it was still clearing overflow, so nothing here is routed.

@@ -14,9 +14,10 @@ the spine, fabric ingress (blue) and egress (teal) in the east column, line port
 
 ## Status
 
-The design is not signed off. It has been synthesized at full size and placed on its designed floorplan.
-Clock trees, routing and GDS are not done yet, so the full `signoff` run has not been made, and every check
-that needs a routed layout is open.
+The design is not signed off. It has been synthesized at full size and placed on its designed floorplan, where
+every clock meets timing. A first pass of scan stitching and a stock clock tree has run (cts_1) and misses the
+insertion limits, and the placed design does not yet route globally. Routing and GDS are not done, so the full
+`signoff` run has not been made, and every check that needs a routed layout is open.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -31,12 +32,13 @@ that needs a routed layout is open.
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 98.1%, 97.9% | signoff coverage |
 | setup and hold, every mode and corner | 0 ns | not measured | open |
-| insertion delay (core, axi 3.3 ns; fab 3.0 ns) | | not measured | open |
-| skew per domain | 0.6 ns | not measured | open |
+| insertion delay, latest sink at ss (core, axi 3.3 ns; fab 3.0 ns) | | core 7.75, axi 7.94, fab 5.12 ns (first stock tree, not met) | cts_1 |
+| skew per domain | 0.6 ns | core 1.39, axi 0.16, fab 0.74 ns (not met) | cts_1 |
 | static IR drop per rail | 3% | not measured | open |
 
-Figures come from commit f40265c; placement_2 ran on the same RTL and flow scripts. The runs are recorded in
-runs/, and the placement slack is setup at the slow corner with ideal clocks.
+Figures come from commit f40265c, on whose RTL and flow placement_2 ran. cts_1 ran the scripts of commit 8fe92a8
+on the RTL of commit 9c05ff2 (before the m_line marks were reset) with a fabric column widened to 188 um. The runs
+are recorded in runs/, and the placement slack is setup at the slow corner with ideal clocks.
 
 Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
 models (fabric credit link, store pipeline); the full RTL; the self-checking testbench (12 runs, both goals
@@ -44,8 +46,9 @@ met); mutants and coverage bars; per-mode constraints with every crossing bounde
 power grid and placement; the four-state reset and clock-controller simulations.
 
 Open: routability of the floorplan (the trial global route of placement_2 overflows, mostly across the stores,
-because the vertical channels are too narrow for the spine logic and the register file's access bus), scan
-stitching, clock trees, routing, GDS, the full sign-off run and everything it judges after layout
+because the spine and the margins lack vertical tracks for the lanes' own wiring and the coefficient stores'
+access buses; runs routability_1), designed clock trunks (the stock tree of cts_1 is more than twice the
+insertion limit), routing, GDS, the full sign-off run and everything it judges after layout
 (listed in signoff/pending), the insertion-delay and skew report, the scan shift simulation, and RTL freeze.
 The design has one level, so flat timing across a hierarchy does not apply.
 
@@ -57,6 +60,7 @@ The design has one level, so flat timing across a hierarchy does not apply.
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in build/vpe |
 | `make place-report`, `make place-congestion` | timing and area by unit, the layout picture, a trial global route |
 | `make checks` | the four-state reset simulation and the clock-controller netlist simulation |
+| `make scan`, `make cts` | scan stitching and the clock tree (first pass; `grt`, `route` and `final` are written but have not run) |
 | `make model` | the Murphi models (outside CI) |
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
