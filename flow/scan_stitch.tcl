@@ -51,21 +51,38 @@ proc location {inst} {
 
 # scan registers by domain
 set domains {core {} fab {} axi {}}
-set left_out 0
+set left_out {}
 foreach inst [$block getInsts] {
   if { [$inst findITerm SCD] == "NULL" || [$inst findITerm SCE] == "NULL" } {
     continue
   }
   set domain [clock_domain [$inst findITerm CLK]]
   if { ![dict exists $domains $domain] } {
-    incr left_out
+    lappend left_out $inst
     continue
   }
   dict lappend domains $domain $inst
 }
 utl::info FLW 911 "scan registers: core [llength [dict get $domains core]],\
  fab [llength [dict get $domains fab]], axi [llength [dict get $domains axi]],\
- $left_out on raw functional clocks left out"
+ [llength $left_out] on raw functional clocks left out"
+
+# loads of a net, seen through the buffers that placement repair inserts
+proc register_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [string match *__buf_* [[$inst getMaster] getName]] } {
+      lappend loads {*}[register_loads [[$inst findITerm X] getNet]]
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
 
 # Each synchronizer's first stage goes into its chain right before its second
 # stage, whose functional input it already drives, so the first stage never feeds
@@ -77,12 +94,7 @@ proc scan_units {insts} {
     if { ![regexp {_sync/stage\\?\[} [$inst getName]] } {
       continue
     }
-    set loads {}
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
-      }
-    }
+    set loads [register_loads [[$inst findITerm Q] getNet]]
     set second [[lindex $loads 0] getInst]
     if { [llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] != "D" } {
       # the reset synchronizer's second stage, which drives the domain's clears
@@ -218,6 +230,25 @@ foreach {domain registers} [concat {*}$chains] {
     [$inst findITerm SCE] connect $scan_en_net
   }
 }
+
+# registers outside the chains
+# The controllers' own registers stay out of the chains. Their scan enable and
+# scan input are tied low by a tie cell beside each, so they always take D.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+foreach inst $left_out {
+  set tie [odb::dbInst_create $block $tie_master [$inst getName]_scan_tie]
+  lassign [$inst getLocation] x y
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  foreach {pin net_name} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+    [$tie findITerm $pin] connect [$block findNet $net_name]
+  }
+  set low [odb::dbNet_create $block [$inst getName]_scan_low]
+  [$tie findITerm LO] connect $low
+  [$inst findITerm SCE] connect $low
+  [$inst findITerm SCD] connect $low
+}
+utl::info FLW 914 "[llength $left_out] registers outside the chains with scan enable and input tied low"
 
 # port buffers
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
