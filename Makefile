@@ -159,13 +159,31 @@ ci:
 # project checks that the sign-off command does not make
 CHECKS_DIR = $(BUILD_DIR)/checks
 
-.PHONY: checks check-reset-x check-controller
+.PHONY: checks check-reset-x check-controller check-insertion check-scan-shift
 
 check-reset-x: synth
 	python3 scripts/check_reset_x.py --netlist $(BUILD_DIR)/synth.v --work $(CHECKS_DIR)/reset_x
 
 check-controller: synth
 	python3 scripts/check_controller.py --netlist $(BUILD_DIR)/synth.v --work $(CHECKS_DIR)/controller
+
+# Insertion delay and skew need a built tree, so this check reads a database of
+# the clock-tree stage or later and is not part of the checks below. Extracted
+# parasitics are given as CORNER=FILE, or as a folder of CORNER.spef files.
+INSERTION_ODB ?= $(BUILD_DIR)/final.odb
+INSERTION_SPEF ?=
+
+check-insertion: $(SRAM_LIB)
+	python3 scripts/check_insertion.py --odb $(INSERTION_ODB) $(addprefix --spef ,$(INSERTION_SPEF)) \
+		--sram-lib $(SRAM_LIB) --work $(CHECKS_DIR)/insertion
+
+# The scan shift simulation reads the routed database, and SCAN_SHIFT_ODB points
+# it at another, such as build/vpe/scan.odb before routing. No stitched database
+# exists in the flow through placement, so it is not part of the checks below.
+SCAN_SHIFT_ODB ?= $(BUILD_DIR)/final.odb
+
+check-scan-shift:
+	python3 scripts/check_scan_shift.py --odb $(SCAN_SHIFT_ODB) --work $(CHECKS_DIR)/scan_shift
 
 # every check runs, and the target fails if any of them failed
 checks:
