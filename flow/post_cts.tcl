@@ -1,4 +1,6 @@
 source $::env(FLOW_DIR)/clock_report.tcl
+rename ::detailed_placement {}
+rename ::clock_tree_detailed_placement ::detailed_placement
 
 # macro clock pins
 # Each store clock pin joins the leaf net of the nearest tree buffer below its
@@ -65,44 +67,133 @@ foreach entry $::store_clock_pins {
   utl::info FLW 921 "$inst_name/$pin_name on [[[$leaf findITerm X] getNet] getName] at [expr {$distance / 1000.0}] um"
 }
 
-# register tree balance
-# Paths between core_clk and axi_clk are timed as synchronous, but the core
-# tree is deeper by its controller's gate and the tree builder's delay
-# buffers. Delay buffers at the register tree's root make up the difference.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_figures $::env(REPORTS_DIR)/4_clock_tree_first.rpt
-proc slow_mean_latency {clock pins} {
-  # arrivals are updated only by a timing query
+
+# tap balance
+# The taps lie up to 2 mm apart along the trunks, and gated registers sit a
+# clock gate deeper than the rest. Delay cells ahead of each early tap bring
+# its earliest register to within 0.5 ns of the latest register of its
+# domain at the slow corner, without passing that one. axi_clk taps follow
+# the core_clk mean, since paths between the two are timed as synchronous.
+proc tap_of {iterm} {
+  set net [$iterm getNet]
+  while { $net != "NULL" } {
+    if { [dict exists $::clock_tap_domains [$net getName]] } {
+      return [$net getName]
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if { $input == "NULL" } {
+      set input [$inst findITerm CLK]
+    }
+    if { $input == "NULL" } {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# {tap {count min mean max}} in ns at the slow corner
+proc tap_latencies {} {
+  set pins [get_pins -hierarchical */u_macro/clk*]
+  foreach pin [sta::all_registers -clock_pins] {
+    lappend pins $pin
+  }
   sta::worst_slack_cmd max
-  set total 0.0
-  set count 0
+  set values {}
   foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    set arrivals [::clock_arrival::at_vertex $vertex [::clock_arrival::active_edge $vertex]]
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
+    if { $tap == "" } {
+      continue
+    }
+    set clock [dict get $::clock_tap_domains $tap]_clk
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if { [dict exists $arrivals $clock slow] } {
-      set total [expr {$total + [dict get $arrivals $clock slow]}]
-      incr count
+      dict lappend values $tap [expr {[dict get $arrivals $clock slow] * 1e9}]
     }
   }
-  return [expr {$total / $count}]
+  return [dict map {tap times} $values {
+    list [llength $times] [tcl::mathfunc::min {*}$times] \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::max {*}$times]
+  }]
 }
-set core_latency [dict get [lindex [::clock_arrival::measure core_clk] 2] slow]
-set axi_pins [dict keys [lindex [::clock_arrival::measure axi_clk] 1]]
 
-set root_cell [$block findInst u_axi_test_mux/u_cell]
-set delay_count 0
-while { $core_latency - [slow_mean_latency axi_clk $axi_pins] > 0.2e-9 && $delay_count < 16 } {
-  lassign [$root_cell getLocation] x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net [get_nets [[[$root_cell findITerm X] getNet] getName]] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name axi_root_delay_$delay_count -net_name axi_root_delay_$delay_count
-  estimate_parasitics -placement
-  incr delay_count
+# delays at the slow corner, measured ahead of a tap
+set delay_cells {
+  0.86 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.47 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.17 sky130_fd_sc_hd__clkbuf_2
 }
-utl::info FLW 923 "$delay_count delay buffers at the register tree root, core_clk\
- [format %.3f [expr {$core_latency * 1e9}]] ns, axi_clk\
- [format %.3f [expr {[slow_mean_latency axi_clk $axi_pins] * 1e9}]] ns at the slow corner"
+set latencies [tap_latencies]
+set latest {}
+dict for {tap figures} $latencies {
+  set domain [dict get $::clock_tap_domains $tap]
+  set group [expr {$domain == "fab" ? "fab" : "core"}]
+  set high [lindex $figures 3]
+  if { ![dict exists $latest $group] || $high > [dict get $latest $group] } {
+    dict set latest $group $high
+  }
+}
+set added 0
+for {set round 0} {$round < 6} {incr round} {
+  set core_total 0.0
+  set core_count 0
+  dict for {tap figures} $latencies {
+    if { [dict get $::clock_tap_domains $tap] == "core" } {
+      lassign $figures count low mean high
+      set core_total [expr {$core_total + $count * $mean}]
+      incr core_count $count
+    }
+  }
+  set changed 0
+  dict for {tap figures} $latencies {
+    lassign $figures count low mean high
+    set domain [dict get $::clock_tap_domains $tap]
+    set limit [dict get $latest [expr {$domain == "fab" ? "fab" : "core"}]]
+    if { $domain == "axi" } {
+      set wanted [expr {$core_total / $core_count - $mean}]
+    } else {
+      set wanted [expr {$limit - 0.5 - $low}]
+    }
+    set shortfall [expr {min($wanted, $limit - $high)}]
+    foreach {delay cell} $delay_cells {
+      if { $shortfall > $delay } {
+        set inst [$block findInst $tap]
+        unset_dont_touch [get_cells $tap]
+        set input [$inst findITerm A]
+        lassign [$inst getLocation] x y
+        set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${tap}_delay_$round]
+        $delay_inst setLocation $x $y
+        $delay_inst setPlacementStatus PLACED
+        [$delay_inst findITerm A] connect [$input getNet]
+        set output [odb::dbNet_create $block ${tap}_delay_$round]
+        $output setSigType CLOCK
+        [$delay_inst findITerm X] connect $output
+        $input disconnect
+        $input connect $output
+        set_dont_touch [get_cells $tap]
+        incr changed
+        break
+      }
+    }
+  }
+  utl::info FLW 925 "tap balance round $round: $changed delay cells, latest register\
+ [join [lmap {group value} $latest {format "%s %.3f ns" $group $value}] {, }]"
+  if { $changed == 0 } {
+    break
+  }
+  incr added $changed
+  estimate_parasitics -placement
+  set latencies [tap_latencies]
+}
+utl::info FLW 923 "$added delay cells ahead of [dict size $latencies] taps"
 
 # timing repair against the built tree
 # Port budgets count from the tree's mean arrival, so the constraints are read
