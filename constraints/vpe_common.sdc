@@ -7,9 +7,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # The SRAM's address and mask pins carry a 0.04 ns limit that lies below any
-# cell's output slew. The design is held to 0.5 ns instead, the limit that
-# the SRAM's view gives its other inputs.
-set_max_transition 0.5 [current_design]
+# cell's output slew. The design is held to 1.5 ns, the cell library's own
+# limit at the slow corner, and these pins to that figure. The flow's copy of
+# the SRAM view holds them to 0.5 ns, the limit it gives the other inputs.
+set_max_transition 1.5 [current_design]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]

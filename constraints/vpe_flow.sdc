@@ -31,9 +31,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # The SRAM's address and mask pins carry a 0.04 ns limit that lies below any
-# cell's output slew. The design is held to 0.5 ns instead, the limit that
-# the SRAM's view gives its other inputs.
-set_max_transition 0.5 [current_design]
+# cell's output slew. The design is held to 1.5 ns, the cell library's own
+# limit at the slow corner, and these pins to that figure. The flow's copy of
+# the SRAM view holds them to 0.5 ns, the limit it gives the other inputs.
+set_max_transition 1.5 [current_design]
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -129,3 +130,13 @@ set status_sync [get_cells u_register_file*u_status_sync*stage*]
 set_max_delay 11.111 -ignore_clock_latency -from [get_clocks fab_clk] -to $status_sync
 # The register clock has no phase relation to fab_clk, so no hold check applies.
 set_false_path -hold -from [get_clocks fab_clk] -to $status_sync
+
+# scan_clk across domains
+# With scan_en free, scan_clk also times the functional inputs of the crossing
+# registers from the other domain's registers. In shift those inputs are not
+# selected, and in capture the two domains are not captured across, so the
+# flow adds no hold buffers on them. Their scan inputs keep the hold check.
+set crossing_inputs [get_pins -of_objects [concat $ingress_write_sync $ingress_read_sync \
+  $ingress_read_register $egress_write_sync $egress_read_sync $egress_read_register $status_sync] \
+  -filter "direction == input && name == D"]
+set_false_path -hold -from [get_clocks scan_clk] -to $crossing_inputs
