@@ -57,10 +57,20 @@ SDC_SOURCE = echo "source $(SDC_FILE)" | tee $(addprefix $(RESULTS)/,$(1)) > /de
 # From the clock tree on, port budgets count from the built tree.
 SDC_SOURCE_BUILT = printf 'set ::clock_tree_built 1\nsource $(SDC_FILE)\n' | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
 
-SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/synth.mk $(SRAM_LIB)
+# SRAM abstract
+# Run-time copy with a gate area on every input pin. The kit's LEF has no
+# antenna values, so without them the router's repair cannot see the gates
+# behind the store pins.
+SRAM_LEF = $(BUILD_DIR)/lef/$(SRAM).lef
+
+$(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+	mkdir -p $(dir $@)
+	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/synth.mk $(SRAM_LIB) $(SRAM_LEF)
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py \
 	flow/scan_replace.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl
 SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl
@@ -69,7 +79,7 @@ FINAL_INPUTS = $(STAMPS)/route
 
 .PHONY: synth floorplan place model ci ci-place place-report place-congestion clean
 
-synth: $(SRAM_LIB)
+synth: $(SRAM_LIB) $(SRAM_LEF)
 	$(call run_stage,synth,$(SYNTH_INPUTS),\
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 		$(call SDC_SOURCE,1_synth.sdc) && \

@@ -18,3 +18,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # The stock metrics run report_checks -from inputs that select the clock ahead
 # of the port budgets' reference pins, which does not end.
 export SKIP_REPORT_METRICS = 1
+
+# metal fill
+# The kit's density rules need fill on met1 to met5 after routing.
+export USE_FILL = 1

@@ -16,7 +16,8 @@ export SDC_FILE ?= $(PROJECT_DIR)/constraints/vpe_flow.sdc
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export SRAM_MASTER = $(SRAM)
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+# run-time copy with antenna gate areas, made by the Makefile
+export ADDITIONAL_LEFS = $(BUILD_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
 # The macro has a typical view only. The run-time copy drops its 0.04 ns input
 # slew limit, which no net at the slow corner meets and which stops repair_design.
@@ -47,7 +48,11 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # placement
-export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
+# The target lies just above the starting utilization, so the placer spreads the
+# cells over the gaps and margins as well and not only over the spine and the
+# fabric column, whose vertical tracks every wire past the macro rows needs.
+export PLACE_DENSITY = 0.50
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS ?= 0
 # Port buffers drive the pin wires to the registers, so they are real buffers

@@ -14,14 +14,20 @@ DBU = 1000
 
 # outline targets
 TARGET_UTILIZATION = 0.45
-WEST_MARGIN = 20.0
 # one row between core and die at the south and north, so the outer rails stay inside the die
 DIE_MARGIN_Y = ROW_HEIGHT
-SOUTH_MARGIN = 40.0
-NORTH_MARGIN = 40.0
-MINIMUM_GAP = 45.0
+SOUTH_MARGIN = 25.0
+NORTH_MARGIN = 25.0
+MINIMUM_GAP = 40.0
 MINIMUM_SPINE = 150.0
 MINIMUM_FABRIC = 120.0
+
+# Routing margins between the core and the west and east die edges hold no rows.
+# Every vertical wire must pass the five macro rows in the margins, the spine or
+# the fabric column. The west margin carries the west stores' port-0 wiring and the
+# line ports, the east margin the fabric pins and the east stores' port-0 ends.
+WEST_MARGIN = 100.0
+EAST_MARGIN = 80.0
 
 # Taps: one 0.46 x 2.72 um cell every 28 um of row (tapcell -distance 14, alternate rows offset).
 TAP_SHARE = (0.46 * 2.72) / (28.0 * 2.72)
@@ -30,9 +36,6 @@ TAP_SHARE = (0.46 * 2.72) / (28.0 * 2.72)
 # tracks beside them usable; other offsets overflowed in global route.
 TOP_EDGE_PITCH = 6.9
 TOP_EDGE_OFFSET = 0.8
-
-# soft blockage depth into each gap, from its mouth
-MOUTH_DEPTH = 50.0
 
 # pins
 WEST_PIN_PITCH = 1.36
@@ -69,6 +72,11 @@ STORE_PATH = re.compile(
 # pin groups by edge, in order along the edge
 WEST_PINS = ["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n", "m_line_"]
 EAST_PINS = ["s_fab_", "fab_clk", "fab_rst_n", "m_fab_"]
+# The fabric input pins face the peer stores' middle row, where the three
+# ingress FIFOs sit beside their stores' port 0. The output pins face row 5,
+# where the egress gathers lanes 2 and 3 from the north half of the spine.
+EAST_PIN_PITCH = 2.72
+EAST_PIN_BLOCKS = [(["s_fab_", "fab_clk", "fab_rst_n"], 3), (["m_fab_"], 5)]
 SOUTH_PINS = ["scan_clk", "test_mode", "scan_en", "scan_in", "scan_out", "s_axil_"]
 
 
@@ -224,9 +232,10 @@ def main():
     outline = derive_outline(areas, macro_size)
     core_x0 = snap(WEST_MARGIN, SITE_WIDTH, mode="up")
     core_y0 = DIE_MARGIN_Y
-    die = (0.0, 0.0, round(core_x0 + outline["core_width_um"], 3),
+    core_x1 = round(core_x0 + outline["core_width_um"], 3)
+    die = (0.0, 0.0, round(core_x1 + snap(EAST_MARGIN, SITE_WIDTH, mode="up"), 3),
            round(outline["core_height_um"] + 2 * DIE_MARGIN_Y, 3))
-    core = (core_x0, core_y0, die[2], round(die[3] - DIE_MARGIN_Y, 3))
+    core = (core_x0, core_y0, core_x1, round(die[3] - DIE_MARGIN_Y, 3))
     column_x, row_y = place_macros(outline, macro_size, core_x0, core_y0)
     width, height = macro_size
 
@@ -244,22 +253,9 @@ def main():
         placements.append({"instance": name, "column": column, "row": row, "orientation": orient,
                            "x": x, "y": y})
 
-    # soft blockages at the mouths of the gaps between rows
     spine_x0 = column_x["west"] + width
     spine_x1 = column_x["east"]
     fabric_x0 = column_x["east"] + width
-    mouths = []
-    for row in range(1, 5):
-        y0 = row_y[row] + height
-        y1 = row_y[row + 1]
-        mouths.append((spine_x0 - MOUTH_DEPTH, y0, spine_x0, y1))
-        mouths.append((spine_x1, y0, spine_x1 + MOUTH_DEPTH, y1))
-        mouths.append((fabric_x0 - MOUTH_DEPTH, y0, fabric_x0, y1))
-    macro_lines.append("")
-    macro_lines.append("set block [ord::get_db_block]")
-    for box in mouths:
-        coords = " ".join(str(int(round(v * DBU))) for v in box)
-        macro_lines.append(f"[odb::dbBlockage_create $block {coords}] setSoft")
 
     # west pins through the gap south of sample store 0 (row 3, west column)
     west_gap_center = (row_y[2] + height + row_y[3]) / 2
@@ -268,11 +264,13 @@ def main():
         start = west_gap_center - (count - 1) * WEST_PIN_PITCH / 2
         return [(0.0, start + i * WEST_PIN_PITCH) for i in range(count)]
 
-    # east pins spread along the fabric column
-    def east_positions(count):
-        low, high = core_y0 + SOUTH_MARGIN + 10, core[3] - NORTH_MARGIN - 10
-        step = (high - low) / max(count - 1, 1)
-        return [(die[2], low + i * step) for i in range(count)]
+    # east pins in two blocks, each centered on its macro row
+    def east_positions_at(row):
+        def positions(count):
+            center = row_y[row] + height / 2
+            start = snap(center - (count - 1) * EAST_PIN_PITCH / 2, EAST_PIN_PITCH)
+            return [(die[2], start + i * EAST_PIN_PITCH) for i in range(count)]
+        return positions
 
     # south pins in the spine
     def south_positions(count):
@@ -282,11 +280,10 @@ def main():
 
     pin_script = []
     pin_sides = {}
-    for edge, groups, layer, positions in (
-        ("west", WEST_PINS, "met3", west_positions),
-        ("east", EAST_PINS, "met3", east_positions),
-        ("south", SOUTH_PINS, "met2", south_positions),
-    ):
+    edges = [("west", WEST_PINS, "met3", west_positions)]
+    edges += [("east", groups, "met3", east_positions_at(row)) for groups, row in EAST_PIN_BLOCKS]
+    edges += [("south", SOUTH_PINS, "met2", south_positions)]
+    for edge, groups, layer, positions in edges:
         placed, lines = pin_lines(ports, groups, edge, layer, positions)
         pin_script += lines
         for port in placed:
@@ -312,13 +309,13 @@ def main():
         "target_utilization": TARGET_UTILIZATION,
         "die": die,
         "core": core,
-        "west_margin": [die[0], die[1], core[0], die[3]],
+        "west_margin_um": round(core[0] - die[0], 3),
+        "east_margin_um": round(die[2] - core[2], 3),
         "spine": [spine_x0, core_y0, spine_x1, core[3]],
         "fabric_column": [fabric_x0, core_y0, core[2], core[3]],
         "macro_master": SRAM_MASTER,
         "macros": placements,
         "orientations": {column: sorted(set(rows.values())) for column, rows in ORIENTATIONS.items()},
-        "soft_blockages": [list(box) for box in mouths],
         "pin_edges": {"west": WEST_PINS, "east": EAST_PINS, "south": SOUTH_PINS},
         "pin_sides": pin_sides,
     })

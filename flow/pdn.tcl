@@ -15,13 +15,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # fed only from the west and east ends of the met5 straps, and may drop 54 mV.
 # A strap of width w and length L fed at both ends with its share I/n spread evenly
 # drops (I/n)(0.0285 L/w)/8 at its middle: 39 straps per rail, 3.2 um wide over
-# 1.86 mm, give 42/39 mA * 16.6 ohm / 8 = 2.2 mV, and the met4 straps (54.4 um
-# pitch) and met1 rails between them add under 1 mV. The rest of the budget is left
-# to the chip grid that feeds the block, and to the stores' own rings.
+# 1.85 mm, give 42/39 mA * 16.6 ohm / 8 = 2.2 mV, and the met4 straps and met1
+# rails between them add about 1 mV. The rest of the budget is left to the chip
+# grid that feeds the block, and to the stores' own rings. The met4 straps stand
+# 108.8 um apart, because each one with its via stacks takes five to six of the
+# vertical tracks that the channels between the macro rows need for signals.
 set met5_width 3.2
 set met5_pitch 60.0
 set met4_width 1.6
-set met4_pitch 54.4
+set met4_pitch 108.8
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE

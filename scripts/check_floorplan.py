@@ -19,6 +19,8 @@ PIN_EDGES = [
 ]
 COLUMN_ORIENTATIONS = {"west": {"R0", "MX"}, "east": {"MY", "R180"}}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
+# macro top edges are snapped to this pitch, so a gap may grow by up to one step
+TOP_EDGE_PITCH = 6.9
 GRID_LAYERS = {"met1", "met4", "met5"}
 
 failures = []
@@ -114,28 +116,30 @@ def main():
         passed(f"starting utilization {starting:.1f}%")
     print(f"info: utilization after placement {utilization(block):.1f}%")
 
-    # routing-only west margin
+    # routing margins
     core = block.getCoreArea()
-    margin = microns(block, core.xMin() - die.xMin())
-    if abs(margin - plan["west_margin"][2]) > 0.01 or margin < 20.0:
-        fail(f"west margin is {margin:.2f} um, not the planned 20 um")
+    margins = {"west": microns(block, core.xMin() - die.xMin()), "east": microns(block, die.xMax() - core.xMax())}
+    for edge, margin in margins.items():
+        planned = plan[f"{edge}_margin_um"]
+        if abs(margin - planned) > 0.01:
+            fail(f"{edge} margin is {margin:.2f} um, not the planned {planned:.2f} um")
     intruders = [inst.getName() for inst in block.getInsts()
-                 if inst.isPlaced() and not inst.getMaster().isBlock() and inst.getBBox().xMin() < core.xMin()]
+                 if inst.isPlaced() and not inst.getMaster().isBlock()
+                 and (inst.getBBox().xMin() < core.xMin() or inst.getBBox().xMax() > core.xMax())]
     if intruders:
-        fail(f"{len(intruders)} cells in the west routing margin, first {intruders[0]}")
+        fail(f"{len(intruders)} cells in the routing margins, first {intruders[0]}")
     else:
-        passed(f"west margin {margin:.2f} um holds no cell")
+        passed(f"west and east margins of {margins['west']:.2f} and {margins['east']:.2f} um hold no cell")
 
-    # soft blockages at the gap mouths
-    dbu = block.getDbUnitsPerMicron()
-    soft = {(b.getBBox().xMin(), b.getBBox().yMin(), b.getBBox().xMax(), b.getBBox().yMax())
-            for b in block.getBlockages() if b.isSoft()}
-    missing = [box for box in plan["soft_blockages"]
-               if tuple(int(round(v * dbu)) for v in box) not in soft]
-    if not plan["soft_blockages"] or missing:
-        fail(f"{len(missing)} of {len(plan['soft_blockages'])} soft blockages at the gap mouths are missing")
+    # gaps between macro rows
+    rows = sorted({inst.getBBox().yMin() for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER})
+    height = max(inst.getBBox().yMax() - inst.getBBox().yMin()
+                 for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER) if rows else 0
+    gaps = [microns(block, upper - lower - height) for lower, upper in zip(rows, rows[1:])]
+    if len(gaps) != 4 or min(gaps) < plan["gap_um"] - 0.01 or max(gaps) > plan["gap_um"] + TOP_EDGE_PITCH:
+        fail(f"gaps between macro rows are {', '.join(f'{gap:.2f}' for gap in gaps)} um, planned {plan['gap_um']} um")
     else:
-        passed(f"{len(plan['soft_blockages'])} soft blockages at the gap mouths")
+        passed(f"gaps between macro rows {min(gaps):.2f} to {max(gaps):.2f} um")
 
     # macros and their orientation by column
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER]

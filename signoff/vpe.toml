@@ -10,8 +10,11 @@ synth = "build/vpe/synth.v"
 odb = "build/vpe/final.odb"
 gds = "build/vpe/final.gds"
 
+# The layout is made with a run-time copy of the store's abstract that gives each
+# input pin a gate area for antenna repair, written by the Makefile.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/vpe/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
@@ -46,7 +49,7 @@ output_ns = [0.0, 12.2]
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "The SRAM view limits these inputs to 0.04 ns, below the output slew of any kit cell. They are held to the SDC's 0.5 ns, the limit that the view gives the SRAM's other inputs."
+reason = "The SRAM view limits these inputs to 0.04 ns, below the output slew of any kit cell. Sign-off holds them to the SDC's 1.5 ns, the cell library's limit at the slow corner, and the flow repairs them to 0.5 ns, the limit that the view gives the SRAM's other inputs."
 
 [[crossing]]
 scheme = "synchroniser"
