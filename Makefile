@@ -202,3 +202,25 @@ checks:
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# The floorplan and scan targets, with the starting utilization, on the placed design.
+check-floorplan: place
+	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb \
+		$(BUILD_DIR)/floorplan/floorplan.json flow/config.mk
+
+# Sign-off from a clean checkout: every stage to the GDS, the sign-off command in
+# every mode and corner, then the project's own checks on the same layout, with
+# the parasitics that the sign-off run extracted. Every part runs, and the target
+# fails if any of them failed.
+SIGNOFF_OUT = build/signoff/vpe
+
+.PHONY: signoff check-floorplan
+signoff: final
+	@status=0; \
+	signoff run signoff/vpe.toml --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-insertion INSERTION_ODB=$(BUILD_DIR)/final.odb \
+		INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -1,9 +1,10 @@
 # routing resources
-# Lower adjustments on the upper layers leave the router room beside the ten
-# stores, and the higher one on met1 keeps pin access free. They are set here
+# Every wire past the macro rows needs the vertical tracks of the channels
+# beside them, where met2 carries most of the demand, so met1 and met2 keep the
+# platform's margin of 0.2 and met3 and met4 give up only 0.1. They are set here
 # and not in the floorplan, because the placer reads them too.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
