@@ -534,55 +534,59 @@ and 2, and of rows 3 and 4, face a shared gap, and row 5 reads into the north ma
                     at the west end of the gap beside sample store 0
    ================ ==================================================================================================
 
-The west pins enter through the gap beside sample store 0 and the south pins through the spine. The 150 east pins
-are spread along the east edge beside rows 2 to 4, where the fab-domain logic lies, so that the fab tree stays
-short (see Clock trees). About 130 signals run the length of the spine (128 bits of samples to the four lanes),
-beside the coefficient data of each lane pair, the register path to the coefficient stores and the read address.
-The spine offers about 3.3 vertical tracks per um of width on met2 and met4 together, so these signals need about
-40 um of it. Its width is confirmed by a global route with no overflow there, and soft blockages keep the placer
-out of the gap mouths.
+The west pins enter through the gap beside sample store 0 and the south pins through the spine. The east pins
+form two groups: the fabric inputs with ``fab_clk`` and ``fab_rst_n`` centred on row 3, beside the three ingress
+FIFOs and the port 0 of their stores, and the fabric outputs centred on row 5, where the egress gathers lanes 2
+and 3.
+
+No macro passes a signal on any layer, so every wire that connects two rows runs vertically in the west margin,
+the spine or the fabric column. At the midline of each macro row the placed design has 430 to
+760 such nets (run routability_2). The plan's figure of about 130 signals along the spine counts only the sample
+and coefficient buses. The lanes' own wiring, the coefficient stores' port-0 access and the fabric FIFOs add the
+rest. The spine and the fabric column hold logic and offer about 2.4 usable vertical tracks per um of width on
+met2 and met4 after the grid and the router's margin, less what their own cells use. The west margin lies outside
+the core and holds no rows. The gaps and the south and north margins hold logic too: the placer spreads the cells evenly over all free area, and no blockage keeps it out of
+the gap mouths.
 
 Outline and utilization
 -----------------------
 
-Starting utilization U is the standard-cell area A\ :sub:`cells` at the start of placement (scan flops in, before
-clock tree and repair) over the core area outside the macro footprints. With west margin m\ :sub:`w`, macro size
+Starting utilization U is the standard-cell area A\ :sub:`cells` at the start of placement (scan flops and well
+taps in, before clock tree and repair) over the core area outside the macro footprints. With macro size
 w\ :sub:`M` x h\ :sub:`M`, spine width s, fabric column width f, row gap g and south and north margins
 m\ :sub:`sn`, the core measures
 
 .. math::
 
-   W = m_w + 2 w_M + s + f, \qquad H = 2 m_{sn} + 5 h_M + 4 g, \qquad
+   W = 2 w_M + s + f, \qquad H = 2 m_{sn} + 5 h_M + 4 g, \qquad
    U = \frac{A_{cells}}{W H - 10 \, w_M h_M} = 0.45
 
-The outline is derived from the first synthesis at the chosen depth so that U is 0.45. The margins stay fixed,
-and the spine, the fabric column and the gaps are widened or narrowed in proportion to the cell area placed in
-them. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells, which at 45% is about 7 um of fabric-column width over
-the full height. The outline is fixed at RTL freeze. The table below holds the outline derived from the first
-synthesis at depth 16. The spine and the fabric column came out narrower by area (133.7 um and 118.5 um) and were
-held at 150 um for the samples that run the length of the spine and 120 um for the 150 east pins, so the measured
-starting utilization includes well taps to reach 45%.
+The die adds the west routing margin m\ :sub:`w` of the plan to the core's width and one row to its height at
+the south and north. The outline is derived from the synthesized netlist at the chosen depth so that
+U is 0.45. The margins and the gaps stay fixed, and the spine and the fabric column share the rest of the width in
+proportion to the cell area of the units that each holds. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells,
+which at 45% is about 7 um of width over the full height. The outline is fixed at RTL freeze, and the table holds
+the frozen outline.
 
 .. table:: Outline
 
-   ============================== ======================== ========================
-   quantity                       symbol                   value
-   ============================== ======================== ========================
-   west margin, without cells     m\ :sub:`w`              20.24 um
-   macro width and height         w\ :sub:`M`, h\ :sub:`M` 683.1 um, 416.54 um
-   spine width                    s                        150.0 um
-   fabric column width            f                        120.1 um
-   gap between rows               g                        45 um
-   south and north margins        m\ :sub:`sn`             41 um
-   FIFO_DEPTH                                              16
-   die width and height                                    1,657.4 um, 2,350.1 um
-   core width and height          W, H                     1,637.1 um, 2,344.6 um
-   aspect (limit 2)               H / W                    1.43
-   core area                      W H                      3.838 mm\ :sup:`2`
-   area outside the macros                                 0.993 mm\ :sup:`2`
-   starting utilization           U                        45.1% (taps included)
-   cells at synthesis                                      50,514
-   ============================== ======================== ========================
+   ============================== ========================== ==========================================
+   quantity                       symbol                     value
+   ============================== ========================== ==========================================
+   west routing margin            m\ :sub:`w`                20.24 um
+   macro width and height         w\ :sub:`M`, h\ :sub:`M`   683.1 um, 416.54 um
+   spine width                    s                          151.8 um
+   fabric column width            f                          153.18 um
+   gap between rows               g                          40 um (38.86 to 45.76 um as top edges snap)
+   south and north margins        m\ :sub:`sn`               25 um
+   FIFO_DEPTH                                                16
+   die width and height                                      1,692.34 um, 2,298.40 um
+   core width and height          W, H                       1,672.10 um, 2,292.96 um
+   aspect (limit 2)               H / W (die)                1.36
+   area outside the macros                                   0.989 mm\ :sup:`2`
+   starting utilization           U                          45% (43.3% without taps)
+   cells at synthesis                                        50,504
+   ============================== ========================== ==========================================
 
 Power grid and IR drop
 ----------------------

@@ -22,12 +22,9 @@ MINIMUM_GAP = 40.0
 MINIMUM_SPINE = 150.0
 MINIMUM_FABRIC = 120.0
 
-# Routing margins between the core and the west and east die edges hold no rows.
-# Every vertical wire must pass the five macro rows in the margins, the spine or
-# the fabric column. The west margin carries the west stores' port-0 wiring and the
-# line ports, the east margin the fabric pins and the east stores' port-0 ends.
-WEST_MARGIN = 100.0
-EAST_MARGIN = 80.0
+# The routing margin between the core and the west die edge holds no rows. It
+# carries the west stores' port-0 control wiring and the line ports.
+WEST_MARGIN = 20.0
 
 # Taps: one 0.46 x 2.72 um cell every 28 um of row (tapcell -distance 14, alternate rows offset).
 TAP_SHARE = (0.46 * 2.72) / (28.0 * 2.72)
@@ -233,7 +230,7 @@ def main():
     core_x0 = snap(WEST_MARGIN, SITE_WIDTH, mode="up")
     core_y0 = DIE_MARGIN_Y
     core_x1 = round(core_x0 + outline["core_width_um"], 3)
-    die = (0.0, 0.0, round(core_x1 + snap(EAST_MARGIN, SITE_WIDTH, mode="up"), 3),
+    die = (0.0, 0.0, core_x1,
            round(outline["core_height_um"] + 2 * DIE_MARGIN_Y, 3))
     core = (core_x0, core_y0, core_x1, round(die[3] - DIE_MARGIN_Y, 3))
     column_x, row_y = place_macros(outline, macro_size, core_x0, core_y0)
