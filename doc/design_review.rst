@@ -6,9 +6,9 @@ The plan was reviewed before any design work by reviewers who had no part in wri
 requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and
 reported only faults that they could show with a failing case. The plan was corrected for every finding, and the
 corrected plan was reviewed again in the same way. The first twelve rows are the first review's findings and the
-next six the second review's cases. The last two rows were found later by the project's own models and checks.
-All fixes are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a model or
-a flow check.
+next six the second review's cases. The last three rows were found later by the project's own models, checks and
+runs. All fixes are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a
+model or a flow check. Two findings are still open, as their rows say.
 
 A finding is high when it loses or corrupts data, hangs the block or misses a target, medium when it breaks an
 internal budget, a check or a test procedure, and low when it removes a margin.
@@ -81,7 +81,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - With all lanes at one crossing, about 320 wires pass beside row 3, half of its tracks before any lane net.
      - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
        global route sets its width.
-     - global-route congestion map; still open, since the trial route of the current placement overflows
+     - global-route congestion map (runs placement_2, routability_2, placement_3); still open, since the trial
+       route of the current placement overflows by 59,628 GCells
    * - The insertion estimate is low, and shift mode has no budget.
      - medium
      - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns
@@ -162,4 +163,14 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        idle tags whenever the port was free, and were never reset.
      - The marks are reset and change only with a beat.
      - four-state reset simulation
-
+   * - The channels beside the macro rows lack vertical tracks for the design's wiring.
+     - high
+     - Found by the routing study. At 45% starting utilization the west margin, spine and fabric column are 325 um
+       wide, about 1.8 m of vertical track over the rows, while the placed design needs about 1.9 to 2.2 m of
+       vertical wire past the rows (1.70 m of half-perimeter length). The plan counted about 130 signals along the
+       spine, and 430 to 760 nets cross each row's midline.
+     - Open. Spreading cells over the gaps, sparser met4 straps and a 1.5 ns slew limit lowered the overflow by
+       about 10%. The remaining choices change the architecture (a narrow bus to write registers at each
+       coefficient store's port 0 in place of the 46-bit access bus and 192 read-back wires) or the floorplan's
+       rules, and either needs this review.
+     - runs routability_2, placement_3

@@ -7,50 +7,63 @@ and sends the local result to the transmitter and the peers' results over the fa
 It is one flat level, `vpe`, in sky130hd with ten 512 x 32 SRAMs, four clocks (core_clk 90 MHz, axi_clk
 45 MHz, fab_clk 62.5 MHz, scan_clk 25 MHz) and three modes (func, shift, capture), timed at ss, 1.60 V, 100 C.
 
-![placed design](runs/placement_2/placed.png)
+![placed design](runs/placement_3/placed.png)
 
-The placed design (run placement_2): stores in dark grey, lanes 0 and 1 (orange) and 2 and 3 (purple) in
-the spine, fabric ingress (blue) and egress (teal) in the east column, line ports on the west edge.
+The placed design (run placement_3): stores in dark grey, lanes in the spine, fabric ingress (blue) and egress
+(teal) in the fabric column along the east edge, the line ports on the west edge.
 
 ## Status
 
-The design is not signed off. It has been synthesized at full size and placed on its designed floorplan, where
-every clock meets timing. A first pass of scan stitching and a stock clock tree has run (cts_1) and misses the
-insertion limits, and the placed design does not yet route globally. Routing and GDS are not done, so the full
-`signoff` run has not been made, and every check that needs a routed layout is open.
+The design is not signed off and not routed. It is synthesized at full size, placed on its derived floorplan,
+scan-stitched into eight chains and given designed clock trunks and trees (runs placement_3 and cts_2). Its global
+route still overflows (59,628 GCells in a trial route of placement_3), because the channels beside the macro
+rows hold fewer vertical tracks than the wiring past the rows needs at 45% starting utilization (run
+routability_2). Detailed routing, the GDS and the full `signoff` run have therefore not been made, and every check
+that needs a routed layout stands open in signoff/pending.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput, cycles per symbol | 1,536 | 1,536 | bench workload |
 | latency, last sample to local result | 16 cycles | 14 cycles | bench latency |
-| setup at placement, core_clk (5% of the period) | -0.56 ns | +0.14 ns | placement_2 |
-| setup at placement, axi_clk / fab_clk / scan_clk | | +4.02 / +4.03 / +10.28 ns | placement_2 |
-| starting utilization | 45% | 45.1% | placement_2 |
-| outline aspect (die 1,657 x 2,350 um) | 2:1 at most | 1.42 | placement_2 |
-| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 50,514 | first_synthesis |
-| trial global route overflow (spine sized by route) | 0 | 65,208 GCells | placement_2 |
+| starting utilization | 45% | 45.3% (taps included) | placement_3 |
+| outline aspect (die 1,692.3 x 2,298.4 um) | 2:1 at most | 1.36 | placement_3 |
+| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 50,504 | placement_3 |
+| global route overflow | 0 | 59,628 GCells (trial route) | placement_3 |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 98.1%, 97.9% | signoff coverage |
-| setup and hold, every mode and corner | 0 ns | not measured | open |
-| insertion delay, latest sink at ss (core, axi 3.3 ns; fab 3.0 ns) | | core 7.75, axi 7.94, fab 5.12 ns (first stock tree, not met) | cts_1 |
-| skew per domain | 0.6 ns | core 1.39, axi 0.16, fab 0.74 ns (not met) | cts_1 |
+| setup, every mode and corner | 0 ns | not measured on a routed design; -2.66 ns after the tree at ss (fab clock-gate enable), estimated wires | cts_2 |
+| hold, every mode and corner | 0 ns | not measured on a routed design; +0.045 ns after the tree at ff, estimated wires | cts_2 |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.91 / 4.49 / 4.52 ns (not met) | cts_2 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.68 / 4.58 / 5.22 ns (not met) | cts_2 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 0.80 / 0.20 / 0.65 ns (core, fab not met) | cts_2 |
 | static IR drop per rail | 3% | not measured | open |
 
-Figures come from commit f40265c, on whose RTL and flow placement_2 ran. cts_1 ran the scripts of commit 8fe92a8
-on the RTL of commit 9c05ff2 (before the m_line marks were reset) with a fabric column widened to 188 um. The runs
-are recorded in runs/, and the placement slack is setup at the slow corner with ideal clocks.
+Figures come from commit fa696b7 and the scripts of commit 39940de, on which placement_3 and cts_2 ran with
+estimated parasitics. The insertion figures are from `make check-insertion`; at tt and ff every domain meets its
+limits except fab in shift at tt (3.04 ns). The bench, mutant and coverage figures are the sign-off command's
+on the unchanged RTL.
 
 Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
 models (fabric credit link, store pipeline); the full RTL; the self-checking testbench (12 runs, both goals
-met); mutants and coverage bars; per-mode constraints with every crossing bounded; synthesis, floorplan,
-power grid and placement; the four-state reset and clock-controller simulations.
+met); mutants and coverage bars, both in CI; per-mode constraints with every crossing bounded; synthesis,
+floorplan, power grid and placement; scan stitching into eight chains with a shift simulation through every
+chain (`make check-scan-shift`, passing on the stitched placed design); designed clock trunks and trees; the
+insertion-delay and skew report for every domain, mode and corner (`make check-insertion`); the four-state reset
+and clock-controller netlist simulations; `make signoff`, which builds to the GDS and runs the command and
+every own check.
 
-Open: routability of the floorplan (the trial global route of placement_2 overflows, mostly across the stores,
-because the spine and the margins lack vertical tracks for the lanes' own wiring and the coefficient stores'
-access buses; runs routability_1), designed clock trunks (the stock tree of cts_1 is more than twice the
-insertion limit), routing, GDS, the full sign-off run and everything it judges after layout
-(listed in signoff/pending), the insertion-delay and skew report, the scan shift simulation, and RTL freeze.
-The design has one level, so flat timing across a hierarchy does not apply.
+Open:
+- Routability. The design review's last finding and finding 9: the planned floorplan lacks vertical tracks past
+  the macro rows (runs routability_2, placement_3). The next step is an architectural change (the coefficient
+  stores' port-0 access is the largest item) or a change of the floorplan's rules, through the design review.
+- Clock trees miss insertion at ss in every domain and skew in core and fab (run cts_2), and the fab clock-gate
+  enables miss setup by 2.66 ns after the tree.
+- Routing, antenna repair, fill, GDS and the full sign-off run in every mode and corner, and every check that
+  they judge (signoff/pending), including IR drop.
+- RTL freeze is not declared, since the routability finding may change the coefficient store's RTL.
+
+The design has one level, so flat timing across a hierarchy does not apply. The routing margins of a
+routability trial were withdrawn because they kept 45% over the core but not over the die (run routability_2).
 
 ## Use
 
@@ -59,8 +72,11 @@ The design has one level, so flat timing across a hierarchy does not apply.
 | `make ci` | the test command: model tests, `signoff` on lock, design, bench, mutants and coverage, the flow through placement with its checks, and `signoff --early` on the placed design |
 | `make place` | synthesis, floorplan, power grid, global and detailed placement in build/vpe |
 | `make place-report`, `make place-congestion` | timing and area by unit, the layout picture, a trial global route |
-| `make checks` | the four-state reset simulation and the clock-controller netlist simulation |
-| `make scan`, `make cts` | scan stitching and the clock tree (first pass; `grt`, `route` and `final` are written but have not run) |
+| `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist |
+| `make scan`, `make cts` | scan stitching and the designed clock trees |
+| `make grt`, `make route`, `make final` | global route (fails while it overflows), detailed route, fill and GDS; not yet run to the end |
+| `make signoff` | every stage to the GDS, the `signoff` command in every mode and corner, then the project's own checks on the same layout |
+| `make check-scan-shift`, `make check-insertion`, `make check-floorplan` | scan shift simulation through every chain, insertion delay and skew per domain, mode and corner, floorplan and utilization; the first two read build/vpe/final.odb unless SCAN_SHIFT_ODB or INSERTION_ODB names another |
 | `make model` | the Murphi models (outside CI) |
 
 Tools the project needs: the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts with
