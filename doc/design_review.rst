@@ -170,7 +170,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        vertical wire past the rows (1.70 m of half-perimeter length). The plan counted about 130 signals along the
        spine, and 430 to 760 nets cross each row's midline.
      - Open. Spreading cells over the gaps, sparser met4 straps and a 1.5 ns slew limit lowered the overflow by
-       about 10%. The remaining choices change the architecture (a narrow bus to write registers at each
+       about 10%. With the coefficient stores' port-0 access tied off, as a bound, the overflow fell from 59,628
+       to 25,573 GCells. The remaining choices change the architecture (a narrow bus to write registers at each
        coefficient store's port 0 in place of the 46-bit access bus and 192 read-back wires) or the floorplan's
        rules, and either needs this review.
      - runs routability_2, placement_3

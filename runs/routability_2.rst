@@ -3,7 +3,7 @@ Routability 2
 =============
 
 A study of the global-route overflow of the placed design, in trial placements that each changed one group of
-floorplan or constraint settings, all from the synthesized netlist of commit 1822601 (50,504 cells). Each trial
+floorplan or constraint settings, all but trial F from the RTL of commit 1822601 (50,504 cells at synthesis). Each trial
 ran ``make place`` in a build folder of its own and then a trial global route of the placed database on met1 to
 met4 with the platform's layer adjustment of 0.2 and 30 extra iterations, as ``make place-congestion`` does. The
 floorplan of trial D was adopted in commit f37d42c without its routing margins, which commit fa696b7 withdrew:
@@ -30,7 +30,7 @@ Trials
    ========== ====================================================================== ========== =========== =========
    trial      change                                                                 cells      overflow    core_clk
    ========== ====================================================================== ========== =========== =========
-   placement2 floorplan of commit 1822601 (previous session)                         60,187     65,208
+   placement2 floorplan of commit 1822601 (run placement_2)                          60,187     65,208
    A          routing margins of 60 um west and 30 um east outside the core, met4    60,003     65,396
               straps at 108.8 um, no soft blockages at the gap mouths, placement
               density 0.50
@@ -39,6 +39,8 @@ Trials
    C          B with each lane in a quarter of the spine (placement regions)         60,852     not routed
    D          routing margins of 100 and 80 um, gaps of 40 um, south and north       52,902     56,801      -2.23
               margins of 25 um, design slew limit of 1.5 ns
+   F          placement 3's floorplan with the coefficient stores' port-0 access     51,731     25,573
+              tied off in a scratch copy of the RTL, as a bound
    ========== ====================================================================== ========== =========== =========
 
 core_clk is the worst setup slack at the slow corner after detailed placement and before timing repair (the flow
@@ -65,6 +67,10 @@ Findings
   the channels.
 * The router's alternative three-dimensional engine (``global_route -use_cugr``) left more overflow on trial D
   (32,118 nets with overflow) and was not pursued.
+* Trial F bounds what the coefficient stores' port-0 access costs. With that path tied off, in a scratch copy of
+  the RTL that is not a design, the vertical half-perimeter length falls from 1.70 to 1.33 m and the overflow
+  from 59,628 (placement 3) to 25,573 GCells. The access bus and its read-back wires cause more than half of the
+  overflow.
 * Trial E put the lanes in a placement region over the spine and the fabric units in one over the fabric
   column and the east ends of the gaps. Global placement diverged at a density of 0.50 (GPL-0305) and had not
   converged after 9,830 iterations at 0.60, so it was stopped.
@@ -86,7 +92,8 @@ What remains
 At 45% starting utilization with signals on met1 to met4, the planned floorplan cannot carry this netlist's
 wiring past the macro rows. Neither synthesis settings (the default ABC script saved 11% of vertical wire and
 lost 6.5 ns of setup) nor the placement of the cells closes a gap of that size. The largest item that a change
-of the architecture can shorten is the coefficient stores' port-0 access (0.36 m), for example with write
-registers at each store's port 0 fed over a narrow bus in place of the 46-bit access bus and the 192 read-back
-wires, and it alone does not close the gap. The choice between such changes, which go through the design review,
+of the architecture can shorten is the coefficient stores' port-0 access, which trial F shows to cause more than
+half of the overflow. Write registers at each store's port 0 fed over a narrow bus, in place of the 46-bit access
+bus and the 192 read-back wires, would keep most of that gain, and trial F's 25,573 GCells show that it alone does
+not close the gap. The choice between such changes, which go through the design review,
 and a change of the floorplan's rules is open, so RTL freeze is not declared.

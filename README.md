@@ -30,7 +30,7 @@ that needs a routed layout stands open in signoff/pending.
 | cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 50,504 | placement_3 |
 | global route overflow | 0 | 59,628 GCells (trial route) | placement_3 |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
-| coverage, lines and branches | 90% | 98.1%, 97.9% | signoff coverage |
+| coverage, lines and branches | 90% | 98.6%, 98.4% | signoff coverage |
 | setup, every mode and corner | 0 ns | not measured on a routed design; -2.66 ns after the tree at ss (fab clock-gate enable), estimated wires | cts_2 |
 | hold, every mode and corner | 0 ns | not measured on a routed design; +0.045 ns after the tree at ff, estimated wires | cts_2 |
 | insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.91 / 4.49 / 4.52 ns (not met) | cts_2 |
@@ -54,8 +54,9 @@ every own check.
 
 Open:
 - Routability. The design review's last finding and finding 9: the planned floorplan lacks vertical tracks past
-  the macro rows (runs routability_2, placement_3). The next step is an architectural change (the coefficient
-  stores' port-0 access is the largest item) or a change of the floorplan's rules, through the design review.
+  the macro rows (runs routability_2, placement_3). With the coefficient stores' port-0 access tied off, as a
+  bound, the overflow falls from 59,628 to 25,573 GCells, so the next step is an architectural change of that
+  path, with any further change of the floorplan's rules, through the design review.
 - Clock trees miss insertion at ss in every domain and skew in core and fab (run cts_2), and the fab clock-gate
   enables miss setup by 2.66 ns after the tree.
 - Routing, antenna repair, fill, GDS and the full sign-off run in every mode and corner, and every check that
