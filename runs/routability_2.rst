@@ -41,6 +41,7 @@ Trials
               margins of 25 um, design slew limit of 1.5 ns
    F          placement 3's floorplan with the coefficient stores' port-0 access     51,731     25,573
               tied off in a scratch copy of the RTL, as a bound
+   F, adj 0   F routed with no layer adjustment                                      51,731     9,046
    ========== ====================================================================== ========== =========== =========
 
 core_clk is the worst setup slack at the slow corner after detailed placement and before timing repair (the flow
@@ -70,7 +71,7 @@ Findings
 * Trial F bounds what the coefficient stores' port-0 access costs. With that path tied off, in a scratch copy of
   the RTL that is not a design, the vertical half-perimeter length falls from 1.70 to 1.33 m and the overflow
   from 59,628 (placement 3) to 25,573 GCells. The access bus and its read-back wires cause more than half of the
-  overflow.
+  overflow. Routed with no layer adjustment, trial F still leaves 9,046 GCells.
 * Trial E put the lanes in a placement region over the spine and the fabric units in one over the fabric
   column and the east ends of the gaps. Global placement diverged at a density of 0.50 (GPL-0305) and had not
   converged after 9,830 iterations at 0.60, so it was stopped.
