@@ -204,6 +204,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_figures $::env(REPORTS_DIR)/4_clock_tree_balanced.rpt
 
+# The clock-gate copies load their enable nets after the last design repair,
+# and a gate's enable then missed its check by 2.66 ns behind a weak driver, so
+# slew and capacitance are repaired again ahead of timing repair.
+repair_design_helper
 repair_timing_helper
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

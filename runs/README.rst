@@ -18,11 +18,12 @@ the record says otherwise. Area is standard-cell area without well taps.
    cts_1             clock tree           -18.70    -2,546    0.00      not run    not run 635,000     cts_1
    routability_2     global route (trial) -2.23     -147.6    not read  56,801     not run 459,453     routability_2
    placement_3       detailed placement   -1.58     -137.9    not read  59,628     not run 458,461     placement_3
-   cts_2             clock tree           -2.66     -46.4     +0.045    see text   not run 504,817     cts_2
+   cts_2             clock tree           -0.30     -1.82     +0.042    see text   not run 506,625     cts_2
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
 of the placed design (GCells, layer adjustment 0.2). cts_1 and cts_2 read hold at the fast corner after the tree.
 From routability_2 on, placement slack is read before timing repair (which the flow makes after the tree) with the
-flow's constraints and estimated wires, and routability_2 gives its trial D. cts_2's worst setup path is a
-clock-gating check in the fab domain. No run has reached detailed routing or a DRC deck yet.
+flow's constraints and estimated wires, and routability_2 gives its trial D. cts_2's figures are those of its
+second pass, whose worst setup path is a clock-gating check in the fab domain. Its global route was stopped
+after three rounds of extra iterations that did not converge. No run has reached detailed routing or a DRC deck yet.

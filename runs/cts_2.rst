@@ -4,7 +4,8 @@ CTS 2
 
 The designed clock trunks and register trees (commit 39940de) on the placement of the adopted floorplan
 (commit fa696b7, run placement_3), built by ``make cts`` and measured by ``make check-insertion`` with parasitics
-estimated from placement. Nothing here is routed or extracted.
+estimated from placement. The stage ran twice, the second time with a design repair after the clock-gate copies.
+Nothing here is routed or extracted.
 
 .. image:: cts_2/cts.png
    :width: 400
@@ -26,7 +27,7 @@ to the core mean. The store clock pins hang on the nearest register leaf.
    ============================= ================== ================== ==============
    clock, domain                 cts_1 max / skew   cts_2 max / skew   limit
    ============================= ================== ================== ==============
-   core_clk, core                7.75 / 1.39        4.91 / 0.80        3.3 / 0.6
+   core_clk, core                7.75 / 1.39        4.90 / 0.80        3.3 / 0.6
    axi_clk, axi                  7.94 / 0.16        4.49 / 0.20        3.3 / 0.6
    fab_clk, fab                  5.12 / 0.74        4.52 / 0.65        3.0 / 0.6
    scan_clk, core (shift)        7.64 / 1.39        4.68 / 0.80        3.3 / 0.6
@@ -54,11 +55,30 @@ causes.
 Timing after the tree
 =====================
 
-Repair after the tree inserted 33 buffers and 230 hold buffers and resized 199 cells. Read at the slow corner with
-propagated clocks and estimated wires, core_clk ends at -0.01 ns and axi_clk at +2.81 ns, and hold at the fast
-corner is +0.045 ns. fab_clk misses by 2.66 ns at the enable of a FIFO entry's clock gate
-(``cts_2/worst_path_fab_clk.txt``): the gate copy sits high in the tree and gets its clock 1.5 ns ahead of the
-registers that launch its enable, and repair does not move clock-gating checks.
+In the first pass, repair after the tree inserted 33 buffers and 230 hold buffers and resized 199 cells. Read at
+the slow corner with propagated clocks and estimated wires, core_clk ended at -0.01 ns and fab_clk missed by
+2.66 ns at the enable of a FIFO entry's clock gate: the enable net, driven by a ``nor3_1``, had taken on the
+loads of the gate copies after the last design repair and took 4.3 ns. The stage now repairs slew and
+capacitance again before timing (``flow/post_cts.tcl``), which found 73 slew and 33 capacitance violations and
+inserted 95 buffers.
+
+.. table:: Worst slack after the tree and its repair (ss setup, ff hold, estimated wires)
+
+   ============ ============ ============
+   clock        first pass   second pass
+   ============ ============ ============
+   core_clk     -0.01 ns     +0.005 ns
+   axi_clk      +2.81 ns     +2.79 ns
+   fab_clk      -2.66 ns     -0.30 ns
+   scan_clk     +0.38 ns     +0.38 ns
+   TNS          -46.4 ns     -1.82 ns
+   hold         +0.045 ns    +0.042 ns
+   ============ ============ ============
+
+The remaining fab_clk miss is the same kind of path (``cts_2/worst_path_fab_clk.txt``): ``s_fab_tid`` enters
+with its 8.0 ns budget, is decoded into a FIFO entry's write enable and reaches a gate copy whose clock arrives at
+3.09 ns, 1.5 ns ahead of the 4.61 ns from which the input's budget counts. Insertion and skew did not change
+between the passes.
 
 What was not checked
 ====================

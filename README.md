@@ -31,17 +31,17 @@ that needs a routed layout stands open in signoff/pending.
 | global route overflow | 0 | 59,628 GCells (trial route) | placement_3 |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 98.6%, 98.4% | signoff coverage |
-| setup, every mode and corner | 0 ns | not measured on a routed design; -2.66 ns after the tree at ss (fab clock-gate enable), estimated wires | cts_2 |
-| hold, every mode and corner | 0 ns | not measured on a routed design; +0.045 ns after the tree at ff, estimated wires | cts_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.91 / 4.49 / 4.52 ns (not met) | cts_2 |
+| setup, every mode and corner | 0 ns | not measured on a routed design; -0.30 ns after the tree at ss (fab clock-gate enable), estimated wires | cts_2 |
+| hold, every mode and corner | 0 ns | not measured on a routed design; +0.042 ns after the tree at ff, estimated wires | cts_2 |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.90 / 4.49 / 4.52 ns (not met) | cts_2 |
 | insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.68 / 4.58 / 5.22 ns (not met) | cts_2 |
 | skew per domain at ss, core / axi / fab | 0.6 ns | 0.80 / 0.20 / 0.65 ns (core, fab not met) | cts_2 |
 | static IR drop per rail | 3% | not measured | open |
 
-Figures come from commit fa696b7 and the scripts of commit 39940de, on which placement_3 and cts_2 ran with
-estimated parasitics. The insertion figures are from `make check-insertion`; at tt and ff every domain meets its
-limits except fab in shift at tt (3.04 ns). The bench, mutant and coverage figures are the sign-off command's
-on the unchanged RTL.
+Figures come from commit fa696b7, on which placement_3 and cts_2 ran, with parasitics estimated from
+placement. The insertion figures are from `make check-insertion`, and at tt and ff every domain meets its limits
+except fab in shift at tt (3.04 ns). The bench, mutant and coverage figures are the sign-off command's, from the
+CI run of commit ded4e38 on the same RTL.
 
 Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
 models (fabric credit link, store pipeline); the full RTL; the self-checking testbench (12 runs, both goals
@@ -57,8 +57,8 @@ Open:
   the macro rows (runs routability_2, placement_3). With the coefficient stores' port-0 access tied off, as a
   bound, the overflow falls from 59,628 to 25,573 GCells, so the next step is an architectural change of that
   path, with any further change of the floorplan's rules, through the design review.
-- Clock trees miss insertion at ss in every domain and skew in core and fab (run cts_2), and the fab clock-gate
-  enables miss setup by 2.66 ns after the tree.
+- Clock trees miss insertion at ss in every domain and skew in core and fab (run cts_2), and a fab clock-gate
+  enable fed from the s_fab_tid port misses setup by 0.30 ns after the tree.
 - Routing, antenna repair, fill, GDS and the full sign-off run in every mode and corner, and every check that
   they judge (signoff/pending), including IR drop.
 - RTL freeze is not declared, since the routability finding may change the coefficient store's RTL.
