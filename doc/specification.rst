@@ -566,7 +566,7 @@ the south and north. The outline is derived from the synthesized netlist at the 
 U is 0.45. The margins and the gaps stay fixed, and the spine and the fabric column share the rest of the width in
 proportion to the cell area of the units that each holds. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells,
 which at 45% is about 7 um of width over the full height. The outline is fixed at RTL freeze, and the table holds
-the frozen outline.
+the outline derived from the current synthesis.
 
 .. table:: Outline
 
@@ -584,7 +584,7 @@ the frozen outline.
    core width and height          W, H                       1,672.10 um, 2,292.96 um
    aspect (limit 2)               H / W (die)                1.36
    area outside the macros                                   0.989 mm\ :sup:`2`
-   starting utilization           U                          45% (43.3% without taps)
+   starting utilization           U                          45.3% (43.3% without taps)
    cells at synthesis                                        50,504
    ============================== ========================== ==========================================
 
