@@ -612,12 +612,13 @@ Clock trees
 -----------
 
 The core tree starts at its controller and the register tree at its test mux, both at mid-height in the spine.
-Both are reached from the west pins by a buffered trunk on met3 and met4 with a double-width rule. The fab tree
-starts at its controller in the fabric column beside the ``fab_clk`` pin and covers rows 2 to 4 of the column.
+Both are reached from the west pins by a trunk of ``clkinv_16`` repeaters about 500 um apart on met3 and met4
+with a double-width rule. The fab tree starts at its controller in the fabric column beside the ``fab_clk`` pin
+and covers the fabric column and the east ends of the gaps. Each root drives one tap for each band between
+macro rows and each column, and a clock gate whose registers lie in several such regions has a copy in each.
 The macro clock pins are balanced with the capture flops, not given an early branch, so a store is never clocked
-ahead of the flops that capture its data. ``scan_clk`` reaches each root over its own trunk from the south edge.
-Its pin is placed about 0.2 mm east of the spine's centre line, which balances the margins of the core and fab
-trees in test modes.
+ahead of the flops that capture its data. ``scan_clk`` reaches each root over its own trunk from its pin at the
+west end of the south pin group, about 60 um west of the spine's centre line.
 
 Insertion delay is measured from the port that clocks the domain in each mode to every flop and SRAM clock pin.
 The estimates below use about 0.6 ns per mm of ``clkbuf_16`` trunk, 0.5 ns for the controller and 0.6 ns of leaf
