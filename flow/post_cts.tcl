@@ -224,3 +224,16 @@ estimate_parasitics -placement
 report_clock_tree_figures $::env(REPORTS_DIR)/4_clock_tree.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# cell names
+# Each trunk, tap and delay cell shares its name with the net it drives, which a
+# Verilog netlist does not allow, so these cells take a suffix.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if { [$block findNet [$inst getName]] != "NULL" } {
+    $inst rename [$inst getName]_cell
+    incr renamed
+  }
+}
+utl::info FLW 926 "$renamed clock cells renamed apart from their nets"

@@ -47,7 +47,7 @@ Closed: the specification, interface and review documents; the reference model a
 models (fabric credit link, store pipeline); the full RTL; the self-checking testbench (12 runs, both goals
 met); mutants and coverage bars, both in CI; per-mode constraints with every crossing bounded; synthesis,
 floorplan, power grid and placement; scan stitching into eight chains with a shift simulation through every
-chain (`make check-scan-shift`, passing on the stitched placed design); designed clock trunks and trees; the
+chain (`make check-scan-shift`, passing on the stitched design before and after the clock tree); designed clock trunks and trees; the
 insertion-delay and skew report for every domain, mode and corner (`make check-insertion`); the four-state reset
 and clock-controller netlist simulations; `make signoff`, which builds to the GDS and runs the command and
 every own check.
