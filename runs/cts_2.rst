@@ -83,6 +83,8 @@ between the passes.
 What was not checked
 ====================
 
-The gate copies change the netlist though not its function, and no equivalence or gate-level simulation has been
-run on it yet. The trees are not routed, so neither the double-width rule on met3 and met4 nor clock slew at the
+The gate copies change the netlist though not its function. The scan shift simulation passes on the post-tree
+database (all eight chains), but no equivalence check or functional gate-level simulation has been run on it yet.
+The first tree databases gave each trunk, tap and delay cell the name of the net it drives, which no Verilog
+netlist allows, and the tree stage now renames those 719 cells. The trees are not routed, so neither the double-width rule on met3 and met4 nor clock slew at the
 typical corner has been checked.
