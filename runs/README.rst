@@ -25,5 +25,6 @@ Hold was not read at placement because the clocks are still ideal there. Overflo
 of the placed design (GCells, layer adjustment 0.2). cts_1 and cts_2 read hold at the fast corner after the tree.
 From routability_2 on, placement slack is read before timing repair (which the flow makes after the tree) with the
 flow's constraints and estimated wires, and routability_2 gives its trial D. cts_2's figures are those of its
-second pass, whose worst setup path is a clock-gating check in the fab domain. Its global route was stopped
-after three rounds of extra iterations that did not converge. No run has reached detailed routing or a DRC deck yet.
+second pass, whose worst setup path is a clock-gating check in the fab domain. Its global route in the flow was
+stopped after two rounds of 30 extra iterations that did not converge, in which the router began to drop the
+clock nets' double-width rule (GRT-0273 on 25 nets). No run has reached detailed routing or a DRC deck yet.
