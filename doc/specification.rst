@@ -598,13 +598,16 @@ and 2, and of rows 3 and 4, face a shared gap, and row 5 reads into the north ma
                     mid-height, register file at the south end
    fabric column    ingress FIFOs beside port 0 of their sample stores, egress framer, CRC and FIFO, the fabric pins
    gaps and margins capture flops within 100 um of the read pins, write registers at port 0 (the port registers of
-                    each coefficient store), line ingress and egress at the west end of the gap beside sample store 0
+                    each coefficient store), line ingress at the west end of the gap south of sample store 0 and
+                    line egress at the west end of the gap north of it
    ================ ==================================================================================================
 
-The west pins enter through the gap beside sample store 0 and the south pins through the spine. The east pins
-form two groups: the fabric inputs with ``fab_clk`` and ``fab_rst_n`` centred on row 3, beside the three ingress
-FIFOs and the port 0 of their stores, and the fabric outputs centred on row 5, where the egress gathers lanes 2
-and 3.
+The west pins form two groups. The line inputs, ``core_clk``, ``axi_clk`` and the two resets enter through the gap
+south of sample store 0, which also holds the write registers of that store and of coefficient store 1. The line
+outputs enter through the gap north of it, which holds no store's port 0 (run routability_4). The south pins enter
+through the spine. The east pins form two groups: the fabric inputs with ``fab_clk`` and ``fab_rst_n`` centred on
+row 3, beside the three ingress FIFOs and the port 0 of their stores, and the fabric outputs centred on row 5,
+where the egress gathers lanes 2 and 3.
 
 No macro passes a signal on any layer, so every wire that connects two rows runs vertically in the west margin,
 the spine or the fabric column. At the midline of each macro row the placed design of run routability_2 had 430

@@ -72,6 +72,9 @@ STORE_PATH = re.compile(
 
 # pin groups by edge, in order along the edge
 WEST_PINS = ["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n", "m_line_"]
+# The gap south of sample store 0 also holds the write registers of that store
+# and of coefficient store 1, so the line output takes the gap north of it.
+WEST_PIN_BLOCKS = [(["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n"], 2), (["m_line_"], 3)]
 EAST_PINS = ["s_fab_", "fab_clk", "fab_rst_n", "m_fab_"]
 # The fabric input pins face the peer stores' middle row, where the three
 # ingress FIFOs sit beside their stores' port 0. The output pins face row 5,
@@ -267,12 +270,13 @@ def main():
     spine_x1 = column_x["east"]
     fabric_x0 = column_x["east"] + width
 
-    # west pins through the gap south of sample store 0 (row 3, west column)
-    west_gap_center = (row_y[2] + height + row_y[3]) / 2
-
-    def west_positions(count):
-        start = west_gap_center - (count - 1) * WEST_PIN_PITCH / 2
-        return [(0.0, start + i * WEST_PIN_PITCH) for i in range(count)]
+    # west pins through the gaps south and north of sample store 0 (row 3, west column)
+    def west_positions_at(lower_row):
+        def positions(count):
+            center = (row_y[lower_row] + height + row_y[lower_row + 1]) / 2
+            start = center - (count - 1) * WEST_PIN_PITCH / 2
+            return [(0.0, start + i * WEST_PIN_PITCH) for i in range(count)]
+        return positions
 
     # east pins in two blocks, each centered on its macro row
     def east_positions_at(row):
@@ -290,7 +294,7 @@ def main():
 
     pin_script = []
     pin_sides = {}
-    edges = [("west", WEST_PINS, "met3", west_positions)]
+    edges = [("west", groups, "met3", west_positions_at(row)) for groups, row in WEST_PIN_BLOCKS]
     edges += [("east", groups, "met3", east_positions_at(row)) for groups, row in EAST_PIN_BLOCKS]
     edges += [("south", SOUTH_PINS, "met2", south_positions)]
     for edge, groups, layer, positions in edges:
