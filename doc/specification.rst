@@ -692,10 +692,12 @@ Clock trees
 -----------
 
 The core tree starts at its controller and the register tree at its test mux, both at mid-height in the spine.
-Both are reached from the west pins by a trunk of ``clkinv_16`` repeaters about 500 um apart on met3 and met4
+Both are reached from the west pins by a trunk of ``clkinv_16`` repeaters about 1,000 um apart on met3 and met4
 with a double-width rule. The fab tree starts at its controller in the fabric column beside the ``fab_clk`` pin
-and covers the fabric column and the east ends of the gaps. Each root drives one tap for each band between
-macro rows and each column, and a clock gate whose registers lie in several such regions has a copy in each.
+and covers the fabric column and the east ends of the gaps. Each root mux drives one ``clkbuf_16`` beside it,
+which drives one tap route for each band between macro rows and each column, and a clock gate whose registers
+lie in several such regions has a copy in each. Delay cells ahead of the early taps bring their registers to
+within 0.25 to 0.75 ns of the domain's latest register at the slow corner.
 The macro clock pins are balanced with the capture flops, not given an early branch, so a store is never clocked
 ahead of the flops that capture its data. ``scan_clk`` reaches each root over its own trunk from its pin at the
 west end of the south pin group, about 60 um west of the spine's centre line.

@@ -74,9 +74,11 @@ report_clock_tree_figures $::env(REPORTS_DIR)/4_clock_tree_first.rpt
 # tap balance
 # The taps lie up to 2 mm apart along the trunks, and gated registers sit a
 # clock gate deeper than the rest. Delay cells ahead of each early tap bring
-# its earliest register to within 0.5 ns of the latest register of its
-# domain at the slow corner, without passing that one. axi_clk taps follow
-# the core_clk mean, since paths between the two are timed as synchronous.
+# its earliest register toward 0.25 ns under the latest register of its
+# domain at the slow corner, without passing that one. The smallest cell
+# adds about 0.5 ns there, so a tap ends 0.25 to 0.75 ns under the latest.
+# axi_clk taps follow the core_clk mean, since paths between the two are
+# timed as synchronous.
 proc tap_of {iterm} {
   set net [$iterm getNet]
   while { $net != "NULL" } {
@@ -127,9 +129,9 @@ proc tap_latencies {} {
 
 # delays at the slow corner, measured ahead of a tap
 set delay_cells {
-  0.86 sky130_fd_sc_hd__clkdlybuf4s50_2
-  0.47 sky130_fd_sc_hd__clkdlybuf4s25_2
-  0.17 sky130_fd_sc_hd__clkbuf_2
+  1.11 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.72 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.49 sky130_fd_sc_hd__clkbuf_2
 }
 set latencies [tap_latencies]
 set latest {}
@@ -160,7 +162,7 @@ for {set round 0} {$round < 6} {incr round} {
     if { $domain == "axi" } {
       set wanted [expr {$core_total / $core_count - $mean}]
     } else {
-      set wanted [expr {$limit - 0.5 - $low}]
+      set wanted [expr {$limit - 0.25 - $low}]
     }
     set shortfall [expr {min($wanted, $limit - $high)}]
     foreach {delay cell} $delay_cells {

@@ -107,13 +107,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 920 "[llength $::store_clock_pins] store clock pins taken off the tree"
 
 # trunk cells
-# Repeaters are clkinv_16, about 500 um apart: at the slow corner they carry
-# the clock at about 0.45 ns per mm, against 0.75 ns for clkbuf_16. They are
+# Repeaters are clkinv_16, about 1,000 um apart. At the slow corner a stage's
+# delay is mostly the cell's own, 0.15 to 0.25 ns for 0.06 to 0.2 pF, so
+# repeaters at 500 um doubled the stages for little less wire delay. They are
 # set dont_touch, since the flow otherwise clones every clock inverter next
 # to its loads.
 set repeater [$db findMaster sky130_fd_sc_hd__clkinv_16]
 set driver [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set repeater_step 500000
+set repeater_step 1000000
 set ::clock_trunk_nets {}
 
 proc add_cell {master name x y input} {
@@ -160,7 +161,7 @@ proc route {from to} {
 # Repeater points along a route: one every step, counted again from its first
 # turn, where a repeater stands too, so that routes into one channel share
 # their run along the spine and the junction where they part.
-proc route_points {corners} {
+proc route_points {corners {turns 1}} {
   global repeater_step
   set segments {}
   foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
@@ -191,7 +192,7 @@ proc route_points {corners} {
         set walked [expr {$walked + $span}]
       }
     }
-    if { !$last } {
+    if { !$last && $turns } {
       lappend points [lrange [lindex $run end] 2 3]
     }
   }
@@ -200,7 +201,7 @@ proc route_points {corners} {
 
 # A cell drives at most three loads of the tree. Further loads go to buffers
 # beside it, three each, so that loads near a root do not slow the long
-# routes that were wired first. A root mux drives one buffer for each route
+# routes that were wired first. A root drives one buffer for each route
 # that leaves it.
 set fanout_limit 3
 set ::clock_fanout {}
@@ -243,14 +244,14 @@ proc attach {net} {
 # own that takes over its loads: an inverter where the inversions before it
 # are odd in number, else a buffer. The farthest ends are wired first.
 # Returns the end nets.
-proc add_tree {prefix source start ends {inversions 0}} {
+proc add_tree {prefix source start ends {inversions 0} {turns 1}} {
   global repeater driver
   set nodes {}
   set end_nets {}
   set ranked {}
   foreach end $ends {
     lassign $end name x y loads
-    set points [route_points [route $start [list $x $y]]]
+    set points [route_points [route $start [list $x $y]] $turns]
     lappend ranked [list [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}] $end $points]
   }
   foreach item [lsort -integer -decreasing -index 0 $ranked] {
@@ -280,7 +281,8 @@ proc add_tree {prefix source start ends {inversions 0}} {
 
 # functional trunks
 # core_clk and axi_clk run side by side from the west pins to their roots.
-# The port drives an inverter at the pin.
+# The port drives an inverter at the pin. A trunk shares its turn with no
+# other route, so it has no repeater there.
 foreach {port target} {
   core_clk u_core_clock_controller/u_gate
   axi_clk u_axi_test_mux/u_cell
@@ -293,7 +295,7 @@ foreach {port target} {
   set loads [net_loads $net]
   set start [add_cell $repeater clock_trunk_${port}_pin $x $pin_y $net]
   lassign [[$block findInst $target] getLocation] target_x target_y
-  add_tree clock_trunk_$port $start [list $x $pin_y] [list [list clock_trunk_${port}_end $target_x $target_y $loads]] 1
+  add_tree clock_trunk_$port $start [list $x $pin_y] [list [list clock_trunk_${port}_end $target_x $target_y $loads]] 1 0
 }
 
 # scan trunk
@@ -438,8 +440,10 @@ proc add_register_tree {domain root_net root_x root_y} {
   }
 }
 
-# Each root mux drives one buffer for every route that leaves it, so it is
-# raised from mux2_4 to mux2_8.
+# Each root mux is raised from mux2_4 to mux2_8 and drives one clkbuf_16
+# beside it, which drives one buffer for every route that leaves the root.
+# Driving the 23 route buffers of the core tree itself, the mux took 0.69 ns
+# and passed them a 0.5 ns slew.
 foreach {domain root} {
   core u_core_clock_controller/u_mux/u_cell
   axi u_axi_test_mux/u_cell
@@ -448,7 +452,16 @@ foreach {domain root} {
   set root_inst [$block findInst $root]
   $root_inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
   lassign [$root_inst getLocation] root_x root_y
-  add_register_tree $domain [[$root_inst findITerm X] getNet] $root_x $root_y
+  set mux_net [[$root_inst findITerm X] getNet]
+  set loads [net_loads $mux_net]
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  set root_net [add_cell $driver clock_${domain}_root $root_x $root_y $mux_net]
+  foreach iterm $loads {
+    $iterm connect $root_net
+  }
+  add_register_tree $domain $root_net $root_x $root_y
 }
 foreach name $::clock_trunk_nets {
   set_dont_touch [get_cells $name]
