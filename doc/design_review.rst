@@ -3,13 +3,14 @@ Chameleon-VPE design review
 ============================
 
 The plan was reviewed before any design work by reviewers who had no part in writing it and were given only the
-requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and
-reported only faults that they could show with a failing case. The plan was corrected for every finding, and the
-corrected plan was reviewed again in the same way. The first twelve rows are the first review's findings and the
-next six the second review's cases. The next three rows were found later by the project's own models, checks and
-runs, and the last row is the review of the narrow coefficient access that the routing study led to. All fixes
-are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a model or a flow
-check. Three findings are still open, as their rows say.
+requirements and the plan. They worked concrete cases through it step by step, recomputed its budgets, and reported
+only faults that they could show with a failing case. The plan was corrected for every finding, and the corrected
+plan was reviewed again in the same way. The first twelve rows are the first review's findings and the next six the
+second review's cases. The next three rows were found later by the project's own models, checks and runs, the row
+after them is the review of the narrow coefficient access that the routing study led to, and the last row is a
+finding of a later routing study with the pin change that followed it. All fixes are part of the Chameleon-VPE
+specification, and each finding is covered by a testbench run, a model or a flow check. Three findings are still
+open, as their rows say.
 
 A finding is high when it loses or corrupts data, hangs the block or misses a target, medium when it breaks an
 internal budget, a check or a test procedure, and low when it removes a margin.
@@ -180,8 +181,11 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        three times worse, and a spine 60 um wider, as a bound below 45%, still left 13,892 GCells over the east
        column. The next change reduces the lanes' wiring or the wiring between the spine and the fabric column,
        or changes the floorplan's rules, and goes through this review. A placement density of 0.60, which keeps
-       the spine's and the fabric column's cells out of the gaps, has since brought the overflow to 18,745 GCells.
-     - runs routability_2, placement_3, routability_3
+       the spine's and the fabric column's cells out of the gaps, has since brought the overflow to 18,745 GCells,
+       and the line outputs in a gap of their own (last row) to 14,549. A smaller lane netlist, the fabric units
+       in a placement region and wider gaps did not reduce it, since at 45% the channels narrow with the cell
+       area while the buses between the columns do not.
+     - runs routability_2, placement_3, routability_3, routability_4
    * - The narrow coefficient access changes when and how a coefficient access reaches its store.
      - high
      - The port registers the issue, so a write reaches port 0 one cycle after the sequencer decides it. Checked
@@ -203,3 +207,13 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        read, which the data check alone would accept. The reset_axi run drops a request inside its frame. No
        testbench run yet resets the core inside a frame. The scan shift simulation and the four-state reset
        simulation cover the capture flops. The routing result is not yet known.
+   * - The gap south of sample store 0 cannot hold the line ports' registers with the write registers there.
+     - medium
+     - That gap holds the write registers of sample store 0 and the port registers of coefficient store 1, and
+       the plan also put the line ingress and egress at its west end. Its west 250 um were about 80% full in
+       their placement rows, and in one placement ten line ingress registers found no site.
+     - The line outputs enter through the gap north of sample store 0, which holds no store's port 0, and the
+       line egress sits at its west end. The line inputs, clocks and resets keep the south gap. The output
+       registers stay at their pins, so the 4.4 ns budget of the west ports is unchanged.
+     - run routability_4 (trial 23, trial global route from 18,745 to 14,549 GCells), the floorplan check in
+       CI (pin sides)

@@ -7,19 +7,19 @@ and sends the local result to the transmitter and the peers' results over the fa
 It is one flat level, `vpe`, in sky130hd with ten 512 x 32 SRAMs, four clocks (core_clk 90 MHz, axi_clk
 45 MHz, fab_clk 62.5 MHz, scan_clk 25 MHz) and three modes (func, shift, capture), timed at ss, 1.60 V, 100 C.
 
-![placed design](runs/routability_3/placed.png)
+![placed design](runs/routability_4/placed.png)
 
-The placed design (run routability_3, trial 3): stores in dark grey, the four lanes in the spine, fabric ingress
-(blue) and egress (teal) in the fabric column along the east edge, the register file at the south end of the
+The placed design (run routability_4, trial 23): stores in dark grey, the four lanes in the spine, fabric egress
+(teal) and ingress (blue) in the fabric column along the east edge, the register file at the south end of the
 spine and the line ports on the west edge.
 
 ## Status
 
 The design is not signed off and not routed. It is synthesized at full size, placed on its derived floorplan,
 scan-stitched into eight chains and given designed clock trunks and trees. Its global route still overflows
-(18,745 GCells in a trial route of the placed design, down from 59,628), because the lanes' own wiring needs
-more vertical tracks in the spine than the spine has where two lanes lie side by side, and cells that spill from
-the spine and the fabric column into the gaps wire across the east column (run routability_3).
+(14,549 GCells in a trial route of the placed design, down from 59,628) on wires that cross the macro columns
+between the spine, the gaps and the fabric column, two thirds of them over the east column (runs routability_3
+and routability_4).
 Detailed routing, the GDS and the full `signoff` run have therefore not been made, and every check that needs a
 routed layout stands open in signoff/pending.
 
@@ -30,19 +30,19 @@ routed layout stands open in signoff/pending.
 | starting utilization | 45% | 45.3% (taps included) | routability_3 |
 | outline aspect (die 1,731.9 x 2,260.3 um) | 2:1 at most | 1.31 | routability_3 |
 | cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,387 | routability_3 |
-| global route overflow | 0 | 18,745 GCells (trial route) | routability_3, trial 10 |
+| global route overflow | 0 | 14,549 GCells (trial route) | routability_4, trial 23 |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 98.7%, 98.5% | signoff coverage |
-| setup, every mode and corner | 0 ns | not measured on a routed design; +0.055 ns after the tree at ss, estimated wires | cts_3 |
-| hold, every mode and corner | 0 ns | not measured on a routed design; +0.051 ns after the tree at ff, estimated wires | cts_3 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.61 / 4.10 / 3.57 ns (not met) | cts_3 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.36 / 4.19 / 4.25 ns (not met) | cts_3 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 0.75 / 0.06 / 0.56 ns (core not met) | cts_3 |
+| setup, every mode and corner | 0 ns | not measured on a routed design; +0.048 ns after the tree at ss, estimated wires | cts_4 |
+| hold, every mode and corner | 0 ns | not measured on a routed design; +0.051 ns after the tree at ff, estimated wires | cts_4 |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.35 / 3.55 / 3.30 ns (not met) | cts_4 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.30 / 3.85 / 3.81 ns (not met) | cts_4 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 0.75 / 0.03 / 0.67 ns (core and fab not met) | cts_4 |
 | static IR drop per rail | 3% | not measured | open |
 
-Figures come from commit 02e8042 (routability_3's trial 10 and the last section of cts_3), with parasitics
-estimated from placement. The insertion figures are from `make check-insertion`, and at tt and ff every domain meets its limits
-in every mode. The bench, mutant and coverage figures are the sign-off command's, run on the RTL of commit
+Figures come from commit 87cc2eb (routability_4's trial 23, the placement of commit 0a72800, and cts_4), with
+parasitics estimated from placement. The insertion figures are from `make check-insertion`, and at tt and ff
+every domain meets its limits in every mode. The bench, mutant and coverage figures are the sign-off command's, run on the RTL of commit
 43b3a24.
 
 Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
@@ -56,15 +56,17 @@ netlist simulations; `make signoff`, which builds to the GDS and runs the comman
 
 Open:
 - Routability. The design review's finding on the channels' vertical tracks. The narrow coefficient access,
-  placement without the routability mode, gaps held to their wiring and a placement density of 0.60 cut the
-  overflow to less than a third (run routability_3). What remains is the lanes' own wiring: lanes 0 and 1 lie side by side over rows 1 to 3, and a
-  row's mid-height then cuts both, and in the wiring between the spine and the fabric column. Stacking the lanes
-  in placement regions made the overflow three times worse, and even a spine 60 um wider (a bound below 45%
-  utilization) left 13,892 GCells, so the next change, to the lanes, the spine-to-fabric wiring or the
-  floorplan's rules, goes through the design review.
-- Clock trees miss insertion at ss in every domain and skew in the core domain (run cts_3). The slow corner is
-  1.7 times the typical one, and the controller's gate and mux, its drive and the distribution to the taps
-  take about 2.8 ns of the 4.4 ns to the slowest store clock pin.
+  placement without the routability mode, gaps held to their wiring, a placement density of 0.60 and the line
+  outputs in a gap of their own cut the overflow to a quarter (runs routability_3 and routability_4). What
+  remains crosses the macro columns, most of it the sample store's, the coefficient store's and the fabric
+  egress's wires over the east column. A smaller lane netlist, the fabric units in a placement region, wider
+  gaps and a spine region each left 19,000 to 23,000 GCells or could not be legalized, because at 45% starting
+  utilization the channels narrow with the cell area while the buses between the columns do not. The next
+  change, to the wiring between the columns or to the floorplan's rules, goes through the design review.
+- Clock trees miss insertion at ss in every domain and skew in the core and fab domains (run cts_4, the third
+  designed change after cts_2 and cts_3, which took up to 0.55 ns off the latest registers). The path to
+  the latest register passes about twelve cells at 0.2 to 0.6 ns each at the slow corner: the controller's gate
+  and mux, a root buffer, route buffers and repeaters, the tap, a clock gate and two tree levels.
 - Routing, antenna repair, fill, GDS and the full sign-off run in every mode and corner, and every check that
   they judge (signoff/pending), including IR drop.
 - RTL freeze is not declared while the routing finding may still change the architecture.
