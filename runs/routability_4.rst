@@ -2,12 +2,12 @@
 Routability 4
 =============
 
-A third study of the global-route overflow, starting from the placement of commit 02e8042 (routability_3,
-trial 10, 18,745 GCells). It tried a smaller lane netlist, the fabric units and the spine logic as placement
-regions, wider gaps and a second group of west pins. Each trial ran ``make place place-congestion`` in a build
-folder of its own, with the trial global route of routability_3 (met1 to met4, layer adjustment 0.2, 30 extra
-iterations). None of the trials reached zero. The second group of west pins was adopted, and with it the
-overflow fell to 14,549 GCells (trial 23).
+A third study of the global-route overflow, starting from the placement of commit 02e8042 (routability_3, trial 10,
+18,745 GCells). It tried a smaller lane netlist, the fabric units and the spine logic as placement regions, wider
+gaps, a second group of west pins and the peer writers held at their write gaps. Each trial ran ``make place
+place-congestion`` in a build folder of its own, with the trial global route of routability_3 (met1 to met4, layer
+adjustment 0.2, 30 extra iterations). None of the trials reached zero. The second group of west pins was adopted,
+and with it the overflow fell to 14,549 GCells (trial 23).
 
 Trials
 ======
@@ -42,6 +42,10 @@ Trials
                                                                                                   failed
    22        netlist of commit 02e8042, line outputs as in 13, fabric region without the writers  19,275
    23        netlist of commit 02e8042, line outputs as in 13 (commit 0a72800)                    14,549
+   24        23 with the peer writers of stores 1 to 3 held in regions at their write gaps        legalization
+                                                                                                  check failed
+   25        24 with the regions removed after global placement                                   legalization
+                                                                                                  failed
    ========= ==================================================================================== ===============
 
 Findings
@@ -85,6 +89,14 @@ Findings
 
 The picture is trial 23's congestion: every dot is a GCell over a macro that the router used with no capacity.
 
+* The writers of sample stores 1 and 3 sat in the gap south of their store, while both stores' port 0 faces
+  the gap to the north, so each write wire went round the macro; these wires lead trial 23's overflow. Trials 24
+  and 25 held the writers at the east ends of their write gaps during global placement. In trial 24 detailed
+  improvement left six cells outside their regions and the placement check stopped the stage (DPL-0008,
+  DPL-0033). In trial 25 the regions were removed before legalization, which then left two line ingress
+  registers without a site within 60 um, as in trial 11: global placement can leave a cell over the middle of a
+  macro, more than 60 um from any row. Neither reached a global route.
+
 What remains
 ============
 
@@ -92,4 +104,6 @@ Over every arrangement tried, the trial global route leaves 14,500 to 23,300 GCe
 cross the macro columns between the spine, the gaps and the fabric column. Moving whole units into regions moves
 the crossing to another unit, and a smaller netlist narrows the channels that carry it. The overflow therefore
 needs fewer wires between the columns, or channels that are wider than the starting utilization of 45% allows.
-Both change the plan and go through the design review. No trial reached detailed routing.
+Both change the plan and go through the design review. Before that, the peer writers can be placed at their
+stores' write gaps (trials 24 and 25), which needs a legalization window that reaches cells left over the middle
+of a macro. No trial reached detailed routing.
