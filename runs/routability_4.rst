@@ -46,6 +46,8 @@ Trials
                                                                                                   check failed
    25        24 with the regions removed after global placement                                   legalization
                                                                                                   failed
+   26        25 with a legalization window of 400 by 210 um                                       legalization
+                                                                                                  failed
    ========= ==================================================================================== ===============
 
 Findings
@@ -91,11 +93,14 @@ The picture is trial 23's congestion: every dot is a GCell over a macro that the
 
 * The writers of sample stores 1 and 3 sat in the gap south of their store, while both stores' port 0 faces
   the gap to the north, so each write wire went round the macro; these wires lead trial 23's overflow. Trials 24
-  and 25 held the writers at the east ends of their write gaps during global placement. In trial 24 detailed
+  to 26 held the writers at the east ends of their write gaps during global placement. In trial 24 detailed
   improvement left six cells outside their regions and the placement check stopped the stage (DPL-0008,
   DPL-0033). In trial 25 the regions were removed before legalization, which then left two line ingress
-  registers without a site within 60 um, as in trial 11: global placement can leave a cell over the middle of a
-  macro, more than 60 um from any row. Neither reached a global route.
+  registers without a site within 60 um, as in trial 11, where global placement had left such a register over
+  the middle of sample store 0, 187 um from the nearest row. With a window of 210 um (trial 26) a line ingress register and a port
+  register of coefficient store 1, both of the gap south of sample store 0, still found no site. Why the
+  writers' regions in the east column crowd that west gap was not analysed. None of the three trials reached a
+  global route.
 
 What remains
 ============
@@ -105,5 +110,5 @@ cross the macro columns between the spine, the gaps and the fabric column. Movin
 the crossing to another unit, and a smaller netlist narrows the channels that carry it. The overflow therefore
 needs fewer wires between the columns, or channels that are wider than the starting utilization of 45% allows.
 Both change the plan and go through the design review. Before that, the peer writers can be placed at their
-stores' write gaps (trials 24 and 25), which needs a legalization window that reaches cells left over the middle
-of a macro. No trial reached detailed routing.
+stores' write gaps (trials 24 to 26), which needs a placement that also leaves room in the west gap south of
+sample store 0. No trial reached detailed routing.
