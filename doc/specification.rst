@@ -778,7 +778,9 @@ compares each output beat with the expected stream, and a run fails on any missi
    backpressure  ``m_line_tready`` low in the cycles where results arrive, and ``m_fab_credit`` withheld. Checks that
                  nothing is lost or reordered and that the release stops and resumes.
    coefficients  Register and coefficient accesses in traffic, including a write that meets the lane read of the same
-                 address, byte masks, unmapped addresses, and a read and a write in the same cycle.
+                 address, byte masks, unmapped addresses, and a read and a write in the same cycle. A final sweep
+                 presents a write to each of the six stores at every phase around the lane read of its address, and
+                 fails if no write to a store is ever held by that read.
    framing_local A misplaced ``tlast``, a truncated symbol and a symbol number change on the local line.
    framing_peer  The same errors on a peer line, and a beat with ``s_fab_tid`` of 0.
    saturation    Extreme samples and coefficients with shifts 0, 1, 7 and 15, positive and negative saturation and
@@ -786,6 +788,10 @@ compares each output beat with the expected stream, and a run fails on any missi
    startup       Lines that start at different symbols, one of them four symbols after the others with the same
                  number, and the timing of the credit announcement.
    ============= =====================================================================================================
+
+The testbench also holds the run reset_core_coefficient, which resets the core domain at every cycle of a
+coefficient-window access. It is not one of the bench's runs, and it fails on an open finding of the Chameleon-VPE
+design review.
 
 Two figures are goals. The workload run prints the cycles per symbol, which must be 1,536 or less, and the latency
 run prints the worst latency, which must be 16 cycles or less. No other run reports either figure, because

@@ -191,6 +191,9 @@ module vpe_tb;
     int symbol_base;
     int take_edge [4][SYMBOLS][TONES];
     int line_appear [SYMBOLS][TONES];
+    logic [31:0] line_value [SYMBOLS][TONES];
+    logic [31:0] fab_value [3][SYMBOLS][TONES];
+    bit fab_value_seen [3][SYMBOLS][TONES];
     int max_symbol_sent [4];
     int marked_count [4];
     int marked_symbol [4][MARKED_CAPACITY];
@@ -315,6 +318,7 @@ module vpe_tb;
     int axi_last_aw_edge;
     int axi_last_ar_edge;
     int axi_last_b_edge;
+    int axi_last_r_edge;
 
     // reporting
 
@@ -909,6 +913,7 @@ module vpe_tb;
             report_error($sformatf("m_line tlast is %0d at tone %0d", last, line_tone));
         if (model_mode && line_frame_symbol >= 0 && line_tone < TONES) begin
             line_appear[line_frame_symbol][line_tone] = appear;
+            line_value[line_frame_symbol][line_tone] = value;
             if (!lane_matches(0, line_frame_symbol, line_tone, value, appear, LINE_SETTLE))
                 report_error($sformatf("m_line symbol %0d tone %0d: expected %h, seen %h", line_frame_symbol, line_tone,
                                        lane_expected(0, line_frame_symbol, line_tone), value));
@@ -1019,6 +1024,12 @@ module vpe_tb;
         pair = fab_pair[index];
         symbol = fab_frame_symbol[index];
         if (model_mode && symbol >= 0) begin
+            if (symbol < SYMBOLS) begin
+                fab_value[index][symbol][2 * pair] = data[31:0];
+                fab_value[index][symbol][2 * pair + 1] = data[63:32];
+                fab_value_seen[index][symbol][2 * pair] = 1;
+                fab_value_seen[index][symbol][2 * pair + 1] = 1;
+            end
             if (!lane_matches(destination, symbol, 2 * pair, data[31:0], seen, FAB_SETTLE)
                 || !lane_matches(destination, symbol, 2 * pair + 1, data[63:32], seen, FAB_SETTLE))
                 report_error($sformatf("m_fab line %0d symbol %0d tones %0d and %0d: expected %h %h, seen %h", destination, symbol,
@@ -1163,6 +1174,7 @@ module vpe_tb;
                 r_done = 1;
                 read_response = s_axil_rresp;
                 read_data = s_axil_rdata;
+                axi_last_r_edge = core_edge + 1;
             end
             axi_drive_point();
             if (aw_done)
@@ -2150,6 +2162,190 @@ module vpe_tb;
         final_checks(4'b0000, '{0, 0, 0, 0});
     endtask
 
+    // the core domain is in reset from the second edge after the port falls until the second after it rises, so a
+    // coefficient handshake at an edge from fall + 3 to rise + 2 was taken in reset
+    task automatic run_reset_core_coefficient();
+        localparam int LAST = 3;
+        int period [4];
+        int offset [4];
+        int store;
+        int tone;
+        int presented;
+        int fall;
+        int rise;
+        int taken;
+        int answered;
+        int span;
+        int reset_cycles;
+        int after_handshake;
+        int in_progress [2];
+        bit reached [2][64];
+        logic [31:0] data;
+        logic [31:0] word;
+        logic [31:0] read_data;
+        logic [3:0] strobe;
+        logic [1:0] write_response;
+        logic [1:0] response;
+        bit do_write;
+        string kind;
+        fill_generated_data();
+        start_block();
+        program_shift(generated_shift());
+        load_coefficients();
+        model_mode = 1;
+
+        for (int phase = 0; phase < 2; phase++) begin
+            do_write = (phase == 0);
+            kind = "write";
+            if (!do_write)
+                kind = "read";
+            in_progress[phase] = 0;
+            foreach (reached[phase][j])
+                reached[phase][j] = 0;
+
+            // span of an access without a reset
+            store = 2 + phase;
+            tone = 400 + phase;
+            axi_drive_point();
+            presented = core_edge;
+            axi_access(do_write, coefficient_address(store, tone), coef_word[store][tone], 4'hf, !do_write,
+                       coefficient_address(store, tone), 1, write_response, read_data, response);
+            taken = do_write ? axi_last_aw_edge : axi_last_ar_edge;
+            answered = do_write ? axi_last_b_edge : axi_last_r_edge;
+            span = answered - taken;
+            $display("coefficient %s: handshake %0d and response %0d core cycles after it is presented", kind, taken - presented,
+                     answered - presented);
+
+            // a reset from every cycle of the access
+            for (int delay = 1; delay <= answered - presented + 2; delay++) begin
+                store = delay % 6;
+                tone = 3 + 11 * delay + 200 * phase;
+                strobe = (delay % 4 == 0) ? 4'b0110 : 4'hf;
+                data = next_random();
+                word = coef_word[store][tone];
+                for (int b = 0; b < 4; b++)
+                    if (strobe[b])
+                        word[8 * b +: 8] = data[8 * b +: 8];
+                reset_cycles = 4 + delay % 3;
+                axi_drive_point();
+                presented = core_edge;
+                fork
+                    axi_access(do_write, coefficient_address(store, tone), data, strobe, !do_write, coefficient_address(store, tone), 1,
+                               write_response, read_data, response);
+                    begin
+                        do begin
+                            @(posedge core_clk);
+                            #(RESET_DRIVE);
+                        end while (core_edge < presented + delay);
+                        core_rst_n = 0;
+                        last_disturb_edge = core_edge;
+                        core_reset_fall_edge = core_edge;
+                        wait_core(reset_cycles);
+                        #(RESET_DRIVE);
+                        core_rst_n = 1;
+                        core_reset_rise_edge = core_edge;
+                    end
+                join
+                fall = core_reset_fall_edge;
+                rise = core_reset_rise_edge;
+                taken = do_write ? axi_last_aw_edge : axi_last_ar_edge;
+                answered = do_write ? axi_last_b_edge : axi_last_r_edge;
+
+                // outcome of the access in progress
+                if (do_write) begin
+                    if (write_response !== OKAY)
+                        report_error($sformatf("coefficient write with a core reset %0d cycles after it: response %b", delay,
+                                               write_response));
+                    coef_word[store][tone] = word;
+                end else if (response !== OKAY || read_data !== coef_word[store][tone]) begin
+                    report_error($sformatf("coefficient read with a core reset %0d cycles after it: %h (response %b), expected %h",
+                                           delay, read_data, response, coef_word[store][tone]));
+                end
+                if (taken >= fall + 3 && taken <= rise + 2)
+                    report_error($sformatf("coefficient %s taken at core edge %0d, while the core domain is in reset (port low from %0d to %0d)",
+                                           kind, taken, fall, rise));
+
+                // done rises 6 cycles (12 for a read) after the handshake at the earliest, so a reset that takes
+                // effect by then clears the request, and the access is sent again after the reset
+                if (taken <= fall + 2 && answered > fall + 2) begin
+                    after_handshake = fall + 2 - taken;
+                    in_progress[phase]++;
+                    if (after_handshake < 64)
+                        reached[phase][after_handshake] = 1;
+                    if (after_handshake <= (do_write ? 6 : 12) && answered <= rise + 2)
+                        report_error($sformatf("coefficient %s taken at core edge %0d answered at %0d, before the core reset from %0d to %0d ended",
+                                               kind, taken, answered, fall, rise));
+                end
+                $display("%s, reset port low from core edge %0d to %0d: handshake at %0d, response at %0d", kind, fall, rise, taken,
+                         answered);
+                expect_read(coefficient_address(store, tone), coef_word[store][tone], 32'hffff_ffff, OKAY);
+            end
+            for (int j = 0; j < span; j++)
+                if (!reached[phase][j])
+                    report_error($sformatf("no core reset took effect %0d cycles after the handshake of a coefficient %s", j, kind));
+            $display("%0d coefficient %ss were in progress when the core reset took effect", in_progress[phase], kind);
+        end
+
+        // register accesses proceed during a core reset, and a coefficient access waits for its end
+        fork
+            core_reset(60);
+            begin
+                while (core_reset_edges < 4)
+                    @(posedge core_clk);
+                axi_read(ADDRESS_STATUS, data, response);
+                if (response !== OKAY || data[1:0] !== 2'b01)
+                    report_error($sformatf("STATUS %h (response %b) while the core domain is in reset", data, response));
+                expect_read(ADDRESS_ID, ID_VALUE, 32'hffff_ffff, OKAY);
+                program_shift(generated_shift());
+                expect_read(ADDRESS_SHIFT, shift_now, 32'hffff_ffff, OKAY);
+                expect_read(ADDRESS_FRAMING, 32'h0, 32'hffff_ffff, OKAY);
+                expect_read(14'h0020, 32'h0, 32'hffff_ffff, SLVERR);
+                if (core_rst_n)
+                    report_error("register accesses did not finish within the core reset");
+                word = ~coef_word[0][77];
+                axi_access(1, coefficient_address(0, 77), word, 4'hf, 1, coefficient_address(0, 77), 0, write_response, read_data,
+                           response);
+                coef_word[0][77] = word;
+                if (write_response !== OKAY || response !== OKAY || read_data !== word)
+                    report_error($sformatf("coefficient access presented in the core reset: read %h (responses %b %b), expected %h",
+                                           read_data, write_response, response, word));
+                if (axi_last_aw_edge <= core_reset_rise_edge + 2 || axi_last_ar_edge <= axi_last_b_edge)
+                    report_error($sformatf("coefficient write and read presented in the core reset taken at core edges %0d and %0d, the port rose after %0d",
+                                           axi_last_aw_edge, axi_last_ar_edge, core_reset_rise_edge));
+            end
+        join
+
+        // accesses in the first axi cycle after the port rises, and in the first after the domain has left reset
+        for (int i = 0; i < 4; i++) begin
+            store = 5 - i;
+            tone = 500 - 3 * i;
+            word = next_random();
+            core_reset(4 + i % 2);
+            do
+                axi_drive_point();
+            while (i >= 2 && core_edge < core_reset_rise_edge + 2);
+            presented = core_edge;
+            axi_access(1, coefficient_address(store, tone), word, 4'hf, 1, coefficient_address(store, tone), 1, write_response,
+                       read_data, response);
+            coef_word[store][tone] = word;
+            $display("coefficient write presented %0d cycles after the port rose, taken %0d cycles after it", presented - core_reset_rise_edge,
+                     axi_last_aw_edge - core_reset_rise_edge);
+            if (axi_last_aw_edge <= core_reset_rise_edge + 2)
+                report_error($sformatf("coefficient write taken at core edge %0d, before the core domain left reset", axi_last_aw_edge));
+            if (write_response !== OKAY || response !== OKAY || read_data !== word)
+                report_error($sformatf("coefficient access after the core reset: read %h (responses %b %b), expected %h", read_data,
+                                       write_response, response, word));
+            expect_read(coefficient_address(store, tone), word, 32'hffff_ffff, OKAY);
+        end
+
+        // the lanes use the words written across the resets
+        period = '{0, 0, 0, 0};
+        offset = '{0, 0, 0, 0};
+        start_feeders(LAST, period, offset);
+        wait_symbol_out(LAST, 20000);
+        final_checks(4'b0000, '{0, 0, 0, 0});
+    endtask
+
     task automatic run_reset_axi();
         localparam int LAST = 6;
         localparam int STORE = 3;
@@ -2451,6 +2647,248 @@ module vpe_tb;
             expect_read(coefficient_address(i, 500 - 61 * i), coef_word[i][500 - 61 * i], 32'hffff_ffff, OKAY);
     endtask
 
+    // store m holds coefficients 2m and 2m + 1 of the row-major list, and coefficient i belongs to lane i / 3
+    function automatic bit store_feeds_lane(input int store, input int k);
+        return (2 * store) / 3 == k || (2 * store + 1) / 3 == k;
+    endfunction
+
+    // 1: the lanes used the old word, 2: the new word, 3: no lane can tell them apart, 0: neither, or not seen
+    function automatic int word_used(input int store, input int symbol, input int tone, input logic [31:0] prior [6],
+                                     input logic [31:0] after);
+        logic [31:0] samples [4];
+        logic [31:0] words [6];
+        logic [31:0] value;
+        logic [31:0] old_result;
+        logic [31:0] new_result;
+        int shift;
+        int verdict;
+        int lane_verdict;
+        verdict = 3;
+        for (int j = 0; j < 4; j++)
+            samples[j] = sample_table[j][symbol][tone];
+        shift = int'((shift_now >> (4 * (tone / 64))) & 32'hf);
+        for (int k = 0; k < 4; k++) begin
+            if (!store_feeds_lane(store, k))
+                continue;
+            if (k == 0) begin
+                if (line_appear[symbol][tone] < 0)
+                    return 0;
+                value = line_value[symbol][tone];
+            end else begin
+                if (!fab_value_seen[k - 1][symbol][tone])
+                    return 0;
+                value = fab_value[k - 1][symbol][tone];
+            end
+            words = prior;
+            old_result = lane_result(k, samples, words, shift);
+            words[store] = after;
+            new_result = lane_result(k, samples, words, shift);
+            if (old_result == new_result) begin
+                if (value != old_result)
+                    return 0;
+                continue;
+            end
+            if (value == old_result)
+                lane_verdict = 1;
+            else if (value == new_result)
+                lane_verdict = 2;
+            else
+                return 0;
+            if (verdict != 3 && verdict != lane_verdict)
+                return 0;
+            verdict = lane_verdict;
+        end
+        return verdict;
+    endfunction
+
+    // a write is presented p cycles before port 1 takes its tone's address, 7 edges before m_line_tvalid rises with the
+    // tone. Its request starts at the address handshake H at the earliest and 10 edges before the response B at the
+    // latest, because done is seen at the next axi edge and bvalid is a register. The write meets the lane read when
+    // port 1 takes the address at the request's edge 7, so a read before H + 7 gets the old word and one after B - 3
+    // the new word.
+    task automatic coefficient_hold_sweep(input int first);
+        localparam int EARLIEST = -3;
+        localparam int LATEST = 30;
+        localparam int PHASES = LATEST - EARLIEST + 1;
+        localparam int WRITES = 6 * PHASES;
+        localparam int READ_AFTER_APPEAR = 7;
+        localparam int OLD = 1;
+        localparam int NEW = 2;
+        localparam int SYMBOLS_SENT = 12;
+        int last;
+        int reference_symbol;
+        int reference_edge;
+        int axi_parity;
+        int symbol;
+        int tone;
+        int start;
+        int store;
+        int phase;
+        int index;
+        int read_edge;
+        int verdict;
+        int later;
+        int boundary;
+        int first_boundary;
+        int free_from [TONES];
+        int write_store [WRITES];
+        int write_tone [WRITES];
+        int write_symbol [WRITES];
+        int write_presented [WRITES];
+        int write_taken [WRITES];
+        int write_answered [WRITES];
+        logic [31:0] write_prior [WRITES][6];
+        logic [31:0] write_after [WRITES];
+        logic [31:0] prior [6];
+        logic [31:0] data;
+        logic [3:0] strobe;
+        logic [1:0] response;
+        int outcome [6][PHASES];
+        int held [6];
+        string pattern;
+        last = first + SYMBOLS_SENT - 1;
+        for (int k = 0; k < 4; k++) begin
+            automatic int line = k;
+            fork
+                feeder(line, first, last, core_edge, 0, 0);
+            join_none
+        end
+        wait_symbol_out(first + 1, 20000);
+
+        // the release runs at one tone every three cycles, so tone t of symbol n appears at a known edge
+        reference_symbol = line_previous_symbol;
+        reference_edge = line_previous_start;
+        axi_drive_point();
+        axi_parity = core_edge % 2;
+        foreach (free_from[t])
+            free_from[t] = 0;
+        symbol = reference_symbol + 1;
+        tone = 0;
+        index = 0;
+
+        // sweep
+        for (int p = EARLIEST; p <= LATEST; p++)
+            for (int m = 0; m < 6; m++) begin
+                forever begin
+                    start = reference_edge + GOAL_CYCLES_PER_SYMBOL * (symbol - reference_symbol) + 3 * tone - READ_AFTER_APPEAR - p;
+                    if (free_from[tone] <= symbol && start >= core_edge + 4 && ((start - axi_parity) & 1) == 0)
+                        break;
+                    tone++;
+                    if (tone == TONES) begin
+                        tone = 0;
+                        symbol++;
+                    end
+                end
+                if (symbol >= last) begin
+                    report_error($sformatf("the sweep needs symbols after %0d", last));
+                    finish_run();
+                end
+
+                // the write is presented at the axi edge after the one waited for
+                while (core_edge < start - 2)
+                    axi_drive_point();
+                if (core_edge != start - 2)
+                    report_error($sformatf("write %0d presented at core edge %0d instead of %0d", index, core_edge + 2, start));
+
+                strobe = (index % 3 == 0) ? 4'hf : ((index % 3 == 1) ? 4'b0101 : 4'b1010);
+                data = next_random();
+                for (int b = 0; b < 4; b++)
+                    if (data[8 * b +: 8] == coef_word[m][tone][8 * b +: 8])
+                        data[8 * b +: 8] = ~data[8 * b +: 8];
+                for (int s = 0; s < 6; s++)
+                    write_prior[index][s] = coef_word[s][tone];
+                write_store[index] = m;
+                write_tone[index] = tone;
+                write_symbol[index] = symbol;
+                write_presented[index] = start;
+                write_coefficient(m, tone, data, strobe, 1);
+                write_taken[index] = axi_last_aw_edge;
+                write_answered[index] = axi_last_b_edge;
+                write_after[index] = coef_word[m][tone];
+                expect_read(coefficient_address(m, tone), write_after[index], 32'hffff_ffff, OKAY);
+                free_from[tone] = symbol + 2;
+                index++;
+            end
+        $display("%0d writes swept up to symbol %0d", WRITES, symbol);
+        wait_symbol_out(last, (last - symbol + 2) * SYMBOL_PERIOD);
+
+        // outcome of every write at its own tone, and in the next symbol
+        foreach (outcome[m, p])
+            outcome[m][p] = 0;
+        for (int w = 0; w < WRITES; w++) begin
+            store = write_store[w];
+            tone = write_tone[w];
+            symbol = write_symbol[w];
+            for (int s = 0; s < 6; s++)
+                prior[s] = write_prior[w][s];
+            read_edge = line_appear[symbol][tone] - READ_AFTER_APPEAR;
+            phase = read_edge - write_presented[w];
+            verdict = word_used(store, symbol, tone, prior, write_after[w]);
+            later = word_used(store, symbol + 1, tone, prior, write_after[w]);
+            if (verdict == 0)
+                report_error($sformatf("store %0d tone %0d symbol %0d: the lanes used neither the old word %h nor the new word %h",
+                                       store, tone, symbol, prior[store], write_after[w]));
+            if (later != NEW && later != 3)
+                report_error($sformatf("store %0d tone %0d: symbol %0d, released after the write's response, did not use the new word %h",
+                                       store, tone, symbol + 1, write_after[w]));
+            if (read_edge < write_taken[w] + 7 && verdict == NEW)
+                report_error($sformatf("store %0d tone %0d: read at core edge %0d, before the request can reach cycle 7 (taken at %0d), but the lanes used the new word",
+                                       store, tone, read_edge, write_taken[w]));
+            if (read_edge > write_answered[w] - 3 && verdict == OLD)
+                report_error($sformatf("store %0d tone %0d: read at core edge %0d, after the write reached its store (response at %0d), but the lanes used the old word %h, not %h",
+                                       store, tone, read_edge, write_answered[w], prior[store], write_after[w]));
+            if (phase < EARLIEST || phase > LATEST) begin
+                report_error($sformatf("store %0d tone %0d: presented %0d cycles before its read, outside the sweep", store, tone, phase));
+                continue;
+            end
+            if (outcome[store][phase - EARLIEST] != 0)
+                report_error($sformatf("store %0d: two writes at phase %0d", store, phase));
+            outcome[store][phase - EARLIEST] = verdict;
+        end
+
+        // the held case is the latest phase with the old word, next to the earliest with the new one
+        first_boundary = LATEST + 1;
+        for (int m = 0; m < 6; m++) begin
+            held[m] = 0;
+            boundary = EARLIEST - 1;
+            pattern = "";
+            for (int p = EARLIEST; p <= LATEST; p++) begin
+                pattern = {pattern, outcome[m][p - EARLIEST] == OLD ? "o" : (outcome[m][p - EARLIEST] == NEW ? "n" : "?")};
+                if (outcome[m][p - EARLIEST] == OLD)
+                    boundary = p;
+            end
+            $display("store %0d, phases %0d to %0d (o old word, n new word): %s", m, EARLIEST, LATEST, pattern);
+            for (int p = EARLIEST; p <= LATEST; p++)
+                if (outcome[m][p - EARLIEST] != 3 && (outcome[m][p - EARLIEST] == OLD) != (p <= boundary))
+                    report_error($sformatf("store %0d: the lanes used the %s word at phase %0d, against the order of the sweep",
+                                           m, outcome[m][p - EARLIEST] == OLD ? "old" : "new", p));
+            if (boundary < EARLIEST || boundary >= LATEST || outcome[m][boundary + 1 - EARLIEST] != NEW) begin
+                report_error($sformatf("store %0d: the sweep did not reach the write that meets the lane read", m));
+                continue;
+            end
+            if (first_boundary > LATEST)
+                first_boundary = boundary;
+            else if (boundary != first_boundary)
+                report_error($sformatf("store %0d meets the lane read at phase %0d, store 0 at %0d", m, boundary, first_boundary));
+            for (int w = 0; w < WRITES; w++) begin
+                read_edge = line_appear[write_symbol[w]][write_tone[w]] - READ_AFTER_APPEAR;
+                if (write_store[w] != m || read_edge - write_presented[w] != boundary)
+                    continue;
+                if (read_edge < write_taken[w] + 7 || read_edge > write_answered[w] - 3)
+                    report_error($sformatf("store %0d: the old word at phase %0d lies outside the cycles in which the write can meet the read (%0d to %0d)",
+                                           m, boundary, write_taken[w] + 7, write_answered[w] - 3));
+                else
+                    held[m]++;
+                $display("store %0d tone %0d symbol %0d: write held at phase %0d, taken at %0d, read at %0d, response at %0d",
+                         m, write_tone[w], write_symbol[w], boundary, write_taken[w], read_edge, write_answered[w]);
+            end
+        end
+        for (int m = 0; m < 6; m++)
+            if (held[m] == 0)
+                report_error($sformatf("no write to store %0d met the lane read of its address", m));
+        final_checks(4'b0000, '{0, 0, 0, 0});
+    endtask
+
     task automatic run_coefficients();
         localparam int LAST = 6;
         localparam int WRITES = 32;
@@ -2521,6 +2959,9 @@ module vpe_tb;
 
         // the release count rests at tone 0 of the symbol after the last one
         expect_read(ADDRESS_STATUS, {28'h0, number_of(LAST + 1), 2'b10}, 32'hffff_ffff, OKAY);
+
+        // writes at every phase around the lane read
+        coefficient_hold_sweep(LAST + 1);
     endtask
 
     task automatic run_startup();
@@ -2631,8 +3072,14 @@ module vpe_tb;
             end
         end
         for (int a = 0; a < SYMBOLS; a++)
-            for (int t = 0; t < TONES; t++)
+            for (int t = 0; t < TONES; t++) begin
                 line_appear[a][t] = -1;
+                line_value[a][t] = 0;
+                for (int d = 0; d < 3; d++) begin
+                    fab_value[d][a][t] = 0;
+                    fab_value_seen[d][a][t] = 0;
+                end
+            end
         local_taken_count = 0;
         line_taken_flag = 0;
         for (int l = 0; l < 3; l++) begin
@@ -2720,6 +3167,7 @@ module vpe_tb;
         axi_last_aw_edge = 0;
         axi_last_ar_edge = 0;
         axi_last_b_edge = 0;
+        axi_last_r_edge = 0;
     endtask
 
     initial begin
@@ -2745,6 +3193,7 @@ module vpe_tb;
             "framing_peer": test_index = 9;
             "saturation": test_index = 10;
             "startup": test_index = 11;
+            "reset_core_coefficient": test_index = 13;
             default: test_index = -1;
         endcase
         data_seed = 1000 + test_index;
@@ -2776,6 +3225,7 @@ module vpe_tb;
             "workload": run_workload();
             "latency": run_latency();
             "reset_core": run_reset_core();
+            "reset_core_coefficient": run_reset_core_coefficient();
             "reset_axi": run_reset_axi();
             "reset_fab": run_reset_fab();
             "line_ahead": run_line_ahead();

@@ -67,6 +67,11 @@ Open:
   designed change after cts_2 and cts_3, which took up to 0.55 ns off the latest registers). The path to
   the latest register passes about twelve cells at 0.2 to 0.6 ns each at the slow corner: the controller's gate
   and mux, a root buffer, route buffers and repeaters, the tap, a clock gate and two tree levels.
+- A probe run of the testbench that resets the core domain at every cycle of a coefficient-window access sees
+  the access taken at the first `axi_clk` edge after the core domain has entered reset, one core cycle later than
+  the specification allows (design review, last row). The access then completes after the reset with the right
+  word. The run (`+test=reset_core_coefficient`) is in the testbench and fails, a listed miss. It is not among
+  the bench's twelve runs, the most that the sign-off command takes, so CI does not run it.
 - Routing, antenna repair, fill, GDS and the full sign-off run in every mode and corner, and every check that
   they judge (signoff/pending), including IR drop.
 - RTL freeze is not declared while the routing finding may still change the architecture.
