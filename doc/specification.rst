@@ -781,7 +781,8 @@ compares each output beat with the expected stream, and a run fails on any missi
                  address, byte masks, unmapped addresses, and a read and a write in the same cycle. A final sweep
                  presents a write to each of the six stores at every phase around the lane read of its address, and
                  fails if no write to a store is ever held by that read.
-   framing_local A misplaced ``tlast``, a truncated symbol and a symbol number change on the local line.
+   framing_local A misplaced ``tlast``, a truncated symbol and a symbol number change on the local line. Checks that
+                 the counts are cleared only by a write of CLEAR_COUNTS with byte 0 enabled.
    framing_peer  The same errors on a peer line, and a beat with ``s_fab_tid`` of 0.
    saturation    Extreme samples and coefficients with shifts 0, 1, 7 and 15, positive and negative saturation and
                  rounding ties.

@@ -1931,6 +1931,12 @@ module vpe_tb;
         final_checks(status_flags, framing);
 
         // only CLEAR_COUNTS with its strobe clears the counts
+        // A read of CONTROL follows a write of 1 elsewhere, so that a clear decoded from a later access to the
+        // CONTROL address shows as lost counts.
+        expect_write(ADDRESS_ID, 32'h1, OKAY);
+        expect_read(ADDRESS_CONTROL, 32'h0, 32'hffff_ffff, OKAY);
+        for (int k = 0; k < 4; k++)
+            expect_read(14'(ADDRESS_FRAMING + 4 * k), 32'(framing[k]), 32'hffff_ffff, OKAY);
         expect_write(ADDRESS_ID, 32'hffff_ffff, OKAY);
         expect_write(ADDRESS_STATUS, 32'hffff_ffff, OKAY);
         for (int k = 0; k < 4; k++)
@@ -1938,6 +1944,8 @@ module vpe_tb;
         expect_write(14'h0020, 32'hffff_ffff, SLVERR);
         expect_write(ADDRESS_CONTROL, 32'hffff_fffe, OKAY);
         axi_write(ADDRESS_CONTROL, 32'h1, 4'b1110, response);
+        if (response !== OKAY)
+            report_error($sformatf("AXI write of CONTROL without byte 0: response %b, expected %b", response, OKAY));
         for (int k = 0; k < 4; k++)
             expect_read(14'(ADDRESS_FRAMING + 4 * k), 32'(framing[k]), 32'hffff_ffff, OKAY);
 
