@@ -31,7 +31,7 @@ routed layout stands open in signoff/pending.
 | outline aspect (die 1,731.9 x 2,260.3 um) | 2:1 at most | 1.31 | routability_3 |
 | cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,387 | routability_3 |
 | global route overflow | 0 | 14,549 GCells (trial route) | routability_4, trial 23 |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
 | coverage, lines and branches | 90% | 98.7%, 98.5% | signoff coverage |
 | setup, every mode and corner | 0 ns | not measured on a routed design; +0.048 ns after the tree at ss, estimated wires | cts_4 |
 | hold, every mode and corner | 0 ns | not measured on a routed design; +0.051 ns after the tree at ff, estimated wires | cts_4 |
@@ -43,7 +43,7 @@ routed layout stands open in signoff/pending.
 Figures come from commit 87cc2eb (routability_4's trial 23, the placement of commit 0a72800, and cts_4), with
 parasitics estimated from placement. The insertion figures are from `make check-insertion`, and at tt and ff
 every domain meets its limits in every mode. The bench, mutant and coverage figures are the sign-off command's, run on the RTL of commit
-43b3a24.
+43b3a24 with the testbench of commit c32e039.
 
 Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
 models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over a
@@ -72,6 +72,9 @@ Open:
   the specification allows (design review, last row). The access then completes after the reset with the right
   word. The run (`+test=reset_core_coefficient`) is in the testbench and fails, a listed miss. It is not among
   the bench's twelve runs, the most that the sign-off command takes, so CI does not run it.
+- Mutant 23 survives. It removes the reset of the sample store's release_valid, which then keeps its value
+  through a core reset. By reasoning, not proven, it shows only when a core reset takes effect in the cycle
+  after a release, and no bench run places its reset there.
 - Routing, antenna repair, fill, GDS and the full sign-off run in every mode and corner, and every check that
   they judge (signoff/pending), including IR drop.
 - RTL freeze is not declared while the routing finding may still change the architecture.
