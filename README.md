@@ -42,8 +42,8 @@ routed layout stands open in signoff/pending.
 
 Figures come from commit 87cc2eb (routability_4's trial 23, the placement of commit 0a72800, and cts_4), with
 parasitics estimated from placement. The insertion figures are from `make check-insertion`, and at tt and ff
-every domain meets its limits in every mode. The bench, mutant and coverage figures are the sign-off command's, run on the RTL of commit
-43b3a24 with the testbench of commit c32e039.
+every domain meets its limits in every mode. The bench, mutant and coverage figures are the sign-off command's,
+run on the RTL of commit 43b3a24 with the testbench of commit c32e039.
 
 Closed: the specification, interface and review documents; the reference model and its vectors; two Murphi
 models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over a
@@ -58,11 +58,13 @@ Open:
 - Routability. The design review's finding on the channels' vertical tracks. The narrow coefficient access,
   placement without the routability mode, gaps held to their wiring, a placement density of 0.60 and the line
   outputs in a gap of their own cut the overflow to a quarter (runs routability_3 and routability_4). What
-  remains crosses the macro columns, most of it the sample store's, the coefficient store's and the fabric
-  egress's wires over the east column. A smaller lane netlist, the fabric units in a placement region, wider
-  gaps and a spine region each left 19,000 to 23,000 GCells or could not be legalized, because at 45% starting
-  utilization the channels narrow with the cell area while the buses between the columns do not. The next
-  change, to the wiring between the columns or to the floorplan's rules, goes through the design review.
+  remains crosses the macro columns, most of it over the east column. The largest share is the write wiring of
+  sample stores 1 and 3, whose writers are placed in the gap on the far side of the store from its write port.
+  A smaller lane netlist, the fabric units in a placement region, a spine region, wider gaps and the writers
+  held at their write gaps each left 19,000 to 23,000 GCells or could not be legalized. The smaller netlist
+  also shows that at 45% starting utilization the channels narrow with the cell area while the buses between
+  the columns do not. The next change, to the wiring between the columns or to the floorplan's rules, goes
+  through the design review.
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains (run cts_4, the third
   designed change after cts_2 and cts_3, which took up to 0.55 ns off the latest registers). The path to
   the latest register passes about twelve cells at 0.2 to 0.6 ns each at the slow corner: the controller's gate
