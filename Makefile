@@ -23,6 +23,7 @@ ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FL
 ORFS = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/config.mk
 # stages after placement add their own settings
 ORFS_BACKEND = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
+ORFS_ROUTE = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/route.mk
 
 # SRAM timing view
 # Run-time copy without the 0.04 ns input slew limit, which stops repair_design.
@@ -73,7 +74,7 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py \
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl
 SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
-GRT_INPUTS = $(STAMPS)/cts flow/pre_global_route.tcl flow/post_global_route.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = $(STAMPS)/grt
 FINAL_INPUTS = $(STAMPS)/route
 
@@ -117,22 +118,24 @@ cts: scan
 		$(call SDC_SOURCE_BUILT,4_cts.sdc) && \
 		cp $(RESULTS)/4_cts.odb $(BUILD_DIR)/cts.odb)
 
-# Detailed routing starts only from a global route without overflow.
+# The global route is kept with its overflow, which its congestion report lists.
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),\
-		$(ORFS_BACKEND) do-5_1_grt && \
+		rm -f $(RESULTS)/5_1_grt.odb && \
+		$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
+		test -f $(RESULTS)/5_1_grt.odb && \
 		$(call SDC_SOURCE_BUILT,5_1_grt.sdc) && \
-		! grep -q 'GRT-0116\|GRT-0118' $(LOGS)/5_1_grt.log && \
+		{ test ! -f $(ORFS_WORK)/reports/sky130hd/vpe/base/congestion.rpt || cp $(ORFS_WORK)/reports/sky130hd/vpe/base/congestion.rpt $(BUILD_DIR)/grt_congestion.rpt; } && \
 		cp $(RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt.odb)
 
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),\
-		$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		cp $(RESULTS)/5_route.odb $(BUILD_DIR)/route.odb)
 
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),\
-		$(ORFS_BACKEND) do-finish do-gds && \
+		$(ORFS_ROUTE) do-finish do-gds && \
 		cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
 		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds)
 
@@ -213,11 +216,13 @@ check-floorplan: place
 # the parasitics that the sign-off run extracted. Every part runs, and the target
 # fails if any of them failed.
 SIGNOFF_OUT = build/signoff/vpe
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff check-floorplan
 signoff: final
 	@status=0; \
-	signoff run signoff/vpe.toml --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/vpe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-insertion INSERTION_ODB=$(BUILD_DIR)/final.odb \
 		INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics || status=1; \

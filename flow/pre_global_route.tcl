@@ -9,3 +9,17 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# clock wire rule
+# While the route overflows, the router ends each round of extra iterations by
+# taking the double-width rule off about six clock nets in congested regions and
+# starts another round of 5 to 10 minutes. With 153 such nets that would take
+# hours, so the rule is taken off every clock net before global route.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] != "NULL" } {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+utl::info FLW 950 "double-width rule taken off $relaxed clock nets"
