@@ -23,13 +23,15 @@ the record says otherwise. Area is standard-cell area without well taps.
    cts_3             clock tree           +0.027    0.00      +0.050    see text   not run 499,838     cts_3
    routability_4     global route (trial) +0.08     0.00      not read  14,549     not run 451,141     routability_4
    cts_4             clock tree           +0.048    0.00      +0.051    see text   not run 494,577     cts_4
+   routability_5     global route (trial) not read  not read  not read  12,989     not run not read    routability_5
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
 of the placed design (GCells, layer adjustment 0.2). The cts runs read hold at the fast corner after the tree. From
 routability_2 on, placement slack is read before timing repair (which the flow makes after the tree) with the
 flow's constraints and estimated wires. routability_2 gives its trial D, routability_3 its trial 10, the placement
-of commit 02e8042, and routability_4 its trial 23, the placement of commit 0a72800, on which cts_4 ran. cts_3 ran
+of commit 02e8042, and routability_4 its trial 23, the placement of commit 0a72800, on which cts_4 ran.
+routability_5 gives its lowest trial, 29, which was not adopted. cts_3 ran
 on routability_3's trial 3, the placement of commit 6bf005d. cts_2's figures are those of its second pass, whose
 worst setup path is a clock-gating check in the fab domain. Its global route in the flow was stopped after two
 rounds of 30 extra iterations that did not converge, in which the router began to drop the clock nets' double-width
