@@ -74,8 +74,8 @@ FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py \
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl
 SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
-GRT_INPUTS = $(STAMPS)/cts flow/route.mk flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
-ROUTE_INPUTS = $(STAMPS)/grt
+GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
+ROUTE_INPUTS = $(STAMPS)/grt flow/route.mk
 FINAL_INPUTS = $(STAMPS)/route
 
 .PHONY: synth floorplan place model ci ci-place place-report place-congestion clean
