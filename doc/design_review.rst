@@ -9,8 +9,8 @@ plan was reviewed again in the same way. The first twelve rows are the first rev
 second review's cases. The next three rows were found later by the project's own models, checks and runs, the row
 after them is the review of the narrow coefficient access that the routing study led to, the next row is a finding
 of a later routing study with the pin change that followed it, and the last row was found by a probe run of the
-testbench. All fixes are part of the Chameleon-VPE specification, and each finding but the last is covered by a
-testbench run, a model or a flow check. Four findings are still open, as their rows say.
+testbench. All fixes are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a
+model or a flow check. Three findings are still open, as their rows say.
 
 A finding is high when it loses or corrupts data, hangs the block or misses a target, medium when it breaks an
 internal budget, a check or a test procedure, and low when it removes a margin.
@@ -205,8 +205,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - The coefficients run sweeps writes across the read of their tone while tones are released every three
        cycles, and the ``read_write_apart`` assertion of every coefficient port fails it on a write that meets a
        read, which the data check alone would accept, and its final sweep holds a write to each store by the
-       read of its address. The reset_axi run drops a request inside its frame, and the reset_core_coefficient
-       run resets the core inside one (last row). The scan shift simulation and the four-state reset
+       read of its address. The reset_axi run drops a request inside its frame, and the reset_core run resets
+       the core inside one (last row). The scan shift simulation and the four-state reset
        simulation cover the capture flops. The routing result is not yet known.
    * - The gap south of sample store 0 cannot hold the line ports' registers with the write registers there.
      - medium
@@ -223,13 +223,17 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - ``core_rst_n`` falls 0.5 ns after a ``core_clk`` edge that is not an ``axi_clk`` edge. The core domain is
        in reset from the second edge after it (``s_line_tready`` is low from there), but ``s_axil_awready`` and
        ``s_axil_wready``, raised at the axi edge before, stay high, and a write to the coefficient window is
-       taken at the next axi edge, one core cycle into the reset. A read is taken the same way. Both complete
-       after the reset with the right word, but the rule that the register file holds its ready low for the
-       window while the core domain is in reset is broken for one cycle.
-     - Open. Either the register file stops offering ready for the window one axi edge earlier, or the
-       specification allows a take at the first ``axi_clk`` edge of a core reset and handles it like one taken
-       before the reset.
-     - The testbench's reset_core_coefficient run, which resets the core at every cycle of a window access and
-       fails. It is not among the twelve runs of the bench, the most that the sign-off command takes. The
-       reset_core run's monitor tolerates the cycle.
-
+       taken at the next axi edge, one core cycle into the reset. A read is taken the same way. When the port
+       falls just after an axi edge, the ready raised at the edge at which the reset takes effect is taken two
+       core cycles into it. The accesses complete after the reset with the right word, but the rule that the
+       register file holds its ready low for the window while the core domain is in reset is broken.
+     - A ready raised at one axi edge is taken at the next, so the register file must see a core reset two core
+       cycles before the core logic enters it. The core reset synchronizer has four flip-flops, the core logic
+       takes its reset from the fourth, and the register file sees the reset from the second until the fourth
+       rises. With three flip-flops and the view from the second, a window access is still taken one cycle into
+       the reset when the port falls just after an axi edge. A core reset now takes effect at the fourth
+       ``core_clk`` edge after the port changes, two cycles later than before.
+     - reset_core, which before its traffic lets ``core_rst_n`` fall at every cycle from three before a window
+       write or read is presented to after its response, so both phases of ``axi_clk`` meet the start of the
+       reset, and whose port monitor fails any window handshake from the edge after the core domain enters reset
+       to the edge at which it leaves.

@@ -211,7 +211,8 @@ address          name                         access reset       content
    CONTROL          0           CLEAR_COUNTS        writing 1 clears the four framing-error counters, reads as 0
    CONTROL          31:1                            ignored, read as 0
    SHIFT            4g + 3 : 4g SHIFT_g, g = 0 to 7 shift of tones 64g to 64g + 63, 0 to 15, reset 7
-   STATUS           0           CORE_IN_RESET       1 while the core domain is in reset
+   STATUS           0           CORE_IN_RESET       1 while the core domain is in reset, and from two ``core_clk``
+                                                    cycles before it enters reset
    STATUS           1           ALIGNED             1 when the store has left ALIGN, 0 after a core or fab reset
    STATUS           3:2         RELEASE_SYMBOL      symbol number of the release count, valid while ALIGNED is 1
    STATUS           6:4         OVERFLOW            bit 3 + k set when a beat of line k found its FIFO full, cleared
@@ -332,10 +333,11 @@ Resets
 ======
 
 In func mode a reset of one domain begins and ends at the domain's own clock edges, the second or third after the
-port falls or rises. Until it ends the domain takes no transfer, so a beat or access presented in the first cycle
-after the port rises waits (handshaked ports) or is ignored (``s_fab`` and ``m_fab_credit``). After the start-up
-reset of every domain, and after a core or fab reset, the store aligns as the Chameleon-VPE specification
-describes in section Alignment after reset. The outputs resume with tone 0 of the target symbol.
+port falls or rises, and the fourth or fifth for the core domain. Until it ends the domain takes no transfer, so a
+beat or access presented in the first cycle after the port rises waits (handshaked ports) or is ignored (``s_fab``
+and ``m_fab_credit``). After the start-up reset of every domain, and after a core or fab reset, the store aligns
+as the Chameleon-VPE specification describes in section Alignment after reset. The outputs resume with tone 0 of
+the target symbol.
 
 .. list-table::
    :header-rows: 1

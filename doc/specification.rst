@@ -501,10 +501,10 @@ Resets
 ======
 
 Each domain has its own active-low reset port, ``core_rst_n``, ``axi_rst_n`` and ``fab_rst_n``. In func mode a
-reset synchronizer passes the port through two flip-flops without asynchronous clear. Assertion and release are
-then synchronous to the domain's clock, and all flops of the domain enter and leave reset on the same edge. The
-domain flops use their asynchronous reset pins, driven by the synchronizer. In test mode the synchronizer is
-bypassed and the port drives the domain's reset directly, under the tester's control.
+reset synchronizer passes the port through flip-flops without asynchronous clear, four for the core domain and two
+for the others. Assertion and release are then synchronous to the domain's clock, and all flops of the domain enter
+and leave reset on the same edge. The domain flops use their asynchronous reset pins, driven by the synchronizer. In
+test mode the synchronizer is bypassed and the port drives the domain's reset directly, under the tester's control.
 
 ``fab_rst_n`` has a second synchronizer in the core domain, which resets the core side of all four FIFOs and
 starts alignment. Each side therefore enters reset before it can see the other side's cleared pointer through its
@@ -521,12 +521,17 @@ reset, and no pointer jumps on one side only.
    fab_rst_n  8 fab_clk cycles and 8 core_clk cycles
    ========== ======================================
 
-A domain is in reset from the edge at which its synchronizer's output falls, which in func mode is the second
-rising edge of its clock after the port falls, until the edge at which the output rises. An access that the
-register file takes in the two ``core_clk`` cycles before a core reset takes effect is therefore taken before the
-reset, and completes after it. While a domain is in reset no port behind it accepts a transfer. ``s_line_tready`` is low in core reset, no
-``s_fab_credit`` pulse leaves in fab reset, and all AXI readies are low in register reset. The register file also
-holds its ready low for accesses to the coefficient window while the core domain is in reset.
+A domain is in reset from the edge at which its synchronizer's output falls until the edge at which the output
+rises. In func mode these are the second rising edges of the domain's clock after the port falls and rises, and the
+fourth for the core domain. While a domain is in reset no port behind it accepts a transfer. ``s_line_tready`` is
+low in core reset, no ``s_fab_credit`` pulse leaves in fab reset, and all AXI readies are low in register reset. The
+register file also holds its ready low for accesses to the coefficient window while the core domain is in reset.
+
+A ready that the register file raises at one ``axi_clk`` edge is taken at the next, two ``core_clk`` cycles later.
+The register file therefore sees a core reset from the second flip-flop of the core synchronizer, two cycles ahead
+of the core logic, until the core domain leaves reset, so no window access is taken in reset at either phase of
+``axi_clk``. A window access taken before a core reset takes effect completes after it. CORE_IN_RESET in STATUS
+follows the same view.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -767,7 +772,10 @@ compares each output beat with the expected stream, and a run fails on any missi
    reset_core    A core reset in mid-traffic with the lines skewed and a peer line held at its write-ahead limit.
                  Checks ready low during the reset, alignment to the target symbol, frames cut without their last
                  beat, that credits held plus returned always equal FIFO_DEPTH, and a transfer in the first cycle
-                 after the reset.
+                 after the reset. Before the traffic, ``core_rst_n`` falls at every cycle around a coefficient
+                 write and a coefficient read, at both phases of ``axi_clk``. Checks that no window access is taken
+                 while the core domain is in reset, that each completes with the right word, and that register
+                 accesses proceed during the reset.
    reset_axi     A register reset in mid-traffic during a coefficient write. Checks the reset values, that the
                  coefficients and the data stream are kept, and an access in the first cycle after the reset.
    reset_fab     A fab reset in mid-traffic, held for 25 us from tone 200 of a symbol. Checks that the FIFOs empty on
@@ -789,10 +797,6 @@ compares each output beat with the expected stream, and a run fails on any missi
    startup       Lines that start at different symbols, one of them four symbols after the others with the same
                  number, and the timing of the credit announcement.
    ============= =====================================================================================================
-
-The testbench also holds the run reset_core_coefficient, which resets the core domain at every cycle of a
-coefficient-window access. It is not one of the bench's runs, and it fails on an open finding of the Chameleon-VPE
-design review.
 
 Two figures are goals. The workload run prints the cycles per symbol, which must be 1,536 or less, and the latency
 run prints the worst latency, which must be 16 cycles or less. No other run reports either figure, because

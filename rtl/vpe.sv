@@ -89,37 +89,48 @@ module vpe #(
 
     // reset synchronizers
     logic core_reset_n;
+    logic core_reset_early_n;
     logic axi_reset_n;
     logic fab_reset_n;
     logic fab_reset_core_n;
 
-    vpe_reset_sync u_core_reset_sync (
-        .clk        (core_tree_clk),
-        .test_mode  (test_mode),
-        .rst_in_n   (core_rst_n),
-        .rst_out_n  (core_reset_n)
+    // The core logic takes its reset from the fourth stage and the register
+    // file from the second, because a ready raised at one axi_clk edge is taken
+    // at the next, two core_clk cycles later, and no coefficient access may be
+    // taken while the core domain is in reset.
+    vpe_reset_sync #(
+        .STAGES      (4)
+    ) u_core_reset_sync (
+        .clk         (core_tree_clk),
+        .test_mode   (test_mode),
+        .rst_in_n    (core_rst_n),
+        .rst_out_n   (core_reset_n),
+        .rst_early_n (core_reset_early_n)
     );
 
     vpe_reset_sync u_axi_reset_sync (
-        .clk        (axi_tree_clk),
-        .test_mode  (test_mode),
-        .rst_in_n   (axi_rst_n),
-        .rst_out_n  (axi_reset_n)
+        .clk         (axi_tree_clk),
+        .test_mode   (test_mode),
+        .rst_in_n    (axi_rst_n),
+        .rst_out_n   (axi_reset_n),
+        .rst_early_n ()
     );
 
     vpe_reset_sync u_fab_reset_sync (
-        .clk        (fab_tree_clk),
-        .test_mode  (test_mode),
-        .rst_in_n   (fab_rst_n),
-        .rst_out_n  (fab_reset_n)
+        .clk         (fab_tree_clk),
+        .test_mode   (test_mode),
+        .rst_in_n    (fab_rst_n),
+        .rst_out_n   (fab_reset_n),
+        .rst_early_n ()
     );
 
     // fab_rst_n also clears the core side of every FIFO
     vpe_reset_sync u_fab_reset_core_sync (
-        .clk        (core_tree_clk),
-        .test_mode  (test_mode),
-        .rst_in_n   (fab_rst_n),
-        .rst_out_n  (fab_reset_core_n)
+        .clk         (core_tree_clk),
+        .test_mode   (test_mode),
+        .rst_in_n    (fab_rst_n),
+        .rst_out_n   (fab_reset_core_n),
+        .rst_early_n ()
     );
 
     // ingress
@@ -371,7 +382,7 @@ module vpe #(
         .shift_word      (shift_word),
         .count_clear     (count_clear),
         .framing_errors  (framing_errors),
-        .core_in_reset   (~core_reset_n),
+        .core_in_reset   (~core_reset_early_n),
         .aligned         (aligned),
         .release_symbol  (count_symbol),
         .fifo_overflow   (fifo_overflow),

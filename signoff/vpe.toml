@@ -70,7 +70,7 @@ reason = "sticky fabric status bits, cleared only by the fab reset, into the reg
 scheme = "reset"
 from = ["core_rst_n", "axi_rst_n", "fab_rst_n"]
 modes = ["func"]
-reason = "domain resets from outside pins, each into its own two-stage synchronizer"
+reason = "domain resets from outside pins, each into its own synchronizer of two stages, four for core_rst_n"
 
 [[crossing]]
 scheme = "other"

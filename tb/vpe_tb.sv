@@ -18,6 +18,7 @@ module vpe_tb;
     localparam int CREDIT_RETURN_DELAY = 3;
     localparam int ANNOUNCE_EARLIEST = 16;
     localparam int RESET_SETTLE = 3;
+    localparam int CORE_RESET_EDGES = 4;
     localparam int LINE_SLACK = 40;
     localparam int FAB_SLACK = 400;
     localparam int LINE_SETTLE = 48;
@@ -516,8 +517,9 @@ module vpe_tb;
         if (!judged)
             return;
 
-        // no transfer while the core domain is in reset
-        if (core_reset_edges >= RESET_SETTLE || (core_rst_n && core_since_rise <= 1)) begin
+        // no transfer while the core domain is in reset, from the edge after the one at which it enters reset up to the
+        // edge at which it leaves
+        if (core_reset_edges >= CORE_RESET_EDGES || (core_rst_n && core_since_rise < CORE_RESET_EDGES)) begin
             if (s_line_tready)
                 report_error("s_line_tready high while the core domain is in reset");
             if (m_line_tvalid)
@@ -1054,7 +1056,7 @@ module vpe_tb;
             axi_prev_rvalid = 0;
             return;
         end
-        if (core_reset_edges >= RESET_SETTLE || (core_rst_n && core_since_rise <= 1)) begin
+        if (core_reset_edges >= CORE_RESET_EDGES || (core_rst_n && core_since_rise < CORE_RESET_EDGES)) begin
             if (s_axil_awvalid && s_axil_awready && s_axil_awaddr >= 14'h1000)
                 report_error($sformatf("coefficient write to %h taken while the core domain is in reset", s_axil_awaddr));
             if (s_axil_arvalid && s_axil_arready && s_axil_araddr >= 14'h1000)
@@ -1675,7 +1677,8 @@ module vpe_tb;
         bit settled;
         wait_core(400);
         if (line_log_symbol.size() > 0 && line_log_symbol[0] >= 0)
-            check_alignment(start_rise_edge, start_rise_edge + 3, -1, -1, line_log_symbol[0], "start-up");
+            check_alignment(start_rise_edge + CORE_RESET_EDGES - 2, start_rise_edge + CORE_RESET_EDGES + 1, -1, -1, line_log_symbol[0],
+                            "start-up");
         if (local_queue.size() > 0 || fab_waiting(0) > 0 || fab_waiting(1) > 0 || fab_waiting(2) > 0)
             report_error($sformatf("stimulus left unsent: local %0d, peers %0d %0d %0d", local_queue.size(), fab_waiting(0),
                                    fab_waiting(1), fab_waiting(2)));
@@ -2106,6 +2109,8 @@ module vpe_tb;
         logic [31:0] data;
         logic [1:0] response;
         prepare_generated();
+        coefficient_reset_sweep();
+
         period = '{SYMBOL_PERIOD, SYMBOL_PERIOD, SYMBOL_PERIOD, SYMBOL_PERIOD};
         offset = '{600, 750, 0, 900};
         start_feeders(LAST, period, offset);
@@ -2129,7 +2134,7 @@ module vpe_tb;
                     report_error("no local beat waits in the first cycle after the core reset");
             end
             begin
-                while (core_reset_edges < 4)
+                while (core_reset_edges < CORE_RESET_EDGES)
                     @(posedge core_clk);
                 axi_read(ADDRESS_STATUS, data, response);
                 if (response !== OKAY || data[1:0] !== 2'b01)
@@ -2146,7 +2151,8 @@ module vpe_tb;
                 if (write_response !== OKAY || response !== OKAY || data !== coef_word[2][100])
                     report_error($sformatf("coefficient access across the core reset: responses %b %b, read %h, expected %h",
                                            write_response, response, data, coef_word[2][100]));
-                if (axi_last_aw_edge <= core_reset_rise_edge || axi_last_ar_edge <= core_reset_rise_edge)
+                if (axi_last_aw_edge <= core_reset_rise_edge + CORE_RESET_EDGES
+                    || axi_last_ar_edge <= core_reset_rise_edge + CORE_RESET_EDGES)
                     report_error("coefficient access was taken before the core domain left reset");
                 expect_read(coefficient_address(1, 200), coef_word[1][200], 32'hffff_ffff, OKAY);
             end
@@ -2155,7 +2161,8 @@ module vpe_tb;
         wait_resumed(core_reset_rise_edge, 8 * SYMBOL_PERIOD, line_symbol);
         $display("after the core reset the block resumed with symbol %0d", line_symbol);
         expect_first_symbol_after(core_reset_rise_edge, line_symbol, "core reset");
-        check_alignment(core_reset_rise_edge, core_reset_rise_edge + 3, core_reset_fall_edge, -1, line_symbol, "core reset");
+        check_alignment(core_reset_rise_edge + CORE_RESET_EDGES - 2, core_reset_rise_edge + CORE_RESET_EDGES + 1,
+                        core_reset_fall_edge, -1, line_symbol, "core reset");
 
         // a short core reset while tones are released and results are in flight
         while (!line_open || line_tone < 300)
@@ -2164,30 +2171,33 @@ module vpe_tb;
         wait_resumed(core_reset_rise_edge, 4 * SYMBOL_PERIOD, line_symbol);
         $display("after the core reset in mid-frame the block resumed with symbol %0d", line_symbol);
         expect_first_symbol_after(core_reset_rise_edge, line_symbol, "core reset in mid-frame");
-        check_alignment(core_reset_rise_edge, core_reset_rise_edge + 3, core_reset_fall_edge, -1, line_symbol,
-                        "core reset in mid-frame");
+        check_alignment(core_reset_rise_edge + CORE_RESET_EDGES - 2, core_reset_rise_edge + CORE_RESET_EDGES + 1,
+                        core_reset_fall_edge, -1, line_symbol, "core reset in mid-frame");
         wait_symbol_out(LAST, 4 * SYMBOL_PERIOD);
         final_checks(4'b0000, '{0, 0, 0, 0});
     endtask
 
-    // the core domain is in reset from the second edge after the port falls until the second after it rises, so a
-    // coefficient handshake at an edge from fall + 3 to rise + 2 was taken in reset
-    task automatic run_reset_core_coefficient();
-        localparam int LAST = 3;
-        int period [4];
-        int offset [4];
+    // The core domain is in reset from the edge CORE_RESET_EDGES after the port falls up to the edge as many after it
+    // rises, so a coefficient handshake at an edge from fall + CORE_RESET_EDGES + 1 to rise + CORE_RESET_EDGES was taken
+    // in reset. The port falls at every core cycle from a few before the access is presented to after its response, so
+    // the handshake meets the start of the reset at both phases of axi_clk.
+    task automatic coefficient_reset_sweep();
+        localparam int EARLIEST = 1 - CORE_RESET_EDGES;
         int store;
         int tone;
         int presented;
+        int delay;
         int fall;
         int rise;
         int taken;
         int answered;
         int span;
+        int last_delay;
         int reset_cycles;
         int after_handshake;
         int in_progress [2];
         bit reached [2][64];
+        bit axi_phase_met [2];
         logic [31:0] data;
         logic [31:0] word;
         logic [31:0] read_data;
@@ -2196,11 +2206,7 @@ module vpe_tb;
         logic [1:0] response;
         bit do_write;
         string kind;
-        fill_generated_data();
-        start_block();
-        program_shift(generated_shift());
-        load_coefficients();
-        model_mode = 1;
+        axi_phase_met = '{0, 0};
 
         for (int phase = 0; phase < 2; phase++) begin
             do_write = (phase == 0);
@@ -2224,22 +2230,28 @@ module vpe_tb;
             $display("coefficient %s: handshake %0d and response %0d core cycles after it is presented", kind, taken - presented,
                      answered - presented);
 
-            // a reset from every cycle of the access
-            for (int delay = 1; delay <= answered - presented + 2; delay++) begin
-                store = delay % 6;
-                tone = 3 + 11 * delay + 200 * phase;
-                strobe = (delay % 4 == 0) ? 4'b0110 : 4'hf;
+            // a reset from every cycle around the access
+            last_delay = answered - presented + 2;
+            for (int step = 0; EARLIEST + step <= last_delay; step++) begin
+                delay = EARLIEST + step;
+                store = step % 6;
+                tone = 3 + 11 * step + 200 * phase;
+                strobe = (step % 4 == 0) ? 4'b0110 : 4'hf;
                 data = next_random();
                 word = coef_word[store][tone];
                 for (int b = 0; b < 4; b++)
                     if (strobe[b])
                         word[8 * b +: 8] = data[8 * b +: 8];
-                reset_cycles = 4 + delay % 3;
+                reset_cycles = 4 + step % 3;
                 axi_drive_point();
-                presented = core_edge;
+                presented = core_edge + 4;
                 fork
-                    axi_access(do_write, coefficient_address(store, tone), data, strobe, !do_write, coefficient_address(store, tone), 1,
-                               write_response, read_data, response);
+                    begin
+                        axi_drive_point();
+                        axi_drive_point();
+                        axi_access(do_write, coefficient_address(store, tone), data, strobe, !do_write,
+                                   coefficient_address(store, tone), 1, write_response, read_data, response);
+                    end
                     begin
                         do begin
                             @(posedge core_clk);
@@ -2259,6 +2271,10 @@ module vpe_tb;
                 taken = do_write ? axi_last_aw_edge : axi_last_ar_edge;
                 answered = do_write ? axi_last_b_edge : axi_last_r_edge;
 
+                // the first axi_clk edge that sees the access lies one or two core cycles before the domain enters reset
+                if (presented + 2 >= fall + CORE_RESET_EDGES - 2 && presented + 2 <= fall + CORE_RESET_EDGES - 1)
+                    axi_phase_met[(presented - fall) % 2] = 1;
+
                 // outcome of the access in progress
                 if (do_write) begin
                     if (write_response !== OKAY)
@@ -2269,18 +2285,18 @@ module vpe_tb;
                     report_error($sformatf("coefficient read with a core reset %0d cycles after it: %h (response %b), expected %h",
                                            delay, read_data, response, coef_word[store][tone]));
                 end
-                if (taken >= fall + 3 && taken <= rise + 2)
+                if (taken > fall + CORE_RESET_EDGES && taken <= rise + CORE_RESET_EDGES)
                     report_error($sformatf("coefficient %s taken at core edge %0d, while the core domain is in reset (port low from %0d to %0d)",
                                            kind, taken, fall, rise));
 
                 // done rises 6 cycles (12 for a read) after the handshake at the earliest, so a reset that takes
                 // effect by then clears the request, and the access is sent again after the reset
-                if (taken <= fall + 2 && answered > fall + 2) begin
-                    after_handshake = fall + 2 - taken;
+                if (taken <= fall + CORE_RESET_EDGES && answered > fall + CORE_RESET_EDGES) begin
+                    after_handshake = fall + CORE_RESET_EDGES - taken;
                     in_progress[phase]++;
                     if (after_handshake < 64)
                         reached[phase][after_handshake] = 1;
-                    if (after_handshake <= (do_write ? 6 : 12) && answered <= rise + 2)
+                    if (after_handshake <= (do_write ? 6 : 12) && answered <= rise + CORE_RESET_EDGES)
                         report_error($sformatf("coefficient %s taken at core edge %0d answered at %0d, before the core reset from %0d to %0d ended",
                                                kind, taken, answered, fall, rise));
                 end
@@ -2293,12 +2309,14 @@ module vpe_tb;
                     report_error($sformatf("no core reset took effect %0d cycles after the handshake of a coefficient %s", j, kind));
             $display("%0d coefficient %ss were in progress when the core reset took effect", in_progress[phase], kind);
         end
+        if (!axi_phase_met[0] || !axi_phase_met[1])
+            report_error("no coefficient access met the start of a core reset at both phases of axi_clk");
 
         // register accesses proceed during a core reset, and a coefficient access waits for its end
         fork
             core_reset(60);
             begin
-                while (core_reset_edges < 4)
+                while (core_reset_edges < CORE_RESET_EDGES)
                     @(posedge core_clk);
                 axi_read(ADDRESS_STATUS, data, response);
                 if (response !== OKAY || data[1:0] !== 2'b01)
@@ -2317,7 +2335,7 @@ module vpe_tb;
                 if (write_response !== OKAY || response !== OKAY || read_data !== word)
                     report_error($sformatf("coefficient access presented in the core reset: read %h (responses %b %b), expected %h",
                                            read_data, write_response, response, word));
-                if (axi_last_aw_edge <= core_reset_rise_edge + 2 || axi_last_ar_edge <= axi_last_b_edge)
+                if (axi_last_aw_edge <= core_reset_rise_edge + CORE_RESET_EDGES || axi_last_ar_edge <= axi_last_b_edge)
                     report_error($sformatf("coefficient write and read presented in the core reset taken at core edges %0d and %0d, the port rose after %0d",
                                            axi_last_aw_edge, axi_last_ar_edge, core_reset_rise_edge));
             end
@@ -2331,27 +2349,20 @@ module vpe_tb;
             core_reset(4 + i % 2);
             do
                 axi_drive_point();
-            while (i >= 2 && core_edge < core_reset_rise_edge + 2);
+            while (i >= 2 && core_edge < core_reset_rise_edge + CORE_RESET_EDGES);
             presented = core_edge;
             axi_access(1, coefficient_address(store, tone), word, 4'hf, 1, coefficient_address(store, tone), 1, write_response,
                        read_data, response);
             coef_word[store][tone] = word;
             $display("coefficient write presented %0d cycles after the port rose, taken %0d cycles after it", presented - core_reset_rise_edge,
                      axi_last_aw_edge - core_reset_rise_edge);
-            if (axi_last_aw_edge <= core_reset_rise_edge + 2)
+            if (axi_last_aw_edge <= core_reset_rise_edge + CORE_RESET_EDGES)
                 report_error($sformatf("coefficient write taken at core edge %0d, before the core domain left reset", axi_last_aw_edge));
             if (write_response !== OKAY || response !== OKAY || read_data !== word)
                 report_error($sformatf("coefficient access after the core reset: read %h (responses %b %b), expected %h", read_data,
                                        write_response, response, word));
             expect_read(coefficient_address(store, tone), word, 32'hffff_ffff, OKAY);
         end
-
-        // the lanes use the words written across the resets
-        period = '{0, 0, 0, 0};
-        offset = '{0, 0, 0, 0};
-        start_feeders(LAST, period, offset);
-        wait_symbol_out(LAST, 20000);
-        final_checks(4'b0000, '{0, 0, 0, 0});
     endtask
 
     task automatic run_reset_axi();
@@ -3003,7 +3014,8 @@ module vpe_tb;
             $display("line 1 three symbols late after a core reset: the block resumed with symbol %0d", line_symbol);
         end
         expect_first_symbol_after(core_reset_rise_edge, 12, "line 1 three symbols late");
-        check_alignment(core_reset_rise_edge, core_reset_rise_edge + 3, core_reset_fall_edge, -1, 12, "line 1 three symbols late");
+        check_alignment(core_reset_rise_edge + CORE_RESET_EDGES - 2, core_reset_rise_edge + CORE_RESET_EDGES + 1, core_reset_fall_edge, -1,
+                        12, "line 1 three symbols late");
         final_checks(4'b0000, '{0, 0, 0, 0});
     endtask
 
@@ -3201,7 +3213,6 @@ module vpe_tb;
             "framing_peer": test_index = 9;
             "saturation": test_index = 10;
             "startup": test_index = 11;
-            "reset_core_coefficient": test_index = 13;
             default: test_index = -1;
         endcase
         data_seed = 1000 + test_index;
@@ -3233,7 +3244,6 @@ module vpe_tb;
             "workload": run_workload();
             "latency": run_latency();
             "reset_core": run_reset_core();
-            "reset_core_coefficient": run_reset_core_coefficient();
             "reset_axi": run_reset_axi();
             "reset_fab": run_reset_fab();
             "line_ahead": run_line_ahead();
