@@ -239,3 +239,20 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 926 "$renamed clock cells renamed apart from their nets"
+
+# tree cell supplies
+# global_connect skips dont_touch cells, and the designed trunk and tree cells
+# kept all 1,716 of their supply pins open to the end of the flow. Their mark is
+# lifted while the supplies are connected.
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst isDoNotTouch] } {
+    lappend held $inst
+    $inst setDoNotTouch false
+  }
+}
+global_connect
+foreach inst $held {
+  $inst setDoNotTouch true
+}
+utl::info FLW 927 "supply pins connected on [llength $held] dont_touch cells"

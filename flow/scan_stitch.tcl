@@ -251,10 +251,12 @@ foreach inst $left_out {
 utl::info FLW 914 "[llength $left_out] registers outside the chains with scan enable and input tied low"
 
 # port buffers
+# A buffer's name carries no brackets. Named after its port (scan_out[7]_buffer),
+# it could not be found again when the extracted parasitics were read back.
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-proc port_buffer {name port_net} {
+proc port_buffer {name buffer_name} {
   global block buffer_master
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
   set bbox [[$block findBTerm $name] getBBox]
   $buffer setLocation [$bbox xMin] [expr {[$bbox yMax] + 2000}]
   $buffer setPlacementStatus PLACED
@@ -274,7 +276,7 @@ foreach chain $chains {
   set scan_in_name "scan_in\[$index\]"
   set scan_out_name "scan_out\[$index\]"
 
-  set buffer [port_buffer $scan_in_name [[$block findBTerm $scan_in_name] getNet]]
+  set buffer [port_buffer $scan_in_name scan_in_buffer_$index]
   [$buffer findITerm A] connect [[$block findBTerm $scan_in_name] getNet]
   set net [odb::dbNet_create $block "scan_in_buffered\[$index\]"]
   [$buffer findITerm X] connect $net
@@ -299,7 +301,7 @@ foreach chain $chains {
       odb::dbInst_destroy $tie
     }
   }
-  set buffer [port_buffer $scan_out_name $out_net]
+  set buffer [port_buffer $scan_out_name scan_out_buffer_$index]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $out_net
 

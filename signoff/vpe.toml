@@ -86,7 +86,7 @@ reason = "in capture the register domain runs on scan_clk, which the tester hold
 
 [[crossing]]
 scheme = "static"
-from = ["u_coefficient_store*cfg_done*", "u_coefficient_store*cfg_rdata*", "u_sample_store*aligned*", "u_sample_store*release_symbol*", "u_sample_store*u_writer*framing_errors*"]
+from = ["u_coefficient_store*cfg_done*", "u_coefficient_store*cfg_rdata*", "u_sample_store*aligned*", "u_sample_store*count_symbol*", "u_sample_store*u_writer*framing_errors*"]
 modes = ["capture"]
 reason = "in capture the core clocks have stopped before the tester's single scan_clk pulse, so core status and access results are stable in the register domain"
 
