@@ -139,6 +139,29 @@ final: route
 		cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
 		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds)
 
+# hand-off views
+# Each corner's parasitics and timing model are written in a session of their
+# own. With several corners loaded, every model gets the slow corner's clock
+# to output, which hides hold misses at the chip level.
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_SDC = vpe_func.sdc vpe_shift.sdc vpe_capture.sdc vpe_common.sdc vpe_crossings.sdc
+
+.PHONY: handoff
+handoff: final $(SRAM_LIB)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/constraints
+	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
+	for corner in $(HANDOFF_CORNERS); do \
+		HANDOFF_CORNER=$$corner $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_spef.tcl \
+			RUN_LOG_NAME_STEM=handoff_spef_$$corner; \
+		HANDOFF_CORNER=$$corner $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl \
+			RUN_LOG_NAME_STEM=handoff_liberty_$$corner; \
+	done
+	cp $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/constraints/
+	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/
+	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/vpe.gds
+
 # timing, areas and the layout picture of the placed design
 place-report: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=place_report

@@ -1,0 +1,223 @@
+===============================
+Chameleon-VPE integration notes
+===============================
+
+Chameleon-VPE is handed to chip integration as one hardened block, ``vpe``, built in sky130hd with ten
+``sky130_sram_2kbyte_1rw1r_32x512_8`` stores inside. The transceiver DSP lies beside its west edge and the fabric
+block across the die beyond its east edge, and the register bus and the test ports reach it from the south. Its
+function, clocking and floorplan are given in the Chameleon-VPE specification, and its ports and registers in the
+Chameleon-VPE interface.
+
+The block is not signed off. The views are written from a layout whose global route overflowed, and the detailed
+route that they come from holds shorts, spacing violations and antenna violations (the README lists them), so its
+parasitics and timing models are not final. They
+serve the chip's floorplan, grid and first timing, and are replaced by the views of the signed-off layout.
+
+Views
+=====
+
+``make handoff`` builds the routed layout first (``make final``) and then writes the views into build/vpe/handoff.
+The SPEF and the timing model of each corner are written in an OpenROAD session of their own, because with several
+corners loaded every model would get the slow corner's clock-to-output delays. The session logs are kept with the
+flow's other logs as handoff_*.log.
+
+.. table:: Views
+
+   ============================= ================================================================================
+   file                          content
+   ============================= ================================================================================
+   vpe.gds                       layout, with the stores' layouts merged
+   vpe.lef                       abstract with the outline, every pin, and each layer that holds shapes blocked
+                                 over the block's shapes
+   vpe.v                         netlist without supply ports, for simulation and timing. Cells without logic
+                                 (taps and fill) are left out.
+   vpe_power.v                   netlist with the supply ports ``VDD`` and ``VSS`` and every cell, for LVS
+   vpe_CORNER.spef               parasitics of the routed layout, one file for each corner
+   vpe_CORNER.lib                timing model of the functional mode, one file for each corner
+   constraints/vpe_func.sdc      functional mode
+   constraints/vpe_shift.sdc     scan shift
+   constraints/vpe_capture.sdc   at-speed capture
+   constraints/vpe_common.sdc    derates, limits, drivers and loads, port budgets and reset bounds, read by every
+                                 mode
+   constraints/vpe_crossings.sdc bounds of the clock-domain crossings, read by the functional and capture modes
+   scan_chains.txt               domain, length and first and last register of each scan chain
+   ============================= ================================================================================
+
+.. table:: Corners
+
+   ============ ========================= ================================ ===============
+   corner       standard cells            stores                           extraction
+   ============ ========================= ================================ ===============
+   ss_100C_1v60 ss, 1.60 V, 100 C         typical view (1.8 V, 25 C)       maximum RC
+   tt_025C_1v80 tt, 1.80 V, 25 C          typical view (1.8 V, 25 C)       nominal RC
+   ff_n40C_1v95 ff, 1.95 V, -40 C         typical view (1.8 V, 25 C)       minimum RC
+   ============ ========================= ================================ ===============
+
+The parasitics are extracted by OpenRCX with the PDK's rule sets for maximum, nominal and minimum RC, the same
+sets that the sign-off uses. ``make handoff`` stops, and writes no SPEF, if any signal net of the database has no
+wiring.
+
+The timing models are extracted with the functional mode's constraints, propagated clocks and the corner's
+parasitics. They hold setup and hold checks from each input to its clock, clock-to-output arcs for each output,
+and the minimum and maximum clock tree path of ``core_clk``, ``axi_clk`` and ``fab_clk``, which give the insertion
+delay at that corner. They carry no port delay, load or derate, and no driving cell is applied at the inputs, so
+the chip's own drivers, loads and derates apply. ``test_mode`` and ``scan_en`` are held low, so the models have no
+test timing. The shift and capture modes are timed flat, with the netlist, the SPEF and their SDC files. The
+models list ``VDD`` and ``VSS`` as inputs without arcs, and the abstract marks them as supplies.
+``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant 0 and have no arcs.
+
+The scan port buffers have brackets in their instance names (``scan_in[k]_buffer`` and ``scan_out[k]_buffer``),
+and OpenSTA's SPEF reader does not find them. In OpenROAD or OpenSTA the 32 nets at these buffers are therefore
+read without parasitics at the buffer pins, and the timing models were written that way.
+
+Outline and pins
+================
+
+The block is a rectangle of 1,731.90 x 2,260.32 um with its origin at the lower left corner, and it is placed in R0
+so that its pin groups face their neighbours. The abstract blocks every layer from li1 to met5 from the south edge
+to within 1.5 um of the north edge, as far as the block's shapes reach, so no chip wire crosses the block. The
+standard-cell rows end at the east edge, so the n-well of the cells there reaches 0.19 um beyond it in the GDS,
+and other layout must keep the n-well spacing from it.
+
+Signal pins are 0.3 um wide and 1 um deep, on met3 at the west and east edges and on met2 at the south edge. The
+positions below are those of the current layout. The abstract is the reference.
+
+.. table:: Signal pins
+
+   ===== ===== ===== ================================================================ ====================
+   edge  layer pins  ports                                                            position (um)
+   ===== ===== ===== ================================================================ ====================
+   west  met3  42    ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``,          y 878.8 to 934.5
+                     ``s_line_*``
+   west  met3  38    ``m_line_*``                                                     y 1,330.3 to 1,380.6
+   east  met3  76    ``fab_clk``, ``fab_rst_n``, ``s_fab_*``                          y 1,028.3 to 1,232.3
+   east  met3  74    ``m_fab_*``                                                      y 1,928.7 to 2,127.2
+   south met2  19    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,       x 728.7 to 745.3
+                     ``scan_out[7:0]``
+   south met2  110   ``s_axil_*``                                                     x 746.2 to 846.5
+   ===== ===== ===== ================================================================ ====================
+
+Every port is registered inside the block, and no path runs combinationally from an input to an output.
+
+Supply
+======
+
+The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, which also feeds the stores' ``vccd1`` and ``vssd1``.
+Its grid has met1 rails, vertical met4 straps and horizontal met5 straps 3.2 um wide, with ``VDD`` and ``VSS``
+alternating every 30 um, so each net has a strap every 60 um. The met5 straps also run over the stores, whose
+rings join them through via4. Every met5 strap runs the full width of the block and ends in a pin at both the west
+and the east edge.
+
+The chip grid must continue the met5 straps at the west and east edges, on the same tracks, and feed the block
+nowhere else. The block's static IR analysis feeds each rail only at these strap ends. Its limit is 3% of 1.8 V
+(54 mV) per rail at the typical corner, for a budget of 5 mW per store at full read rate and about 25 mW of logic,
+about 42 mA per rail, as the Chameleon-VPE specification derives in section Power grid and IR drop. The chip
+grid's drop up to the block's edges adds to the block's own, so the chip's IR limit must be shared between the
+two. The block's drop has not yet been analysed.
+
+The abstract also lists the met1 rail ends at the east edge as ``VDD`` and ``VSS`` pins, because the standard-cell
+rows end at that edge. They are not feed points, and the chip connects nothing to them.
+
+Clocks
+======
+
+.. table:: Clocks
+
+   ======== ===== ========== ===============================================================
+   clock    edge  period     source in the chip
+   ======== ===== ========== ===============================================================
+   core_clk west  11.111 ns  chip PLL
+   axi_clk  west  22.222 ns  ``core_clk`` divided by 2 in the chip clock unit, rising edges
+                             aligned
+   fab_clk  east  16.000 ns  fabric SerDes reference, asynchronous to the other clocks
+   scan_clk south 40.000 ns  test pad
+   ======== ===== ========== ===============================================================
+
+.. table:: Insertion and skew limits
+
+   ======== ========== ========== ========== =============== ==========
+   domain   func       capture    shift      insertion limit skew limit
+   ======== ========== ========== ========== =============== ==========
+   core     core_clk   core_clk   scan_clk   3.3 ns          0.6 ns
+   register axi_clk    scan_clk   scan_clk   3.3 ns          0.6 ns
+   fab      fab_clk    fab_clk    scan_clk   3.0 ns          0.6 ns
+   ======== ========== ========== ========== =============== ==========
+
+Insertion delay counts from the port that clocks a domain in the given mode to every flop and SRAM clock pin of
+the domain, and skew includes the SRAM clock pins. The neighbouring blocks are balanced to these limits, not to
+measured figures. The measured insertion delay and skew are given in the README, section Status, and the current
+clock trees do not yet meet the limits at the slow corner. The timing models carry the insertion delay of their
+own corner.
+
+Paths between ``core_clk`` and ``axi_clk`` are timed as synchronous, so the chip must deliver the two with their
+rising edges aligned at the block's pins. ``fab_clk`` is asynchronous to both, and every path between it and
+``core_clk`` inside the block goes through a synchronizer or a qualified FIFO word with a bounded delay.
+
+Port budgets count from the mean clock arrival at the block's port registers, since the neighbours are balanced
+to the insertion limits. The input and output delays below are the time allowed outside the block.
+
+.. table:: Port budgets
+
+   ========================== ======== =========================
+   ports                      clock    input and output delay
+   ========================== ======== =========================
+   ``s_line_*``, ``m_line_*`` core_clk 4.4 ns
+   ``s_fab_*``, ``m_fab_*``   fab_clk  8.0 ns
+   ``s_axil_*``               axi_clk  12.2 ns
+   scan ports                 scan_clk 18.0 ns
+   ========================== ======== =========================
+
+Modes
+=====
+
+.. table:: Modes
+
+   ======= ========= ======= ========================================================= ===============
+   mode    test_mode scan_en live clocks                                               constraints
+   ======= ========= ======= ========================================================= ===============
+   func    0         0       ``core_clk``, ``axi_clk``, ``fab_clk``                    vpe_func.sdc
+   shift   1         1       ``scan_clk`` through every domain's test mux              vpe_shift.sdc
+   capture 1         0       two pulses each of ``core_clk`` and ``fab_clk`` from the  vpe_capture.sdc
+                             clock controllers, one ``scan_clk`` pulse on the register
+                             domain
+   ======= ========= ======= ========================================================= ===============
+
+The mode files read vpe_common.sdc and vpe_crossings.sdc by paths relative to the working directory, so they
+are read with build/vpe/handoff as the working directory. They also source the port-budget procedures of the
+sign-off command (/opt/signoff/sdc.tcl), whose reference pins are register clock pins inside the block. They
+therefore apply to the block's netlist, in block or flat timing, and not to the timing model.
+
+``test_mode`` is static. The functional clocks must run throughout test mode, because the clock controllers count
+on them, and every domain is reset after test mode before functional use. The order of ``scan_en``, ``scan_clk``
+and the controller pulses in capture is given in the Chameleon-VPE specification, section Clocks and modes.
+
+Resets
+======
+
+Each domain has its own active-low reset port, ``core_rst_n``, ``axi_rst_n`` and ``fab_rst_n``. In func mode the
+port may be asserted and released at any time, since it enters the domain through a two-stage synchronizer. Each
+reset path is bounded by one ``core_clk`` period (11.111 ns) inside the block and has no hold check. In test mode
+the synchronizers are bypassed and the tester drives the domain resets directly, changing them only while the
+clocks are stopped.
+
+The minimum pulse of each reset is given in the Chameleon-VPE specification, section Resets. The fabric's sender
+must be reset together with ``fab_rst_n``, because both ends announce their credits again when the fab domain
+leaves reset. What a reset of one domain alone does at each port is given in the Chameleon-VPE interface, section
+Resets.
+
+Scan
+====
+
+The block has eight scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Each chain lies inside one clock domain,
+so no chain has a lockup latch. The chains are stitched in the layout, so the RTL leaves ``scan_in`` unread and
+ties ``scan_out`` low, and only the netlists carry the chains. The scan stage writes each chain's domain, length
+and first and last register to scan_chains.txt, which is handed off with the views. No scan DEF or test protocol
+file is delivered.
+
+Stores
+======
+
+The stores have a typical Liberty view only (1.8 V, 25 C), which is used at every corner. The block's own sign-off
+derates its delays by 10% in place of the 5% of the other cells. The timing models carry no derate, so their arcs
+through a store rest on typical data at every corner. Every figure that depends on the stores' timing or power,
+including the 5 mW per store of the IR budget, is an estimate.
