@@ -83,8 +83,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - With all lanes at one crossing, about 320 wires pass beside row 3, half of its tracks before any lane net.
      - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
        global route sets its width.
-     - global-route congestion map (runs placement_2, routability_2, placement_3, routability_3); still open,
-       since the trial route of the current placement overflows by 18,745 GCells, most of it the lanes' own wiring
+     - global-route congestion map (runs placement_2, routability_2 to routability_5, route_1); still open,
+       since the global route of the current layout overflows by 16,076 GCells after the tree (run route_1)
    * - The insertion estimate is low, and shift mode has no budget.
      - medium
      - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns
@@ -184,8 +184,11 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        the spine's and the fabric column's cells out of the gaps, has since brought the overflow to 18,745 GCells,
        and the line outputs in a gap of their own (last row) to 14,549. A smaller lane netlist, the fabric units
        in a placement region and wider gaps did not reduce it, since at 45% the channels narrow with the cell
-       area while the buses between the columns do not.
-     - runs routability_2, placement_3, routability_3, routability_4
+       area while the buses between the columns do not. Holding the store pin cells at their pins and closing
+       the gaps to other logic gave 12,989 GCells before the tree but 21,179 after it (run routability_5). The
+       layout was finished with the overflow, and its router violations and antenna, DRC and LVS misses follow
+       from it (run route_1).
+     - runs routability_2, placement_3, routability_3, routability_4, routability_5, route_1
    * - The narrow coefficient access changes when and how a coefficient access reaches its store.
      - high
      - The port registers the issue, so a write reaches port 0 one cycle after the sequencer decides it. Checked

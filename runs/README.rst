@@ -24,6 +24,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    routability_4     global route (trial) +0.08     0.00      not read  14,549     not run 451,141     routability_4
    cts_4             clock tree           +0.048    0.00      +0.051    see text   not run 494,577     cts_4
    routability_5     global route (trial) not read  not read  not read  12,989     not run not read    routability_5
+   route_1           GDS, sign-off        -2.102    -120.9    -0.308    16,076     16,981  494,577     route_1
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -35,4 +36,7 @@ routability_5 gives its lowest trial, 29, which was not adopted. cts_3 ran
 on routability_3's trial 3, the placement of commit 6bf005d. cts_2's figures are those of its second pass, whose
 worst setup path is a clock-gating check in the fab domain. Its global route in the flow was stopped after two
 rounds of 30 extra iterations that did not converge, in which the router began to drop the clock nets' double-width
-rule (GRT-0273 on 25 nets). No run has reached detailed routing or a DRC deck yet.
+rule (GRT-0273 on 25 nets). route_1 is the first routed layout: its slack and hold are the sign-off command's on
+the extracted layout, worst over every mode and corner, its overflow is that of the flow's global route after the
+tree, and its DRC count is the kit's deck on the GDS. runs/signoff.csv holds the figures of its sign-off run,
+written by ``make signoff SIGNOFF_ARGS=--record``.
