@@ -29,7 +29,7 @@ wiring fails with it. Each miss stands in signoff/pending with its figure.
 | outline aspect (die 1,731.9 x 2,260.3 um) | 2:1 at most | 1.31 | routability_3 |
 | cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,387 | routability_3 |
 | global route overflow | 0 | 16,076 GCells | route_1 |
-| router violations | 0 | 59,960 after two passes | route_1 |
+| router violations | 0 | 59,960 after two passes (sign-off's checker: 17,798, and 16,318 shorts) | route_1 |
 | antenna violations | 0 | 742 nets | route_1 |
 | DRC (the kit's deck) | 0 | 16,981 markers (density not checked) | route_1 |
 | LVS | clean | 1,489 shorts | route_1 |
@@ -55,8 +55,9 @@ a narrow bus; the self-checking testbench (12 runs, both goals met); mutants and
 per-mode constraints with every crossing bounded; synthesis, floorplan, power grid and placement; scan stitching
 into eight chains with a shift simulation through every chain (`make check-scan-shift`); designed clock trunks
 and trees; the insertion-delay and skew report for every domain, mode and corner (`make check-insertion`); the
-four-state reset and clock-controller netlist simulations; global and detailed route, fill and GDS; the hand-off
-views (`make handoff`); `make signoff`, which builds to the GDS and runs the command and every own check.
+four-state reset and clock-controller netlist simulations; the flow through global and detailed route, fill and
+GDS; the hand-off views (`make handoff`); `make signoff`, which builds to the GDS and runs the command and
+every own check.
 
 Open:
 - Routability, the design review's finding on the channels' tracks. The global route overflows by 16,076 GCells
@@ -71,11 +72,11 @@ Open:
   and hold by up to 0.31 ns (a scan input in shift), with no repair after routing.
   Slew and capacitance miss on 533 and 175 pins at ss, among them 21 store read pins over their 27.6 fF at ff.
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains, after three designed
-  attempts (runs cts_2 to cts_4). On the extracted layout the latest core register, in the fabric egress,
-  is clocked 5.19 ns after core_clk, against 4.35 ns with estimated wires. The path to the latest register passes about twelve cells at 0.2 to 0.6 ns
-  each at the slow corner: the controller's gate and mux, a root buffer, route buffers and repeaters, the tap, a
-  clock gate and two tree levels. On the layout, 1,316 clock pins exceed the 150 ps clock slew at tt, and one
-  fab port register stands 0.515 ns from the mean arrival against 0.5.
+  attempts (runs cts_2 to cts_4). On the extracted layout the latest core register, in the fabric egress, is
+  clocked 5.19 ns after core_clk, against 4.35 ns with estimated wires. The path to the latest register passes
+  about twelve cells at 0.2 to 0.6 ns each at the slow corner: the controller's gate and mux, a root buffer,
+  route buffers and repeaters, the tap, a clock gate and two tree levels. On the layout, 1,316 clock pins exceed
+  the 150 ps clock slew at tt, and one fab port register stands 0.515 ns from the mean arrival against 0.5.
 - Faults of the flow found by the sign-off run, fixed in the scripts but not yet rebuilt: the scan port buffers
   were named after their ports with brackets, so the power and IR checks could not read the extracted
   parasitics; 1,716 supply pins of the clock-tree cells were left on no net, because global_connect skips
@@ -86,6 +87,8 @@ Open:
   the same reset, so its only effect is a port-1 read of address 0 in the ten stores, whose data no output uses.
   With the mutation applied by hand and two core resets placed there, every m_line and m_fab beat was unchanged,
   so no check at the ports can catch it.
+- The testbench's monitors of the axi and fab resets still allow one clock edge of slack at the start and end of
+  a reset; only the core monitors are exact.
 - The rows reach the die's east edge, so the cells' n-well stands 0.19 um beyond the outline in the GDS.
 - RTL freeze is not declared while the routing finding may still change the architecture.
 
