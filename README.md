@@ -106,7 +106,7 @@ routability trial were withdrawn because they kept 45% over the core but not ove
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
 | `make grt`, `make route`, `make final` | global route (kept with its overflow), detailed route (two passes), fill and GDS |
 | `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, and the SDC of each mode |
-| `make signoff` | every stage to the GDS, the `signoff` command in every mode and corner, then the project's own checks on the same layout |
+| `make signoff` | every stage to the GDS, the `signoff` command in every mode and corner, then the project's own checks on the same layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-scan-shift`, `make check-insertion`, `make check-floorplan` | scan shift simulation through every chain, insertion delay and skew per domain, mode and corner, floorplan and utilization; the first two read build/vpe/final.odb unless SCAN_SHIFT_ODB or INSERTION_ODB names another |
 | `make model` | the Murphi models (outside CI) |
 
