@@ -29,6 +29,10 @@ MINIMUM_FABRIC = 120.0
 # carries the west stores' port-0 control wiring and the line ports.
 WEST_MARGIN = 20.0
 
+# Two sites between the row ends and the east die edge keep the cells' n-well,
+# which reaches 0.19 um past the cell outline, inside the die.
+EAST_MARGIN = 2 * SITE_WIDTH
+
 # Taps: one 0.46 x 2.72 um cell every 28 um of row (tapcell -distance 14, alternate rows offset).
 TAP_SHARE = (0.46 * 2.72) / (28.0 * 2.72)
 
@@ -246,7 +250,7 @@ def main():
     core_x0 = snap(WEST_MARGIN, SITE_WIDTH, mode="up")
     core_y0 = DIE_MARGIN_Y
     core_x1 = round(core_x0 + outline["core_width_um"], 3)
-    die = (0.0, 0.0, core_x1,
+    die = (0.0, 0.0, round(core_x1 + EAST_MARGIN, 3),
            round(outline["core_height_um"] + 2 * DIE_MARGIN_Y, 3))
     core = (core_x0, core_y0, core_x1, round(die[3] - DIE_MARGIN_Y, 3))
     column_x, row_y = place_macros(outline, macro_size, core_x0, core_y0)
