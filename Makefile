@@ -71,7 +71,7 @@ $(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/synth.mk $(SRAM_LIB) $(SRAM_LEF)
 FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py \
 	flow/scan_replace.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/post_global_place.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/pre_global_place.tcl flow/post_global_place.tcl
 SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl

@@ -27,6 +27,24 @@ set_port_budget {s_line_* m_line_*} core_clk 4.4
 set_port_budget {s_fab_* m_fab_*} fab_clk 8.0
 set_port_budget {s_axil_*} scan_clk 12.2
 
+# scan ports
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+# With scan_en low each scan input reaches only a scan data pin that its
+# register does not select. It is bounded by one core_clk period, as the
+# resets are.
+set_max_delay 11.111 -ignore_clock_latency -from $scan_inputs
+# The scan inputs have no clock in capture, so no hold check applies.
+set_false_path -hold -from $scan_inputs
+
+# The chains' last registers drive the scan outputs on their own domains'
+# pulses, and the tester strobes them only after scan_en rises. The paths are
+# bounded the same way.
+set_max_delay 11.111 -ignore_clock_latency -to $scan_outputs
+# The tester strobes the scan outputs only in shift, so no hold check applies.
+set_false_path -hold -to $scan_outputs
+
 source constraints/vpe_crossings.sdc
 
 # register domain

@@ -57,6 +57,12 @@ export PLACE_DENSITY = 0.60
 # overflowed, so the mode only raised the target density and inflated cells out
 # of the spine into the gaps and the fabric column. It stays off.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Soft blockages keep global placement out of the gap ends beside the spine and,
+# in the east column, beside the fabric column. The spine end stops short of the
+# first read pin (153 um in) and the fabric end short of the first din0 pin (115 um).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
+export GAP_MOUTH_SPINE = 150
+export GAP_MOUTH_FABRIC = 100
 # Global placement can leave more cells at the ends of a gap, beside the store
 # pins, than the gap's rows hold, so legalization may move a cell 400 um along it.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {400 60}
