@@ -76,7 +76,7 @@ SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
 ROUTE_INPUTS = $(STAMPS)/grt flow/route.mk
-FINAL_INPUTS = $(STAMPS)/route
+FINAL_INPUTS = $(STAMPS)/route flow/stream_fill.py
 
 .PHONY: synth floorplan place model ci ci-place place-report place-congestion clean
 
@@ -137,7 +137,8 @@ final: route
 	$(call run_stage,final,$(FINAL_INPUTS),\
 		$(ORFS_ROUTE) do-finish do-gds && \
 		cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
-		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds)
+		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
+		$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds)
 
 # hand-off views
 # Each corner's parasitics and timing model are written in a session of their
