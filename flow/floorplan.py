@@ -16,12 +16,13 @@ DBU = 1000
 TARGET_UTILIZATION = 0.45
 # one row between core and die at the south and north, so the outer rails stay inside the die
 DIE_MARGIN_Y = ROW_HEIGHT
-# The gaps and the south and north margins are held to what their horizontal
-# wiring needs, so that the spine and the fabric column, which carry every wire
-# past the macro rows, keep their cells near the placement density.
+# The margins are held to what their horizontal wiring needs. Each gap carries
+# one or two stores' buses and every wire between the spine and the outer
+# columns, and at 32 um its tracks overflowed into routes across the macros,
+# so the gaps take 38 um at the cost of the spine and the fabric column.
 SOUTH_MARGIN = 20.0
 NORTH_MARGIN = 20.0
-MINIMUM_GAP = 30.0
+MINIMUM_GAP = 38.0
 MINIMUM_SPINE = 150.0
 MINIMUM_FABRIC = 120.0
 
