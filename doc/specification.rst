@@ -614,20 +614,23 @@ through the spine. The east pins form two groups: the fabric inputs with ``fab_c
 row 3, beside the three ingress FIFOs and the port 0 of their stores, and the fabric outputs centred on row 5,
 where the egress gathers lanes 2 and 3.
 
-No macro passes a signal on any layer, so every wire that connects two rows runs vertically in the west margin,
-the spine or the fabric column. At the midline of each macro row the placed design of run routability_2 had 430
-to 760 such nets, with a 46-bit access bus to port 0 of every coefficient store and 32 read-back wires from each.
-The plan's figure of about 130 signals along the spine counts only the sample and coefficient buses. The lanes'
-own wiring, the coefficient stores' port-0 access and the fabric FIFOs add the rest. The narrow bus of section
-Memories reduces the port-0 access to 9 wires shared by all six stores and 9 wires of each store's own. The spine
-and the fabric column hold logic and offer about 2.4 usable vertical tracks per um of width on met2 and met4 after
-the grid and the router's margin, less what their own cells use. The west margin lies outside
-the core and holds no rows. The gaps and the south and north margins hold logic too, and no blockage keeps the
-placer out of the gap mouths. The placer's routability mode is off, because its estimate counts every bin over a
-macro as overflowed and it then packs the spine and inflates lane cells out into the fabric column. The
-placement density is 0.60, above the spine's and the fabric column's own cell density of about 52%, so that
-their cells stay in them and do not spill into the gaps, whose wires would cross the macro columns (run
-routability_3).
+No macro passes a signal on any layer, so every wire that connects two rows runs vertically in the west margin, the
+spine or the fabric column. At the midline of each macro row the placed design of run routability_2 had 430 to 760
+such nets, with a 46-bit access bus to port 0 of every coefficient store and 32 read-back wires from each. The
+plan's figure of about 130 signals along the spine counts only the sample and coefficient buses. The lanes' own
+wiring, the coefficient stores' port-0 access and the fabric FIFOs add the rest. The narrow bus of section Memories
+reduces the port-0 access to 9 wires shared by all six stores and 9 wires of each store's own. The spine and the
+fabric column hold logic and offer about 2.4 usable vertical tracks per um of width on met2 and met4 after the grid
+and the router's margin, less what their own cells use. The west margin lies outside the core and holds no rows.
+The gaps and the south and north margins hold logic too. Soft blockages keep global placement out of the gap ends,
+over 150 um beside the spine, short of the first read pin, and over 100 um beside the fabric column in the east
+column, short of the first ``din0`` pin. Without them the lanes' operand stages and the fabric units were drawn
+into those ends, and their wires took the tracks that the stores' buses need along the gaps (run routability_6).
+Legalization, repair and the clock tree may still place cells there. The placer's routability mode is off, because
+its estimate counts every bin over a macro as overflowed and it then packs the spine and inflates lane cells out
+into the fabric column. The placement density is 0.60, above the spine's and the fabric column's own cell density
+of about 52%, so that their cells stay in them and do not spill into the gaps, whose wires would cross the macro
+columns (run routability_3).
 
 Outline and utilization
 -----------------------
@@ -642,14 +645,16 @@ m\ :sub:`sn`, the core measures
    W = 2 w_M + s + f, \qquad H = 2 m_{sn} + 5 h_M + 4 g, \qquad
    U = \frac{A_{cells}}{W H - 10 \, w_M h_M} = 0.45
 
-The die adds the west routing margin m\ :sub:`w` of the plan to the core's width and one row to its height at
-the south and north. The macro rows repeat at a whole number of 6.9 um GCells, the smallest that leaves a gap of
-at least 30 um, so g is 31.96 um, and the macros' top edges sit where the met3 and met4 tracks beside them stay
-usable. The gaps and margins are held to what their horizontal wiring needs, so that the spine and the fabric
-column, which carry every wire past the rows, keep their cells near the placement density. The outline is derived
-from the synthesized netlist at the chosen depth so that U is 0.45. The spine and the fabric column share the rest
-of the width in proportion to the cell area of the units that each holds, with the coefficient stores' port
-registers counted in the gaps. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells,
+The die adds the west routing margin m\ :sub:`w` of the plan to the core's width and one row to its height at the
+south and north. The macro rows repeat at a whole number of 6.9 um GCells, the smallest that leaves a gap of at
+least 38 um, so g is 38.86 um, and the macros' top edges sit where the met3 and met4 tracks beside them stay
+usable. The margins are held to what their horizontal wiring needs. Each gap carries its stores' buses and every
+wire between the spine and an outer column, and at 31.96 um its tracks were full, so the router sent the rest
+across the macros. Gaps of 38.86 um halved that overflow, and 45.76 um gave no more (run routability_6). Every um
+of gap is taken from the spine and the fabric column, which keep their cells below the placement density. The
+outline is derived from the synthesized netlist at the chosen depth so that U is 0.45. The spine and the fabric
+column share the rest of the width in proportion to the cell area of the units that each holds, with the
+coefficient stores' port registers counted in the gaps. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells,
 which at 45% is about 7 um of width over the full height. The outline is fixed at RTL freeze, and the table holds
 the outline derived from the current synthesis.
 
@@ -772,15 +777,21 @@ compares each output beat with the expected stream, and a run fails on any missi
    reset_core    A core reset in mid-traffic with the lines skewed and a peer line held at its write-ahead limit.
                  Checks ready low during the reset, alignment to the target symbol, frames cut without their last
                  beat, that credits held plus returned always equal FIFO_DEPTH, and a transfer in the first cycle
-                 after the reset. Before the traffic, ``core_rst_n`` falls at every cycle around a coefficient
-                 write and a coefficient read, at both phases of ``axi_clk``. Checks that no window access is taken
-                 while the core domain is in reset, that each completes with the right word, and that register
-                 accesses proceed during the reset.
-   reset_axi     A register reset in mid-traffic during a coefficient write. Checks the reset values, that the
-                 coefficients and the data stream are kept, and an access in the first cycle after the reset.
-   reset_fab     A fab reset in mid-traffic, held for 25 us from tone 200 of a symbol. Checks that the FIFOs empty on
-                 both sides, the announcement timing, re-alignment with no hang, and a beat in the first cycle after
-                 the reset.
+                 after the reset. A second, short core reset falls while the release runs at full rate after an
+                 output stall, three cycles after the second of two ``m_line`` beats that appear three cycles apart,
+                 and the block must resume aligned. Before the traffic, ``core_rst_n`` falls at every cycle around a
+                 coefficient write and a coefficient read, at both phases of ``axi_clk``. Checks that no window
+                 access is taken while the core domain is in reset, that each completes with the right word, and that
+                 register accesses proceed during the reset.
+   reset_axi     A register reset in mid-traffic during a coefficient write, and one while a read response waits.
+                 Checks the reset values, that the coefficients and the data stream are kept, that the response stays
+                 valid up to the edge at which the domain enters reset, and an access in the first cycle after the
+                 reset.
+   reset_fab     A fab reset in mid-traffic, another during the credit announcement after it, and one held for 25 us
+                 from tone 200 of a symbol. Checks that the FIFOs empty on both sides, that the announcement runs up
+                 to the edge at which the domain enters reset, the announcement timing, and re-alignment with no hang.
+                 Beats of tid 0 and ``m_fab_credit`` pulses up to the edge at which the domain leaves reset must be
+                 ignored, and those in the first cycle after it must be taken.
    line_ahead    One line a full symbol ahead of the others across several symbol boundaries. Checks that the release
                  passes the count wrap and that the line stalls alone.
    backpressure  ``m_line_tready`` low in the cycles where results arrive, and ``m_fab_credit`` withheld. Checks that
@@ -797,6 +808,8 @@ compares each output beat with the expected stream, and a run fails on any missi
    startup       Lines that start at different symbols, one of them four symbols after the others with the same
                  number, and the timing of the credit announcement.
    ============= =====================================================================================================
+
+Every run holds the ports to the reset windows of section Resets at their exact edges.
 
 Two figures are goals. The workload run prints the cycles per symbol, which must be 1,536 or less, and the latency
 run prints the worst latency, which must be 16 cycles or less. No other run reports either figure, because

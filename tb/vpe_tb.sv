@@ -19,6 +19,8 @@ module vpe_tb;
     localparam int ANNOUNCE_EARLIEST = 16;
     localparam int RESET_SETTLE = 3;
     localparam int CORE_RESET_EDGES = 4;
+    localparam int AXI_RESET_EDGES = 2;
+    localparam int FAB_RESET_EDGES = 2;
     localparam int LINE_SLACK = 40;
     localparam int FAB_SLACK = 400;
     localparam int LINE_SETTLE = 48;
@@ -227,7 +229,10 @@ module vpe_tb;
     real pending_take_time [$];
     int pending_take_line [$];
     int pending_take_tag [$];
-    bit probe_armed;
+    bit probe_ignored;
+    bit probe_taken;
+    bit credit_probe;
+    int credit_pulse_edge [3];
     int announce_first [3];
     int announce_run [3];
     bit announce_broken [3];
@@ -256,6 +261,7 @@ module vpe_tb;
     bit line_prev_ready;
     logic [35:0] line_prev_beat;
     int line_appear_edge;
+    int line_appear_spacing;
     int line_beats;
     int line_tone0_edges [$];
     int local_lead_max;
@@ -369,6 +375,23 @@ module vpe_tb;
         fab_tag[line][fab_tail[line] % FAB_CAPACITY] = tag;
         fab_tail[line]++;
     endtask
+
+    // reset windows
+
+    // Every reset port changes half a nanosecond after an edge of its clock, so the domain enters and leaves reset
+    // exactly at the edge that the synchronizer's depth gives. A sample taken after an edge of that span shows what the
+    // next edge would transfer, and that edge still lies within the reset.
+    function automatic bit core_held();
+        return core_reset_edges >= CORE_RESET_EDGES || (core_rst_n && core_since_rise < CORE_RESET_EDGES);
+    endfunction
+
+    function automatic bit axi_held();
+        return axi_reset_edges >= AXI_RESET_EDGES || (axi_rst_n && axi_since_rise < AXI_RESET_EDGES);
+    endfunction
+
+    function automatic bit fab_held();
+        return fab_reset_edges >= FAB_RESET_EDGES || (fab_rst_n && fab_since_rise < FAB_RESET_EDGES);
+    endfunction
 
     // clocks
 
@@ -519,7 +542,7 @@ module vpe_tb;
 
         // no transfer while the core domain is in reset, from the edge after the one at which it enters reset up to the
         // edge at which it leaves
-        if (core_reset_edges >= CORE_RESET_EDGES || (core_rst_n && core_since_rise < CORE_RESET_EDGES)) begin
+        if (core_held()) begin
             if (s_line_tready)
                 report_error("s_line_tready high while the core domain is in reset");
             if (m_line_tvalid)
@@ -550,8 +573,10 @@ module vpe_tb;
             else if (beat !== line_prev_beat)
                 report_error($sformatf("m_line beat changed from %h to %h before it was taken", line_prev_beat, beat));
         end
-        if (m_line_tvalid && (!line_prev_valid || line_prev_ready))
+        if (m_line_tvalid && (!line_prev_valid || line_prev_ready)) begin
+            line_appear_spacing = core_edge - line_appear_edge;
             line_appear_edge = core_edge;
+        end
         if (ready_trigger_length > 0 && line_prev_valid && line_prev_ready) begin
             if (ready_trigger_delay == 0) begin
                 ready_low_until = core_edge + 1 + ready_trigger_length;
@@ -588,13 +613,14 @@ module vpe_tb;
         end
 
         // sender
-        if (probe_armed && fab_since_rise == 0) begin
-            s_fab_tdata = {sample_table[1][0][1], sample_table[1][0][0]};
-            s_fab_tid = 2'd1;
-            s_fab_tuser = 3'b001;
-            s_fab_tlast = 0;
-            s_fab_tvalid = 1;
-            probe_armed = 0;
+        // A beat of tid 0 sets BAD_TID only if the fab domain takes it. Those at the edges up to the one at which the
+        // domain leaves reset must be ignored, and the one at the edge after it must be taken.
+        if (probe_ignored && fab_since_rise < FAB_RESET_EDGES) begin
+            drive_bad_tid();
+            probe_ignored = (fab_since_rise < FAB_RESET_EDGES - 1);
+        end else if (probe_taken && fab_since_rise == FAB_RESET_EDGES) begin
+            drive_bad_tid();
+            probe_taken = 0;
         end else if (overflow_line_ready() >= 0) begin
             // a copy of the next beat without a credit must meet a full FIFO and be dropped
             line = overflow_line_ready();
@@ -629,6 +655,15 @@ module vpe_tb;
         end
 
         // receiver credits
+        // Probe pulses at the edges up to the one at which the fab domain leaves reset are ignored, and the one after counts.
+        if (credit_probe && fab_since_rise <= FAB_RESET_EDGES) begin
+            m_fab_credit = 3'b111;
+            if (fab_since_rise == FAB_RESET_EDGES) begin
+                for (int d = 0; d < 3; d++)
+                    receiver_granted[d]++;
+                credit_probe = 0;
+            end
+        end
         if (!receiver_announced && fab_since_rise >= RECEIVER_ANNOUNCE) begin
             for (int d = 0; d < 3; d++)
                 receiver_pending[d] += RECEIVER_DEPTH;
@@ -639,7 +674,7 @@ module vpe_tb;
                 receiver_due_head[d]++;
                 receiver_pending[d]++;
             end
-            if (!receiver_hold && receiver_pending[d] > 0) begin
+            if (!receiver_hold && !m_fab_credit[d] && receiver_pending[d] > 0) begin
                 m_fab_credit[d] = 1;
                 receiver_pending[d]--;
                 receiver_granted[d]++;
@@ -647,16 +682,29 @@ module vpe_tb;
         end
     endtask
 
+    task automatic drive_bad_tid();
+        s_fab_tdata = 64'h0bad_0bad_0bad_0bad;
+        s_fab_tid = 2'd0;
+        s_fab_tuser = 3'b000;
+        s_fab_tlast = 0;
+        s_fab_tvalid = 1;
+    endtask
+
     task automatic fab_sample();
         int destination;
         if (!judged)
             return;
-        if (fab_reset_edges >= RESET_SETTLE) begin
+
+        // no credit and no beat while the fab domain is in reset
+        if (fab_held()) begin
             if (s_fab_credit != 0)
                 report_error("s_fab_credit pulses while the fab domain is in reset");
             if (m_fab_tvalid)
                 report_error("m_fab_tvalid high while the fab domain is in reset");
         end
+        for (int k = 0; k < 3; k++)
+            if (s_fab_credit[k])
+                credit_pulse_edge[k] = fab_edge;
 
         // the fabric receiver is reset with the fab domain
         if (!fab_rst_n) begin
@@ -1043,32 +1091,30 @@ module vpe_tb;
     // axi4-lite
 
     task automatic axi_monitor();
-        if (axi_reset_edges >= RESET_SETTLE || (axi_rst_n && axi_since_rise <= 1)) begin
+        if (axi_held()) begin
             if (s_axil_awready || s_axil_wready || s_axil_arready)
                 report_error("AXI ready high while the axi domain is in reset");
             if (s_axil_bvalid || s_axil_rvalid)
                 report_error("AXI response valid while the axi domain is in reset");
-        end
-        if (!axi_rst_n) begin
             axi_write_outstanding = 0;
             axi_read_outstanding = 0;
             axi_prev_bvalid = 0;
             axi_prev_rvalid = 0;
             return;
         end
-        if (core_reset_edges >= CORE_RESET_EDGES || (core_rst_n && core_since_rise < CORE_RESET_EDGES)) begin
+        if (core_held()) begin
             if (s_axil_awvalid && s_axil_awready && s_axil_awaddr >= 14'h1000)
                 report_error($sformatf("coefficient write to %h taken while the core domain is in reset", s_axil_awaddr));
             if (s_axil_arvalid && s_axil_arready && s_axil_araddr >= 14'h1000)
                 report_error($sformatf("coefficient read of %h taken while the core domain is in reset", s_axil_araddr));
         end
-        if (axi_since_rise > RESET_SETTLE) begin
-            if (axi_prev_bvalid && !axi_prev_bready && (!s_axil_bvalid || s_axil_bresp !== axi_prev_bresp))
-                report_error("AXI write response withdrawn or changed before bready");
-            if (axi_prev_rvalid && !axi_prev_rready
-                && (!s_axil_rvalid || s_axil_rresp !== axi_prev_rresp || s_axil_rdata !== axi_prev_rdata))
-                report_error("AXI read response withdrawn or changed before rready");
-        end
+
+        // a response is held until it is taken, also after the port falls and until the domain enters reset
+        if (axi_prev_bvalid && !axi_prev_bready && (!s_axil_bvalid || s_axil_bresp !== axi_prev_bresp))
+            report_error("AXI write response withdrawn or changed before bready");
+        if (axi_prev_rvalid && !axi_prev_rready
+            && (!s_axil_rvalid || s_axil_rresp !== axi_prev_rresp || s_axil_rdata !== axi_prev_rdata))
+            report_error("AXI read response withdrawn or changed before rready");
         if (s_axil_awvalid && s_axil_awready)
             axi_write_outstanding++;
         if (s_axil_arvalid && s_axil_arready)
@@ -1646,6 +1692,11 @@ module vpe_tb;
     task automatic core_reset(input int cycles);
         @(posedge core_clk);
         #(RESET_DRIVE);
+        core_reset_now(cycles);
+    endtask
+
+    // the caller is half a nanosecond past a core_clk edge
+    task automatic core_reset_now(input int cycles);
         core_rst_n = 0;
         last_disturb_edge = core_edge;
         core_reset_fall_edge = core_edge;
@@ -1655,19 +1706,23 @@ module vpe_tb;
         core_reset_rise_edge = core_edge;
     endtask
 
-    task automatic fab_reset(input real duration_ns, input bit probe);
+    task automatic fab_reset(input real duration_ns);
         @(posedge fab_clk);
         #(RESET_DRIVE);
+        fab_reset_now(duration_ns);
+        check_announcement();
+    endtask
+
+    // the caller is half a nanosecond past a fab_clk edge
+    task automatic fab_reset_now(input real duration_ns);
         fab_rst_n = 0;
         last_disturb_edge = core_edge;
         fab_reset_fall_edge = core_edge;
         #(duration_ns);
         @(posedge fab_clk);
         #(RESET_DRIVE);
-        probe_armed = probe;
         fab_rst_n = 1;
         fab_reset_rise_edge = core_edge;
-        check_announcement();
     endtask
 
     // end of run
@@ -2101,6 +2156,7 @@ module vpe_tb;
     task automatic run_reset_core();
         localparam int LAST = 11;
         int lead;
+        int waited;
         int line_symbol;
         int fab_symbol [3];
         logic [1:0] write_response;
@@ -2164,10 +2220,23 @@ module vpe_tb;
         check_alignment(core_reset_rise_edge + CORE_RESET_EDGES - 2, core_reset_rise_edge + CORE_RESET_EDGES + 1,
                         core_reset_fall_edge, -1, line_symbol, "core reset");
 
-        // a short core reset while tones are released and results are in flight
+        // A short core reset while the release runs at full rate with results in flight. After an output stall the
+        // lines are ahead, and once the buffer has drained the m_line beats appear every third cycle. The port falls
+        // three cycles after such a beat, so the reset meets the release at the same phase in every run.
         while (!line_open || line_tone < 300)
             @(posedge core_clk);
-        core_reset(6);
+        ready_low_until = core_edge + 150;
+        waited = 0;
+        do begin
+            @(posedge core_clk);
+            #(RESET_DRIVE);
+            waited++;
+        end while (waited < 2000 && !(core_edge > ready_low_until && line_appear_edge == core_edge - 3 && line_appear_spacing == 3));
+        if (waited >= 2000)
+            report_error("m_line beats did not appear every third cycle after the output stall");
+        core_reset_now(6);
+        $display("core reset from core cycle %0d, with m_line beats at %0d and %0d before it", core_reset_fall_edge,
+                 core_reset_fall_edge - 6, core_reset_fall_edge - 3);
         wait_resumed(core_reset_rise_edge, 4 * SYMBOL_PERIOD, line_symbol);
         $display("after the core reset in mid-frame the block resumed with symbol %0d", line_symbol);
         expect_first_symbol_after(core_reset_rise_edge, line_symbol, "core reset in mid-frame");
@@ -2417,17 +2486,27 @@ module vpe_tb;
         coef_settle_edge[STORE][TONE] = core_edge;
         for (int i = 0; i < 12; i++)
             expect_read(coefficient_address(i % 6, 37 * i), coef_word[i % 6][37 * i], 32'hffff_ffff, OKAY);
+
+        // a read response that waits for rready when the port falls stays valid up to the edge at which the domain
+        // enters reset, and not after it
+        hold_read_response();
+        @(posedge axi_clk);
+        #(RESET_DRIVE);
+        axi_rst_n = 0;
+        repeat (6) @(posedge axi_clk);
+        #(RESET_DRIVE);
+        axi_rst_n = 1;
+        s_axil_rready = 1;
+        expect_read(ADDRESS_SHIFT, SHIFT_DEFAULT, 32'hffff_ffff, OKAY);
+
         wait_symbol_out(LAST, 20000);
         final_checks(4'b0000, '{0, 0, 0, 0});
         test_mode_resets();
     endtask
 
-    // in test mode the resets bypass their synchronizers and act with the clocks stopped
-    task automatic test_mode_resets();
+    // a read of ID whose response waits, with rready low, at the return
+    task automatic hold_read_response();
         int waited;
-        wait_core(20);
-        if (!s_line_tready)
-            report_error("s_line_tready low on an idle local line");
         axi_drive_point();
         s_axil_araddr = ADDRESS_ID;
         s_axil_arvalid = 1;
@@ -2444,6 +2523,14 @@ module vpe_tb;
         end while (!s_axil_rvalid && waited < 100);
         if (!s_axil_rvalid)
             report_error("no read response to hold");
+    endtask
+
+    // in test mode the resets bypass their synchronizers and act with the clocks stopped
+    task automatic test_mode_resets();
+        wait_core(20);
+        if (!s_line_tready)
+            report_error("s_line_tready low on an idle local line");
+        hold_read_response();
         judged = 0;
         test_mode = 1;
         wait_core(4);
@@ -2470,6 +2557,8 @@ module vpe_tb;
         int symbol;
         int line_symbol;
         int fab_symbol [3];
+        int cut;
+        int cut_pulses;
         prepare_generated();
         period = '{PERIOD, PERIOD, PERIOD, PERIOD};
         offset = '{100, 180, 260, 340};
@@ -2478,19 +2567,54 @@ module vpe_tb;
         wait_symbol_out(2, 8 * PERIOD);
         wait_core(500);
 
-        // short reset in mid-frame, with a beat offered in the first cycle after it
-        fab_reset(16.0 * 40, 1);
+        // A short reset in mid-frame, and a second one that falls while the block announces its credits after the
+        // first. The announcement goes on up to the edge at which the fab domain enters reset. The sender keeps its
+        // beats until the second announcement is over.
+        fab_hold_until = 1 << 30;
+        @(posedge fab_clk);
+        #(RESET_DRIVE);
+        fab_reset_now(16.0 * 40);
+        do
+            @(posedge fab_clk);
+        while (announce_run[0] < 4 && fab_since_rise < 40);
+        if (announce_run[0] < 4)
+            report_error("no credit announcement after the short fab reset");
+        #(RESET_DRIVE);
+        cut = fab_edge;
+        cut_pulses = announce_run[0];
+
+        // probes at the second rise, while the receiver holds back its own credits
+        probe_ignored = 1;
+        credit_probe = 1;
+        receiver_hold = 1;
+        fork
+            fab_reset_now(16.0 * 40);
+            begin
+                wait_fab(FAB_RESET_EDGES + 2);
+                for (int k = 0; k < 3; k++)
+                    if (credit_pulse_edge[k] != cut + FAB_RESET_EDGES - 1)
+                        report_error($sformatf("line %0d: the announcement ended at fab edge %0d, the port fell after edge %0d",
+                                               k + 1, credit_pulse_edge[k], cut));
+            end
+        join
+        $display("fab reset after fab edge %0d, %0d pulses into the announcement, last pulse at edge %0d", cut, cut_pulses,
+                 credit_pulse_edge[0]);
+        check_announcement();
         rise = core_edge;
+        expect_read(ADDRESS_STATUS, 32'h0, 32'h0000_00f0, OKAY);
+        check_first_credit();
         wait_resumed(rise, 5 * PERIOD, line_symbol);
         $display("after the short fab reset the block resumed with symbol %0d", line_symbol);
         check_alignment(fab_reset_fall_edge + 1, fab_reset_fall_edge + 4, -1, fab_reset_rise_edge, line_symbol, "short fab reset");
 
-        // reset longer than a symbol, from tone 200 of the local input
+        // reset longer than a symbol, from tone 200 of the local input, and a beat of tid 0 in the first cycle after it
         symbol = max_symbol_sent[0] + 1;
         while (take_edge[0][symbol][200] < 0)
             @(posedge core_clk);
-        fab_reset(25000.0, 0);
+        probe_taken = 1;
+        fab_reset(25000.0);
         rise = core_edge;
+        expect_read(ADDRESS_STATUS, 32'h0000_0080, 32'h0000_00f0, OKAY);
         wait_symbol_out(LAST, 10 * PERIOD);
         first_symbol_after(rise, line_symbol, fab_symbol);
         $display("after the long fab reset from symbol %0d the block resumed with symbol %0d", symbol, line_symbol);
@@ -2498,7 +2622,26 @@ module vpe_tb;
             report_error("the block did not resume after the long fab reset");
         expect_first_symbol_after(rise, line_symbol, "long fab reset");
         check_alignment(fab_reset_fall_edge + 1, fab_reset_fall_edge + 4, -1, fab_reset_rise_edge, line_symbol, "long fab reset");
-        final_checks(4'b0000, '{0, 0, 0, 0});
+        final_checks(4'b1000, '{0, 0, 0, 0});
+    endtask
+
+    // the receiver granted one credit to each destination in the first cycle after the fab domain left reset and holds
+    // back the rest, so the block sends exactly one beat to each
+    task automatic check_first_credit();
+        int waited;
+        waited = 0;
+        while ((receiver_received[0] == 0 || receiver_received[1] == 0 || receiver_received[2] == 0) && waited < 5 * SYMBOL_PERIOD) begin
+            @(posedge core_clk);
+            waited++;
+        end
+        wait_fab(100);
+        $display("m_fab beats on the credits of the first cycle after the fab reset: %0d %0d %0d", receiver_received[0],
+                 receiver_received[1], receiver_received[2]);
+        for (int d = 0; d < 3; d++)
+            if (receiver_granted[d] != 1 || receiver_received[d] != 1)
+                report_error($sformatf("line %0d: %0d m_fab beats on %0d credits granted after the fab reset", d + 1,
+                                       receiver_received[d], receiver_granted[d]));
+        receiver_hold = 0;
     endtask
 
     task automatic run_line_ahead();
@@ -3131,6 +3274,7 @@ module vpe_tb;
             announce_first[k] = -1;
             announce_run[k] = 0;
             announce_broken[k] = 0;
+            credit_pulse_edge[k] = -1;
         end
         fab_sender_enable = 0;
         fab_hold_until = 0;
@@ -3138,7 +3282,9 @@ module vpe_tb;
         fab_driving = 0;
         fab_driving_line = 0;
         fab_driving_tag = -1;
-        probe_armed = 0;
+        probe_ignored = 0;
+        probe_taken = 0;
+        credit_probe = 0;
         for (int l = 0; l < 3; l++) begin
             overflow_armed[l] = 0;
             overflow_sent[l] = 0;
@@ -3153,6 +3299,7 @@ module vpe_tb;
         line_prev_ready = 0;
         line_prev_beat = 0;
         line_appear_edge = 0;
+        line_appear_spacing = 0;
         line_beats = 0;
         local_lead_max = 0;
         peer_lead_max = 0;
