@@ -25,6 +25,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    cts_4             clock tree           +0.048    0.00      +0.051    see text   not run 494,577     cts_4
    routability_5     global route (trial) not read  not read  not read  12,989     not run not read    routability_5
    route_1           GDS, sign-off        -2.102    -120.9    -0.308    16,076     16,981  494,577     route_1
+   routability_6     global route (trial) not read  not read  not read  5,585      not run not read    routability_6
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -32,7 +33,8 @@ of the placed design (GCells, layer adjustment 0.2). The cts runs read hold at t
 routability_2 on, placement slack is read before timing repair (which the flow makes after the tree) with the
 flow's constraints and estimated wires. routability_2 gives its trial D, routability_3 its trial 10, the placement
 of commit 02e8042, and routability_4 its trial 23, the placement of commit 0a72800, on which cts_4 ran.
-routability_5 gives its lowest trial, 29, which was not adopted. cts_3 ran
+routability_5 gives its lowest trial, 29, which was not adopted, and routability_6 its trial 38, the
+placement of commit f8dbf48. cts_3 ran
 on routability_3's trial 3, the placement of commit 6bf005d. cts_2's figures are those of its second pass, whose
 worst setup path is a clock-gating check in the fab domain. Its global route in the flow was stopped after two
 rounds of 30 extra iterations that did not converge, in which the router began to drop the clock nets' double-width
