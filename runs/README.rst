@@ -26,6 +26,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    routability_5     global route (trial) not read  not read  not read  12,989     not run not read    routability_5
    route_1           GDS, sign-off        -2.102    -120.9    -0.308    16,076     16,981  494,577     route_1
    routability_6     global route (trial) not read  not read  not read  5,585      not run not read    routability_6
+   route_2           GDS, sign-off        -2.953    -249.9    -0.298    11,983     18,136  491,534     route_2
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -40,5 +41,6 @@ worst setup path is a clock-gating check in the fab domain. Its global route in 
 rounds of 30 extra iterations that did not converge, in which the router began to drop the clock nets' double-width
 rule (GRT-0273 on 25 nets). route_1 is the first routed layout: its slack and hold are the sign-off command's on
 the extracted layout, worst over every mode and corner, its overflow is that of the flow's global route after the
-tree, and its DRC count is the kit's deck on the GDS. runs/signoff.csv holds the figures of its sign-off run,
-written by ``make signoff SIGNOFF_ARGS=--record``.
+tree, and its DRC count is the kit's deck on the GDS. route_2 is the first layout of the frozen RTL, read the
+same way. runs/signoff.csv holds the figures of route_2's sign-off run, written by
+``make signoff SIGNOFF_ARGS=--record``. The record rtl_freeze states the freeze and the state of the RTL at it.
