@@ -645,8 +645,8 @@ m\ :sub:`sn`, the core measures
    W = 2 w_M + s + f, \qquad H = 2 m_{sn} + 5 h_M + 4 g, \qquad
    U = \frac{A_{cells}}{W H - 10 \, w_M h_M} = 0.45
 
-The die adds the west routing margin m\ :sub:`w` of the plan to the core's width and one row to its height at the
-south and north. The macro rows repeat at a whole number of 6.9 um GCells, the smallest that leaves a gap of at
+The die adds the west routing margin m\ :sub:`w` of the plan and an east margin of two sites to the core's width,
+so that the n-well of the rows' east ends stays inside the die, and one row to its height at the south and north. The macro rows repeat at a whole number of 6.9 um GCells, the smallest that leaves a gap of at
 least 38 um, so g is 38.86 um, and the macros' top edges sit where the met3 and met4 tracks beside them stay
 usable. The margins are held to what their horizontal wiring needs. Each gap carries its stores' buses and every
 wire between the spine and an outer column, and at 31.96 um its tracks were full, so the router sent the rest
@@ -655,8 +655,8 @@ of gap is taken from the spine and the fabric column, which keep their cells bel
 outline is derived from the synthesized netlist at the chosen depth so that U is 0.45. The spine and the fabric
 column share the rest of the width in proportion to the cell area of the units that each holds, with the
 coefficient stores' port registers counted in the gaps. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells,
-which at 45% is about 7 um of width over the full height. The outline is fixed at RTL freeze, and the table holds
-the outline derived from the current synthesis.
+which at 45% is about 7 um of width over the full height. The outline was fixed at RTL freeze (RTL of commit
+19d40db), and the table holds the outline derived from that synthesis.
 
 .. table:: Outline
 
@@ -664,18 +664,19 @@ the outline derived from the current synthesis.
    quantity                       symbol                     value
    ============================== ========================== ==========================================
    west routing margin            m\ :sub:`w`                20.24 um
+   east margin                                               0.92 um (two sites)
    macro width and height         w\ :sub:`M`, h\ :sub:`M`   683.1 um, 416.54 um
-   spine width                    s                          168.36 um
-   fabric column width            f                          176.18 um
-   gap between rows               g                          31.96 um (row pitch 448.5 um)
-   south and north margins        m\ :sub:`sn`               at least 20 um (23.14 and 21.20 um)
+   spine width                    s                          158.7 um
+   fabric column width            f                          165.6 um
+   gap between rows               g                          38.86 um (row pitch 455.4 um)
+   south and north margins        m\ :sub:`sn`               at least 20 um (23.14 and 20.80 um)
    FIFO_DEPTH                                                16
-   die width and height                                      1,731.90 um, 2,260.32 um
-   core width and height          W, H                       1,711.66 um, 2,254.88 um
-   aspect (limit 2)               H / W (die)                1.31
-   area outside the macros                                   1.014 mm\ :sup:`2`
+   die width and height                                      1,712.58 um, 2,287.52 um
+   core width and height          W, H                       1,691.42 um, 2,282.08 um
+   aspect (limit 2)               H / W (die)                1.34
+   area outside the macros                                   1.015 mm\ :sup:`2`
    starting utilization           U                          45.3% (taps included)
-   cells at synthesis                                        51,387
+   cells at synthesis                                        51,384
    ============================== ========================== ==========================================
 
 Power grid and IR drop
