@@ -83,8 +83,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - With all lanes at one crossing, about 320 wires pass beside row 3, half of its tracks before any lane net.
      - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
        global route sets its width.
-     - global-route congestion map (runs placement_2, routability_2 to routability_5, route_1); still open,
-       since the global route of the current layout overflows by 16,076 GCells after the tree (run route_1)
+     - global-route congestion map (runs placement_2, routability_2 to routability_6, route_1, route_2); still
+       open, since the global route of the current layout overflows by 11,983 GCells after the tree (run route_2)
    * - The insertion estimate is low, and shift mode has no budget.
      - medium
      - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns
@@ -187,8 +187,12 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        area while the buses between the columns do not. Holding the store pin cells at their pins and closing
        the gaps to other logic gave 12,989 GCells before the tree but 21,179 after it (run routability_5). The
        layout was finished with the overflow, and its router violations and antenna, DRC and LVS misses follow
-       from it (run route_1).
-     - runs routability_2, placement_3, routability_3, routability_4, routability_5, route_1
+       from it (run route_1). Soft blockages over the gap ends, which keep the lanes and the fabric units out
+       of them, and gaps of 38.86 um in place of 31.96 brought the trial route to 5,585 GCells (run
+       routability_6). After the tree the flow's route of that floorplan overflows by 11,983 GCells, most of it
+       vertical on met2 in the spine and the fabric column, against 16,076 before (run route_2).
+     - runs routability_2, placement_3, routability_3, routability_4, routability_5, routability_6, route_1,
+       route_2
    * - The narrow coefficient access changes when and how a coefficient access reaches its store.
      - high
      - The port registers the issue, so a write reaches port 0 one cycle after the sequencer decides it. Checked

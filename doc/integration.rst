@@ -66,35 +66,30 @@ test timing. The shift and capture modes are timed flat, with the netlist, the S
 models list ``VDD`` and ``VSS`` as inputs without arcs, and the abstract marks them as supplies.
 ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant 0 and have no arcs.
 
-The scan port buffers have brackets in their instance names (``scan_in[k]_buffer`` and ``scan_out[k]_buffer``),
-and OpenSTA's SPEF reader does not find them. In OpenROAD or OpenSTA the 32 nets at these buffers are therefore
-read without parasitics at the buffer pins, and the timing models were written that way.
-
 Outline and pins
 ================
 
-The block is a rectangle of 1,731.90 x 2,260.32 um with its origin at the lower left corner, and it is placed in R0
+The block is a rectangle of 1,712.58 x 2,287.52 um with its origin at the lower left corner, and it is placed in R0
 so that its pin groups face their neighbours. The abstract blocks every layer from li1 to met5 from the south edge
 to within 1.5 um of the north edge, as far as the block's shapes reach, so no chip wire crosses the block. The
-standard-cell rows end at the east edge, so the n-well of the cells there reaches 0.19 um beyond it in the GDS,
-and other layout must keep the n-well spacing from it.
+standard-cell rows end two sites short of the east edge, so every layer of the block lies inside the outline.
 
 Signal pins are 0.3 um wide and 1 um deep, on met3 at the west and east edges and on met2 at the south edge. The
-positions below are those of the current layout. The abstract is the reference.
+positions below are the pin centres of the layout of run route_2. The abstract is the reference.
 
 .. table:: Signal pins
 
    ===== ===== ===== ================================================================ ====================
    edge  layer pins  ports                                                            position (um)
    ===== ===== ===== ================================================================ ====================
-   west  met3  42    ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``,          y 878.8 to 934.5
+   west  met3  42    ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``,          y 889.1 to 944.9
                      ``s_line_*``
-   west  met3  38    ``m_line_*``                                                     y 1,330.3 to 1,380.6
-   east  met3  76    ``fab_clk``, ``fab_rst_n``, ``s_fab_*``                          y 1,028.3 to 1,232.3
-   east  met3  74    ``m_fab_*``                                                      y 1,928.7 to 2,127.2
-   south met2  19    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,       x 728.7 to 745.3
+   west  met3  38    ``m_line_*``                                                     y 1,347.4 to 1,397.7
+   east  met3  76    ``fab_clk``, ``fab_rst_n``, ``s_fab_*``                          y 1,042.1 to 1,246.1
+   east  met3  74    ``m_fab_*``                                                      y 1,956.0 to 2,154.6
+   south met2  19    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,       x 724.3 to 740.8
                      ``scan_out[7:0]``
-   south met2  110   ``s_axil_*``                                                     x 746.2 to 846.5
+   south met2  110   ``s_axil_*``                                                     x 741.8 to 842.0
    ===== ===== ===== ================================================================ ====================
 
 Every port is registered inside the block, and no path runs combinationally from an input to an output.
@@ -113,10 +108,8 @@ nowhere else. The block's static IR analysis feeds each rail only at these strap
 (54 mV) per rail at the typical corner, for a budget of 5 mW per store at full read rate and about 25 mW of logic,
 about 42 mA per rail, as the Chameleon-VPE specification derives in section Power grid and IR drop. The chip
 grid's drop up to the block's edges adds to the block's own, so the chip's IR limit must be shared between the
-two. The block's drop has not yet been analysed.
-
-The abstract also lists the met1 rail ends at the east edge as ``VDD`` and ``VSS`` pins, because the standard-cell
-rows end at that edge. They are not feed points, and the chip connects nothing to them.
+two. The block's own drop, fed that way, was 0.46% on ``VDD`` and 0.44% on
+``VSS`` at 134.7 mW over the workload (run route_2), an estimate, since the stores' view is typical only.
 
 Clocks
 ======
