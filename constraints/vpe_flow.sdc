@@ -133,10 +133,6 @@ set_false_path -hold -from [get_clocks fab_clk] -to $status_sync
 
 # scan_clk across domains
 # With scan_en free, scan_clk also times the functional inputs of the crossing
-# registers from the other domain's registers. In shift those inputs are not
-# selected, and in capture the two domains are not captured across, so the
-# flow adds no hold buffers on them. Their scan inputs keep the hold check.
-set crossing_inputs [get_pins -of_objects [concat $ingress_write_sync $ingress_read_sync \
-  $ingress_read_register $egress_write_sync $egress_read_sync $egress_read_register $status_sync] \
-  -filter "direction == input && name == D"]
-set_false_path -hold -from [get_clocks scan_clk] -to $crossing_inputs
+# registers from the other domain's registers. The scan flops' hold check on D
+# has no condition on the scan enable, so sign-off checks these paths in shift,
+# where the fab and core trees differ by about 0.5 ns, and the flow repairs them.
