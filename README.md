@@ -71,7 +71,8 @@ Open:
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
-  across the east column) and hold by up to 0.30 ns (a fabric FIFO pointer in shift), with no repair after
+  across the east column) and hold by up to 0.30 ns (fabric FIFO pointers into the other domain's synchronizers
+  in shift, whose hold the flow constraints cut until commit 6ded86a, not yet rebuilt), with no repair after
   routing. Slew and capacitance miss on 721 and 241 pins at ss, the worst at coefficient store 2's `csb1`. No
   post-route ECO stage exists yet.
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains, after three designed
