@@ -92,8 +92,8 @@ Open:
 
 The design has one level, so flat timing across a hierarchy does not apply. The routing margins of a
 routability trial were withdrawn because they kept 45% over the core but not over the die (run routability_2).
-The build stamps hash the input paths as well as their content, so a build folder used from another checkout
-path runs every stage again.
+The build stamps hash the thread count and the input paths as well as the inputs' content, so a build folder
+used with another NUM_CORES or from another checkout path runs every stage again.
 
 ## Use
 
