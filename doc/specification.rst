@@ -626,7 +626,10 @@ The gaps and the south and north margins hold logic too. Soft blockages keep glo
 over 150 um beside the spine, short of the first read pin, and over 100 um beside the fabric column in the east
 column, short of the first ``din0`` pin. Without them the lanes' operand stages and the fabric units were drawn
 into those ends, and their wires took the tracks that the stores' buses need along the gaps (run routability_6).
-Legalization, repair and the clock tree may still place cells there. The placer's routability mode is off, because
+Legalization, repair and the clock tree may still place cells there. After global placement, small groups of cells that lie in the gap
+on the far side of a macro from most of their connections, up to 200 um\ :sup:`2` a group and 400 um\ :sup:`2` more in
+any gap, are moved to the gap of their connections, since the placer's wire model lets a net cross a macro row at
+no cost and the router then sends it across the macro (run routability_7). The placer's routability mode is off, because
 its estimate counts every bin over a macro as overflowed and it then packs the spine and inflates lane cells out
 into the fabric column. The placement density is 0.60, above the spine's and the fabric column's own cell density
 of about 52%, so that their cells stay in them and do not spill into the gaps, whose wires would cross the macro

@@ -10,5 +10,8 @@ if { [info exists ::env(CONGESTION_ADJUSTMENT)] } {
 }
 set_global_routing_layer_adjustment met1-met4 $adjustment
 set_routing_layers -signal met1-met4 -clock met3-met4
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+# The ideal core clock net of the placed design (1,978 sinks) stops the first
+# extra iteration with GRT-0228, so nets above 1,000 pins are left out. The
+# clock tree replaces that net.
+global_route -congestion_iterations 30 -allow_congestion -verbose -skip_large_fanout_nets 1000 \
   -congestion_report_file $::env(BUILD_DIR)/placed_congestion.rpt
