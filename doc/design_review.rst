@@ -190,9 +190,12 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        from it (run route_1). Soft blockages over the gap ends, which keep the lanes and the fabric units out
        of them, and gaps of 38.86 um in place of 31.96 brought the trial route to 5,585 GCells (run
        routability_6). After the tree the flow's route of that floorplan overflows by 11,983 GCells, most of it
-       vertical on met2 in the spine and the fabric column, against 16,076 before (run route_2).
+       vertical on met2 in the spine and the fabric column, against 16,076 before (run route_2). Three
+       quarters of what lies over the macros is on nets whose cells global placement split between two gaps
+       across a macro, and moving the small split groups to the gap of their connections brought the route after
+       the tree to 9,996 GCells (run routability_7).
      - runs routability_2, placement_3, routability_3, routability_4, routability_5, routability_6, route_1,
-       route_2
+       route_2, routability_7
    * - The narrow coefficient access changes when and how a coefficient access reaches its store.
      - high
      - The port registers the issue, so a write reaches port 0 one cycle after the sequencer decides it. Checked

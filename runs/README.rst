@@ -27,6 +27,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    route_1           GDS, sign-off        -2.102    -120.9    -0.308    16,076     16,981  494,577     route_1
    routability_6     global route (trial) not read  not read  not read  5,585      not run not read    routability_6
    route_2           GDS, sign-off        -2.953    -249.9    -0.298    11,983     18,136  491,534     route_2
+   routability_7     global route         -2.837    not read  -0.051    9,996      not run not read    routability_7
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -35,7 +36,8 @@ routability_2 on, placement slack is read before timing repair (which the flow m
 flow's constraints and estimated wires. routability_2 gives its trial D, routability_3 its trial 10, the placement
 of commit 02e8042, and routability_4 its trial 23, the placement of commit 0a72800, on which cts_4 ran.
 routability_5 gives its lowest trial, 29, which was not adopted, and routability_6 its trial 38, the
-placement of commit f8dbf48. cts_3 ran
+placement of commit f8dbf48. routability_7 gives its trial 41 carried through the tree: its slack, hold and
+overflow are those of the flow's global route after the tree, with its parasitics. cts_3 ran
 on routability_3's trial 3, the placement of commit 6bf005d. cts_2's figures are those of its second pass, whose
 worst setup path is a clock-gating check in the fab domain. Its global route in the flow was stopped after two
 rounds of 30 extra iterations that did not converge, in which the router began to drop the clock nets' double-width
