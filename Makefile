@@ -140,6 +140,29 @@ final: route
 		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
 		$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds)
 
+# post-route repair
+# The repair reads the parasitics that the sign-off run extracted from the
+# routed layout, so eco follows a sign-off run of the same database. It is not
+# part of make signoff, because on a layout whose global route overflows the
+# nets it routes again detour, and setup got worse (run eco_1).
+ECO_PARASITICS ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics
+ECO_INPUTS = $(STAMPS)/final flow/eco.tcl flow/stream_fill.py
+ECO_RESULTS = $(ORFS_WORK)/results/sky130hd/vpe/eco
+ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
+
+.PHONY: eco
+eco: final
+	$(call run_stage,eco,$(ECO_INPUTS) $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,\
+		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+		cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb && \
+		printf 'set ::clock_tree_built 1\nsource $(SDC_FILE)\n' > $(ECO_RESULTS)/5_route.sdc && \
+		ECO_PARASITICS=$(ECO_PARASITICS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		test -f $(ECO_RESULTS)/5_route.odb && \
+		$(ORFS_ECO) do-finish do-gds && \
+		cp $(ECO_RESULTS)/6_final.odb $(BUILD_DIR)/eco.odb && \
+		cp $(ECO_RESULTS)/6_final.gds $(BUILD_DIR)/eco.gds && \
+		$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.gds)
+
 # hand-off views
 # Each corner's parasitics and timing model are written in a session of their
 # own. With several corners loaded, every model gets the slow corner's clock

@@ -155,6 +155,10 @@ um of wire against 3,998,784 um, and 1,013 antenna violations remain after the j
 tree's own repair the worst setup slack with placement parasitics was -0.001 ns against -0.058 ns, but with the
 global route's parasitics it is -2.837 ns against -2.629 ns, and the worst hold slack -0.051 against -0.068 ns.
 
+The release build of commit f6776ad at 8 threads (run route_3), whose flow constraints also repair the shift
+hold of run route_2, moved the same 187 cells and reached 9,954 GCells after the tree (met1 2,325, met2 5,400,
+met3 710, met4 1,519), with setup -2.916 ns and hold -0.046 ns on the global route's parasitics.
+
 What remains
 ============
 

@@ -1,0 +1,138 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_routed.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# parasitics
+# Wires are estimated from placement first, so that each net the repair
+# changes gets an estimate, and the sign-off run's extraction then replaces
+# the estimate on every routed net. Its files use | as the hierarchy divider,
+# so the divider is switched while each is read.
+estimate_parasitics -placement
+foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  set spef $::env(ECO_PARASITICS)/$name.spef
+  if { ![file exists $spef] } {
+    utl::error FLW 970 "no parasitics for $name in $::env(ECO_PARASITICS)"
+  }
+  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+  read_spef -corner $corner $spef
+  sta::set_path_divider /
+}
+report_parasitic_annotation
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_before.rpt
+
+# connectivity before repair
+proc net_signatures { block } {
+  set signatures {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+        [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+remove_fillers
+set block [ord::get_db_block]
+set before [net_signatures $block]
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [[$inst getMaster] getName]
+}
+
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# slew and capacitance
+repair_design_helper
+
+# hold, then setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -repair_tns 100 -verbose
+
+# legalization
+# Unchanged cells are locked, so only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] == "PLACED" && [dict exists $cells_before $name]
+       && [dict get $cells_before $name] == [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $cells_before $name] } {
+    incr added
+  } elseif { [dict get $cells_before $name] != [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+set removed 0
+dict for {name master} $cells_before {
+  if { [$block findInst $name] == "NULL" } {
+    incr removed
+  }
+}
+utl::info FLW 971 "$added cells added, $resized resized, $removed removed"
+
+# wires of changed nets
+# The router keeps a net's old wires, which end at the old pins, so every net
+# whose pins were reconnected, resized or moved loses its wires and is routed again.
+set after [net_signatures $block]
+set rerouted 0
+dict for {name pins} $after {
+  if { [dict exists $before $name] && [dict get $before $name] == $pins } {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+utl::info FLW 972 "$rerouted nets to route again"
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# detailed route
+# The router's first three passes on a routed layout only route the nets that
+# have no wires, but each pass still checks the whole layout (about 8 minutes).
+# The route stops after two of them, since the later passes rip up the old
+# violations too, at about 25 minutes each.
+set start [clock seconds]
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 1 -verbose 1
+utl::info FLW 973 "detailed route took [expr {[clock seconds] - $start}] s"
+
+# fillers
+# The padding of the legalization does not hold for fillers, which abut the cells.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+write_db $::env(RESULTS_DIR)/5_route.odb

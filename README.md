@@ -29,7 +29,7 @@ Each miss stands in signoff/pending with its figure.
 | starting utilization | 45% | 45.3% (taps included) | route_2 |
 | outline aspect (die 1,712.58 x 2,287.52 um) | 2:1 at most | 1.34 | route_2 |
 | cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,384 | route_2 |
-| global route overflow | 0 | 11,983 GCells (9,996 with the placement change of routability_7, not yet routed) | route_2 |
+| global route overflow | 0 | 11,983 GCells (9,954 at commit f6776ad, whose build has reached global route) | route_2 (route_3) |
 | router violations | 0 | 53,906 after two passes (sign-off's checker: 17,341, and 15,918 shorts) | route_2 |
 | antenna violations | 0 | 738 nets | route_2 |
 | DRC (the kit's deck) | 0 | 18,136 markers (density not checked) | route_2 |
@@ -69,7 +69,8 @@ Open:
   route_2). Three quarters of the overflow over the macros lies on nets whose cells global placement split
   between two gaps across a macro. Moving the small split groups to the gap of their connections after global
   placement brought the flow's route after the tree to 9,996 GCells, at 0.21 ns more setup loss on its parasitics
-  (run routability_7, commit 7d0f9b7); no layout has been routed with it yet. The largest item left is the
+  (run routability_7, commit 7d0f9b7), and the build of commit f6776ad to 9,954 (run route_3, global route);
+  no layout has been detail-routed with it yet. The largest item left is the
   writer of sample store 1, whose write wires cross east row 2. A change to the wiring between the columns goes
   through the design review.
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
@@ -77,8 +78,11 @@ Open:
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
   across the east column) and hold by up to 0.30 ns (fabric FIFO pointers into the other domain's synchronizers
   in shift, whose hold the flow constraints cut until commit 6ded86a, not yet rebuilt), with no repair after
-  routing. Slew and capacitance miss on 721 and 241 pins at ss, the worst at coefficient store 2's `csb1`. No
-  post-route ECO stage exists yet.
+  routing. Slew and capacitance miss on 721 and 241 pins at ss, the worst at coefficient store 2's `csb1`.
+- The post-route ECO stage (`make eco`) fixed every hold miss of route_2 and about 60% of its slew and
+  capacitance misses, but the nets that it routed again detoured in the overflowed layout and setup at ss fell
+  to -4.425 ns (run eco_1). It is therefore not part of `make signoff`, and it has no sign-off configuration of
+  its own yet.
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains, after three designed
   attempts (runs cts_2 to cts_4, route_1, route_2). At ss the latest core pin is clocked 4.71 ns after core_clk.
   2,559 clock pins exceed the 150 ps clock slew at tt, and four fab port registers stand up to 0.606 ns from the
@@ -109,6 +113,7 @@ used with another NUM_CORES or from another checkout path runs every stage again
 | `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist |
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
 | `make grt`, `make route`, `make final` | global route (kept with its overflow), detailed route (two passes), fill and GDS |
+| `make eco` | post-route repair of slew, capacitance, hold and setup on the routed layout with the sign-off run's parasitics, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
 | `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, and the SDC of each mode |
 | `make signoff` | every stage to the GDS, the `signoff` command in every mode and corner, then the project's own checks on the same layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-scan-shift`, `make check-insertion`, `make check-floorplan` | scan shift simulation through every chain, insertion delay and skew per domain, mode and corner, floorplan and utilization; the first two read build/vpe/final.odb unless SCAN_SHIFT_ODB or INSERTION_ODB names another |
