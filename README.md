@@ -15,8 +15,8 @@ column and cross the east column.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (record rtl_freeze in runs/). It is synthesized at full size, placed on its
-derived floorplan, scan-stitched into eight chains, given designed clock trunks and trees, routed and written to
+The design is not signed off. The RTL is frozen (record rtl_freeze in runs/). It is synthesized at full size,
+placed on its derived floorplan, scan-stitched into eight chains, given designed clock trunks and trees, routed and written to
 GDS with fill, and the full sign-off run has been made on that layout in every mode and corner (run route_2). The
 global route overflows where wires cross the macro columns, so the layout holds 53,906 router violations, most of
 them shorts in the spine, the gaps and the fabric column, and every check that judges the wiring fails with it.
@@ -69,16 +69,15 @@ Open:
   route_2). Three quarters of the overflow over the macros lies on nets whose cells global placement split
   between two gaps across a macro. Moving the small split groups to the gap of their connections after global
   placement brought the flow's route after the tree to 9,996 GCells, at 0.21 ns more setup loss on its parasitics
-  (run routability_7, commit 7d0f9b7), and the build of commit f6776ad to 9,954 (run route_3, global route);
-  no layout has been detail-routed with it yet. The largest item left is the
-  writer of sample store 1, whose write wires cross east row 2. A change to the wiring between the columns goes
-  through the design review.
+  (run routability_7, commit 7d0f9b7), and the build of commit f6776ad to 9,954 (run route_3, global route).
+  No layout has been detail-routed with it yet. The largest item left is the writer of sample store 1, whose
+  write wires cross east row 2. A change to the wiring between the columns goes through the design review.
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
   across the east column) and hold by up to 0.30 ns (fabric FIFO pointers into the other domain's synchronizers
-  in shift, whose hold the flow constraints cut until commit 6ded86a, not yet rebuilt), with no repair after
-  routing. Slew and capacitance miss on 721 and 241 pins at ss, the worst at coefficient store 2's `csb1`.
+  in shift, whose hold the flow constraints cut until commit 6ded86a, not yet rebuilt). The layout of record has
+  no repair after routing. Slew and capacitance miss on 721 and 241 pins at ss, the worst at coefficient store 2's `csb1`.
 - The post-route ECO stage (`make eco`) fixed every hold miss of route_2 and about 60% of its slew and
   capacitance misses, but the nets that it routed again detoured in the overflowed layout and setup at ss fell
   to -4.425 ns (run eco_1). It is therefore not part of `make signoff`, and it has no sign-off configuration of
