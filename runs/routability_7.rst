@@ -157,7 +157,9 @@ global route's parasitics it is -2.837 ns against -2.629 ns, and the worst hold 
 
 The release build of commit f6776ad at 8 threads (run route_3), whose flow constraints also repair the shift
 hold of run route_2, moved the same 187 cells and reached 9,954 GCells after the tree (met1 2,325, met2 5,400,
-met3 710, met4 1,519), with setup -2.916 ns and hold -0.046 ns on the global route's parasitics.
+met3 710, met4 1,519), with setup -2.916 ns and hold -0.046 ns on the global route's parasitics. Its detailed
+route left 78,989 and 54,357 violations after its two passes, against 79,356 and 53,906 in route_2, so the lower
+overflow did not lower the router's violations.
 
 What remains
 ============

@@ -29,7 +29,7 @@ Each miss stands in signoff/pending with its figure.
 | starting utilization | 45% | 45.3% (taps included) | route_2 |
 | outline aspect (die 1,712.58 x 2,287.52 um) | 2:1 at most | 1.34 | route_2 |
 | cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,384 | route_2 |
-| global route overflow | 0 | 11,983 GCells (9,954 at commit f6776ad, whose build has reached global route) | route_2 (route_3) |
+| global route overflow | 0 | 11,983 GCells (9,954 at commit f6776ad, whose build reached detailed route) | route_2 (route_3) |
 | router violations | 0 | 53,906 after two passes (sign-off's checker: 17,341, and 15,918 shorts) | route_2 |
 | antenna violations | 0 | 738 nets | route_2 |
 | DRC (the kit's deck) | 0 | 18,136 markers (density not checked) | route_2 |
@@ -69,9 +69,10 @@ Open:
   route_2). Three quarters of the overflow over the macros lies on nets whose cells global placement split
   between two gaps across a macro. Moving the small split groups to the gap of their connections after global
   placement brought the flow's route after the tree to 9,996 GCells, at 0.21 ns more setup loss on its parasitics
-  (run routability_7, commit 7d0f9b7), and the build of commit f6776ad to 9,954 (run route_3, global route).
-  No layout has been detail-routed with it yet. The largest item left is the writer of sample store 1, whose
-  write wires cross east row 2. A change to the wiring between the columns goes through the design review.
+  (run routability_7, commit 7d0f9b7), and the build of commit f6776ad to 9,954 (run route_3). Its detailed
+  route still left 54,357 violations after two passes, against 53,906 in route_2, so the lower overflow did not
+  lower the router's violations, and that build has not been judged by sign-off. The largest item left is the
+  writer of sample store 1, whose write wires cross east row 2. A change to the wiring between the columns goes through the design review.
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
