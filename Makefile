@@ -26,13 +26,14 @@ ORFS_BACKEND = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/backend.mk
 ORFS_ROUTE = $(ORFS_CALL) DESIGN_CONFIG=$(CURDIR)/flow/route.mk
 
 # SRAM timing view
-# Run-time copy without the 0.04 ns input slew limit, which stops repair_design.
+# Run-time copy with the address and mask inputs held to 0.5 ns, the limit that
+# the view gives its other inputs. Its own 0.04 ns stops repair_design.
 SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_LIB = $(BUILD_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 
 $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 	mkdir -p $(dir $@)
-	sed '/max_transition *: *0.04 *;/d' $< > $@
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
 
 # Stages run again when the content of their inputs changes. Each stamp holds the
 # hash of the inputs that built the stage, and each stage's inputs include the

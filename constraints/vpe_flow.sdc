@@ -32,8 +32,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw
 
 # The SRAM's address and mask pins carry a 0.04 ns limit that lies below any
 # cell's output slew. The design is held to 1.5 ns, the cell library's own
-# limit at the slow corner, and these pins to that figure. The flow's copy of
-# the SRAM view holds them to 0.5 ns, the limit it gives the other inputs.
+# limit at the slow corner. The copy of the SRAM view that the flow and
+# sign-off read holds those pins to 0.5 ns, the limit it gives the other inputs.
 set_max_transition 1.5 [current_design]
 
 # drivers and loads

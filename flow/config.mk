@@ -19,8 +19,9 @@ export SRAM_MASTER = $(SRAM)
 # run-time copy with antenna gate areas, made by the Makefile
 export ADDITIONAL_LEFS = $(BUILD_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
-# The macro has a typical view only. The run-time copy drops its 0.04 ns input
-# slew limit, which no net at the slow corner meets and which stops repair_design.
+# The macro has a typical view only. The run-time copy raises its 0.04 ns input
+# slew limit, which no net at the slow corner meets and which stops repair_design,
+# to the view's 0.5 ns for its other inputs.
 export SRAM_LIB = $(BUILD_DIR)/lib/$(SRAM)_TT_1p8V_25C.lib
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 

@@ -11,10 +11,15 @@ odb = "build/vpe/final.odb"
 gds = "build/vpe/final.gds"
 
 # The layout is made with a run-time copy of the store's abstract that gives each
-# input pin a gate area for antenna repair, written by the Makefile.
+# input pin a gate area for antenna repair, and timed with a copy of its view
+# that holds the address and mask inputs to 0.5 ns, the limit that the view
+# gives the other inputs. The view's own 0.04 ns lies beyond the end of its
+# delay tables and below any cell's output slew. Both copies are written by
+# the Makefile.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/vpe/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = "build/vpe/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 [[mode]]
 name = "func"
@@ -46,10 +51,6 @@ name = ["s_axil_*"]
 modes = ["shift", "capture"]
 input_ns = [0.0, 12.2]
 output_ns = [0.0, 12.2]
-
-[[timing.macro_pin]]
-name = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "The SRAM view limits these inputs to 0.04 ns, below the output slew of any kit cell. Sign-off holds them to the SDC's 1.5 ns, the cell library's limit at the slow corner, and the flow repairs them to 0.5 ns, the limit that the view gives the SRAM's other inputs."
 
 [[crossing]]
 scheme = "synchroniser"
