@@ -38,9 +38,13 @@ $(SRAM_LIB): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/$(SRAM)_TT_1p8V
 # Stages run again when the content of their inputs changes. Each stamp holds the
 # hash of the inputs that built the stage, and each stage's inputs include the
 # stamp of the stage before it.
+# Inputs are named relative to the build folder or the checkout, and by file name
+# elsewhere, so that a build folder stays valid from a checkout at another path.
+stamp_names = $(foreach input,$(patsubst $(CURDIR)/%,%,$(patsubst $(BUILD_DIR)/%,%,$(1))),$(if $(filter /%,$(input)),$(notdir $(input)),$(input)))
+
 define run_stage
 	@mkdir -p $(STAMPS)
-	@hash=$$({ echo "$(1) $(NUM_CORES) $(2)"; cat $(2); } | sha256sum | cut -c1-32); \
+	@hash=$$({ echo "$(1) $(NUM_CORES) $(call stamp_names,$(2))"; cat $(2); } | sha256sum | cut -c1-32); \
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(1): up to date"; \
 	else \
@@ -55,9 +59,12 @@ endef
 # OpenSTA's write_sdc drops the cell lists of the crossing exceptions, which turns
 # them into set_max_delay and hold false paths on every path of a clock. Each stage
 # therefore reads the project's constraints in place of the copy the flow writes.
-SDC_SOURCE = echo "source $(SDC_FILE)" | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
+# The copies name the constraints from the checkout that runs the stage, so that a
+# build folder can be used from a checkout at another path.
+SDC_NAME = $$::env(PROJECT_DIR)/$(patsubst $(CURDIR)/%,%,$(SDC_FILE))
+SDC_SOURCE = printf 'source $(SDC_NAME)\n' | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
 # From the clock tree on, port budgets count from the built tree.
-SDC_SOURCE_BUILT = printf 'set ::clock_tree_built 1\nsource $(SDC_FILE)\n' | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
+SDC_SOURCE_BUILT = printf 'set ::clock_tree_built 1\nsource $(SDC_NAME)\n' | tee $(addprefix $(RESULTS)/,$(1)) > /dev/null
 
 # SRAM abstract
 # Run-time copy with a gate area on every input pin. The kit's LEF has no
@@ -156,7 +163,7 @@ eco: final
 	$(call run_stage,eco,$(ECO_INPUTS) $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,\
 		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 		cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb && \
-		printf 'set ::clock_tree_built 1\nsource $(SDC_FILE)\n' > $(ECO_RESULTS)/5_route.sdc && \
+		printf 'set ::clock_tree_built 1\nsource $(SDC_NAME)\n' > $(ECO_RESULTS)/5_route.sdc && \
 		ECO_PARASITICS=$(ECO_PARASITICS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		test -f $(ECO_RESULTS)/5_route.odb && \
 		$(ORFS_ECO) do-finish do-gds && \
@@ -170,22 +177,72 @@ eco: final
 # to output, which hides hold misses at the chip level.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_SDC = vpe_func.sdc vpe_shift.sdc vpe_capture.sdc vpe_common.sdc vpe_crossings.sdc
+HANDOFF_MODES = func shift capture
+# HANDOFF_PARASITICS=estimate times a database that has no detailed route from
+# its global route. No SPEF is written then, and the models and constraints say
+# that they are not for use.
+HANDOFF_PARASITICS ?= spef
+export HANDOFF_DIR HANDOFF_PARASITICS
+# the abstract and timing models kept in the repository, which sign-off
+# compares with each rebuild
+HANDOFF_KEPT = handoff
+HANDOFF_KEPT_VIEWS = vpe.lef $(addprefix vpe_,$(addsuffix .lib,$(HANDOFF_CORNERS)))
 
-.PHONY: handoff
-handoff: final $(SRAM_LIB)
+.PHONY: handoff handoff-views handoff-insertion handoff-controller handoff-copy
+
+# Every part runs, and the target fails if any of them failed.
+handoff: final
+	@status=0; \
+	for part in handoff-views handoff-insertion handoff-controller; do \
+		$(MAKE) --no-print-directory $$part || status=1; \
+	done; \
+	exit $$status
+
+handoff-views: $(SRAM_LIB)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/constraints
 	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_views
 	for corner in $(HANDOFF_CORNERS); do \
-		HANDOFF_CORNER=$$corner $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_spef.tcl \
-			RUN_LOG_NAME_STEM=handoff_spef_$$corner; \
+		if [ "$(HANDOFF_PARASITICS)" != estimate ]; then \
+			HANDOFF_CORNER=$$corner $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_spef.tcl \
+				RUN_LOG_NAME_STEM=handoff_spef_$$corner; \
+		fi; \
 		HANDOFF_CORNER=$$corner $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_liberty.tcl \
 			RUN_LOG_NAME_STEM=handoff_liberty_$$corner; \
 	done
-	cp $(addprefix constraints/,$(HANDOFF_SDC)) $(HANDOFF_DIR)/constraints/
+	for mode in $(HANDOFF_MODES); do \
+		HANDOFF_MODE=$$mode $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl \
+			RUN_LOG_NAME_STEM=handoff_sdc_$$mode; \
+	done
 	cp $(BUILD_DIR)/scan_chains.txt $(HANDOFF_DIR)/
 	cp $(BUILD_DIR)/final.gds $(HANDOFF_DIR)/vpe.gds
+
+# Insertion delay and skew of every domain, mode and corner on the hand-off
+# layout and its parasitics, as a report to keep with the run in runs/. The
+# report is written even where the check fails.
+handoff-insertion: $(SRAM_LIB)
+	@status=0; \
+	python3 scripts/check_insertion.py --odb $(BUILD_DIR)/final.odb --sram-lib $(SRAM_LIB) \
+		$(if $(filter estimate,$(HANDOFF_PARASITICS)),,$(foreach corner,$(HANDOFF_CORNERS),--spef $(corner)=$(HANDOFF_DIR)/vpe_$(corner).spef)) \
+		--work $(HANDOFF_DIR)/insertion --report $(HANDOFF_DIR)/insertion_delay.rpt || status=1; \
+	grep -qx 'check_insertion: \(PASS\|FAIL\)' $(HANDOFF_DIR)/insertion_delay.rpt 2>/dev/null \
+		|| { echo "handoff-insertion: no report was written"; exit 1; }; \
+	echo "handoff-insertion: $(HANDOFF_DIR)/insertion_delay.rpt"; \
+	exit $$status
+
+# zero-delay simulation of both clock controllers as the layout's netlist has them
+handoff-controller:
+	python3 scripts/check_controller.py --layout-netlist $(HANDOFF_DIR)/vpe.v --work $(HANDOFF_DIR)/controller
+
+# Only views of an extracted layout are kept, each with its generator named in it.
+handoff-copy:
+	@for corner in $(HANDOFF_CORNERS); do \
+		test -f $(HANDOFF_DIR)/vpe_$$corner.spef || { echo "handoff-copy: $(HANDOFF_DIR) holds no SPEF at $$corner"; exit 1; }; \
+	done
+	@! grep -l 'not for use' $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_KEPT_VIEWS)) \
+		|| { echo "handoff-copy: views of a layout that was not extracted"; exit 1; }
+	mkdir -p $(HANDOFF_KEPT)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_KEPT_VIEWS)) $(HANDOFF_KEPT)/
 
 # timing, areas and the layout picture of the placed design
 place-report: place

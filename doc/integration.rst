@@ -16,32 +16,43 @@ serve the chip's floorplan, grid and first timing, and are replaced by the views
 Views
 =====
 
-``make handoff`` builds the routed layout first (``make final``) and then writes the views into build/vpe/handoff.
-The SPEF and the timing model of each corner are written in an OpenROAD session of their own, because with several
-corners loaded every model would get the slow corner's clock-to-output delays. The session logs are kept with the
-flow's other logs as handoff_*.log.
+``make handoff`` builds the routed layout first (``make final``) and then writes the views into build/vpe/handoff,
+measures the clock insertion on that layout and simulates the clock controllers from its netlist. Every part runs,
+and the target fails if any part failed. The SPEF and the timing model of each corner are written in an OpenROAD
+session of their own, because with several corners loaded every model would get the slow corner's
+clock-to-output delays. The session logs are kept with the flow's other logs as handoff_*.log.
 
 .. table:: Views
 
    ============================= ================================================================================
    file                          content
    ============================= ================================================================================
-   vpe.gds                       layout, with the stores' layouts merged
-   vpe.lef                       abstract with the outline, every pin, and each layer that holds shapes blocked
-                                 over the block's shapes
+   vpe.gds                       layout with metal fill, with the stores' layouts merged
+   vpe.lef                       abstract with the outline and every pin. li1 to met4 are blocked over the whole
+                                 outline and met5 everywhere except the supply pins at the strap ends.
    vpe.v                         netlist without supply ports, for simulation and timing. Cells without logic
                                  (taps and fill) are left out.
    vpe_power.v                   netlist with the supply ports ``VDD`` and ``VSS`` and every cell, for LVS
    vpe_CORNER.spef               parasitics of the routed layout, one file for each corner
    vpe_CORNER.lib                timing model of the functional mode, one file for each corner
-   constraints/vpe_func.sdc      functional mode
-   constraints/vpe_shift.sdc     scan shift
-   constraints/vpe_capture.sdc   at-speed capture
-   constraints/vpe_common.sdc    derates, limits, drivers and loads, port budgets and reset bounds, read by every
-                                 mode
-   constraints/vpe_crossings.sdc bounds of the clock-domain crossings, read by the functional and capture modes
+   constraints/vpe_MODE.sdc      constraints of one mode (func, shift or capture) in one file, with the port
+                                 budgets against the reference registers of this layout
    scan_chains.txt               domain, length and first and last register of each scan chain
+   insertion_delay.rpt           insertion delay and skew of every domain, mode and corner
+   controller/                   zero-delay simulation of both clock controllers, taken from vpe.v
    ============================= ================================================================================
+
+Each constraint file is written from the mode's file in constraints/ with the files that it reads copied in. The
+port budgets count from the register nearest the mean clock arrival at ss, and they are written as delays
+against that register's clock pin, so the files need no procedure of the sign-off command. They apply to the
+block's netlist with its SPEF.
+
+The abstract and the three timing models are also kept in the repository, in handoff/, and each names its
+generator in its first line or its comment. After a new layout of record, ``make handoff`` followed by
+``make handoff-copy`` renews them. ``make handoff-copy`` refuses views written without extracted parasitics.
+Sign-off compares the kept files with the ones that the last ``make handoff`` built, and timing figures may differ
+by 1%. ``make handoff-insertion`` and ``make handoff-controller`` run the two reports alone on the views already
+built. The insertion report is kept in runs/ with the record of the run that made it.
 
 .. table:: Corners
 

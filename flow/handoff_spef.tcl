@@ -1,6 +1,6 @@
 read_db $::env(BUILD_DIR)/final.odb
 set corner $::env(HANDOFF_CORNER)
-set spef $::env(BUILD_DIR)/handoff/vpe_$corner.spef
+set spef $::env(HANDOFF_DIR)/vpe_$corner.spef
 file delete $spef
 
 # routing

@@ -67,6 +67,83 @@ def from_flow_netlist(path, work):
     return design
 
 
+# cells that may lie between a block port and a controller in the layout:
+# port, tree and hold buffers
+PATH_CELL = re.compile(r"sky130_fd_sc_hd__(clkbuf|buf|bufbuf|bufinv|clkinv|clkinvlp|inv|clkdlybuf4s\d+|dlygate4sd\d|"
+                       r"dlymetal6s\ds)_\d+")
+CONTROLLER_PORTS = {"core_controller": "core_clk", "fab_controller": "fab_clk"}
+SHARED_PORTS = ("scan_clk", "test_mode", "scan_en")
+
+
+def cell_outputs():
+    outputs = {}
+    for name, body in re.findall(r"^module (\w+)\s*\((.*?)^endmodule", CELL_MODELS[1].read_text(), re.M | re.S):
+        outputs.setdefault(name, set()).update(re.findall(r"^\s*output\s+(\w+)\s*;", body, re.M))
+    return outputs
+
+
+def from_layout_netlist(path, work):
+    # each controller's cells with everything between them and the block's
+    # ports, traced back from the root mux through the flat netlist
+    require_files(path)
+    top = module_text(Path(path).read_text(), "vpe")
+    outputs = cell_outputs()
+    instances = {}
+    driver = {}
+    for master, name, pins in re.findall(r"^\s*(sky130_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", top, re.M | re.S):
+        connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", pins)}
+        instances[name] = (master, connections)
+        for pin, net in connections.items():
+            if pin in outputs.get(master, ()) and net:
+                driver[net] = name
+    extracted = []
+    for alias, instance in INSTANCES.items():
+        ports = {CONTROLLER_PORTS[alias]: "func_clk", **{port: port for port in SHARED_PORTS}}
+        root = "\\" + instance + "/u_mux/u_cell"
+        if root not in instances:
+            raise CheckError(f"the root mux {instance}/u_mux/u_cell is not in {path}")
+        cone = set()
+        pending = [root]
+        while pending:
+            name = pending.pop()
+            if name in cone:
+                continue
+            master, connections = instances[name]
+            if master not in outputs:
+                raise CheckError(f"{instance} depends on {name.lstrip(chr(92))} ({master}), which has no model")
+            if not name.startswith("\\" + instance + "/") and not PATH_CELL.fullmatch(master):
+                raise CheckError(f"{instance} depends on {name.lstrip(chr(92))} ({master}), "
+                                 f"which is neither part of it nor a buffer")
+            cone.add(name)
+            for pin, net in connections.items():
+                if pin in outputs[master] or not net or net in ports or re.fullmatch(r"1'b[01]", net):
+                    continue
+                if net not in driver:
+                    raise CheckError(f"{net} at {name}/{pin} has no driver in {path}")
+                pending.append(driver[net])
+        nets = {}
+        lines = [f"module {alias} (func_clk, scan_clk, test_mode, scan_en, clk_out);",
+                 "    input func_clk, scan_clk, test_mode, scan_en;", "    output clk_out;"]
+        body = []
+        for name in sorted(cone):
+            master, connections = instances[name]
+            wired = []
+            for pin, net in connections.items():
+                if net in ports:
+                    net = ports[net]
+                elif net and not re.fullmatch(r"1'b[01]", net):
+                    net = nets.setdefault(net, f"w{len(nets)}")
+                wired.append(f".{pin}({net})")
+            body.append(f"    {master} {name} ({', '.join(wired)});")
+        lines += [f"    wire {wire};" for wire in nets.values()]
+        lines.append(f"    assign clk_out = {nets[instances[root][1]['X']]};")
+        extracted.append("\n".join(lines + body + ["endmodule"]))
+        print(f"  {instance}: {len(cone)} cells from the block's ports to the root mux")
+    design = work / "controllers.v"
+    design.write_text("\n\n".join(extracted) + "\n")
+    return design
+
+
 def from_rtl(work, fault):
     # synthesized here alone, mapped to the kit on its typical Liberty view
     require_files(CONTROLLER, MUX, CELL_LIBERTY)
@@ -97,6 +174,8 @@ def main():
     parser = argparse.ArgumentParser(description="zero-delay netlist simulation of the clock controllers")
     parser.add_argument("--netlist", default=str(ROOT / "build/vpe/synth.v"))
     parser.add_argument("--work", default=str(ROOT / "build/vpe/checks/controller"))
+    parser.add_argument("--layout-netlist",
+                        help="take the controllers from this flat netlist of the layout, such as the hand-off vpe.v")
     parser.add_argument("--from-rtl", action="store_true",
                         help="synthesize the controller alone instead of taking it from the netlist")
     parser.add_argument("--fault", choices=sorted(FAULTS),
@@ -112,6 +191,9 @@ def main():
         if args.from_rtl or args.fault:
             design = from_rtl(work, args.fault)
             source = f"{CONTROLLER.name} synthesized alone" + (f" with the fault {args.fault}" if args.fault else "")
+        elif args.layout_netlist:
+            design = from_layout_netlist(args.layout_netlist, work)
+            source = f"controllers traced from the ports in {args.layout_netlist}"
         else:
             design = from_flow_netlist(args.netlist, work)
             source = f"controller instances of {args.netlist}"

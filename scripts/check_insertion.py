@@ -235,6 +235,8 @@ def write_report(args, spef, sessions, rows, failures, work):
     lines.append(f"{NAME}: {'FAIL' if failures else 'PASS'}")
     text = "\n".join(lines) + "\n"
     (work / "insertion_delay.rpt").write_text(text)
+    if args.report:
+        Path(args.report).write_text(text)
     summary = {
         "block": "vpe", "database": str(args.odb),
         "parasitics": {corner: str(spef[corner]) if corner in spef else "estimated from placement"
@@ -254,6 +256,7 @@ def main():
     parser.add_argument("--sram-lib", default=str(ROOT / f"build/vpe/lib/{SRAM}_TT_1p8V_25C.lib"))
     parser.add_argument("--work", default=str(ROOT / "build/vpe/checks/insertion"))
     parser.add_argument("--jobs", type=int, choices=(1, 2), default=2)
+    parser.add_argument("--report", help="also write the report to this file")
     args = parser.parse_args()
     args.odb = Path(args.odb).resolve()
     args.sram_lib = Path(args.sram_lib).resolve()
