@@ -277,13 +277,17 @@ ci:
 # project checks that the sign-off command does not make
 CHECKS_DIR = $(BUILD_DIR)/checks
 
-.PHONY: checks check-reset-x check-controller check-insertion check-scan-shift
+.PHONY: checks check-reset-x check-controller check-store-reads check-insertion check-scan-shift
 
 check-reset-x: synth
 	python3 scripts/check_reset_x.py --netlist $(BUILD_DIR)/synth.v --work $(CHECKS_DIR)/reset_x
 
 check-controller: synth
 	python3 scripts/check_controller.py --netlist $(BUILD_DIR)/synth.v --work $(CHECKS_DIR)/controller
+
+# port 1 reads of the stores, watched at the macros during bench runs
+check-store-reads:
+	python3 scripts/check_store_reads.py --jobs $(NUM_CORES) --work $(CHECKS_DIR)/store_reads
 
 # Insertion delay and skew need a built tree, so this check reads a database of
 # the clock-tree stage or later and is not part of the checks below. Extracted
@@ -306,7 +310,7 @@ check-scan-shift:
 # every check runs, and the target fails if any of them failed
 checks:
 	@status=0; \
-	for check in check-reset-x check-controller; do \
+	for check in check-reset-x check-controller check-store-reads; do \
 		$(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

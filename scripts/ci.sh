@@ -26,7 +26,7 @@ step "reference model" python3 -m pytest -q model/test_model.py
 step "signoff lock, design, bench, mutants, coverage" \
     signoff run signoff/vpe.toml --only lock,design,bench,mutants,coverage --out "$out/ci_function"
 step "flow through placement" make ci-place
-step "reset and clock-controller simulations" make checks
+step "reset, clock-controller and store-read simulations" make checks
 step "signoff early on the placed design" \
     signoff run signoff/vpe.toml --early build/vpe/placed.odb --out "$out/ci_early"
 
