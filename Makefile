@@ -77,9 +77,10 @@ $(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/synth.mk $(SRAM_LIB) $(SRAM_LEF)
-FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py \
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py flow/cut_table.py \
 	flow/scan_replace.tcl flow/pdn.tcl flow/post_pdn.tcl
-PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/pre_global_place.tcl flow/post_global_place.tcl
+PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/pre_global_place.tcl flow/post_global_place.tcl \
+	flow/regions.tcl flow/pre_detail_place.tcl
 SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
@@ -93,6 +94,11 @@ synth: $(SRAM_LIB) $(SRAM_LEF)
 		$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && \
 		$(call SDC_SOURCE,1_synth.sdc) && \
 		cp $(RESULTS)/1_2_yosys.v $(BUILD_DIR)/synth.v)
+
+# The cut table of the floorplan (nets across each channel against its tracks,
+# and the logic regions' density) still has cuts over their supply, so the
+# floorplan stage writes it without stopping, and check-cuts judges it.
+FLOORPLAN_ARGS ?= --cut-table-advisory
 
 floorplan: synth
 	$(call run_stage,floorplan,$(FLOORPLAN_INPUTS),\
@@ -315,6 +321,12 @@ checks:
 	done; \
 	exit $$status
 
+# nets across each channel and the logic regions' density, from the cut table
+# that the floorplan stage wrote
+.PHONY: check-cuts
+check-cuts: floorplan
+	python3 flow/cut_table.py $(BUILD_DIR)/floorplan/cut_table.json
+
 # The floorplan and scan targets, with the starting utilization, on the placed design.
 check-floorplan: place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb \
@@ -336,5 +348,6 @@ signoff: final
 	$(MAKE) --no-print-directory check-insertion INSERTION_ODB=$(BUILD_DIR)/final.odb \
 		INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-cuts || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

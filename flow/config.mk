@@ -33,7 +33,13 @@ export FAST_LIB_FILES = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM
 
 # floorplan
 # floorplan.py derives the outline from the synthesized cell area and writes the
-# die and core areas with the placement script for macros, pins and blockages.
+# die and core areas with the placement script for macros and pins, the region
+# map and the cut table. Form B has one logic band between the two
+# store columns, form A a spine and a fabric column. A build folder of its own
+# can take the other form from make's command line (FLOORPLAN_FORM=A).
+export FLOORPLAN_FORM ?= B
+# smallest gap between store rows, before the top edges are snapped
+export FLOORPLAN_GAP ?= 38
 FLOORPLAN_OUT = $(BUILD_DIR)/floorplan
 -include $(FLOORPLAN_OUT)/floorplan.mk
 export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/floorplan.tcl
@@ -49,18 +55,19 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # placement
+export REGION_MAP = $(FLOORPLAN_OUT)/region_map.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
-# The spine and the fabric column hold their cells at about 52%, so a target
-# near the starting utilization spilled their cells into the gaps, whose wires
-# then crossed the macro columns. The target leaves room for them at home.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/pre_detail_place.tcl
+# The logic regions start near 60% of their rows, and global placement raises
+# the target where a region needs more (0.62 in the band of form B).
 export PLACE_DENSITY = 0.60
 # The router's estimate in routability mode counts every bin over a macro as
 # overflowed, so the mode only raised the target density and inflated cells out
 # of the spine into the gaps and the fabric column. It stays off.
 export GPL_ROUTABILITY_DRIVEN = 0
-# Soft blockages keep global placement out of the gap ends beside the spine and,
-# in the east column, beside the fabric column. The spine end stops short of the
-# first read pin (153 um in) and the fabric end short of the first din0 pin (115 um).
+# The region map keeps every cell out of the gap ends beside the logic and
+# beside the fabric pins. An end at port 1 stops short of the first read pin
+# (153 um in) and an end at port 0 short of the first din0 pin (115 um).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pre_global_place.tcl
 export GAP_MOUTH_SPINE = 150
 export GAP_MOUTH_FABRIC = 100

@@ -1,11 +1,17 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
+from collections import defaultdict
 from pathlib import Path
 
 import odb
+
+FLOW_DIR = Path(__file__).resolve().parent
+sys.path.insert(0, str(FLOW_DIR))
+import cut_table  # noqa: E402
 
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 SITE_WIDTH = 0.46
@@ -17,9 +23,8 @@ TARGET_UTILIZATION = 0.45
 # one row between core and die at the south and north, so the outer rails stay inside the die
 DIE_MARGIN_Y = ROW_HEIGHT
 # The margins are held to what their horizontal wiring needs. Each gap carries
-# one or two stores' buses and every wire between the spine and the outer
-# columns, and at 32 um its tracks overflowed into routes across the macros,
-# so the gaps take 38 um at the cost of the spine and the fabric column.
+# one or two stores' buses and every wire between the logic and the far end of
+# its column, and at 32 um its tracks overflowed into routes across the macros.
 SOUTH_MARGIN = 20.0
 NORTH_MARGIN = 20.0
 MINIMUM_GAP = 38.0
@@ -30,9 +35,11 @@ MINIMUM_FABRIC = 120.0
 # carries the west stores' port-0 control wiring and the line ports.
 WEST_MARGIN = 20.0
 
-# Two sites between the row ends and the east die edge keep the cells' n-well,
-# which reaches 0.19 um past the cell outline, inside the die.
-EAST_MARGIN = 2 * SITE_WIDTH
+# In form A two sites between the row ends and the east die edge keep the
+# cells' n-well, which reaches 0.19 um past the cell outline, inside the die.
+# In form B the east margin is a routing margin like the west one, and carries
+# the read address, select and clock of the east stores' port 1.
+EAST_MARGIN = {"A": 2 * SITE_WIDTH, "B": 20.0}
 
 # Taps: one 0.46 x 2.72 um cell every 28 um of row (tapcell -distance 14, alternate rows offset).
 TAP_SHARE = (0.46 * 2.72) / (28.0 * 2.72)
@@ -45,16 +52,22 @@ TOP_EDGE_OFFSET = 0.8
 # pins
 WEST_PIN_PITCH = 1.36
 SOUTH_PIN_PITCH = 0.92
+MET3_PITCH = 0.68
+MET3_OFFSET = 0.34
+# pins keep this far from the macro edges at a gap mouth
+MOUTH_CLEARANCE = 2.0
 
-# Where each unit is placed. Units not named here sit in the spine.
+# Where each unit is placed in form A. Units not named here sit in the spine.
 FABRIC_UNITS = {"u_fabric_ingress", "u_fabric_egress"}
 GAP_UNITS = {"u_read_capture", "u_line_ingress", "u_line_egress", "coefficient_port"}
 COEFFICIENT_PORT = re.compile(r"^u_coefficient_store/g_store\[\d+\]\.u_port/")
 
-# Stores by column and row (row 1 is the southmost). West-column macros keep port 1
-# (east end in R0) toward the spine, east-column macros are mirrored about the y axis.
-# Rows alternate so that rows 1 and 2, and rows 3 and 4, read (dout1, north edge in R0)
-# into a shared gap and row 5 reads into the north margin.
+# Stores by column and row (row 1 is the southmost). Rows alternate so that rows
+# 1 and 2, and rows 3 and 4, read (dout1, north edge in R0) into a shared gap and
+# row 5 reads into the north margin. West-column macros keep port 1 (east end in
+# R0) toward the logic. In form A the east column is mirrored about the y axis so
+# that its port 1 faces the spine too. In form B it keeps the west column's
+# orientations, so its port 0 faces the band and its port 1 the east margin.
 STORE_PLACES = {
     ("coefficient", 0): ("west", 1),
     ("coefficient", 1): ("west", 2),
@@ -68,8 +81,10 @@ STORE_PLACES = {
     ("coefficient", 5): ("east", 5),
 }
 ORIENTATIONS = {
-    "west": {1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0"},
-    "east": {1: "MY", 2: "R180", 3: "MY", 4: "R180", 5: "MY"},
+    "A": {"west": {1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0"},
+          "east": {1: "MY", 2: "R180", 3: "MY", 4: "R180", 5: "MY"}},
+    "B": {"west": {1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0"},
+          "east": {1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0"}},
 }
 STORE_PATH = re.compile(
     r"u_(sample|coefficient)_store/g_(?:line|store)\\?\[(\d+)\\?\]\.u_sram[./]u_macro$"
@@ -81,12 +96,36 @@ WEST_PINS = ["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n", "m_lin
 # and of coefficient store 1, so the line output takes the gap north of it.
 WEST_PIN_BLOCKS = [(["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n"], 2), (["m_line_"], 3)]
 EAST_PINS = ["s_fab_", "fab_clk", "fab_rst_n", "m_fab_"]
-# The fabric input pins face the peer stores' middle row, where the three
-# ingress FIFOs sit beside their stores' port 0. The output pins face row 5,
-# where the egress gathers lanes 2 and 3 from the north half of the spine.
+# Form A: the fabric input pins face the peer stores' middle row, where the
+# three ingress FIFOs sit beside their stores' port 0. The output pins face
+# row 5, where the egress gathers lanes 2 and 3 from the north half of the spine.
 EAST_PIN_PITCH = 2.72
 EAST_PIN_BLOCKS = [(["s_fab_", "fab_clk", "fab_rst_n"], 3), (["m_fab_"], 5)]
+# Form B: the fabric pins enter at the east mouths of the east column's gaps
+# and margins, and their wires run along those channels to the band. Inputs
+# take the south half and outputs the north half, with the clock and reset
+# between them in the middle gap.
+EAST_CHANNELS_B = [0, 1, 2, 3, 4, 5]
 SOUTH_PINS = ["scan_clk", "test_mode", "scan_en", "scan_in", "scan_out", "s_axil_"]
+
+# region map
+# Nets above this fanout (clocks, resets, enables) are built as trees later and
+# do not tie a cell to a channel.
+GLOBAL_FANOUT = 64
+FLOP_MASTER = re.compile(r"sky130_fd_sc_hd__s?e?df\w+$")
+FLOP_DATA_PINS = {"D", "DE", "Q", "Q_N"}
+# A port net with more registers than this is not a port register's net (the
+# fabric inputs fan out to every entry of the three FIFOs).
+PORT_REGISTER_LIMIT = 2
+# Cells that a segment takes beyond its bound registers fill it, with its taps,
+# to this share of its rows, which leaves room for the repair that the tree adds
+# (about 12% of the cell area) under the placement density.
+SEGMENT_FILL = 0.52
+# share of a module's bound registers that takes the whole module to their segment
+MODULE_SHARE = 0.6
+# Soft blockages at the gap ends (pre_global_place.tcl), by column: the end beside
+# the logic and the outer end. Their lengths are GAP_MOUTH_SPINE and
+# GAP_MOUTH_FABRIC in flow/config.mk.
 
 
 def snap(value, pitch, origin=0.0, mode="nearest"):
@@ -102,6 +141,10 @@ def unit_of(name):
     return re.sub(r"^g_\w+\[\d+\]\.", "", top) if "/" in name else "top"
 
 
+def module_of(name):
+    return name.rsplit("/", 1)[0] if "/" in name else "top"
+
+
 def scan_twin(master_name):
     match = re.match(r"sky130_fd_sc_hd__(e?df\w+)_(\d+)$", master_name)
     if not match:
@@ -115,6 +158,7 @@ def read_netlist(path):
     odb.read_db(db, str(path))
     block = db.getChip().getBlock()
     areas = {}
+    cells = {}
     flops = 0
     scan_extra = 0.0
     macros = []
@@ -135,13 +179,35 @@ def read_netlist(path):
                 scan_extra += extra
                 area += extra
         areas[unit] = areas.get(unit, 0.0) + area
+        cells[name] = {"area": area, "unit": unit, "flop": bool(FLOP_MASTER.match(master.getName()))}
+
+    # signal nets with their cell pins, store pins and ports
+    nets = {}
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        pins = []
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            pins.append((inst.getName(), iterm.getMTerm().getName()))
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if len(pins) + len(ports) < 2:
+            continue
+        nets[net.getName()] = {"pins": pins, "ports": ports}
+
     ports = [bterm.getName() for bterm in block.getBTerms()]
     sram = db.findMaster(SRAM_MASTER)
     size = (sram.getWidth() / DBU, sram.getHeight() / DBU)
-    return areas, flops, scan_extra, macros, ports, size
+    pin_places = {}
+    for mterm in sram.getMTerms():
+        for mpin in mterm.getMPins():
+            box = mpin.getBBox()
+            pin_places[mterm.getName()] = ((box.xMin() + box.xMax()) / 2 / DBU, (box.yMin() + box.yMax()) / 2 / DBU)
+            break
+    return areas, cells, nets, flops, scan_extra, macros, ports, size, pin_places
 
 
-def derive_outline(areas, macro_size):
+def derive_outline(areas, macro_size, form, minimum_gap):
     width, height = macro_size
     total = sum(areas.values())
     fabric = sum(a for u, a in areas.items() if u in FABRIC_UNITS)
@@ -155,7 +221,7 @@ def derive_outline(areas, macro_size):
     # widened only if the registers that they hold need more than the minimum.
     band = 2 * width
     gap_from_cells = (gap_cells / TARGET_UTILIZATION / band - SOUTH_MARGIN - NORTH_MARGIN) / 4
-    gap = max(MINIMUM_GAP, gap_from_cells)
+    gap = max(minimum_gap, gap_from_cells)
 
     # Rows repeat at a whole number of top-edge pitches, so every gap keeps at
     # least the minimum after the top edges are snapped.
@@ -165,22 +231,27 @@ def derive_outline(areas, macro_size):
     core_height = first_top + 4 * row_pitch + NORTH_MARGIN - DIE_MARGIN_Y
     core_height = snap(core_height, ROW_HEIGHT, mode="up")
 
-    # The rest of the free area runs the full height in the spine and the fabric
-    # column, split in proportion to the units that each holds. A spine raised to
-    # its minimum for the through wires takes its extra width from the fabric column.
+    # The rest of the free area runs the full height in the logic columns.
     rest = free_area - band * (core_height - 5 * height)
-    spine_width = rest / core_height * spine / (spine + fabric)
     notes = []
-    if spine_width < MINIMUM_SPINE:
-        notes.append(f"spine {spine_width:.1f} um raised to {MINIMUM_SPINE} um for its through wires")
-        spine_width = MINIMUM_SPINE
-    fabric_width = rest / core_height - spine_width
-    if fabric_width < MINIMUM_FABRIC:
-        notes.append(f"fabric column {fabric_width:.1f} um raised to {MINIMUM_FABRIC} um for its pins, "
-                     f"so utilization falls below {TARGET_UTILIZATION:.0%}")
-        fabric_width = MINIMUM_FABRIC
-    spine_width = snap(spine_width, SITE_WIDTH)
-    fabric_width = snap(fabric_width, SITE_WIDTH)
+    if form == "A":
+        # Spine and fabric column split it in proportion to the units that each
+        # holds. A spine raised to its minimum for the through wires takes its
+        # extra width from the fabric column.
+        spine_width = rest / core_height * spine / (spine + fabric)
+        if spine_width < MINIMUM_SPINE:
+            notes.append(f"spine {spine_width:.1f} um raised to {MINIMUM_SPINE} um for its through wires")
+            spine_width = MINIMUM_SPINE
+        fabric_width = rest / core_height - spine_width
+        if fabric_width < MINIMUM_FABRIC:
+            notes.append(f"fabric column {fabric_width:.1f} um raised to {MINIMUM_FABRIC} um for its pins, "
+                         f"so utilization falls below {TARGET_UTILIZATION:.0%}")
+            fabric_width = MINIMUM_FABRIC
+        spine_width = snap(spine_width, SITE_WIDTH)
+        fabric_width = snap(fabric_width, SITE_WIDTH)
+    else:
+        spine_width = snap(rest / core_height, SITE_WIDTH)
+        fabric_width = 0.0
     core_width = 2 * snap(width, SITE_WIDTH, mode="up") + spine_width + fabric_width
 
     return {
@@ -200,7 +271,7 @@ def derive_outline(areas, macro_size):
     }
 
 
-def place_macros(outline, macro_size, core_x0, core_y0):
+def place_macros(outline, macro_size, core_x0):
     width, height = macro_size
     column_x = {
         "west": core_x0,
@@ -213,23 +284,261 @@ def place_macros(outline, macro_size, core_x0, core_y0):
     return column_x, rows
 
 
+def port_members(ports, prefix):
+    return [p for p in ports if p == prefix or p.startswith(prefix + "[")
+            or prefix.endswith("_") and p.startswith(prefix)]
+
+
 def pin_lines(ports, groups, edge, layer, positions):
     lines = []
     ordered = []
     for prefix in groups:
-        members = [p for p in ports if p == prefix or p.startswith(prefix + "[")
-                   or prefix.endswith("_") and p.startswith(prefix)]
-        ordered += sorted(members, key=port_order)
-    for port, (x, y) in zip(ordered, positions(len(ordered))):
+        ordered += sorted(port_members(ports, prefix), key=port_order)
+    places = positions(len(ordered))
+    for port, (x, y) in zip(ordered, places):
         size = "{1.0 0.3}" if edge in ("west", "east") else "{0.3 1.0}"
         lines.append(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
                      f"-pin_size {size} -force_to_die_boundary")
-    return ordered, lines
+    return ordered, lines, places
 
 
 def port_order(port):
     match = re.match(r"(.*?)\[(\d+)\]$", port)
     return (match.group(1), int(match.group(2))) if match else (port, -1)
+
+
+def configured_form():
+    form = os.environ.get("FLOORPLAN_FORM", "").strip()
+    if not form:
+        config = (FLOW_DIR / "config.mk").read_text()
+        match = re.search(r"^export FLOORPLAN_FORM\s*\??=\s*(\S+)", config, re.M)
+        if not match:
+            sys.exit("floorplan: FLOORPLAN_FORM is set neither in the environment nor in flow/config.mk")
+        form = match.group(1)
+    if form not in ("A", "B"):
+        sys.exit(f"floorplan: unknown FLOORPLAN_FORM {form}")
+    return form
+
+
+def config_number(name):
+    config = (FLOW_DIR / "config.mk").read_text()
+    match = re.search(rf"^export {name}\s*\??=\s*(\S+)", config, re.M)
+    if not match:
+        sys.exit(f"floorplan: {name} is not set in flow/config.mk")
+    return float(match.group(1))
+
+
+# the gap ends kept free of cells in global placement, as (west end, east end) of each column
+def mouth_ends(form):
+    logic_side = config_number("GAP_MOUTH_SPINE")
+    port0_side = config_number("GAP_MOUTH_FABRIC")
+    if form == "A":
+        return {"west": (0.0, logic_side), "east": (logic_side, port0_side)}
+    return {"west": (0.0, logic_side), "east": (port0_side, port0_side)}
+
+
+def configured_gap():
+    value = os.environ.get("FLOORPLAN_GAP", "").strip()
+    if not value:
+        config = (FLOW_DIR / "config.mk").read_text()
+        match = re.search(r"^export FLOORPLAN_GAP\s*\??=\s*(\S+)", config, re.M)
+        value = match.group(1) if match else str(MINIMUM_GAP)
+    return float(value)
+
+
+# store pins by the channel or logic region that they face
+def pin_facing(local, size, orient):
+    width, height = size
+    x, y = local
+    if orient in ("MX", "R180"):
+        y = height - y
+    if orient in ("MY", "R180"):
+        x = width - x
+    side = min((x, "west"), (width - x, "east"), (y, "south"), (height - y, "north"))[1]
+    return side, x, y
+
+
+def channel_boxes(form, column_x, row_y, macro_size, core):
+    width, height = macro_size
+    edges = [core[1]]
+    for row in range(1, 6):
+        edges += [row_y[row], row_y[row] + height]
+    edges.append(core[3])
+    boxes = {}
+    for column, x0 in column_x.items():
+        for channel in range(6):
+            y0, y1 = edges[2 * channel], edges[2 * channel + 1]
+            boxes[(column, channel)] = (x0, y0, x0 + width, y1)
+    return boxes
+
+
+def region_map(form, cells, nets, macros, placements, pin_places, macro_size, pin_channels, logic_for_port,
+               capacity):
+    """Each cell goes to a channel segment or to a logic region."""
+    width, height = macro_size
+    place_of = {p["instance"]: p for p in placements}
+
+    # what each store pin faces
+    anchors = {}
+    for name in macros:
+        place = place_of[name]
+        for pin, local in pin_places.items():
+            side, x, y = pin_facing(local, macro_size, place["orientation"])
+            column, row = place["column"], place["row"]
+            if side == "south":
+                anchor = (column, row - 1)
+            elif side == "north":
+                anchor = (column, row)
+            elif (side == "east") == (column == "west") or form == "A" and column == "east" and side == "east":
+                # The face toward a logic column: the spine or band, or in form A
+                # the east column's port-0 face toward the fabric column.
+                anchor = logic_for_port(column, side)
+            else:
+                # The outer face has no rows, so its registers take the nearer channel.
+                anchor = (column, row - 1) if y < height / 2 else (column, row)
+            anchors[(name, pin)] = anchor
+
+    def net_anchors(net):
+        found = set()
+        for inst, pin in net["pins"]:
+            if (inst, pin) in anchors:
+                found.add(anchors[(inst, pin)])
+        for port in net["ports"]:
+            found.add(pin_channels[port])
+        return found
+
+    region = {}
+    flop_pins = defaultdict(list)
+    cell_nets = defaultdict(list)
+    for net_name, net in nets.items():
+        if len(net["pins"]) + len(net["ports"]) > GLOBAL_FANOUT:
+            continue
+        for inst, pin in net["pins"]:
+            if inst in cells:
+                cell_nets[inst].append(net_name)
+                if cells[inst]["flop"] and pin in FLOP_DATA_PINS:
+                    flop_pins[inst].append(net_name)
+
+    # registers bound to store pins or ports that face one channel
+    for inst, net_names in flop_pins.items():
+        faced = set()
+        for net_name in net_names:
+            net = nets[net_name]
+            flop_count = sum(1 for other, pin in net["pins"] if other in cells and cells[other]["flop"]
+                             and pin in FLOP_DATA_PINS)
+            found = net_anchors(net)
+            if net["ports"] and flop_count > PORT_REGISTER_LIMIT:
+                found -= {pin_channels[port] for port in net["ports"]}
+            faced |= found
+        channels = {a for a in faced if isinstance(a, tuple)}
+        if len(faced) == 1 and channels:
+            region[inst] = next(iter(channels))
+
+    # cells whose nets end only in one channel segment
+    changed = True
+    while changed:
+        changed = False
+        for inst, net_names in cell_nets.items():
+            if inst in region:
+                continue
+            home = set()
+            for net_name in net_names:
+                net = nets[net_name]
+                home |= net_anchors(net)
+                for other, _ in net["pins"]:
+                    if other == inst or other not in cells:
+                        continue
+                    home.add(region.get(other, "logic"))
+                if len(home) > 1:
+                    break
+            if len(home) == 1 and isinstance(next(iter(home)), tuple):
+                region[inst] = next(iter(home))
+                changed = True
+
+    # A module whose bound registers lie mostly in one segment goes there whole
+    # while the segment has room: the writers and coefficient ports beside
+    # their store's port 0, the line ingress and egress beside their pins.
+    # Their wires to the logic then replace the store buses at the mouth, and
+    # the logic region keeps room for repair.
+    fill = defaultdict(float)
+    for inst, key in region.items():
+        fill[key] += cells[inst]["area"]
+    def mouth_gain(members, segment):
+        # nets across the segment's edge before the move less those after it
+        moving = set(members)
+        touched = {net_name for inst in members for net_name in cell_nets[inst]}
+        gain = 0
+        for net_name in touched:
+            net = nets[net_name]
+            before = set(net_anchors(net))
+            after = set(before)
+            for other, _ in net["pins"]:
+                if other in cells:
+                    before.add(region.get(other, "logic"))
+                    after.add(segment if other in moving else region.get(other, "logic"))
+            gain += (segment in before and len(before) > 1) - (segment in after and len(after) > 1)
+        return gain
+
+    module_cells = defaultdict(list)
+    for inst in cells:
+        module_cells[module_of(inst)].append(inst)
+    bound = defaultdict(lambda: defaultdict(float))
+    for inst, key in region.items():
+        bound[module_of(inst)][key] += cells[inst]["area"]
+    for module, by_segment in sorted(bound.items(), key=lambda item: -max(item[1].values())):
+        segment = max(by_segment, key=by_segment.get)
+        if module == "top" or by_segment[segment] < MODULE_SHARE * sum(by_segment.values()):
+            continue
+        rest = [inst for inst in module_cells[module] if inst not in region]
+        area = sum(cells[inst]["area"] for inst in rest)
+        if fill[segment] + area <= capacity[segment] and mouth_gain(rest, segment) >= 0:
+            for inst in rest:
+                region[inst] = segment
+            fill[segment] += area
+
+    # A cell that ties more nets to one segment than it leads out of it joins
+    # the segment while the segment stays under its fill limit, since each such
+    # move takes at least one wire out of the channel's mouth.
+    changed = True
+    while changed:
+        changed = False
+        for inst, net_names in cell_nets.items():
+            if inst in region:
+                continue
+            touching = defaultdict(int)
+            places = []
+            for net_name in net_names:
+                net = nets[net_name]
+                found = set(net_anchors(net))
+                for other, _ in net["pins"]:
+                    if other != inst and other in cells:
+                        found.add(region.get(other, "logic"))
+                places.append(found)
+                for place in found:
+                    if isinstance(place, tuple):
+                        touching[place] += 1
+            if not touching:
+                continue
+            segment = max(touching, key=touching.get)
+            leaving = sum(1 for found in places if found - {segment})
+            if touching[segment] - leaving >= 1 and fill[segment] + cells[inst]["area"] <= capacity[segment]:
+                region[inst] = segment
+                fill[segment] += cells[inst]["area"]
+                changed = True
+
+    # every other cell is in a logic region
+    for inst, cell in cells.items():
+        if inst not in region:
+            region[inst] = logic_for_port(None, cell["unit"])
+    return region, anchors
+
+
+def segment_name(key):
+    return f"{key[0]}_{key[1]}" if isinstance(key, tuple) else key
+
+
+def tcl_names(names):
+    return "\n".join("  {" + name + "}" for name in sorted(names))
 
 
 def main():
@@ -238,23 +547,27 @@ def main():
     parser.add_argument("out_dir")
     parser.add_argument("--unit-area", action="append", default=[],
                         help="UNIT=UM2, replaces a unit's synthesized area (what-if sizing)")
+    parser.add_argument("--cut-table-advisory", action="store_true",
+                        help="write the cut table but do not stop on a cut or region over its supply")
     args = parser.parse_args()
+    form = configured_form()
+    minimum_gap = configured_gap()
 
-    areas, flops, scan_extra, macros, ports, macro_size = read_netlist(args.synth_odb)
+    areas, cells, nets, flops, scan_extra, macros, ports, macro_size, pin_places = read_netlist(args.synth_odb)
     for item in args.unit_area:
         unit, value = item.split("=")
         areas[unit] = float(value)
     if len(macros) != 10:
         sys.exit(f"floorplan: expected 10 {SRAM_MASTER} instances, found {len(macros)}")
 
-    outline = derive_outline(areas, macro_size)
+    outline = derive_outline(areas, macro_size, form, minimum_gap)
     core_x0 = snap(WEST_MARGIN, SITE_WIDTH, mode="up")
     core_y0 = DIE_MARGIN_Y
     core_x1 = round(core_x0 + outline["core_width_um"], 3)
-    die = (0.0, 0.0, round(core_x1 + EAST_MARGIN, 3),
+    die = (0.0, 0.0, round(core_x1 + EAST_MARGIN[form], 3),
            round(outline["core_height_um"] + 2 * DIE_MARGIN_Y, 3))
     core = (core_x0, core_y0, core_x1, round(die[3] - DIE_MARGIN_Y, 3))
-    column_x, row_y = place_macros(outline, macro_size, core_x0, core_y0)
+    column_x, row_y = place_macros(outline, macro_size, core_x0)
     width, height = macro_size
 
     # macros by instance path
@@ -266,7 +579,7 @@ def main():
             sys.exit(f"floorplan: macro {name} is not a sample or coefficient store")
         column, row = STORE_PLACES[(match.group(1), int(match.group(2)))]
         x, y = column_x[column], row_y[row]
-        orient = ORIENTATIONS[column][row]
+        orient = ORIENTATIONS[form][column][row]
         macro_lines.append(f"place_macro -macro_name {{{name}}} -location {{{x:.3f} {y:.3f}}} -orientation {orient} -exact")
         placements.append({"instance": name, "column": column, "row": row, "orientation": orient,
                            "x": x, "y": y})
@@ -274,6 +587,7 @@ def main():
     spine_x0 = column_x["west"] + width
     spine_x1 = column_x["east"]
     fabric_x0 = column_x["east"] + width
+    boxes = channel_boxes(form, column_x, row_y, macro_size, core)
 
     # west pins through the gaps south and north of sample store 0 (row 3, west column)
     def west_positions_at(lower_row):
@@ -283,7 +597,7 @@ def main():
             return [(0.0, start + i * WEST_PIN_PITCH) for i in range(count)]
         return positions
 
-    # east pins in two blocks, each centered on its macro row
+    # form A: east pins in two blocks, each centered on its macro row
     def east_positions_at(row):
         def positions(count):
             center = row_y[row] + height / 2
@@ -291,7 +605,31 @@ def main():
             return [(die[2], start + i * EAST_PIN_PITCH) for i in range(count)]
         return positions
 
-    # south pins in the spine
+    # form B: east pins spread over the east mouths of the channels, on met3 tracks
+    def east_mouth_positions(count):
+        spans = []
+        for channel in EAST_CHANNELS_B:
+            _, y0, _, y1 = boxes[("east", channel)]
+            first = snap(y0 + MOUTH_CLEARANCE, MET3_PITCH, MET3_OFFSET, mode="up")
+            last = snap(y1 - MOUTH_CLEARANCE, MET3_PITCH, MET3_OFFSET, mode="down")
+            spans.append((first, last, int(round((last - first) / MET3_PITCH)) + 1))
+        capacity = sum(tracks for _, _, tracks in spans)
+        if count > capacity:
+            sys.exit(f"floorplan: {count} east pins, the east mouths hold {capacity} at one met3 track")
+        # pins shared among the channels in proportion to their tracks, evenly spaced in each
+        shares = [count * tracks // capacity for _, _, tracks in spans]
+        for index in sorted(range(len(spans)), key=lambda i: -spans[i][2])[:count - sum(shares)]:
+            shares[index] += 1
+        places = []
+        for (first, last, tracks), share in zip(spans, shares):
+            if share == 0:
+                continue
+            step = max(1, (tracks - 1) // max(1, share - 1)) if share > 1 else 0
+            offset = (tracks - 1 - step * (share - 1)) // 2
+            places += [(die[2], round(first + (offset + i * step) * MET3_PITCH, 3)) for i in range(share)]
+        return places
+
+    # south pins in the spine or band
     def south_positions(count):
         center = (spine_x0 + spine_x1) / 2
         start = center - (count - 1) * SOUTH_PIN_PITCH / 2
@@ -299,17 +637,86 @@ def main():
 
     pin_script = []
     pin_sides = {}
+    pin_xy = {}
     edges = [("west", groups, "met3", west_positions_at(row)) for groups, row in WEST_PIN_BLOCKS]
-    edges += [("east", groups, "met3", east_positions_at(row)) for groups, row in EAST_PIN_BLOCKS]
+    if form == "A":
+        edges += [("east", groups, "met3", east_positions_at(row)) for groups, row in EAST_PIN_BLOCKS]
+    else:
+        edges += [("east", EAST_PINS, "met3", east_mouth_positions)]
     edges += [("south", SOUTH_PINS, "met2", south_positions)]
     for edge, groups, layer, positions in edges:
-        placed, lines = pin_lines(ports, groups, edge, layer, positions)
+        placed, lines, places = pin_lines(ports, groups, edge, layer, positions)
         pin_script += lines
-        for port in placed:
+        for port, place in zip(placed, places):
             pin_sides[port] = edge
+            pin_xy[port] = place
     unplaced = sorted(set(ports) - set(pin_sides))
     if unplaced:
         sys.exit(f"floorplan: ports without an edge: {' '.join(unplaced)}")
+
+    # logic regions
+    logic_boxes = {"band" if form == "B" else "spine": (spine_x0, core[1], spine_x1, core[3])}
+    if form == "A":
+        logic_boxes["fabric"] = (fabric_x0, core[1], core[2], core[3])
+
+    def logic_for_port(column, side_or_unit):
+        if form == "B":
+            return "band"
+        if side_or_unit in FABRIC_UNITS or column == "east" and side_or_unit == "east":
+            return "fabric"
+        return "spine"
+
+    # the channel or logic region that each port faces
+    pin_channels = {}
+    for port, (x, y) in pin_xy.items():
+        edge = pin_sides[port]
+        if edge == "south":
+            pin_channels[port] = logic_for_port(None, "south")
+        elif form == "A" and edge == "east":
+            pin_channels[port] = "fabric"
+        else:
+            column = "west" if edge == "west" else "east"
+            pin_channels[port] = min((key for key in boxes if key[0] == column),
+                                     key=lambda key: abs((boxes[key][1] + boxes[key][3]) / 2 - y))
+
+    # Region edges inside a channel sit on the nearest site, so neighbouring
+    # regions meet, and rows lie wholly inside a region.
+    def row_box(box):
+        x0, y0, x1, y1 = box
+        y0 = snap(y0 - 1e-6, ROW_HEIGHT, core[1], mode="up")
+        y1 = snap(y1 + 1e-6, ROW_HEIGHT, core[1], mode="down")
+        return (snap(x0, SITE_WIDTH, core[0]), y0, snap(x1, SITE_WIDTH, core[0]), y1)
+
+    def segment_box(key):
+        west_end, east_end = mouth_ends(form)[key[0]]
+        x0, y0, x1, y1 = boxes[key]
+        return row_box((x0 + west_end, y0, x1 - east_end, y1))
+
+    capacity = {}
+    for key in boxes:
+        x0, y0, x1, y1 = segment_box(key)
+        capacity[key] = (x1 - x0) * (y1 - y0) * (SEGMENT_FILL - TAP_SHARE)
+    region, anchors = region_map(form, cells, nets, macros, placements, pin_places, macro_size,
+                                 pin_channels, logic_for_port, capacity)
+
+    # region boxes on whole rows and sites
+    members = defaultdict(list)
+    for inst, key in region.items():
+        members[segment_name(key)].append(inst)
+    regions = []
+    for key, box in sorted(boxes.items()):
+        name = segment_name(key)
+        west_end, east_end = mouth_ends(form)[key[0]]
+        x0, y0, x1, y1 = box
+        regions.append({"name": name, "kind": "channel", "column": key[0], "channel": key[1],
+                        "box": segment_box(key),
+                        "cells": len(members.get(name, []))})
+        for side, (a, b) in (("w", (x0, x0 + west_end)), ("e", (x1 - east_end, x1))):
+            if b > a:
+                regions.append({"name": f"{name}_{side}", "kind": "mouth", "column": key[0], "channel": key[1],
+                                "box": row_box((a, y0, b, y1)), "cells": 0})
+    for name, box in logic_boxes.items():
+        regions.append({"name": name, "kind": "logic", "box": row_box(box), "cells": len(members.get(name, []))})
 
     out = Path(args.out_dir)
     out.mkdir(parents=True, exist_ok=True)
@@ -320,31 +727,101 @@ def main():
     (out / "floorplan.tcl").write_text("# written by flow/floorplan.py\n" + "\n".join(pin_script) + "\n")
     (out / "macros.tcl").write_text("# written by flow/floorplan.py\n" + "\n".join(macro_lines) + "\n")
 
+    top_level = next(iter(logic_boxes))
+
     summary = dict(outline)
     summary.update({
+        "form": form,
         "unit_area_um2": {u: round(a, 1) for u, a in sorted(areas.items())},
         "flops": flops,
         "scan_extra_um2": round(scan_extra, 1),
         "target_utilization": TARGET_UTILIZATION,
         "die": die,
         "core": core,
+        "die_area_um2": round((die[2] - die[0]) * (die[3] - die[1]), 1),
         "west_margin_um": round(core[0] - die[0], 3),
         "east_margin_um": round(die[2] - core[2], 3),
         "spine": [spine_x0, core_y0, spine_x1, core[3]],
-        "fabric_column": [fabric_x0, core_y0, core[2], core[3]],
+        "fabric_column": [fabric_x0, core_y0, core[2], core[3]] if form == "A" else None,
         "macro_master": SRAM_MASTER,
+        "macro_size": macro_size,
         "macros": placements,
-        "orientations": {column: sorted(set(rows.values())) for column, rows in ORIENTATIONS.items()},
+        "orientations": {column: sorted(set(rows.values())) for column, rows in ORIENTATIONS[form].items()},
         "pin_edges": {"west": WEST_PINS, "east": EAST_PINS, "south": SOUTH_PINS},
         "pin_sides": pin_sides,
+        "pin_channels": {port: segment_name(key) for port, key in pin_channels.items()},
+        "regions": regions,
+        "top_level_region": top_level,
     })
     (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
 
-    print(f"floorplan: cells {outline['cell_area_um2']:.0f} um2 with {flops} scan flops, "
+    print(f"floorplan: form {form}, cells {outline['cell_area_um2']:.0f} um2 with {flops} scan flops, "
           f"core {outline['core_width_um']:.1f} x {outline['core_height_um']:.1f} um, "
-          f"spine {outline['spine_um']} um, fabric column {outline['fabric_um']} um, gaps {outline['gap_um']} um")
+          f"die {die[2]:.2f} x {die[3]:.2f} um, "
+          + (f"spine {outline['spine_um']} um, fabric column {outline['fabric_um']} um, "
+             if form == "A" else f"band {outline['spine_um']} um, ")
+          + f"gaps {outline['gap_um']} um")
     for note in outline["notes"]:
         print(f"floorplan: {note}")
+    for item in regions:
+        print(f"floorplan: region {item['name']:8s} {item['cells']:6d} cells")
+
+    # Global placement with many small groups diverged (GPL-0307), so the cells
+    # of a channel segment are held at a place in their segment while the logic
+    # is placed, and join their group afterwards. A register bound to store
+    # pins starts beside them, other cells where their nets pull them, spread
+    # over the segment's rows.
+    floorplan = cut_table.Floorplan(summary)
+    position, fixed = cut_table.estimate_positions(summary, floorplan, cells, nets, region, anchors, pin_xy,
+                                                   pin_places)
+    store_x = defaultdict(list)
+    for net in nets.values():
+        if len(net["pins"]) > GLOBAL_FANOUT:
+            continue
+        held = [fixed[pin][0] for pin in net["pins"] if pin in fixed]
+        if held:
+            for inst, pin in net["pins"]:
+                if inst in cells and cells[inst]["flop"] and pin in FLOP_DATA_PINS:
+                    store_x[inst] += held
+    places = {}
+    for item in regions:
+        if item["kind"] != "channel":
+            continue
+        x0, y0, x1, y1 = item["box"]
+        rows = max(1, int(round((y1 - y0) / ROW_HEIGHT)))
+        names = sorted(members.get(item["name"], []),
+                       key=lambda inst: sum(store_x[inst]) / len(store_x[inst]) if store_x[inst]
+                       else position[inst][0])
+        for index, inst in enumerate(names):
+            x = sum(store_x[inst]) / len(store_x[inst]) if store_x[inst] else position[inst][0]
+            x = min(max(x, x0), x1 - 10.0)
+            y = y0 + (index % rows) * ROW_HEIGHT
+            places[inst] = (snap(x, SITE_WIDTH, core[0], mode="down"), round(y, 3))
+
+    # The first logic region is the placer's top level, which is where the
+    # placer and the resizer put every new cell, so it gets no region of its own.
+    lines = ["# written by flow/floorplan.py", f"set region_top_level {top_level}", "set region_map {}"]
+    for item in regions:
+        name = item["name"]
+        x0, y0, x1, y1 = (round(value * DBU) for value in item["box"])
+        lines.append(f"dict set region_map {name} box {{{x0} {y0} {x1} {y1}}}")
+        lines.append(f"dict set region_map {name} kind {item['kind']}")
+        if name == top_level:
+            lines.append(f"dict set region_map {name} cells {{}}")
+        elif item["kind"] == "channel":
+            entries = "\n".join(f"  {{{{{inst}}} {round(places[inst][0] * DBU)} {round(places[inst][1] * DBU)}}}"
+                                 for inst in sorted(members.get(name, [])))
+            lines.append(f"dict set region_map {name} cells {{\n{entries}\n}}")
+        else:
+            lines.append(f"dict set region_map {name} cells {{\n{tcl_names(members.get(name, []))}\n}}")
+    (out / "region_map.tcl").write_text("\n".join(lines) + "\n")
+
+    # cut table
+    status = cut_table.run(summary, cells, nets, region, anchors, pin_xy, pin_places, out, (position, fixed))
+    if status and args.cut_table_advisory:
+        print(f"floorplan: {status} (advisory)")
+    elif status:
+        sys.exit(status)
 
 
 main()

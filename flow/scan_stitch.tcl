@@ -319,6 +319,10 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+if { [llength [[ord::get_db_block] getRegions]] } {
+  source $::env(FLOW_DIR)/regions.tcl
+  assign_new_cells_to_regions
+}
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 import odb
@@ -17,7 +18,17 @@ PIN_EDGES = [
     ("east", ("s_fab_", "m_fab_", "fab_clk", "fab_rst_n")),
     ("south", ("s_axil_", "scan_clk", "test_mode", "scan_en", "scan_in", "scan_out")),
 ]
-COLUMN_ORIENTATIONS = {"west": {"R0", "MX"}, "east": {"MY", "R180"}}
+# Form A turns port 1 of both columns toward the spine. Form B keeps one
+# pattern in both columns, so the east column's port 0 faces the band.
+COLUMN_ORIENTATIONS = {
+    "A": {"west": {"R0", "MX"}, "east": {"MY", "R180"}},
+    "B": {"west": {"R0", "MX"}, "east": {"R0", "MX"}},
+}
+LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "vpe.limits.toml"
+MET3_PITCH = 0.68
+# Nets above this fanout (clocks, resets, enables) are built as trees later.
+GLOBAL_FANOUT = 64
+CLOCK_PINS = {"CLK", "GATE", "GCLK", "clk0", "clk1"}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 # macro top edges are snapped to this pitch, so a gap may differ by up to one step
 TOP_EDGE_PITCH = 6.9
@@ -90,6 +101,94 @@ def expected_edge(port):
     return None
 
 
+def channel_boxes(plan):
+    return {(r["column"], r["channel"]): r["box"] for r in plan["regions"] if r["kind"] == "channel"}
+
+
+def check_east_mouths(block, plan):
+    # Form B: the fabric pins enter at the east mouths of the east channels, one met3 track apart or more.
+    boxes = {key: box for key, box in channel_boxes(plan).items() if key[0] == "east"}
+    ys = []
+    outside = []
+    for bterm in block.getBTerms():
+        if expected_edge(bterm.getName()) != "east":
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                y = microns(block, (box.yMin() + box.yMax()) / 2)
+                ys.append(y)
+                if not any(b[1] <= y <= b[3] for b in boxes.values()):
+                    outside.append(f"{bterm.getName()} at {y:.2f} um")
+    ys.sort()
+    close = [f"{a:.2f}/{b:.2f}" for a, b in zip(ys, ys[1:]) if b - a < MET3_PITCH - 0.005]
+    if outside:
+        fail(f"{len(outside)} east pins outside the mouths of the east channels, first {outside[0]}")
+    elif close:
+        fail(f"{len(close)} east pin pairs closer than one met3 track, first {close[0]}")
+    else:
+        passed(f"{len(ys)} east pins at the east mouths, at least one met3 track apart")
+
+
+def check_regions(block, plan):
+    # every cell in the region of its group, or else in the top-level logic region
+    boxes = {r["name"]: r["box"] for r in plan["regions"]}
+    logic = [r["box"] for r in plan["regions"] if r["kind"] == "logic"]
+    top = plan["top_level_region"]
+    units = block.getDbUnitsPerMicron()
+    missing = [r["name"] for r in plan["regions"] if r["cells"] and r["kind"] == "channel"
+               and block.findRegion(r["name"]) is None]
+    if missing:
+        fail(f"{len(missing)} regions of the map are not in the database, first {missing[0]}")
+    outside = []
+    counts = {}
+    for inst in standard_cells(block):
+        if inst.getMaster().getType() != "CORE":
+            continue
+        group = inst.getGroup()
+        name = group.getName() if group else top
+        counts[name] = counts.get(name, 0) + 1
+        box = inst.getBBox()
+        # the logic regions together are the top level
+        allowed = [boxes[name]] if group else logic
+        if not any(box.xMin() >= x0 * units - 1 and box.xMax() <= x1 * units + 1 and box.yMin() >= y0 * units - 1
+                   and box.yMax() <= y1 * units + 1 for x0, y0, x1, y1 in allowed):
+            outside.append(f"{inst.getName()} ({name})")
+    if outside:
+        fail(f"{len(outside)} cells outside their region, first {outside[0]}")
+    else:
+        passed("every cell inside its region: " + ", ".join(f"{k} {v}" for k, v in sorted(counts.items())))
+
+
+def check_split_nets(block, plan):
+    # No net joins two gaps of one macro column except through a logic region.
+    boxes = channel_boxes(plan)
+    units = block.getDbUnitsPerMicron()
+    split = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        iterms = list(net.getITerms())
+        if len(iterms) > GLOBAL_FANOUT or any(i.getMTerm().getName() in CLOCK_PINS for i in iterms):
+            continue
+        channels = {}
+        for iterm in iterms:
+            inst = iterm.getInst()
+            if inst.getMaster().isBlock():
+                continue
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) / 2 / units
+            y = (box.yMin() + box.yMax()) / 2 / units
+            for (column, channel), b in boxes.items():
+                if b[0] <= x <= b[2] and b[1] <= y <= b[3]:
+                    channels.setdefault(column, set()).add(channel)
+        if any(len(found) > 1 for found in channels.values()):
+            split.append(net.getName())
+    if split:
+        fail(f"{len(split)} nets have cells in two gaps of one macro column, first {split[0]}")
+    else:
+        passed("no net has cells in two gaps of one macro column")
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit("FAIL: usage: check_floorplan.py FLOORPLAN_ODB PLACED_ODB FLOORPLAN_JSON CONFIG_MK")
@@ -108,6 +207,15 @@ def main():
         fail(f"outline {width:.1f} x {height:.1f} um is wider than {MAXIMUM_ASPECT}:1")
     else:
         passed(f"outline {width:.1f} x {height:.1f} um, aspect {aspect:.2f}")
+    die_area = width * height
+    goals = tomllib.loads(LIMITS.read_text()).get("goal", [])
+    die_goal = next((g["max"] for g in goals if g.get("figure") == "die_area_um2"), None)
+    if die_goal is None:
+        fail(f"no die_area_um2 goal in {LIMITS.name}")
+    elif die_area > die_goal:
+        fail(f"die area {die_area:.0f} um2 is over the goal of {die_goal} um2")
+    else:
+        passed(f"die area {die_area:.0f} um2 within {die_goal} um2")
     starting = utilization(start)
     if abs(starting - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"starting utilization {starting:.1f}% is not {TARGET_UTILIZATION}% "
@@ -145,18 +253,23 @@ def main():
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER]
     if len(macros) != 10:
         fail(f"{len(macros)} stores placed, 10 expected")
+    form = plan.get("form")
+    if form not in COLUMN_ORIENTATIONS:
+        fail(f"the floorplan summary names no form ({form})")
+        form = "B"
     spine = plan["spine"]
     for inst in macros:
         box = inst.getBBox()
         center = microns(block, (box.xMin() + box.xMax()) / 2)
         column = "west" if center < spine[0] else "east" if center > spine[2] else "spine"
         orient = inst.getOrient()
-        if column == "spine" or orient not in COLUMN_ORIENTATIONS[column]:
+        if column == "spine" or orient not in COLUMN_ORIENTATIONS[form][column]:
             fail(f"{inst.getName()} is {orient} in the {column} column")
         if not inst.isFixed():
             fail(f"{inst.getName()} is not fixed")
     if macros and not any("orient" in f or "column" in f for f in failures):
-        passed("stores face port 1 to the spine in both columns")
+        passed("stores face port 1 to the spine in both columns" if form == "A" else
+               "west stores face port 1 and east stores port 0 to the band")
 
     # pins by prefix
     wrong = []
@@ -176,6 +289,11 @@ def main():
         fail(f"{len(wrong)} pins on the wrong edge or layer, first {wrong[0]}")
     else:
         passed("every pin on its edge by prefix")
+    if form == "B":
+        check_east_mouths(block, plan)
+
+    check_regions(block, plan)
+    check_split_nets(block, plan)
 
     # routing layers
     top = re.search(r"^export MAX_ROUTING_LAYER\s*=\s*(\S+)", config, re.M)
