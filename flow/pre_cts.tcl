@@ -1,134 +1,143 @@
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are made global.
-global block west_x1 east_x0 east_x1 band_tops channels repeater driver repeater_step fanout_limit region_size
+global block db core macro_columns logic_columns channels wire_cap node_step
 set block [ord::get_db_block]
 set db [ord::get_db]
-set die [$block getDieArea]
 set core [$block getCoreArea]
 
-# macro columns and rows
-set west_x1 0
-set east_x0 [$die xMax]
-set east_x1 0
-set row_boxes {}
+# macro columns and channels
+# Macros whose x ranges overlap form a column. Each column has its own
+# channels: the south and north margins and the gaps between its rows, taken
+# at their centre lines. The logic columns are the spaces between and beside
+# the macro columns inside the core.
+set spans {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != $::env(SRAM_MASTER) } {
-    continue
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend spans [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
-  set box [$inst getBBox]
-  if { [$box xMax] < [$die xMax] / 2 } {
-    set west_x1 [expr {max($west_x1, [$box xMax])}]
-    lappend row_boxes [list [$box yMin] [$box yMax]]
+}
+set macro_columns {}
+foreach span [lsort -integer -index 0 $spans] {
+  lassign $span x0 x1 y0 y1
+  set last [lindex $macro_columns end]
+  if { $last != {} && $x0 < [lindex $last 1] } {
+    lset macro_columns end [list [lindex $last 0] [expr {max($x1, [lindex $last 1])}] \
+      [concat [lindex $last 2] [list [list $y0 $y1]]]]
   } else {
-    set east_x0 [expr {min($east_x0, [$box xMin])}]
-    set east_x1 [expr {max($east_x1, [$box xMax])}]
+    lappend macro_columns [list $x0 $x1 [list [list $y0 $y1]]]
   }
 }
-set row_boxes [lsort -integer -index 0 $row_boxes]
-
-# Clock wires run only in the channels between the macros: the spine, the
-# fabric column, the gaps between rows and the south and north margins. Each
-# band of the core reaches its cells through the one channel that it holds.
-set channels [list [expr {([$core yMin] + [lindex $row_boxes 0 0]) / 2}]]
-set band_tops {}
-foreach lower [lrange $row_boxes 0 end-1] upper [lrange $row_boxes 1 end] {
-  lappend channels [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+set channels {}
+foreach column $macro_columns {
+  set rows [lsort -integer -index 0 [lindex $column 2]]
+  set lines [list [expr {([$core yMin] + [lindex $rows 0 0]) / 2}]]
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    lappend lines [expr {([lindex $lower 1] + [lindex $upper 0]) / 2}]
+  }
+  lappend lines [expr {([lindex $rows end 1] + [$core yMax]) / 2}]
+  lappend channels $lines
 }
-lappend channels [expr {([lindex $row_boxes end 1] + [$core yMax]) / 2}]
-foreach row $row_boxes {
-  lappend band_tops [expr {([lindex $row 0] + [lindex $row 1]) / 2}]
+set logic_columns {}
+set left [$core xMin]
+foreach column $macro_columns {
+  lappend logic_columns [list $left [lindex $column 0]]
+  set left [lindex $column 1]
 }
-set spine_x [expr {($west_x1 + $east_x0) / 2}]
-set fabric_x [expr {($east_x1 + [$core xMax]) / 2}]
-set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+lappend logic_columns [list $left [$core xMax]]
 
+# A column is named by kind and index: logic columns l0, l1 and so on from
+# the west, macro columns m0, m1.
 proc column_of {x} {
-  global west_x1 east_x0 east_x1
-  if { $x < $west_x1 } {
-    return west
-  } elseif { $x < $east_x0 } {
-    return spine
-  } elseif { $x < $east_x1 } {
-    return east
+  global macro_columns
+  set index 0
+  foreach column $macro_columns {
+    lassign $column x0 x1
+    if { $x < $x0 } {
+      return l$index
+    }
+    if { $x <= $x1 } {
+      return m$index
+    }
+    incr index
   }
-  return fabric
+  return l$index
 }
 
-proc band_of {y} {
-  global band_tops
-  set band 0
-  foreach top $band_tops {
-    if { $y < $top } {
-      break
+proc column_centre {name} {
+  global logic_columns
+  lassign [lindex $logic_columns [string range $name 1 end]] x0 x1
+  return [expr {($x0 + $x1) / 2}]
+}
+
+# The channel of a macro column that a wire from y0 to y1 turns into, the one
+# with the least vertical run, and of those the nearest to y1.
+proc best_channel {macro_index y0 y1} {
+  global channels
+  set best {}
+  foreach line [lindex $channels $macro_index] {
+    set cost [list [expr {abs($y0 - $line) + abs($line - $y1)}] [expr {abs($line - $y1)}]]
+    if { $best == {} || [lindex $cost 0] < [lindex $best 0] ||
+         ([lindex $cost 0] == [lindex $best 0] && [lindex $cost 1] < [lindex $best 1]) } {
+      set best [concat $cost $line]
     }
-    incr band
   }
-  return $band
+  return [lindex $best 2]
+}
+
+# Corner points of a clock wire. Within a logic column it runs north or south
+# first. Into a macro column it turns along a channel, and into another logic
+# column it crosses the macro column between them in a channel and then runs
+# along the centre of the far column.
+proc route {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set c0 [column_of $x0]
+  set c1 [column_of $x1]
+  if { $c0 == $c1 && [string index $c0 0] == "l" } {
+    return [list $x0 $y0 $x0 $y1 $x1 $y1]
+  }
+  if { [string index $c1 0] == "m" } {
+    set line [best_channel [string range $c1 1 end] $y0 $y1]
+    return [list $x0 $y0 $x0 $line $x1 $line $x1 $y1]
+  }
+  set i0 [string range $c0 1 end]
+  set i1 [string range $c1 1 end]
+  set crossed [expr {$i1 > $i0 ? $i1 - 1 : $i1}]
+  if { [string index $c0 0] == "m" } {
+    set crossed $i0
+  }
+  set line [best_channel $crossed $y0 $y1]
+  set centre [column_centre $c1]
+  return [list $x0 $y0 $x0 $line $centre $line $centre $y1 $x1 $y1]
+}
+
+# A point outside every macro, for a cell that the route puts on a macro edge
+set ::macro_boxes [lmap span $spans {lrange $span 0 3}]
+proc free_point {x y} {
+  global core
+  foreach box $::macro_boxes {
+    lassign $box x0 x1 y0 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set moves [list \
+        [list [expr {$x - $x0}] [expr {$x0 - 3000}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + 3000}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - 3000}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + 3000}]]]
+      foreach move [lsort -integer -index 0 $moves] {
+        lassign $move - new_x new_y
+        if { $new_x > [$core xMin] && $new_x < [$core xMax] && $new_y > [$core yMin] && $new_y < [$core yMax] } {
+          return [list $new_x $new_y]
+        }
+      }
+    }
+  }
+  return [list $x $y]
 }
 
 proc center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# clock roots
-# The core controller and the register test mux sit side by side at
-# mid-height in the spine, and the fab controller in the fabric column level
-# with the fab_clk pin.
-set fab_pin_y [lindex [center [$block findBTerm fab_clk]] 1]
-set roots [list \
-  u_core_clock_controller/ [expr {$spine_x - 10000}] $middle_y \
-  u_axi_test_mux/ [expr {$spine_x + 10000}] $middle_y \
-  u_fab_clock_controller/ $fabric_x $fab_pin_y]
-foreach inst [$block getInsts] {
-  foreach {prefix x y} $roots {
-    if { [string first $prefix [$inst getName]] == 0 } {
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-
-# macro clock pins
-# The tree builder gives the stores a branch of their own that reaches them
-# well ahead of their capture flops. Their clock pins leave the net here and
-# join the register tree after it is built.
-set ::store_clock_pins {}
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] != $::env(SRAM_MASTER) } {
-    continue
-  }
-  foreach pin_name {clk0 clk1} {
-    set iterm [$inst findITerm $pin_name]
-    lappend ::store_clock_pins [list [$inst getName] $pin_name [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-utl::info FLW 920 "[llength $::store_clock_pins] store clock pins taken off the tree"
-
-# trunk cells
-# Repeaters are clkinv_16, about 1,000 um apart. At the slow corner a stage's
-# delay is mostly the cell's own, 0.15 to 0.25 ns for 0.06 to 0.2 pF, so
-# repeaters at 500 um doubled the stages for little less wire delay. They are
-# set dont_touch, since the flow otherwise clones every clock inverter next
-# to its loads.
-set repeater [$db findMaster sky130_fd_sc_hd__clkinv_16]
-set driver [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set repeater_step 1000000
-set ::clock_trunk_nets {}
-
-proc add_cell {master name x y input} {
-  global block
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  set output [odb::dbNet_create $block $name]
-  $output setSigType CLOCK
-  set pin [expr {[string match *clkinv* [$master getName]] ? "Y" : "X"}]
-  [$inst findITerm $pin] connect $output
-  lappend ::clock_trunk_nets $name
-  return $output
 }
 
 proc net_loads {net} {
@@ -141,349 +150,540 @@ proc net_loads {net} {
   return $loads
 }
 
-# Corner points from a root to a point. A start in a gap runs along it first,
-# and a start in the spine or the fabric column reaches a point in another
-# column through the channel of that point's band.
-proc route {from to} {
-  global channels
-  lassign $from x0 y0
-  lassign $to x1 y1
-  if { [column_of $x0] == [column_of $x1] } {
-    return [list $x0 $y0 $x0 $y1 $x1 $y1]
+# Sinks near each other share a leaf driver. A group is split at its median
+# along its longer side until it holds at most count pins within a half
+# perimeter of span.
+proc clusters {items count span} {
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $items] == 1 || ([llength $items] <= $count && $width + $height <= $span) } {
+    return [list $items]
   }
-  if { [column_of $x0] in {west east} } {
-    return [list $x0 $y0 $x1 $y0 $x1 $y1]
-  }
-  set channel [lindex $channels [band_of $y1]]
-  return [list $x0 $y0 $x0 $channel $x1 $channel $x1 $y1]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clusters [lrange $sorted 0 $half-1] $count $span] \
+    [clusters [lrange $sorted $half end] $count $span]]
 }
 
-# Repeater points along a route: one every step, counted again from its first
-# turn, where a repeater stands too, so that routes into one channel share
-# their run along the spine and the junction where they part.
-proc route_points {corners {turns 1}} {
-  global repeater_step
-  set segments {}
-  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
-    if { $x0 != $x1 || $y0 != $y1 } {
-      lappend segments [list $x0 $y0 $x1 $y1]
-    }
-  }
-  set points {}
-  set runs [expr {[llength $segments] > 1 ? [list [lrange $segments 0 0] [lrange $segments 1 end]] : [list $segments]}]
-  set index 0
-  foreach run $runs {
-    set last [expr {[incr index] == [llength $runs]}]
-    set length 0
-    foreach segment $run {
-      lassign $segment x0 y0 x1 y1
-      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
-    for {set distance $repeater_step} {$distance < $length - $repeater_step / 3} {incr distance $repeater_step} {
-      set walked 0
-      foreach segment $run {
-        lassign $segment x0 y0 x1 y1
-        set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-        if { $walked + $span >= $distance } {
-          set fraction [expr {double($distance - $walked) / $span}]
-          lappend points [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
-          break
-        }
-        set walked [expr {$walked + $span}]
-      }
-    }
-    if { !$last && $turns } {
-      lappend points [lrange [lindex $run end] 2 3]
-    }
-  }
-  return $points
+proc centroid {items} {
+  set n [llength $items]
+  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / $n}]
+  set y [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 2}]] / $n}]
+  return [free_point $x $y]
 }
 
-# A cell drives at most three loads of the tree. Further loads go to buffers
-# beside it, three each, so that loads near a root do not slow the long
-# routes that were wired first. A root drives one buffer for each route
-# that leaves it.
-set fanout_limit 3
-set ::clock_fanout {}
-set ::clock_root_nets {}
+proc pin_items {iterms} {
+  return [lmap iterm $iterms {concat [list $iterm] [center $iterm]}]
+}
 
-proc attach {net} {
-  global driver fanout_limit
-  set name [$net getName]
-  if { [dict exists $::clock_root_nets $name] } {
-    lassign [[[$net getFirstOutput] getInst] getLocation] x y
-    set index [dict get $::clock_root_nets $name]
-    dict incr ::clock_root_nets $name
-    return [add_cell $driver ${name}_drive$index $x $y $net]
+set ::clock_tree_cells {}
+set ::clock_upper_nets {}
+set ::clock_leaf_nets {}
+
+proc add_cell {master_name name x y input {output_pin ""}} {
+  global block db
+  set master [$db findMaster $master_name]
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [free_point [expr {int($x)}] [expr {int($y)}]] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm [expr {[$inst findITerm A] != "NULL" ? "A" : "CLK"}]] connect $input
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  if { $output_pin == "" } {
+    set output_pin [expr {[$inst findITerm Y] != "NULL" ? "Y" : "X"}]
   }
-  if { ![dict exists $::clock_fanout $name] } {
-    dict set ::clock_fanout $name {0 {}}
+  [$inst findITerm $output_pin] connect $output
+  lappend ::clock_tree_cells $name
+  return $output
+}
+
+# wire and pin loads in pF, distances in database units
+# The wire figure is met3 at double width, a little above the estimate that
+# the flow makes from placement, so that the routed tree keeps its slews.
+set wire_cap 0.00000024
+set node_step 20000
+set ::input_cap {
+  sky130_fd_sc_hd__clkinv_16 0.0383
+  sky130_fd_sc_hd__clkinv_8 0.0204
+  sky130_fd_sc_hd__clkinv_4 0.0103
+  sky130_fd_sc_hd__clkbuf_16 0.0075
+}
+
+# Each repeater is an inverter sized to what it drives. A clkinv_16 drives up
+# to 0.22 pF, about 0.26 ns and a 0.25 ns slew at the slow corner.
+proc repeater_for {load} {
+  if { $load > 0.12 } {
+    return sky130_fd_sc_hd__clkinv_16
+  } elseif { $load > 0.06 } {
+    return sky130_fd_sc_hd__clkinv_8
   }
-  lassign [dict get $::clock_fanout $name] count splitters
-  if { $count < $fanout_limit } {
-    dict set ::clock_fanout $name [list [incr count] $splitters]
-    return $net
-  }
-  foreach splitter $splitters {
-    lassign [dict get $::clock_fanout [$splitter getName]] used
-    if { $used < $fanout_limit } {
-      dict set ::clock_fanout [$splitter getName] [list [incr used] {}]
-      return $splitter
-    }
-  }
-  lassign [[[$net getFirstOutput] getInst] getLocation] x y
-  set splitter [add_cell $driver ${name}_split[llength $splitters] $x $y $net]
-  dict set ::clock_fanout [$splitter getName] {1 {}}
-  dict set ::clock_fanout $name [list $count [concat $splitters [list $splitter]]]
-  return $splitter
+  return sky130_fd_sc_hd__clkinv_4
 }
 
 # A repeater tree from a source net at a start point to a list of ends, each
-# {name x y loads}, with the source inverted as many times as given. Routes
-# that run together share their repeaters, and each end gets a cell of its
-# own that takes over its loads: an inverter where the inversions before it
-# are odd in number, else a buffer. The farthest ends are wired first.
-# Returns the end nets.
-proc add_tree {prefix source start ends {inversions 0} {turns 1}} {
-  global repeater driver
-  set nodes {}
-  set end_nets {}
-  set ranked {}
+# {kind x y pins}. Every route is cut into points node_step apart, and routes
+# that run together share their points. Walking from the ends towards the
+# start, each point adds its wire and its ends to the load below it, and where
+# that load passes the limit the heaviest branches get a repeater. A leaf end
+# gets a cell of its own that drives its pins, an inverter where the
+# inversions before it are odd and a buffer where they are even, unless a few
+# pins take the upright clock straight from the last repeater. A gate end
+# is the clock pin of a clock gate, which takes the clock upright, so an
+# inverter goes ahead of it where the inversions are odd.
+proc add_tree {prefix source start ends source_limit {load_limit 0.22} {levels ""}} {
+  global wire_cap node_step
+  set position(0) $start
+  set parent(0) -1
+  set children(0) {}
+  set node_index [dict create [join $start ,] 0]
+  set node_ends {}
+  set count 1
   foreach end $ends {
-    lassign $end name x y loads
-    set points [route_points [route $start [list $x $y]] $turns]
-    lappend ranked [list [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}] $end $points]
-  }
-  foreach item [lsort -integer -decreasing -index 0 $ranked] {
-    lassign $item - end points
-    lassign $end name x y loads
-    set net $source
-    set depth $inversions
-    foreach point $points {
-      set key [list [$net getName] {*}$point]
-      if { ![dict exists $nodes $key] } {
-        dict set nodes $key [add_cell $repeater ${prefix}_[dict size $nodes] {*}$point [attach $net]]
+    lassign $end kind x y pins
+    set corners [route $start [list $x $y]]
+    set points {}
+    set walked 0
+    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+      set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if { $span == 0 } {
+        continue
       }
-      set net [dict get $nodes $key]
-      incr depth
+      set next [expr {($walked / $node_step + 1) * $node_step}]
+      while { $next < $walked + $span } {
+        set fraction [expr {double($next - $walked) / $span}]
+        lappend points [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+        incr next $node_step
+      }
+      lappend points [list $x1 $y1]
+      incr walked $span
     }
-    foreach iterm $loads {
-      $iterm disconnect
+    set node 0
+    foreach point $points {
+      set key [join $point ,]
+      if { ![dict exists $node_index $key] } {
+        dict set node_index $key $count
+        set position($count) $point
+        set parent($count) $node
+        set children($count) {}
+        lappend children($node) $count
+        incr count
+      }
+      set node [dict get $node_index $key]
     }
-    set output [add_cell [expr {$depth % 2 ? $repeater : $driver}] $name $x $y [attach $net]]
-    foreach iterm $loads {
-      $iterm connect $output
-    }
-    lappend end_nets $output
+    dict lappend node_ends $node $end
   }
+
+  # loads and repeaters, from the ends towards the start
+  for {set node [expr {$count - 1}]} {$node >= 0} {incr node -1} {
+    set load 0.0
+    if { [dict exists $node_ends $node] } {
+      foreach end [dict get $node_ends $node] {
+        set load [expr {$load + ([lindex $end 0] == "gate" ? 0.005 : 0.035)}]
+      }
+    }
+    set branches {}
+    foreach child $children($node) {
+      lassign $position($child) cx cy
+      lassign $position($node) nx ny
+      set wire [expr {(abs($cx - $nx) + abs($cy - $ny)) * $wire_cap}]
+      lappend branches [list [expr {$upward($child) + $wire}] $child $wire]
+    }
+    set total [expr {$load + [tcl::mathop::+ 0.0 {*}[lmap branch $branches {lindex $branch 0}]]}]
+    foreach branch [lsort -real -decreasing -index 0 $branches] {
+      if { $total <= $load_limit } {
+        break
+      }
+      lassign $branch weight child wire
+      set repeater($child) [repeater_for $below($child)]
+      set upward($child) [dict get $::input_cap $repeater($child)]
+      set total [expr {$total - $weight + $upward($child) + $wire}]
+    }
+    set below($node) $total
+    set upward($node) $total
+  }
+  if { $below(0) > $source_limit } {
+    set repeater(0) [repeater_for $below(0)]
+  }
+
+  # cells and nets, from the start towards the ends
+  set end_nets {}
+  set repeaters 0
+  for {set node 0} {$node < $count} {incr node} {
+    if { $node == 0 } {
+      set net($node) $source
+      set odd($node) 0
+    } else {
+      set net($node) $net($parent($node))
+      set odd($node) $odd($parent($node))
+    }
+    if { [info exists repeater($node)] } {
+      set net($node) [add_cell $repeater($node) ${prefix}_[incr repeaters] {*}$position($node) $net($node)]
+      lappend ::clock_upper_nets [$net($node) getName]
+      set odd($node) [expr {!$odd($node)}]
+    }
+    if { ![dict exists $node_ends $node] } {
+      continue
+    }
+    foreach end [dict get $node_ends $node] {
+      lassign $end kind x y pins
+      set index [llength $end_nets]
+      if { $kind == "gate" } {
+        set input $net($node)
+        if { $odd($node) } {
+          set input [add_cell sky130_fd_sc_hd__clkinv_4 ${prefix}_upright_$index $x $y $input]
+        }
+        [lindex $pins 0] connect $input
+        lappend end_nets $input
+        continue
+      }
+      if { $levels != "" } {
+        foreach iterm $pins {
+          $iterm disconnect
+          $iterm connect $net($node)
+          if { ($odd($node) + $levels) % 2 } {
+            set inst [$iterm getInst]
+            set name [$inst getName]
+            set output [[$inst findITerm Y] getNet]
+            lassign [$inst getLocation] inst_x inst_y
+            odb::dbInst_destroy $inst
+            set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+            $inst setLocation $inst_x $inst_y
+            $inst setPlacementStatus PLACED
+            [$inst findITerm A] connect $net($node)
+            [$inst findITerm X] connect $output
+          }
+        }
+        lappend end_nets $net($node)
+        continue
+      }
+      if { !$odd($node) && [llength $pins] <= 8 } {
+        foreach iterm $pins {
+          $iterm connect $net($node)
+        }
+        lappend end_nets $net($node)
+        continue
+      }
+      set cell [expr {$odd($node) ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
+      set output [add_cell $cell ${prefix}_leaf_$index $x $y $net($node)]
+      foreach iterm $pins {
+        $iterm connect $output
+      }
+      lappend ::clock_leaf_nets [$output getName]
+      lappend end_nets $output
+    }
+  }
+  utl::info FLW 928 "$prefix: $count route points, $repeaters repeaters, [llength $end_nets] ends"
   return $end_nets
 }
 
-# functional trunks
-# core_clk and axi_clk run side by side from the west pins to their roots.
-# The port drives an inverter at the pin. A trunk shares its turn with no
-# other route, so it has no repeater there.
-foreach {port target} {
-  core_clk u_core_clock_controller/u_gate
-  axi_clk u_axi_test_mux/u_cell
-  fab_clk u_fab_clock_controller/u_gate
-} {
-  set bterm [$block findBTerm $port]
-  lassign [center $bterm] pin_x pin_y
-  set x [expr {min(max($pin_x, [$core xMin] + 5000), [$core xMax] - 5000)}]
-  set net [$bterm getNet]
-  set loads [net_loads $net]
-  set start [add_cell $repeater clock_trunk_${port}_pin $x $pin_y $net]
-  lassign [[$block findInst $target] getLocation] target_x target_y
-  add_tree clock_trunk_$port $start [list $x $pin_y] [list [list clock_trunk_${port}_end $target_x $target_y $loads]] 1 0
-}
-
-# scan trunk
-# scan_clk runs from the south pin up the spine to the core and register
-# roots and along the south margin to the fab controller.
-set bterm [$block findBTerm scan_clk]
-lassign [center $bterm] pin_x pin_y
-set y [expr {[$core yMin] + 5000}]
-set net [$bterm getNet]
-set spine_loads {}
-set fab_loads {}
-foreach iterm [net_loads $net] {
-  if { [string match u_fab_clock_controller/* [[$iterm getInst] getName]] } {
-    lappend fab_loads $iterm
-  } else {
-    lappend spine_loads $iterm
-  }
-}
-set start [add_cell $repeater clock_trunk_scan_clk_pin $pin_x $y $net]
-lassign [[$block findInst u_core_clock_controller/u_mux/u_cell] getLocation] core_x core_y
-lassign [[$block findInst u_fab_clock_controller/u_mux/u_cell] getLocation] fab_x fab_y
-add_tree clock_trunk_scan_clk $start [list $pin_x $y] [list \
-  [list clock_trunk_scan_clk_spine $spine_x $core_y $spine_loads] \
-  [list clock_trunk_scan_clk_fabric $fab_x $fab_y $fab_loads]] 1
-
-# register trees
-# Each root drives a repeater tree to one tap per region, a region being part
-# of one band of one column. Clock gates get taps of their own, so that their
-# later registers can be balanced apart from the ungated ones, and the tree
-# builder leaves those taps as they are.
-set region_size 350000
-set ::clock_tap_nets {}
-set ::clock_tap_domains {}
-set ::clock_gated_nets {}
-set ::clock_gate_copies 0
-
-proc region_of {iterm kind} {
-  global region_size
-  lassign [center $iterm] x y
-  set column [column_of $x]
-  set part [expr {int(($column in {west east} ? $x : $y) / $region_size)}]
-  return [list $column [band_of $y] $part $kind]
-}
-
-proc centroid {iterms} {
+# Groups that one driver serves, split at the median of their longer side
+# until the pin loads and the wires from their centre, in pF, stay within the
+# limit. Items are {name x y load}.
+proc load_groups {items limit} {
+  global wire_cap
+  set n [llength $items]
   set sum_x 0
   set sum_y 0
-  foreach iterm $iterms {
-    lassign [center $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+  set pins 0.0
+  foreach item $items {
+    lassign $item - x y load
+    incr sum_x $x
+    incr sum_y $y
+    set pins [expr {$pins + $load}]
   }
-  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+  set centre_x [expr {$sum_x / $n}]
+  set centre_y [expr {$sum_y / $n}]
+  set wire 0
+  foreach item $items {
+    lassign $item - x y
+    incr wire [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  }
+  if { $n == 1 || $pins + $wire * $wire_cap * ($n > 2 ? 0.65 : 1.0) <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {$n / 2}]
+  return [concat [load_groups [lrange $sorted 0 $half-1] $limit] [load_groups [lrange $sorted $half end] $limit]]
 }
 
-proc add_register_tree {domain root_net root_x root_y} {
-  global block channels
-
-  # clock gate copies
-  # The placer spreads the registers of one lane or one FIFO entry over up
-  # to 2 mm, which no tree below a single gate covers in time. Each region
-  # that holds some of them gets its own copy of the gate, with the same
-  # enables, beside those registers.
-  foreach iterm [net_loads $root_net] {
-    set gate [$iterm getInst]
-    if { [$gate findITerm GCLK] == "NULL" } {
-      continue
-    }
-    set gated_net [[$gate findITerm GCLK] getNet]
-    set groups {}
-    foreach load [net_loads $gated_net] {
-      dict lappend groups [region_of $load registers] $load
-    }
-    set largest [lindex [lsort -integer -decreasing [dict values [dict map {key loads} $groups {llength $loads}]]] 0]
-    set kept 0
-    dict for {region loads} $groups {
-      if { !$kept && [llength $loads] == $largest } {
-        set kept 1
-        lassign [centroid $loads] x y
-        $gate setLocation $x $y
-        continue
-      }
-      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy[incr ::clock_gate_copies]]
-      lassign [centroid $loads] x y
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      foreach pin {CLK GATE SCE} {
-        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-      }
-      set copy_net [odb::dbNet_create $block clock_gated_copy$::clock_gate_copies]
-      [$copy findITerm GCLK] connect $copy_net
-      foreach load $loads {
-        $load disconnect
-        $load connect $copy_net
-      }
-    }
+proc group_load {group} {
+  global wire_cap
+  lassign [centroid $group] x y
+  set load 0.0
+  foreach item $group {
+    lassign $item - item_x item_y pin_load
+    set load [expr {$load + $pin_load + (abs($item_x - $x) + abs($item_y - $y)) * $wire_cap}]
   }
-
-  # taps
-  set regions {}
-  foreach iterm [net_loads $root_net] {
-    set inst [$iterm getInst]
-    set gate [expr {[$inst findITerm GCLK] != "NULL"}]
-    # A gate with few registers drives them through one buffer among them,
-    # a level less than the tree builder gives it. The tree builder looks
-    # its nets up by plain name, which a bracketed module path is not.
-    if { $gate } {
-      set gated_net [[$inst findITerm GCLK] getNet]
-      set name clock_${domain}_gated_[llength $::clock_gated_nets]
-      set loads [net_loads $gated_net]
-      if { [llength $loads] <= 40 } {
-        lassign [centroid $loads] x y
-        foreach load $loads {
-          $load disconnect
-        }
-        set leaf [add_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name $x $y $gated_net]
-        foreach load $loads {
-          $load connect $leaf
-        }
-      } else {
-        $gated_net rename $name
-      }
-      lappend ::clock_gated_nets $name
-    }
-    dict lappend regions [region_of $iterm [expr {$gate ? "gates" : "registers"}]] $iterm
-  }
-  set ends {}
-  dict for {region loads} $regions {
-    lassign $region column band part kind
-    lassign [centroid $loads] tap_x tap_y
-    if { $column in {west east} } {
-      set tap_y [lindex $channels $band]
-    }
-    lappend ends [list clock_${domain}_${column}_${band}_${part}_$kind $tap_x $tap_y $loads]
-  }
-  dict set ::clock_root_nets [$root_net getName] 0
-  foreach net [add_tree clock_$domain $root_net [list $root_x $root_y] $ends] {
-    if { ![string match *_gates [$net getName]] } {
-      lappend ::clock_tap_nets [$net getName]
-    }
-    dict set ::clock_tap_domains [$net getName] $domain
-  }
+  return $load
 }
 
-# Each root mux is raised from mux2_4 to mux2_8 and drives one clkbuf_16
-# beside it, which drives one buffer for every route that leaves the root.
-# Driving the 23 route buffers of the core tree itself, the mux took 0.69 ns
-# and passed them a 0.5 ns slew.
-foreach {domain root} {
+set roots {
   core u_core_clock_controller/u_mux/u_cell
   axi u_axi_test_mux/u_cell
   fab u_fab_clock_controller/u_mux/u_cell
-} {
+}
+set ::clock_gate_copies 0
+set ::clock_domain_ends {}
+foreach {domain root} $roots {
+  set mux_net [[[$block findInst $root] findITerm X] getNet]
+  set sinks {}
+  set gates {}
+  foreach iterm [net_loads $mux_net] {
+    set inst [$iterm getInst]
+    if { [$inst findITerm GCLK] != "NULL" } {
+      lappend gates $inst
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  dict set ::clock_domain_ends $domain [list $mux_net $sinks $gates]
+}
+
+# clock roots
+# Each root sits in the logic column nearest the median of its sinks, midway
+# between the lowest and the highest of them, so that its farthest sinks are
+# as near as the channels allow. The register test mux stands beside the core
+# controller, since the register domain is balanced to the core domain.
+proc root_point {iterms} {
+  global logic_columns core
+  set xs [lsort -integer [lmap iterm $iterms {lindex [center $iterm] 0}]]
+  set ys [lmap iterm $iterms {lindex [center $iterm] 1}]
+  set median [lindex $xs [expr {[llength $xs] / 2}]]
+  set best {}
+  foreach column $logic_columns {
+    lassign $column x0 x1
+    if { $x1 - $x0 < 50000 } {
+      continue
+    }
+    set distance [expr {$median < $x0 ? $x0 - $median : ($median > $x1 ? $median - $x1 : 0)}]
+    if { $best == {} || $distance < [lindex $best 0] } {
+      set best [list $distance [expr {($x0 + $x1) / 2}]]
+    }
+  }
+  return [list [lindex $best 1] [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+proc domain_pins {domain} {
+  lassign [dict get $::clock_domain_ends $domain] mux_net sinks gates
+  set pins $sinks
+  foreach gate $gates {
+    lappend pins {*}[net_loads [[$gate findITerm GCLK] getNet]]
+  }
+  return $pins
+}
+
+set root_points {}
+lassign [root_point [concat [domain_pins core] [domain_pins axi]]] core_x core_y
+lassign [root_point [domain_pins fab]] fab_x fab_y
+dict set root_points core [list $core_x $core_y]
+dict set root_points axi [list [expr {$core_x + 10000}] $core_y]
+dict set root_points fab [list $fab_x $fab_y]
+foreach inst [$block getInsts] {
+  foreach {prefix domain offset} {u_core_clock_controller/ core -10000 u_axi_test_mux/ axi 0 u_fab_clock_controller/ fab 0} {
+    if { [string first $prefix [$inst getName]] == 0 } {
+      lassign [dict get $root_points $domain] x y
+      $inst setLocation [expr {$x + $offset}] $y
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+utl::info FLW 929 "clock roots at [join [lmap {domain point} $root_points {format "%s (%.0f, %.0f) um" $domain \
+  [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]}] {, }]"
+
+# register trees
+# The sinks of a domain are grouped into leaves of at most 0.09 pF, so that a
+# clkbuf_16 leaf keeps a slew under 150 ps at the typical corner. The
+# registers behind a clock gate are grouped alone, and each of their leaves
+# gets its own copy of the gate beside it. A gate drives a leaf of up to
+# 0.035 pF itself and a larger one through a clkbuf_16. The leaf inputs are
+# then grouped level by level into groups of at most 0.2 pF, each behind a
+# clkinv_16 (clkinv_8 under 0.1 pF) at its centre, until four drivers or fewer
+# are left or the wires between them no longer allow a group. Every sink is
+# so the same number of inverters below the top, and
+# the skew left comes from the wires. A repeater tree from the root mux reaches
+# the top drivers, and a top driver becomes a buffer where the inversions
+# above it would leave the leaves inverted.
+set ::pin_cap {
+  sky130_fd_sc_hd__clkinv_16 0.0383
+  sky130_fd_sc_hd__clkinv_8 0.0204
+  sky130_fd_sc_hd__clkbuf_16 0.0075
+  sky130_fd_sc_hd__sdlclkp_4 0.0040
+}
+foreach {domain root} $roots {
+  lassign [dict get $::clock_domain_ends $domain] mux_net sinks gates
   set root_inst [$block findInst $root]
   $root_inst swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
-  lassign [$root_inst getLocation] root_x root_y
-  set mux_net [[$root_inst findITerm X] getNet]
-  set loads [net_loads $mux_net]
+  lassign [dict get $root_points $domain] root_x root_y
+  foreach iterm [concat $sinks [lmap gate $gates {$gate findITerm CLK}]] {
+    $iterm disconnect
+  }
+  set prefix clock_$domain
+
+  # leaves
+  set nodes {}
+  set leaf_count 0
+  set sink_items [lmap iterm $sinks {concat [list $iterm] [center $iterm] 0.002}]
+  foreach group [load_groups $sink_items 0.09] {
+    lassign [centroid $group] x y
+    set input_net [odb::dbNet_create $block ${prefix}_in_$leaf_count]
+    $input_net setSigType CLOCK
+    set output [add_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf_$leaf_count $x $y $input_net]
+    foreach item $group {
+      [lindex $item 0] connect $output
+    }
+    lappend ::clock_leaf_nets [$output getName]
+    lappend nodes [list $input_net $x $y 0.0075]
+    incr leaf_count
+  }
+  foreach gate $gates {
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set items [lmap iterm [net_loads $gated_net] {concat [list $iterm] [center $iterm] 0.002}]
+    set first 1
+    foreach group [load_groups $items 0.09] {
+      lassign [centroid $group] x y
+      if { $first } {
+        set copy $gate
+        set copy_net $gated_net
+        set first 0
+      } else {
+        set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy[incr ::clock_gate_copies]]
+        foreach pin {GATE SCE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block clock_gated_copy$::clock_gate_copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+      }
+      foreach item $group {
+        [lindex $item 0] disconnect
+      }
+      if { [group_load $group] > 0.035 } {
+        set leaf_net [add_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf_$leaf_count $x $y $copy_net]
+        lappend ::clock_leaf_nets [$leaf_net getName]
+        incr leaf_count
+      } else {
+        set leaf_net $copy_net
+      }
+      foreach item $group {
+        [lindex $item 0] connect $leaf_net
+      }
+      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+      $copy setPlacementStatus PLACED
+      lappend ::clock_tree_cells [$copy getName]
+      set input_net [odb::dbNet_create $block ${prefix}_in_$leaf_count]
+      $input_net setSigType CLOCK
+      [$copy findITerm CLK] connect $input_net
+      incr leaf_count
+      lappend nodes [list $input_net $x $y 0.004]
+    }
+  }
+
+  # levels
+  set level 0
+  set drivers 0
+  while { [llength $nodes] > 4 } {
+    set groups [load_groups $nodes 0.25]
+    if { [llength $groups] > 0.7 * [llength $nodes] } {
+      break
+    }
+    incr level
+    set next {}
+    foreach group $groups {
+      lassign [centroid $group] x y
+      set load [group_load $group]
+      set cell [expr {$load > 0.13 ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkinv_8"}]
+      set input_net [odb::dbNet_create $block ${prefix}_in_l${level}_$drivers]
+      $input_net setSigType CLOCK
+      set output [add_cell $cell ${prefix}_l${level}_$drivers $x $y $input_net]
+      lappend ::clock_upper_nets [$output getName]
+      foreach item $group {
+        set child_net [lindex $item 0]
+        foreach iterm [$child_net getITerms] {
+          $iterm disconnect
+          $iterm connect $output
+        }
+        odb::dbNet_destroy $child_net
+      }
+      lappend next [list $input_net $x $y [dict get $::pin_cap $cell] ${prefix}_l${level}_$drivers]
+      incr drivers
+    }
+    set nodes $next
+  }
+
+  # top
+  set ends {}
+  foreach node $nodes {
+    lassign $node input_net x y
+    set pins [net_loads $input_net]
+    lappend ends [list leaf $x $y $pins]
+  }
+  set ::tree_level_count $level
+  add_tree $prefix $mux_net [list $root_x $root_y] $ends 0.06 0.22 [expr {$level % 2}]
+  foreach node $nodes {
+    odb::dbNet_destroy [lindex $node 0]
+  }
+  utl::info FLW 931 "$prefix: $leaf_count leaves, $level levels, $drivers level drivers"
+}
+
+# clock trunks
+# Each port drives a repeater tree to the controller inputs that it clocks:
+# core_clk and fab_clk to their controller's gate and own flops, axi_clk to
+# the register test mux, and scan_clk to every root mux. The port's modelled
+# driver takes 0.06 pF at most, so the first inverter stands near the pin.
+foreach port {core_clk axi_clk fab_clk scan_clk} {
+  set bterm [$block findBTerm $port]
+  lassign [center $bterm] pin_x pin_y
+  set pin_x [expr {min(max($pin_x, [$core xMin] + 5000), [$core xMax] - 5000)}]
+  set pin_y [expr {min(max($pin_y, [$core yMin] + 5000), [$core yMax] - 5000)}]
+  set net [$bterm getNet]
+  set loads [net_loads $net]
   foreach iterm $loads {
     $iterm disconnect
   }
-  set root_net [add_cell $driver clock_${domain}_root $root_x $root_y $mux_net]
-  foreach iterm $loads {
-    $iterm connect $root_net
+  set ends {}
+  foreach group [clusters [pin_items $loads] 8 200000] {
+    lappend ends [list leaf {*}[centroid $group] [lmap item $group {lindex $item 0}]]
   }
-  add_register_tree $domain $root_net $root_x $root_y
+  add_tree clock_trunk_$port $net [list $pin_x $pin_y] $ends 0.06
 }
-foreach name $::clock_trunk_nets {
-  set_dont_touch [get_cells $name]
+
+# The gates stay free, since repair buffers their enables.
+foreach name $::clock_tree_cells {
+  set inst [$block findInst $name]
+  if { [$inst findITerm GCLK] == "NULL" } {
+    $inst setDoNotTouch true
+  }
 }
-utl::info FLW 924 "[llength $::clock_trunk_nets] trunk cells, [dict size $::clock_tap_domains] taps,\
- [llength $::clock_gated_nets] gated nets, $::clock_gate_copies clock gate copies"
+utl::info FLW 924 "[llength $::clock_tree_cells] clock tree cells, $::clock_gate_copies clock gate copies,\
+ [llength $::clock_upper_nets] repeater nets, [llength $::clock_leaf_nets] leaf nets"
 
 # trunk wiring rule
-# Trunks, branches and tap wires take double width and spacing on met3 and
-# met4. Nets below the taps and the gate leaves keep the default rule.
+# Repeater nets take double width and spacing on met3 and met4. Leaf nets keep
+# the default rule.
 create_ndr -name clock_trunk -width {met3 0.6 met4 0.6} -spacing {met3 0.6 met4 0.6}
-foreach name $::clock_trunk_nets {
-  if { $name ni $::clock_tap_nets && $name ni $::clock_gated_nets } {
-    assign_ndr -ndr clock_trunk -net $name
-  }
+foreach name $::clock_upper_nets {
+  assign_ndr -ndr clock_trunk -net $name
+}
+
+# regions
+# Once the floorplan writes its regions, the new tree cells join the region of
+# the net they serve before legalization.
+if { [file exists $::env(FLOW_DIR)/regions.tcl] && [llength [$block getRegions]] } {
+  source $::env(FLOW_DIR)/regions.tcl
+  assign_new_cells_to_regions
 }
 
 # tree legalization
-# The flow legalizes the tree right after the tree builder with the default
-# search window. Where the fabric column is full, some cells then find no
-# site and the stage stops (DPL-0036), so a failed attempt is repeated with
-# a window of 600 by 400 um.
+# Where the fabric column is full, some cells find no site in the default
+# search window and the stage stops (DPL-0036), so a failed attempt is
+# repeated with a window of 600 by 400 um.
 if { [info commands ::clock_tree_detailed_placement] == "" } {
   rename ::detailed_placement ::clock_tree_detailed_placement
   proc ::detailed_placement {args} {
@@ -497,15 +697,12 @@ if { [info commands ::clock_tree_detailed_placement] == "" } {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
-# The tree builder takes only the register taps and the gated nets, so the
-# trunks and the clock gate taps stay as placed.
-set tree_nets $::clock_tap_nets
-foreach name $::clock_gated_nets {
-  if { [$block findInst $name] == "NULL" } {
-    lappend tree_nets $name
+# The tree is complete down to every sink, so the flow's tree builder is
+# not run. Its command is restored in the closing hook.
+if { [info commands ::clock_tree_builder] == "" } {
+  rename ::clock_tree_synthesis ::clock_tree_builder
+  proc ::clock_tree_synthesis {args} {
+    utl::info FLW 930 "clock trees built by the hook, tree builder not run"
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets \
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 100 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -apply_ndr none -repair_clock_nets]
+source $::env(FLOW_DIR)/clock_report.tcl
