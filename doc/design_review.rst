@@ -8,9 +8,11 @@ only faults that they could show with a failing case. The plan was corrected for
 plan was reviewed again in the same way. The first twelve rows are the first review's findings and the next six the
 second review's cases. The next three rows were found later by the project's own models, checks and runs, the row
 after them is the review of the narrow coefficient access that the routing study led to, the next row is a finding
-of a later routing study with the pin change that followed it, and the last row was found by a probe run of the
-testbench. All fixes are part of the Chameleon-VPE specification, and each finding is covered by a testbench run, a
-model or a flow check. Three findings are still open, as their rows say.
+of a later routing study with the pin change that followed it, and the next row was found by a probe run of the
+testbench. The last eight rows are the review of the floorplan revision after the first full pass (four rows) and
+a review of what the first full pass landed (four rows). All fixes are part of the Chameleon-VPE specification,
+and each finding is covered by a testbench run, a model, a flow check or a run record. Six findings are still
+open, as their rows say.
 
 A finding is high when it loses or corrupts data, hangs the block or misses a target, medium when it breaks an
 internal budget, a check or a test procedure, and low when it removes a margin.
@@ -247,3 +249,80 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        write or read is presented to after its response, so both phases of ``axi_clk`` meet the start of the
        reset, and whose port monitor fails any window handshake from the edge after the core domain enters reset
        to the edge at which it leaves.
+   * - The clock paths are too deep for the insertion limits in either floorplan form.
+     - high
+     - Before routing, the trees of run cts_4 measured core 4.35, axi 3.55 and fab 3.30 ns at ss, with skew 0.75
+       and 0.67 ns. Their stages add up to about 4.0 ns (port 0.15, trunk 0.44, controller 0.57, root and route
+       buffers 0.99, repeaters and splitters 1.17, tap 0.13, two leaf levels 0.54), and routing added 0.33 to
+       0.47 ns, so a clean route alone cannot meet 3.3 ns, and delay cells in steps of 0.5 ns cannot balance to
+       0.6 ns.
+     - Each domain's path is budgeted stage by stage from measured ss delays. The trees are built by the flow's
+       own hook down to every register and both clock pins of every store, with leaves of at most 0.09 pF and
+       levels of inverters, and balanced with delay cells of 0.15 to 0.5 ns. Insertion and skew at ss after the
+       tree gate detailed routing. Open: skew now meets 0.6 ns in every domain, but after the tree of form B the
+       core domain takes 4.19 ns and the fab domain 3.76 ns in func, because the distribution still has about
+       twice the budgeted stages.
+     - runs/clock_budget.rst, form_a_1 and form_b_1 (record floorplan_revision), ``make check-insertion`` on the
+       tree database
+   * - Form B puts the fab domain behind the east column.
+     - high
+     - fab_clk enters on the east edge. In form B the 3,538 fab sinks lie in the band, about 0.7 mm of trunk behind
+       the east column, where form A has them beside the pin. At about 0.6 ns per mm this adds about 0.6 ns to a
+       domain that measured 3.30 ns against 3.0, and neither overflow nor placed timing with ideal clocks shows it.
+     - Insertion at ss in every domain and mode after the tree is a criterion for the choice of form, beside
+       overflow and placed timing. Both forms were carried through the tree. Form B's fab domain is 0.52 ns later
+       in func than form A's (3.76 against 3.24 ns), and earlier in shift. Form B was kept for its 38% lower
+       overflow, its placed slack and its other domains, and the fab insertion stays open.
+     - form_a_1 and form_b_1 (record floorplan_revision)
+   * - With only pin registers in the gaps the logic region is too dense.
+     - high
+     - The core outside the stores is 1,014,571 um2, 27% of it gaps and margins. Gaps holding only about 35,000 um2
+       of pin-bound registers leave the logic region at about 57% at the start of placement and about 64% after
+       the repair that the tree adds, against a placement density of 0.60.
+     - A gap segment also holds the cells whose nets end only in that segment, and the cut table gives each
+       logic region's density at the start and after repair. Where no width fits, the demand is cut in the RTL
+       under the freeze rule. Open: form B's band is at 0.562 at the start and 0.628 after the estimated repair,
+       and four channel cuts are over their tracks. No RTL cut has been made yet.
+     - ``make check-cuts`` (the cut table), form_b_1 (record floorplan_revision)
+   * - Form B's east pins do not fit the gap mouths at the present pitch.
+     - low
+     - The east mouths of four gaps and two margins total 204.8 um. At 2.72 um they take about 73 of the 150 east
+       pins.
+     - The east pins of form B stand on met3 tracks at least 0.68 um apart, spread over the east mouths of the
+       six channels.
+     - the floorplan check in CI (pin sides, and east pins in the mouths for form B)
+   * - Sign-off holds the stores' address and mask inputs to 1.5 ns.
+     - low
+     - The store's view gives its other inputs 0.5 ns, and its delay tables end at 0.04 ns, but the address and
+       mask pins were listed as pins that no cell can meet and held to the design's 1.5 ns, while the flow
+       repaired them to 0.5 ns. The margin between the two was given away on an extrapolated view.
+     - The run-time copy of the store's view that the flow and the sign-off command read gives these pins
+       0.5 ns in place of 0.04 ns, and the listing is removed.
+     - electrical check of the next full sign-off run
+   * - Mutant 23 of the sign-off command survives.
+     - medium
+     - The mutant keeps the sample store's release flag from clearing. When a release was decided in the cycle
+       before the core domain enters reset, all ten stores read port 1 at tone 0 at the first edge inside the
+       reset. Every reader is held in the same reset, so no output changes and no bench that watches the ports
+       can see it, and the sign-off command refuses a bench that reaches inside the design.
+     - The store-read simulation binds a monitor into every store and holds port 1 to the release rule of the
+       specification: all ten stores read together at one address, at least three edges apart, each tone after
+       the last or tone 0 after a reset, and never at an edge inside the core reset. It fails on the mutant's
+       RTL (tone 0 read inside the core reset at core edge 69,318 of reset_core). The design is unchanged, and
+       the sign-off command still counts the mutant as a survivor (29 of 30, against a bar of 26).
+     - ``make check-store-reads``, part of ``make checks`` in CI
+   * - The leaf nets of the clock trees are overloaded.
+     - medium
+     - In route_2, 2,559 of 8,149 clock pins see up to 389 ps of slew at tt against 150 ps.
+     - The tree budget sets leaves of at most 0.09 pF behind a ``clkbuf_16``. After the tree of form A's
+       placement, the worst clock slew at tt is 131 ps, and no pin of 8,189 is over 150 ps. The figure on an
+       extracted layout is not yet known.
+     - runs/clock_budget.rst, the clocks check of the next full sign-off run
+   * - The build stamps hash the input paths as well as their content.
+     - low
+     - A build folder used from a checkout at another path runs every stage again, and a later session gets the
+       folder back only under a new checkout.
+     - Stamps name each input relative to the build folder or the checkout, and the flow's copies of the
+       constraints source the file of the checkout that runs the stage.
+     - one build folder used from two checkout paths, in which the second reported synthesis up to date and a
+       changed constraint file ran it again

@@ -30,6 +30,8 @@ the record says otherwise. Area is standard-cell area without well taps.
    routability_7     global route         -2.837    not read  -0.051    9,996      not run not read    routability_7
    eco_1             ECO on route_2       -4.425    -206      +0.038    not read   not run not read    eco_1
    route_3           detailed route       -2.916    not read  -0.046    9,954      not run not read    routability_7
+   form_a_1          global route         -2.470    not read  -1.019    21,088     not run not read    floorplan_revision
+   form_b_1          global route         -1.375    not read  -0.106    13,031     not run not read    floorplan_revision
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -41,7 +43,9 @@ routability_5 gives its lowest trial, 29, which was not adopted, and routability
 placement of commit f8dbf48. routability_7 gives its trial 41 carried through the tree: its slack, hold and
 overflow are those of the flow's global route after the tree, with its parasitics. eco_1 gives the sign-off
 command's slack on the repaired layout, with setup TNS at ss in func mode. route_3 is the build of commit f6776ad
-through its detailed route, with the slack and hold of its global route, read like routability_7. cts_3 ran
+through its detailed route, with the slack and hold of its global route, read like routability_7. form_a_1 and
+form_b_1 are the two forms of the floorplan revision, built from commit 3e63491 to the global route after the
+tree and read the same way. cts_3 ran
 on routability_3's trial 3, the placement of commit 6bf005d. cts_2's figures are those of its second pass, whose
 worst setup path is a clock-gating check in the fab domain. Its global route in the flow was stopped after two
 rounds of 30 extra iterations that did not converge, in which the router began to drop the clock nets' double-width

@@ -1,0 +1,117 @@
+===================
+Floorplan revision
+===================
+
+The floorplan of the first full pass (form A: west store column, spine, east store column mirrored, fabric column)
+overflowed by about 10,000 GCells after the tree (runs route_2, route_3, routability_7). The revision gives every
+unit a region, plans the channels with a cut table, and compares form A with form B, which has one logic band
+between the two store columns and the east column at the east edge in R0 and MX with port 0 toward the band.
+Both forms were built from commit 3e63491 in build folders of their own with ``make grt`` (form A at
+NUM_CORES=6, form B at NUM_CORES=8, FLOORPLAN_FORM on make's command line), through placement, scan stitching,
+the clock trees of runs/clock_budget.rst and the flow's own global route after the tree. Neither form passes the
+gate for detailed routing, so no detailed route was run.
+
+Regions
+=======
+
+The floorplan script writes a region for every unit. A gap segment holds the registers bound to the store pins
+and block pins that face it and the cells whose nets end only in that segment, and every other cell lies in a
+logic region (the band, or the spine and the fabric column). The gap ends beside the logic and beside the fabric
+pins are closed to cells. After detailed placement no signal net has cells in two gaps of one store column in
+either form, which the floorplan check holds. OpenROAD 26Q2 keeps group members inside their region in global
+placement, but it does not keep other cells out of a region without a group, so channel cells are held at
+computed spots during global placement and join their groups afterwards, and the cells that the tree, scan
+stitching and repair add are put into the region of the net they serve before each legalization.
+
+Cut table
+=========
+
+The cut table counts the nets that must cross each gap at its mouths and middle, each outer margin and the logic
+region at the midline of every store row, against the tracks there after the grid, pin access and a 20% reserve,
+and each logic region's density at the start of placement and after the repair that the tree adds (52,600 um2 in
+route_2). ``make check-cuts`` judges it. It fails in both forms:
+
+.. code-block:: text
+
+   form B                                          form A
+   east_2 inner mouth: 116 nets over 112 tracks    east_2 inner mouth, middle, outer mouth: 202, 197, 128 over 112
+   west_2 inner mouth: 119 nets over 94 tracks     east_3 inner mouth, middle, outer mouth: 207, 172, 141 over 107
+   west_2 middle: 159 nets over 94 tracks          west_2 inner mouth, middle: 119, 158 over 94
+   west_3 inner mouth: 112 nets over 104 tracks    west_3 inner mouth: 112 over 104
+   band: density 0.628 after repair over 0.6       spine 0.640, fabric column 0.621 after repair over 0.6
+
+The logic regions' midlines fit with room in both forms (the band carries at most 219 nets against 698 tracks).
+The table said that form B's east read gaps fit (99 of 108 and 101 of 105 at their inner mouths), while the
+global route overflows over the stores beside them, so its supply model is optimistic and is being calibrated
+against the router's capacity.
+
+Comparison
+==========
+
+.. table:: Both forms from commit 3e63491
+
+   ===================================== =========================== ===========================
+   figure                                form A                      form B
+   ===================================== =========================== ===========================
+   die (um), area                        1,712.58 x 2,287.52,        1,731.66 x 2,287.52,
+                                         3.918 mm2                   3.961 mm2
+   aspect                                1.34                        1.32
+   placed worst slack, TNS (ns)          -1.53, -8.93                -0.18, -0.93
+   setup, hold after the tree (ns)       -0.611, +0.026              -0.151, +0.012
+   global route after the tree           21,088 GCells               13,031 GCells
+   by layer, met1 / met2 / met3 / met4   9,336 / 8,320 / 1,510 /     6,661 / 3,633 / 2,316 /
+                                         1,922                       421
+   over the east column, west column     12,038, 3,921               7,357, 3,423
+   in logic regions, in channels         2,913, 1,755                207, 1,857
+   setup, hold at global route (ns)      -2.470, -1.019              -1.375, -0.106
+   ===================================== =========================== ===========================
+
+.. table:: Insertion and skew at ss after the tree, estimated wires (``make check-insertion`` on the tree
+   database), ns
+
+   ========================== =============== =============== ===========
+   mode, clock, domain        form A          form B          limit
+   ========================== =============== =============== ===========
+   func, core_clk, core       4.438 / 0.574   4.193 / 0.502   3.3 / 0.6
+   func, axi_clk, axi         3.137 / 0.276   3.138 / 0.205   3.3 / 0.6
+   func, fab_clk, fab         3.238 / 0.345   3.759 / 0.341   3.0 / 0.6
+   shift, scan_clk, core      4.373 / 0.574   3.829 / 0.502   3.3 / 0.6
+   shift, scan_clk, axi       3.402 / 0.276   3.087 / 0.206   3.3 / 0.6
+   shift, scan_clk, fab       3.663 / 0.345   3.124 / 0.341   3.0 / 0.6
+   capture, scan_clk, axi     3.402 / 0.276   3.087 / 0.206   3.3 / 0.6
+   ========================== =============== =============== ===========
+
+Capture mode clocks the core and fab domains from core_clk and fab_clk, with the figures of func. Form B has 38%
+less overflow after the tree, better placed timing (-0.18 against -1.53 ns) and less insertion in every domain
+and mode except two. The axi domain in func is equal within 1 ps, and the fab domain in func is 0.52 ns later
+than in form A, since fab_clk enters on the east edge and reaches the band over the east column (0.96 ns to the
+fab controller, against 0.36 in form A), as the design review's finding on form B predicted. Form B is kept, and
+it is the default of the floorplan script.
+
+Where form B overflows
+======================
+
+Of form B's overflow, 7,357 GCells lie over the east column, mostly rows 3 to 5 near the band, 3,423 over the
+west column near the gaps on both sides of sample store 0, 1,857 in the channels and 207 in the band. Shared out
+by the nets of each overflowed GCell, the largest groups are the buffered nets into the sample stores' port 0
+(2,292), the sample read data from the capture registers to the lanes (1,738), the fabric egress and its output
+ports (1,571 and 1,033), and the coefficient read data (1,463). In form A the lanes' own nets (2,726) and the
+lane results to the egress (1,205) cross the east column as well.
+
+.. image:: floorplan_revision/form_b_global_route.png
+
+Form B after the global route: the band holds the lanes (orange, pink, purple), the fabric ingress (blue) and
+egress (teal); the read capture registers (yellow) and the stores' write registers (red, green) sit in the gaps.
+
+.. image:: floorplan_revision/form_b_congestion.png
+
+Form B's overflowed GCells after the tree (yellow to red). form_a_congestion.png and form_a_global_route.png
+beside it show form A.
+
+Gate
+====
+
+Detailed routing starts only from a global route after the tree with zero overflow, and with insertion and skew
+at ss within the limits. Neither holds for either form, so the next work is the channels of form B (the cut
+table's calibration, the over-cuts by net class, the gap widths, and the RTL demand cuts where no width fits) and
+the clock paths (the core domain at 4.19 ns and the fab domain at 3.76 ns in func).

@@ -15,7 +15,15 @@ column and cross the east column.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (record rtl_freeze in runs/). It is synthesized at full size,
+The design is not signed off. The RTL is frozen (record rtl_freeze in runs/). The layout of record is still
+route_2, built on the first floorplan (form A) at commit 6b63194. The floorplan has since been revised (record
+floorplan_revision): the flow now builds form B by default, with one logic band between the two store columns,
+regions for every unit, a cut table of the channels, clock trees built from a stage budget and a grid set by
+its drop. Form B's global route after the tree overflows by 13,031 GCells (run form_b_1, commit 3e63491), and
+its insertion at ss misses in the core and fab domains, so it has not been routed in detail. The figures below
+are route_2's unless a row says otherwise.
+
+The design of route_2 is synthesized at full size,
 placed on its derived floorplan, scan-stitched into eight chains, given designed clock trunks and trees, routed and written to
 GDS with fill, and the full sign-off run has been made on that layout in every mode and corner (run route_2). The
 global route overflows where wires cross the macro columns, so the layout holds 53,906 router violations, most of
@@ -38,9 +46,11 @@ Each miss stands in signoff/pending with its figure.
 | coverage, lines and branches | 90% | 98.7%, 98.5% | signoff coverage |
 | setup, every mode and corner | 0 ns | -2.953 ns at ss in func and capture (340 endpoints, worst from lane 3 to the fabric egress), -0.834 ns at ss in shift | route_2 |
 | hold, every mode and corner | 0 ns | -0.298 ns at ss in shift, -0.058 ns at ff in func | route_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met) | route_2 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met) | route_2 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met) | route_2 |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 4.19 / 3.14 / 3.76 ns | route_2; form_b_1 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 3.83 / 3.09 / 3.12 ns | route_2; form_b_1 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.50 / 0.21 / 0.34 ns | route_2; form_b_1 |
+| global route after the tree, form B | 0 | 13,031 GCells (form A with regions: 21,088) | form_b_1 (form_a_1) |
+| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.961 mm2) | route_2 (form_b_1) |
 | power at tt over the workload | no limit (the grid is sized for 75 mW) | 134.7 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | route_2 |
 | static IR drop per rail | 3% | 0.46% (VDD), 0.44% (VSS) | route_2 |
 
@@ -48,7 +58,9 @@ The layout figures come from run route_2, built with `make signoff NUM_CORES=8 S
 6b63194 from an empty build folder, from the frozen RTL of commit 19d40db, and judged by the sign-off command on
 the extracted layout. The insertion figures are from `make check-insertion` with the parasitics that the sign-off
 run extracted. The bench, mutant and coverage figures are the sign-off command's on the RTL and testbench of
-commit 6b63194, which the later commits leave unchanged.
+commit 6b63194, which the later commits leave unchanged. The form_a_1 and form_b_1 figures come from builds of
+commit 3e63491 to the global route after the tree (record floorplan_revision), with insertion from
+`make check-insertion` on the tree database and estimated wires.
 
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
 Murphi models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over
@@ -60,19 +72,18 @@ clock trunks and trees; the insertion-delay and skew report for every domain, mo
 (`make check-insertion`); the four-state reset and clock-controller netlist simulations; the flow through global
 and detailed route, fill on the kit's fill layers and GDS; the supply grid, power and static IR drop on the
 layout; the hand-off views (`make handoff`); `make signoff`, which builds to the GDS and runs the command and
-every own check.
+every own check; form B of the revised floorplan with regions and a cut table (`make check-cuts`); clock trees
+with leaves sized for the clock slew limit; the store-read simulation (`make check-store-reads`), which holds
+port 1 of the stores to the release rule; hand-off views with the port registers' clock insertion in the timing
+models, one constraint file per mode, the insertion report and the controllers' check on the layout netlist.
 
 Open:
-- Routability, the design review's finding on the channels' tracks. Soft blockages over the gap ends and gaps of
-  38.86 um brought the trial route of the placed design to 5,585 GCells (run routability_6), but the flow's route
-  after the tree overflows by 11,983, most of it vertical on met2 in the spine and the fabric column (run
-  route_2). Three quarters of the overflow over the macros lies on nets whose cells global placement split
-  between two gaps across a macro. Moving the small split groups to the gap of their connections after global
-  placement brought the flow's route after the tree to 9,996 GCells, at 0.21 ns more setup loss on its parasitics
-  (run routability_7, commit 7d0f9b7), and the build of commit f6776ad to 9,954 (run route_3). Its detailed
-  route still left 54,357 violations after two passes, against 53,906 in route_2, so the lower overflow did not
-  lower the router's violations, and that build has not been judged by sign-off. The largest item left is the
-  writer of sample store 1, whose write wires cross east row 2. A change to the wiring between the columns goes through the design review.
+- Routability. Form B's global route after the tree overflows by 13,031 GCells, 7,357 of them over the east
+  column near the band and 3,423 over the west column beside sample store 0 (run form_b_1). Its cut table has
+  four channel cuts over their tracks and the band at density 0.628 after the estimated repair, against 0.60
+  (`make check-cuts` fails). The cut table's supply is optimistic where the router overflows, the gap widths
+  are not yet set from it, and no RTL demand cut has been made. The first floorplan overflowed by 9,954 to
+  11,983 GCells (runs route_2, route_3), and with regions by 21,088 (run form_a_1).
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
@@ -83,38 +94,40 @@ Open:
   capacitance misses, but the nets that it routed again detoured in the overflowed layout and setup at ss fell
   to -4.425 ns (run eco_1). It is therefore not part of `make signoff`, and it has no sign-off configuration of
   its own yet.
-- Clock trees miss insertion at ss in every domain and skew in the core and fab domains, after three designed
-  attempts (runs cts_2 to cts_4, route_1, route_2). At ss the latest core pin is clocked 4.71 ns after core_clk.
-  2,559 clock pins exceed the 150 ps clock slew at tt, and four fab port registers stand up to 0.606 ns from the
-  mean arrival against 0.5.
+- Clock trees miss insertion at ss in every domain and skew in the core and fab domains on the layout of
+  record (route_2: core 4.71 ns at ss, 2,559 clock pins over 150 ps at tt, four fab port registers up to
+  0.606 ns from the mean against 0.5). The trees built from the stage budget meet skew after the tree in both
+  forms, and the clock slew at tt on form A's placement (131 ps at worst, runs/clock_budget.rst), but on form B the core domain takes 4.19 ns and the fab domain 3.76 ns in func (run
+  form_b_1), since the distribution still has about twice the budgeted stages and fab_clk reaches the band over
+  the east column.
 - The power of 134.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop
-  stays at 0.46%, well inside the 3% limit.
-- Mutant 23 survives. It removes the reset of the sample store's release_valid. A core reset that takes effect
-  in the cycle after a release then leaves it high for one more cycle, but every unit that reads it is held in
-  the same reset, so its only effect is a port-1 read of address 0 in the ten stores, whose data no output uses.
-  With the mutation applied by hand and two core resets placed there, every m_line and m_fab beat was unchanged,
-  so no check at the ports can catch it.
-- The frozen outline stands in the specification, but the sign-off limits have no entry for it, and the floorplan
-  check in CI holds the placed design to the outline that the floorplan script derives, not to fixed figures.
+  stays at 0.46%, well inside the 3% limit. The revised grid, with one met4 pair per logic column and one
+  in each store column, drops an estimated 1.30% (VDD) and 1.12% (VSS) in OpenROAD's own analysis of a placed
+  form A database at 165 mW; the sign-off command's IR check runs only on a routed layout.
+- Mutant 23 of the sign-off command survives (29 of 30 caught, against a bar of 26). It keeps the sample
+  store's release flag from clearing, so the stores read port 1 at tone 0 at the first edge inside a core
+  reset, which no output shows. The store-read simulation catches it, but the sign-off command refuses a bench
+  that reaches inside the design, so its count is unchanged.
 
 The design has one level, so flat timing across a hierarchy does not apply. The routing margins of a
 routability trial were withdrawn because they kept 45% over the core but not over the die (run routability_2).
-The build stamps hash the thread count and the input paths as well as the inputs' content, so a build folder
-used with another NUM_CORES or from another checkout path runs every stage again.
+The build stamps hash the thread count and the inputs' content, with inputs named relative to the checkout or
+the build folder, so a build folder serves a checkout at another path but not another NUM_CORES.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, `signoff` on lock, design, bench, mutants and coverage, the flow through placement with its checks, and `signoff --early` on the placed design |
-| `make place` | synthesis, floorplan, power grid, global and detailed placement in build/vpe |
+| `make place` | synthesis, floorplan, power grid, global and detailed placement in build/vpe; FLOORPLAN_FORM=A builds the first floorplan's form in place of form B |
 | `make place-report`, `make place-congestion` | timing and area by unit, the layout picture, a trial global route |
-| `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist |
+| `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist, and the store-read simulation (`make check-store-reads`) on the RTL |
+| `make check-cuts` | the cut table of the floorplan: nets across each channel against its tracks, and the logic regions' density |
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
 | `make grt`, `make route`, `make final` | global route (kept with its overflow), detailed route (two passes), fill and GDS |
 | `make eco` | post-route repair of slew, capacitance, hold and setup on the routed layout with the sign-off run's parasitics, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
-| `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, and the SDC of each mode |
+| `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, one SDC per mode, the insertion report and the controllers' check on the layout netlist; `make handoff-copy` copies the LEF and Liberty to handoff/ |
 | `make signoff` | every stage to the GDS, the `signoff` command in every mode and corner, then the project's own checks on the same layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-scan-shift`, `make check-insertion`, `make check-floorplan` | scan shift simulation through every chain, insertion delay and skew per domain, mode and corner, floorplan and utilization; the first two read build/vpe/final.odb unless SCAN_SHIFT_ODB or INSERTION_ODB names another |
 | `make model` | the Murphi models (outside CI) |
