@@ -70,8 +70,9 @@ wiring.
 
 The timing models are extracted with the functional mode's constraints, propagated clocks and the corner's
 parasitics. They hold setup and hold checks from each input to its clock, clock-to-output arcs for each output,
-and the minimum and maximum clock tree path of ``core_clk``, ``axi_clk`` and ``fab_clk``, which give the insertion
-delay at that corner. They carry no port delay, load or derate, and no driving cell is applied at the inputs, so
+and the minimum and maximum clock tree path of ``core_clk``, ``axi_clk`` and ``fab_clk``. These are the earliest
+and latest arrival of the clock at its port registers at that corner, without derates, so that the chip's tree
+and its port timing see the insertion that the neighbours are balanced to. They carry no port delay, load or derate, and no driving cell is applied at the inputs, so
 the chip's own drivers, loads and derates apply. ``test_mode`` and ``scan_en`` are held low, so the models have no
 test timing. The shift and capture modes are timed flat, with the netlist, the SPEF and their SDC files. The
 models list ``VDD`` and ``VSS`` as inputs without arcs, and the abstract marks them as supplies.
@@ -81,9 +82,12 @@ Outline and pins
 ================
 
 The block is a rectangle of 1,712.58 x 2,287.52 um with its origin at the lower left corner, and it is placed in R0
-so that its pin groups face their neighbours. The abstract blocks every layer from li1 to met5 from the south edge
-to within 1.5 um of the north edge, as far as the block's shapes reach, so no chip wire crosses the block. The
-standard-cell rows end two sites short of the east edge, so every layer of the block lies inside the outline.
+so that its pin groups face their neighbours. The abstract blocks li1 to met4 over the whole outline, and met5
+everywhere except the supply pins at the strap ends, so no chip wire crosses the block. The outline and the pin
+positions below are those of the layout of record, run route_2, on the first floorplan. The revised floorplan
+(form B) is 1,731.66 x 2,287.52 um, with a routing margin of 20 um at the east edge and the east pins spread over
+the east ends of the channels between the store rows, and this section is renewed with its first layout of
+record.
 
 Signal pins are 0.3 um wide and 1 um deep, on met3 at the west and east edges and on met2 at the south edge. The
 positions below are the pin centres of the layout of run route_2. The abstract is the reference.
@@ -186,10 +190,9 @@ Modes
                              domain
    ======= ========= ======= ========================================================= ===============
 
-The mode files read vpe_common.sdc and vpe_crossings.sdc by paths relative to the working directory, so they
-are read with build/vpe/handoff as the working directory. They also source the port-budget procedures of the
-sign-off command (/opt/signoff/sdc.tcl), whose reference pins are register clock pins inside the block. They
-therefore apply to the block's netlist, in block or flat timing, and not to the timing model.
+Each mode's constraint file is self-contained, with the common constraints and the crossings copied in and the
+port budgets written as delays against the clock pin of a register inside the block. The files therefore apply
+to the block's netlist, in block or flat timing, and not to the timing model.
 
 ``test_mode`` is static. The functional clocks must run throughout test mode, because the clock controllers count
 on them, and every domain is reset after test mode before functional use. The order of ``scan_en``, ``scan_clk``
