@@ -11,10 +11,16 @@ FLOW_DIR = Path(__file__).resolve().parent
 PITCH = {"met1": 0.34, "met2": 0.46, "met3": 0.68, "met4": 0.92}
 HORIZONTAL = ("met1", "met3")
 VERTICAL = ("met2", "met4")
-# Share of each layer's tracks left for through wires over rows of cells: what
-# the rails leave, less the cells' pin access, which grows with the density of
-# cells in the region. Margins without rows keep every track.
-RAIL_SHARE = {"met1": 0.75, "met2": 1.0, "met3": 1.0, "met4": 1.0}
+# Share of each layer's tracks that the global router offers: 80% after its
+# layer adjustment, and on met1 over rows of cells also less the rails. The
+# cells' pin access takes a further share that grows with the density of cells
+# in the region. Margins without rows keep the router's 80% of every layer.
+# The shares are those of the trial route's GCell capacities in a 38.86 um gap
+# (met1 69 to 75 and met3 44 to 45 tracks free at the mouths, where the earlier
+# full-track model offered 78 and 57, so a cut that the router overflowed
+# fitted in the table).
+ROUTER_SHARE = 0.8
+RAIL_SHARE = {"met1": 0.64, "met2": ROUTER_SHARE, "met3": ROUTER_SHARE, "met4": ROUTER_SHARE}
 PIN_ACCESS = {"met1": 0.5, "met2": 0.4, "met3": 0.0, "met4": 0.0}
 RESERVE = 0.20
 # Each met4 strap with its via stacks blocks the met4 tracks under it and one
@@ -393,7 +399,52 @@ def crossing_at(y_cut, logic, nets, region, fixed, position, pin_xy, floorplan):
     return forced + global_nets + max_flow(len(heads), heads, targets, capacity, 0, 1)
 
 
-def run(plan, cells, nets, region, anchors, pin_xy, pin_places, out, estimate=None):
+# what a net carries, for the listing of a cut over its supply
+def net_kinds(nets, cells, macros):
+    read_pins = {}
+    for name, net in nets.items():
+        for inst, pin in net["pins"]:
+            if inst in macros and pin.startswith("dout1"):
+                read_pins[name] = inst
+    captured = {}
+    for name, store in read_pins.items():
+        for inst, pin in nets[name]["pins"]:
+            if inst in cells and cells[inst]["flop"]:
+                captured[inst] = store
+    store_name = re.compile(r"u_(sample|coefficient)_store/g_(?:line|store)\\?\[(\d+)")
+
+    def short(inst):
+        match = store_name.search(inst)
+        return f"{match.group(1)} store {match.group(2)}"
+
+    kinds = {}
+    for name, net in nets.items():
+        if len(net["pins"]) + len(net["ports"]) > GLOBAL_FANOUT:
+            kinds[name] = "clock, reset, scan or enable"
+            continue
+        found = set()
+        for inst, pin in net["pins"]:
+            if inst in macros:
+                if pin.startswith("dout1"):
+                    found.add(f"read data, {short(inst)}")
+                elif pin.startswith(("addr1", "csb1", "clk1")):
+                    found.add("read control")
+                else:
+                    found.add(f"port 0, {short(inst)}")
+            elif inst in captured and pin in ("Q", "Q_N"):
+                found.add(f"read data, {short(captured[inst])}")
+        if not found and net["ports"]:
+            port = net["ports"][0]
+            group = re.match(r"(s_line_|m_line_|s_fab_|m_fab_|s_axil_|scan_)?", port).group(1)
+            found.add(f"ports {group}*" if group else f"port {port}")
+        if not found:
+            units = sorted({cells[inst]["unit"] for inst, _ in net["pins"] if inst in cells})
+            found.add("logic, " + " and ".join(units))
+        kinds[name] = " + ".join(sorted(found))
+    return kinds
+
+
+def evaluate(plan, cells, nets, region, anchors, pin_xy, pin_places, estimate=None):
     floorplan = Floorplan(plan)
     density_limit = config_value("PLACE_DENSITY")
     grid = grid_straps()
@@ -446,7 +497,9 @@ def run(plan, cells, nets, region, anchors, pin_xy, pin_places, out, estimate=No
         if cut["kind"] == "logic":
             demand[index] = crossing_at(cut["position"], cut["region"], nets, region, fixed, position,
                                         pin_xy, floorplan)
-    for net in nets.values():
+    kinds = net_kinds(nets, cells, macros)
+    carried = defaultdict(lambda: defaultdict(int))
+    for net_name, net in nets.items():
         channel_x, logic_y, outer_y = net_points(net, floorplan, region, anchors, position, fixed,
                                                  pin_xy, pin_channels, macros)
         spans = route_net(floorplan, channel_x, logic_y, outer_y)
@@ -456,6 +509,7 @@ def run(plan, cells, nets, region, anchors, pin_xy, pin_places, out, estimate=No
             for a, b in spans.get(cut["key"], []):
                 if a < cut["position"] < b:
                     demand[index] += 1
+                    carried[index][kinds[net_name]] += 1
                     break
 
     failures = []
@@ -494,6 +548,8 @@ def run(plan, cells, nets, region, anchors, pin_xy, pin_places, out, estimate=No
             count = cut["span"] / PITCH[layer]
             if cut["rows"]:
                 count *= RAIL_SHARE[layer] - PIN_ACCESS[layer] * density_of[cut["region"]]
+            else:
+                count *= ROUTER_SHARE
             if cut["direction"] == "vertical" and cut["rows"]:
                 if grid["pitch"]:
                     straps = 2 * cut["span"] / grid["pitch"]
@@ -504,17 +560,23 @@ def run(plan, cells, nets, region, anchors, pin_xy, pin_places, out, estimate=No
         supply = int(sum(tracks.values()) * (1 - RESERVE))
         need = demand[index]
         row = {k: v for k, v in cut.items() if k not in ("key", "position")}
-        row.update({"tracks": tracks, "supply": supply, "demand": need, "fits": need <= supply})
+        row.update({"tracks": tracks, "supply": supply, "demand": need, "fits": need <= supply,
+                    "carries": dict(sorted(carried[index].items(), key=lambda item: -item[1]))})
         rows.append(row)
         if need > supply:
             failures.append(f"{cut['region']} {cut['cut']}: {need} nets over {supply} tracks")
 
-    table = {"form": floorplan.form, "reserve": RESERVE, "rail_share": RAIL_SHARE, "pin_access": PIN_ACCESS,
-             "grid": grid,
-             "repair_area_um2": REPAIR_AREA, "cuts": rows, "densities": densities, "failures": failures}
+    return {"form": floorplan.form, "reserve": RESERVE, "rail_share": RAIL_SHARE, "pin_access": PIN_ACCESS,
+            "grid": grid,
+            "repair_area_um2": REPAIR_AREA, "cuts": rows, "densities": densities, "failures": failures}
+
+
+def write(table, out):
+    rows, densities, failures = table["cuts"], table["densities"], table["failures"]
+    grid = table["grid"]
     (Path(out) / "cut_table.json").write_text(json.dumps(table, indent=1) + "\n")
 
-    lines = [f"form {floorplan.form}: nets that cross each cut against the tracks there "
+    lines = [f"form {table['form']}: nets that cross each cut against the tracks there "
              f"(reserve {RESERVE:.0%}, {grid['model']})", "",
              f"{'region':14s} {'cut':16s} {'at um':>9s} {'dir':>4s} {'span':>7s} "
              f"{'tracks':>22s} {'supply':>7s} {'demand':>7s}"]
@@ -531,6 +593,12 @@ def run(plan, cells, nets, region, anchors, pin_xy, pin_places, out, estimate=No
                      f"{entry['limit']:6.2f}" + ("" if entry["fits"] else "  OVER"))
     lines.append("")
     lines += [f"over: {f}" for f in failures] or ["every cut and region fits"]
+    over = [row for row in rows if not row["fits"] and row["carries"]]
+    if over:
+        lines += ["", "nets across the cuts over their supply, by what they carry"]
+    for row in over:
+        lines.append(f"{row['region']} {row['cut']}: "
+                     + ", ".join(f"{kind} {count}" for kind, count in row["carries"].items()))
     (Path(out) / "cut_table.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(f"cut_table: {line}" for line in lines))
     if failures:

@@ -4,8 +4,10 @@ import math
 import os
 import re
 import sys
+import tomllib
 from collections import defaultdict
 from pathlib import Path
+from types import SimpleNamespace
 
 import odb
 
@@ -20,6 +22,9 @@ DBU = 1000
 
 # outline targets
 TARGET_UTILIZATION = 0.45
+# the region map and cut table are made this many times at most while channels are sized
+SIZING_PASSES = 3
+ROWS_PER_PASS = 2
 # one row between core and die at the south and north, so the outer rails stay inside the die
 DIE_MARGIN_Y = ROW_HEIGHT
 # The margins are held to what their horizontal wiring needs. Each gap carries
@@ -92,9 +97,11 @@ STORE_PATH = re.compile(
 
 # pin groups by edge, in order along the edge
 WEST_PINS = ["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n", "m_line_"]
-# The gap south of sample store 0 also holds the write registers of that store
-# and of coefficient store 1, so the line output takes the gap north of it.
-WEST_PIN_BLOCKS = [(["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n"], 2), (["m_line_"], 3)]
+# The line input enters at the gap south of sample store 0, beside the store's
+# write port. The gap north of it carries the read buses of that store and of
+# coefficient store 3, so the line output takes the gap between rows 4 and 5,
+# which carries only the write ports of coefficient stores 3 and 4.
+WEST_PIN_BLOCKS = [(["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n"], 2), (["m_line_"], 4)]
 EAST_PINS = ["s_fab_", "fab_clk", "fab_rst_n", "m_fab_"]
 # Form A: the fabric input pins face the peer stores' middle row, where the
 # three ingress FIFOs sit beside their stores' port 0. The output pins face
@@ -104,7 +111,8 @@ EAST_PIN_BLOCKS = [(["s_fab_", "fab_clk", "fab_rst_n"], 3), (["m_fab_"], 5)]
 # Form B: the fabric pins enter at the east mouths of the east column's gaps
 # and margins, and their wires run along those channels to the band. Inputs
 # take the south half and outputs the north half, with the clock and reset
-# between them in the middle gap.
+# between them. Each channel takes pins in proportion to the tracks that its
+# band-side mouth has left after its store buses (cut table).
 EAST_CHANNELS_B = [0, 1, 2, 3, 4, 5]
 SOUTH_PINS = ["scan_clk", "test_mode", "scan_en", "scan_in", "scan_out", "s_axil_"]
 
@@ -207,7 +215,7 @@ def read_netlist(path):
     return areas, cells, nets, flops, scan_extra, macros, ports, size, pin_places
 
 
-def derive_outline(areas, macro_size, form, minimum_gap):
+def derive_outline(areas, macro_size, form, minimum_gap, added):
     width, height = macro_size
     total = sum(areas.values())
     fabric = sum(a for u, a in areas.items() if u in FABRIC_UNITS)
@@ -227,8 +235,13 @@ def derive_outline(areas, macro_size, form, minimum_gap):
     # least the minimum after the top edges are snapped.
     row_pitch = snap(height + gap, TOP_EDGE_PITCH, mode="up")
     gap = row_pitch - height
-    first_top = snap(DIE_MARGIN_Y + SOUTH_MARGIN + height, TOP_EDGE_PITCH, TOP_EDGE_OFFSET, mode="up")
-    core_height = first_top + 4 * row_pitch + NORTH_MARGIN - DIE_MARGIN_Y
+    # channels that the cut table finds short of tracks get whole GCell rows more
+    extra = [count * TOP_EDGE_PITCH for count in added]
+    tops = [snap(DIE_MARGIN_Y + SOUTH_MARGIN + extra[0] + height, TOP_EDGE_PITCH, TOP_EDGE_OFFSET, mode="up")]
+    for channel in range(1, 5):
+        tops.append(round(tops[-1] + row_pitch + extra[channel], 3))
+    north_margin = NORTH_MARGIN + extra[5]
+    core_height = tops[-1] + north_margin - DIE_MARGIN_Y
     core_height = snap(core_height, ROW_HEIGHT, mode="up")
 
     # The rest of the free area runs the full height in the logic columns.
@@ -261,14 +274,77 @@ def derive_outline(areas, macro_size, form, minimum_gap):
         "gap_cell_area_um2": round(gap_cells, 1),
         "free_area_target_um2": round(free_area, 1),
         "gap_um": round(gap, 2),
-        "row_pitch_um": row_pitch,
-        "first_top_um": first_top,
+        "gaps_um": [round(tops[row] - tops[row - 1] - height, 2) for row in range(1, 5)],
+        "south_margin_um": round(tops[0] - height - DIE_MARGIN_Y, 2),
+        "north_margin_um": round(DIE_MARGIN_Y + core_height - tops[-1], 2),
+        "channel_rows_added": list(added),
+        "row_tops_um": tops,
         "spine_um": spine_width,
         "fabric_um": fabric_width,
         "core_width_um": round(core_width, 3),
         "core_height_um": core_height,
         "notes": notes,
     }
+
+
+def die_box(outline, form):
+    core_x1 = snap(WEST_MARGIN, SITE_WIDTH, mode="up") + outline["core_width_um"]
+    return (0.0, 0.0, round(core_x1 + EAST_MARGIN[form], 3), round(outline["core_height_um"] + 2 * DIE_MARGIN_Y, 3))
+
+
+def die_area_goal():
+    limits = tomllib.loads((FLOW_DIR.parent / "signoff" / "vpe.limits.toml").read_text())
+    goal = next((item["max"] for item in limits.get("goal", []) if item.get("figure") == "die_area_um2"), None)
+    if goal is None:
+        sys.exit("floorplan: no die_area_um2 goal in signoff/vpe.limits.toml")
+    return goal
+
+
+# Each channel is widened by the GCell rows that its worst cut lacks, or
+# narrowed by the rows that it has to spare, at most two rows a pass, and in
+# form B the east pins are shared again by what each band-side mouth has left.
+# The outline is then derived again, so the band gives up the width that the
+# channels take. Rows are added only while the die stays within its area goal
+# and the band's starting density within the placement density.
+def channel_sizes(table, layout, added, areas, macro_size, form, minimum_gap, die_goal):
+    cuts = [row for row in table["cuts"] if row["kind"] == "channel"]
+    pins = [0] * 6
+    for port, key in layout.pin_channels.items():
+        if isinstance(key, tuple) and key[0] == "east":
+            pins[key[1]] += 1
+    weights = None
+    planned = pins
+    if form == "B":
+        inner = {int(row["region"].split("_")[1]): row for row in cuts
+                 if row["region"].startswith("east_") and row["cut"] == "inner mouth"}
+        spare = [inner[channel]["supply"] - inner[channel]["demand"] + pins[channel] for channel in range(6)]
+        weights = [max(value, 1) for value in spare]
+        planned = [sum(pins) * weight / sum(weights) for weight in weights]
+
+    short = [0] * 6
+    for row in cuts:
+        column, channel = row["region"].split("_")
+        channel = int(channel)
+        demand = row["demand"] + (planned[channel] - pins[channel] if column == "east" and form == "B" else 0)
+        per_row = row["supply"] / row["span"] * TOP_EDGE_PITCH
+        lack = demand - row["supply"]
+        short[channel] = max(short[channel], math.ceil(lack / per_row) if lack > 0 else -math.floor(-lack / per_row))
+    more = [max(0, count + min(ROWS_PER_PASS, max(-ROWS_PER_PASS, lack))) for count, lack in zip(added, short)]
+
+    # rows come off the channels that lack least until the die and the band are within their limits
+    logic = next(entry for entry in table["densities"] if entry["kind"] == "logic" and entry["region"] in
+                 ("band", "spine"))
+    while True:
+        outline = derive_outline(areas, macro_size, form, minimum_gap, more)
+        box = die_box(outline, form)
+        band_area = outline["spine_um"] * outline["core_height_um"]
+        start = (logic["cells_um2"] + TAP_SHARE * band_area) / band_area
+        if box[2] * box[3] <= die_goal and start <= logic["limit"] or not any(more[c] > added[c] for c in range(6)):
+            break
+        channel = min((c for c in range(6) if more[c] > added[c]), key=lambda c: short[c])
+        more[channel] -= 1
+        short[channel] -= 1
+    return more, weights
 
 
 def place_macros(outline, macro_size, core_x0):
@@ -279,8 +355,7 @@ def place_macros(outline, macro_size, core_x0):
     }
     rows = {}
     for row in range(1, 6):
-        top = outline["first_top_um"] + (row - 1) * outline["row_pitch_um"]
-        rows[row] = round(top - height, 3)
+        rows[row] = round(outline["row_tops_um"][row - 1] - height, 3)
     return column_x, rows
 
 
@@ -485,9 +560,13 @@ def region_map(form, cells, nets, macros, placements, pin_places, macro_size, pi
     bound = defaultdict(lambda: defaultdict(float))
     for inst, key in region.items():
         bound[module_of(inst)][key] += cells[inst]["area"]
+    # A store writer stays in the logic, because its paths from the line ingress
+    # run on to the release and the coefficient ports across the die. With the
+    # writer of sample store 0 in its gap, the worst placed path crossed the
+    # die twice and slack fell from -0.25 to -1.61 ns.
     for module, by_segment in sorted(bound.items(), key=lambda item: -max(item[1].values())):
         segment = max(by_segment, key=by_segment.get)
-        if module == "top" or by_segment[segment] < MODULE_SHARE * sum(by_segment.values()):
+        if module == "top" or "u_writer" in module or by_segment[segment] < MODULE_SHARE * sum(by_segment.values()):
             continue
         rest = [inst for inst in module_cells[module] if inst not in region]
         area = sum(cells[inst]["area"] for inst in rest)
@@ -541,31 +620,13 @@ def tcl_names(names):
     return "\n".join("  {" + name + "}" for name in sorted(names))
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("synth_odb")
-    parser.add_argument("out_dir")
-    parser.add_argument("--unit-area", action="append", default=[],
-                        help="UNIT=UM2, replaces a unit's synthesized area (what-if sizing)")
-    parser.add_argument("--cut-table-advisory", action="store_true",
-                        help="write the cut table but do not stop on a cut or region over its supply")
-    args = parser.parse_args()
-    form = configured_form()
-    minimum_gap = configured_gap()
-
-    areas, cells, nets, flops, scan_extra, macros, ports, macro_size, pin_places = read_netlist(args.synth_odb)
-    for item in args.unit_area:
-        unit, value = item.split("=")
-        areas[unit] = float(value)
-    if len(macros) != 10:
-        sys.exit(f"floorplan: expected 10 {SRAM_MASTER} instances, found {len(macros)}")
-
-    outline = derive_outline(areas, macro_size, form, minimum_gap)
+def lay_out(form, areas, netlist, minimum_gap, added, east_weights):
+    cells, nets, flops, scan_extra, macros, ports, macro_size, pin_places = netlist
+    outline = derive_outline(areas, macro_size, form, minimum_gap, added)
     core_x0 = snap(WEST_MARGIN, SITE_WIDTH, mode="up")
     core_y0 = DIE_MARGIN_Y
     core_x1 = round(core_x0 + outline["core_width_um"], 3)
-    die = (0.0, 0.0, round(core_x1 + EAST_MARGIN[form], 3),
-           round(outline["core_height_um"] + 2 * DIE_MARGIN_Y, 3))
+    die = die_box(outline, form)
     core = (core_x0, core_y0, core_x1, round(die[3] - DIE_MARGIN_Y, 3))
     column_x, row_y = place_macros(outline, macro_size, core_x0)
     width, height = macro_size
@@ -616,9 +677,12 @@ def main():
         capacity = sum(tracks for _, _, tracks in spans)
         if count > capacity:
             sys.exit(f"floorplan: {count} east pins, the east mouths hold {capacity} at one met3 track")
-        # pins shared among the channels in proportion to their tracks, evenly spaced in each
-        shares = [count * tracks // capacity for _, _, tracks in spans]
-        for index in sorted(range(len(spans)), key=lambda i: -spans[i][2])[:count - sum(shares)]:
+        # pins shared among the channels in proportion to their weights, evenly spaced in each
+        weights = east_weights or [tracks for _, _, tracks in spans]
+        shares = [min(tracks, int(count * weight / sum(weights))) for (_, _, tracks), weight in zip(spans, weights)]
+        while sum(shares) < count:
+            index = max((i for i in range(len(spans)) if shares[i] < spans[i][2]),
+                        key=lambda i: count * weights[i] / sum(weights) - shares[i])
             shares[index] += 1
         places = []
         for (first, last, tracks), share in zip(spans, shares):
@@ -718,15 +782,6 @@ def main():
     for name, box in logic_boxes.items():
         regions.append({"name": name, "kind": "logic", "box": row_box(box), "cells": len(members.get(name, []))})
 
-    out = Path(args.out_dir)
-    out.mkdir(parents=True, exist_ok=True)
-    (out / "floorplan.mk").write_text(
-        "# written by flow/floorplan.py\n"
-        f"export DIE_AREA = {die[0]} {die[1]} {die[2]} {die[3]}\n"
-        f"export CORE_AREA = {core[0]} {core[1]} {core[2]} {core[3]}\n")
-    (out / "floorplan.tcl").write_text("# written by flow/floorplan.py\n" + "\n".join(pin_script) + "\n")
-    (out / "macros.tcl").write_text("# written by flow/floorplan.py\n" + "\n".join(macro_lines) + "\n")
-
     top_level = next(iter(logic_boxes))
 
     summary = dict(outline)
@@ -753,6 +808,61 @@ def main():
         "regions": regions,
         "top_level_region": top_level,
     })
+    floorplan = cut_table.Floorplan(summary)
+    position, fixed = cut_table.estimate_positions(summary, floorplan, cells, nets, region, anchors, pin_xy,
+                                                   pin_places)
+    return SimpleNamespace(outline=outline, die=die, core=core, macro_lines=macro_lines,
+                           pin_script=pin_script, pin_xy=pin_xy, pin_channels=pin_channels,
+                           region=region, anchors=anchors, members=members, regions=regions,
+                           summary=summary, top_level=top_level, position=position, fixed=fixed)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("synth_odb")
+    parser.add_argument("out_dir")
+    parser.add_argument("--unit-area", action="append", default=[],
+                        help="UNIT=UM2, replaces a unit's synthesized area (what-if sizing)")
+    parser.add_argument("--cut-table-advisory", action="store_true",
+                        help="write the cut table but do not stop on a cut or region over its supply")
+    args = parser.parse_args()
+    form = configured_form()
+    minimum_gap = configured_gap()
+
+    areas, cells, nets, flops, scan_extra, macros, ports, macro_size, pin_places = read_netlist(args.synth_odb)
+    for item in args.unit_area:
+        unit, value = item.split("=")
+        areas[unit] = float(value)
+    if len(macros) != 10:
+        sys.exit(f"floorplan: expected 10 {SRAM_MASTER} instances, found {len(macros)}")
+
+    netlist = (cells, nets, flops, scan_extra, macros, ports, macro_size, pin_places)
+    die_goal = die_area_goal()
+    added = [0] * 6
+    east_weights = None
+    for sizing_pass in range(SIZING_PASSES):
+        layout = lay_out(form, areas, netlist, minimum_gap, added, east_weights)
+        table = cut_table.evaluate(layout.summary, cells, nets, layout.region, layout.anchors, layout.pin_xy,
+                                   pin_places, (layout.position, layout.fixed))
+        print(f"floorplan: sizing pass {sizing_pass + 1}, channel rows added {added}, "
+              f"{len(table['failures'])} cuts or regions over")
+        more, weights = channel_sizes(table, layout, added, areas, macro_size, form, minimum_gap, die_goal)
+        if more == added and sizing_pass > 0:
+            break
+        added, east_weights = more, weights
+    outline, die, core = layout.outline, layout.die, layout.core
+    summary, regions, members, region = layout.summary, layout.regions, layout.members, layout.region
+    position, fixed, top_level = layout.position, layout.fixed, layout.top_level
+
+    out = Path(args.out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+    (out / "floorplan.mk").write_text(
+        "# written by flow/floorplan.py\n"
+        f"export DIE_AREA = {die[0]} {die[1]} {die[2]} {die[3]}\n"
+        f"export CORE_AREA = {core[0]} {core[1]} {core[2]} {core[3]}\n")
+    (out / "floorplan.tcl").write_text("# written by flow/floorplan.py\n" + "\n".join(layout.pin_script) + "\n")
+    (out / "macros.tcl").write_text("# written by flow/floorplan.py\n" + "\n".join(layout.macro_lines) + "\n")
+
     (out / "floorplan.json").write_text(json.dumps(summary, indent=1) + "\n")
 
     print(f"floorplan: form {form}, cells {outline['cell_area_um2']:.0f} um2 with {flops} scan flops, "
@@ -760,7 +870,8 @@ def main():
           f"die {die[2]:.2f} x {die[3]:.2f} um, "
           + (f"spine {outline['spine_um']} um, fabric column {outline['fabric_um']} um, "
              if form == "A" else f"band {outline['spine_um']} um, ")
-          + f"gaps {outline['gap_um']} um")
+          + f"gaps {' '.join(str(gap) for gap in outline['gaps_um'])} um, "
+          + f"margins {outline['south_margin_um']} and {outline['north_margin_um']} um")
     for note in outline["notes"]:
         print(f"floorplan: {note}")
     for item in regions:
@@ -771,9 +882,6 @@ def main():
     # is placed, and join their group afterwards. A register bound to store
     # pins starts beside them, other cells where their nets pull them, spread
     # over the segment's rows.
-    floorplan = cut_table.Floorplan(summary)
-    position, fixed = cut_table.estimate_positions(summary, floorplan, cells, nets, region, anchors, pin_xy,
-                                                   pin_places)
     store_x = defaultdict(list)
     for net in nets.values():
         if len(net["pins"]) > GLOBAL_FANOUT:
@@ -817,7 +925,7 @@ def main():
     (out / "region_map.tcl").write_text("\n".join(lines) + "\n")
 
     # cut table
-    status = cut_table.run(summary, cells, nets, region, anchors, pin_xy, pin_places, out, (position, fixed))
+    status = cut_table.write(table, out)
     if status and args.cut_table_advisory:
         print(f"floorplan: {status} (advisory)")
     elif status:

@@ -31,7 +31,6 @@ GLOBAL_FANOUT = 64
 CLOCK_PINS = {"CLK", "GATE", "GCLK", "clk0", "clk1"}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 # macro top edges are snapped to this pitch, so a gap may differ by up to one step
-TOP_EDGE_PITCH = 6.9
 GRID_LAYERS = {"met1", "met4", "met5"}
 
 failures = []
@@ -244,8 +243,10 @@ def main():
     height = max(inst.getBBox().yMax() - inst.getBBox().yMin()
                  for inst in block.getInsts() if inst.getMaster().getName() == SRAM_MASTER) if rows else 0
     gaps = [microns(block, upper - lower - height) for lower, upper in zip(rows, rows[1:])]
-    if len(gaps) != 4 or any(abs(gap - plan["gap_um"]) > TOP_EDGE_PITCH for gap in gaps):
-        fail(f"gaps between macro rows are {', '.join(f'{gap:.2f}' for gap in gaps)} um, planned {plan['gap_um']} um")
+    planned = plan["gaps_um"]
+    if len(gaps) != 4 or any(abs(gap - want) > 0.01 for gap, want in zip(gaps, planned)):
+        fail(f"gaps between macro rows are {', '.join(f'{gap:.2f}' for gap in gaps)} um, "
+             f"planned {', '.join(f'{want:.2f}' for want in planned)} um")
     else:
         passed(f"gaps between macro rows {min(gaps):.2f} to {max(gaps):.2f} um")
 
