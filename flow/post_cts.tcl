@@ -14,7 +14,7 @@ report_clock_tree_figures $::env(REPORTS_DIR)/4_clock_tree_first.rpt
 # Every tree cell's sinks are known from the built tree. From the root down,
 # a cell whose sinks arrive early gets a delay cell at its input, the longest
 # that keeps its latest sink at or under the latest register of its domain at
-# the slow corner, until its earliest sink is within 0.35 ns of that register.
+# the slow corner, until its earliest sink is within 0.3 ns of that register.
 # A delay high in the tree serves many sinks, and the cells below it are then
 # held only for what it left. The register domain is brought to the core
 # domain's mean, since paths between the two are timed as synchronous, but no
@@ -90,26 +90,8 @@ proc subtree_arrivals {tree_cells root_domains} {
   return $figures
 }
 
-# delays of a cell driving one tree input at the slow corner, in ns
-set delay_cells {
-  1.10 sky130_fd_sc_hd__clkdlybuf4s50_2
-  0.75 sky130_fd_sc_hd__clkdlybuf4s25_2
-  0.55 sky130_fd_sc_hd__clkdlybuf4s15_2
-  0.30 sky130_fd_sc_hd__clkbuf_8
-}
-set window 0.35
-set added 0
-for {set round 0} {$round < 4} {incr round} {
-  set figures [subtree_arrivals $tree_cells $root_domains]
-  set targets {}
-  foreach domain {core fab} {
-    dict set targets $domain [tcl::mathfunc::max {*}[dict get $figures $domain:sinks]]
-  }
-  set core_times [dict get $figures core:sinks]
-  set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
-  dict set targets axi [expr {min($core_mean, 3.2)}]
-
-  # cells nearest the roots first
+# tree cells, those nearest the roots first
+proc root_first {figures} {
   set depth {}
   dict for {name entry} $figures {
     if { [string match *:sinks $name] } {
@@ -123,10 +105,31 @@ for {set round 0} {$round < 4} {incr round} {
     }
     lappend depth [list $level $name]
   }
+  return [lmap item [lsort -integer -index 0 $depth] {lindex $item 1}]
+}
+
+# delays of a cell driving one tree input at the slow corner, in ns
+set delay_cells {
+  1.10 sky130_fd_sc_hd__clkdlybuf4s50_2
+  0.75 sky130_fd_sc_hd__clkdlybuf4s25_2
+  0.55 sky130_fd_sc_hd__clkdlybuf4s15_2
+  0.30 sky130_fd_sc_hd__clkbuf_8
+}
+set window 0.3
+set added 0
+for {set round 0} {$round < 4} {incr round} {
+  set figures [subtree_arrivals $tree_cells $root_domains]
+  set targets {}
+  foreach domain {core fab} {
+    dict set targets $domain [tcl::mathfunc::max {*}[dict get $figures $domain:sinks]]
+  }
+  set core_times [dict get $figures core:sinks]
+  set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
+  dict set targets axi [expr {min($core_mean, 3.2)}]
+
   set shift {}
   set changed 0
-  foreach item [lsort -integer -index 0 $depth] {
-    set name [lindex $item 1]
+  foreach name [root_first $figures] {
     lassign [dict get $figures $name] domain parent count low high
     set above [expr {[dict exists $shift $parent] ? [dict get $shift $parent] : 0.0}]
     set target [dict get $targets $domain]
@@ -142,6 +145,11 @@ for {set round 0} {$round < 4} {incr round} {
           set delay_inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_delay_$round]
           $delay_inst setLocation $x $y
           $delay_inst setPlacementStatus PLACED
+          # A delay cell stays in the channel segment of the cell it feeds,
+          # where the region pass would otherwise move it into the logic.
+          if { [$inst getGroup] != "NULL" } {
+            [$inst getGroup] addInst $delay_inst
+          }
           [$delay_inst findITerm A] connect [$input getNet]
           set output [odb::dbNet_create $block ${name}_delay_$round]
           $output setSigType CLOCK
@@ -171,6 +179,63 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 utl::info FLW 923 "$added delay cells in the trees"
+
+# finer steps
+# A delay cell adds 0.3 ns at least. A hub, trunk or root cell whose sinks
+# all still arrive 0.25 ns or more ahead of the domain's latest is swapped for
+# the half-size cell, which adds about 0.1 to 0.25 ns under the same load.
+# Cells that drive registers keep their size for the clock slew at the pins.
+# A domain whose latest sink moves later takes its swaps back.
+set half_size {
+  sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+}
+set figures [subtree_arrivals $tree_cells $root_domains]
+set before {}
+foreach domain {core axi fab} {
+  dict set before $domain [tcl::mathfunc::max {*}[dict get $figures $domain:sinks]]
+}
+set resized {}
+set shift {}
+foreach name [root_first $figures] {
+  lassign [dict get $figures $name] domain parent count low high
+  set above [expr {[dict exists $shift $parent] ? [dict get $shift $parent] : 0.0}]
+  dict set shift $name $above
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  if { ![dict exists $half_size $master] || [dict get $targets $domain] - $high - $above < 0.25 } {
+    continue
+  }
+  set inner 1
+  foreach iterm [[[$inst findITerm [expr {[$inst findITerm Y] != "NULL" ? "Y" : "X"}]] getNet] getITerms] {
+    if { [$iterm isInputSignal] && ![dict exists $tree_cells [[$iterm getInst] getName]] } {
+      set inner 0
+    }
+  }
+  if { $inner } {
+    $inst setDoNotTouch false
+    $inst swapMaster [[ord::get_db] findMaster [dict get $half_size $master]]
+    $inst setDoNotTouch true
+    dict lappend resized $domain [list $inst $master]
+    dict set shift $name [expr {$above + 0.25}]
+  }
+}
+estimate_parasitics -placement
+set figures [subtree_arrivals $tree_cells $root_domains]
+foreach domain {core axi fab} {
+  set cells [expr {[dict exists $resized $domain] ? [dict get $resized $domain] : {}}]
+  if { [tcl::mathfunc::max {*}[dict get $figures $domain:sinks]] > [dict get $before $domain] + 0.005 } {
+    foreach cell $cells {
+      lassign $cell inst master
+      $inst setDoNotTouch false
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch true
+    }
+    set cells {}
+  }
+  utl::info FLW 922 "$domain: [llength $cells] tree cells at half size"
+}
+estimate_parasitics -placement
 
 # timing repair against the built tree
 # Port budgets count from the tree's mean arrival, so the constraints are read

@@ -1,6 +1,6 @@
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are made global.
-global block db core macro_columns logic_columns channels wire_cap node_step
+global block db core macro_columns logic_columns channels wire_cap trunk_step port_step
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -45,6 +45,12 @@ foreach column $macro_columns {
   set left [lindex $column 1]
 }
 lappend logic_columns [list $left [$core xMax]]
+
+set ::region_boxes {}
+if { [file exists $::env(FLOW_DIR)/regions.tcl] && [llength [$block getRegions]] } {
+  source $::env(FLOW_DIR)/regions.tcl
+  set ::region_boxes [region_boxes $block]
+}
 
 # A column is named by kind and index: logic columns l0, l1 and so on from
 # the west, macro columns m0, m1.
@@ -200,189 +206,124 @@ proc add_cell {master_name name x y input {output_pin ""}} {
   return $output
 }
 
-# wire and pin loads in pF, distances in database units
-# The wire figure is met3 at double width, a little above the estimate that
+# wire load in pF per database unit
+# The figure is met3 at double width, a little above the estimate that
 # the flow makes from placement, so that the routed tree keeps its slews.
 set wire_cap 0.00000024
-set node_step 20000
-set ::input_cap {
-  sky130_fd_sc_hd__clkinv_16 0.0383
-  sky130_fd_sc_hd__clkinv_8 0.0204
-  sky130_fd_sc_hd__clkinv_4 0.0103
-  sky130_fd_sc_hd__clkbuf_16 0.0075
-}
 
-# Each repeater is an inverter sized to what it drives. A clkinv_16 drives up
-# to 0.22 pF, about 0.26 ns and a 0.25 ns slew at the slow corner.
-proc repeater_for {load} {
-  if { $load > 0.12 } {
-    return sky130_fd_sc_hd__clkinv_16
-  } elseif { $load > 0.06 } {
-    return sky130_fd_sc_hd__clkinv_8
+# The point a distance along a route of corner points
+proc point_along {corners distance} {
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if { $span > 0 && $distance <= $span } {
+      set fraction [expr {double($distance) / $span}]
+      return [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    }
+    set distance [expr {$distance - $span}]
   }
-  return sky130_fd_sc_hd__clkinv_4
+  return [lrange $corners end-1 end]
 }
 
-# A repeater tree from a source net at a start point to a list of ends, each
-# {kind x y pins}. Every route is cut into points node_step apart, and routes
-# that run together share their points. Walking from the ends towards the
-# start, each point adds its wire and its ends to the load below it, and where
-# that load passes the limit the heaviest branches get a repeater. A leaf end
-# gets a cell of its own that drives its pins, an inverter where the
-# inversions before it are odd and a buffer where they are even, unless a few
-# pins take the upright clock straight from the last repeater. A gate end
-# is the clock pin of a clock gate, which takes the clock upright, so an
-# inverter goes ahead of it where the inversions are odd.
-proc add_tree {prefix source start ends source_limit {load_limit 0.22} {levels ""}} {
-  global wire_cap node_step
-  set position(0) $start
-  set parent(0) -1
-  set children(0) {}
-  set node_index [dict create [join $start ,] 0]
-  set node_ends {}
-  set count 1
-  foreach end $ends {
-    lassign $end kind x y pins
+# hubs and trunks
+# The leaves and gates are gathered into hubs of at most 0.5 pF, each driven
+# by a clkinv_16 at its centre. A hub serves one logic column or one channel
+# of a store column, so that its wires never go around a store. Each hub gets
+# a trunk of its own from the root, a chain of clkinv_16 spaced evenly along
+# its channel route at most 1.3 mm apart and ending in the hub, so every trunk
+# inverter drives one straight run and no branch hangs on another hub's trunk.
+# A chain takes one inverter more where the hub would otherwise be inverted.
+# The root mux drives up to four trunks. Beyond that, clkbuf_16 beside the
+# root drive up to four each, the hubs taken in order of their bearing from
+# the root.
+set trunk_step 1300000
+set ::hub_limit 0.5
+set ::root_share 4
+
+proc route_length {corners} {
+  set length 0
+  foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc add_trunks {prefix source start nodes} {
+  global trunk_step
+  lassign $start root_x root_y
+  set places {}
+  foreach node $nodes {
+    lassign $node - x y
+    set place [column_of $x]
+    if { [string index $place 0] == "m" } {
+      set lines [lindex $::channels [string range $place 1 end]]
+      set nearest [lindex [lsort -real [lmap line $lines {expr {abs($line - $y)}}]] 0]
+      foreach line $lines {
+        if { abs($line - $y) == $nearest } {
+          append place :$line
+          break
+        }
+      }
+    }
+    dict lappend places $place $node
+  }
+  set hubs {}
+  dict for {place members} $places {
+    foreach group [load_groups $members $::hub_limit 1] {
+      lassign [centroid $group] x y
+      lappend hubs [list $group $x $y [expr {atan2($y - $root_y, $x - $root_x)}]]
+    }
+  }
+  set hubs [lsort -real -index 3 $hubs]
+  set sources {}
+  if { [llength $hubs] > 4 } {
+    set roots [expr {int(ceil([llength $hubs] / double($::root_share)))}]
+    set share [expr {int(ceil([llength $hubs] / double($roots)))}]
+    set index 0
+    foreach hub $hubs {
+      if { $index % $share == 0 } {
+        set root_net [add_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_root[expr {$index / $share}] {*}$start $source]
+        lappend ::clock_upper_nets [$root_net getName]
+      }
+      lappend sources $root_net
+      incr index
+    }
+  } else {
+    set sources [lrepeat [llength $hubs] $source]
+  }
+  set index 0
+  foreach hub $hubs net $sources {
+    lassign $hub group x y
     set corners [route $start [list $x $y]]
-    set points {}
-    set walked 0
-    foreach {x0 y0} [lrange $corners 0 end-2] {x1 y1} [lrange $corners 2 end] {
-      set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-      if { $span == 0 } {
-        continue
-      }
-      set next [expr {($walked / $node_step + 1) * $node_step}]
-      while { $next < $walked + $span } {
-        set fraction [expr {double($next - $walked) / $span}]
-        lappend points [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
-        incr next $node_step
-      }
-      lappend points [list $x1 $y1]
-      incr walked $span
+    set length [route_length $corners]
+    set count [expr {int(ceil(double($length) / $trunk_step)) + 1}]
+    if { $count % 2 } {
+      incr count
     }
-    set node 0
-    foreach point $points {
-      set key [join $point ,]
-      if { ![dict exists $node_index $key] } {
-        dict set node_index $key $count
-        set position($count) $point
-        set parent($count) $node
-        set children($count) {}
-        lappend children($node) $count
-        incr count
-      }
-      set node [dict get $node_index $key]
+    for {set i 0} {$i < $count} {incr i} {
+      set point [point_along $corners [expr {$length * $i / ($count - 1)}]]
+      set net [add_cell sky130_fd_sc_hd__clkinv_16 ${prefix}_trunk${index}_$i {*}$point $net]
+      lappend ::clock_upper_nets [$net getName]
     }
-    dict lappend node_ends $node $end
+    foreach node $group {
+      set node_net [lindex $node 0]
+      foreach iterm [net_loads $node_net] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      odb::dbNet_destroy $node_net
+    }
+    incr index
   }
-
-  # loads and repeaters, from the ends towards the start
-  for {set node [expr {$count - 1}]} {$node >= 0} {incr node -1} {
-    set load 0.0
-    if { [dict exists $node_ends $node] } {
-      foreach end [dict get $node_ends $node] {
-        set load [expr {$load + ([lindex $end 0] == "gate" ? 0.005 : 0.035)}]
-      }
-    }
-    set branches {}
-    foreach child $children($node) {
-      lassign $position($child) cx cy
-      lassign $position($node) nx ny
-      set wire [expr {(abs($cx - $nx) + abs($cy - $ny)) * $wire_cap}]
-      lappend branches [list [expr {$upward($child) + $wire}] $child $wire]
-    }
-    set total [expr {$load + [tcl::mathop::+ 0.0 {*}[lmap branch $branches {lindex $branch 0}]]}]
-    foreach branch [lsort -real -decreasing -index 0 $branches] {
-      if { $total <= $load_limit } {
-        break
-      }
-      lassign $branch weight child wire
-      set repeater($child) [repeater_for $below($child)]
-      set upward($child) [dict get $::input_cap $repeater($child)]
-      set total [expr {$total - $weight + $upward($child) + $wire}]
-    }
-    set below($node) $total
-    set upward($node) $total
-  }
-  if { $below(0) > $source_limit } {
-    set repeater(0) [repeater_for $below(0)]
-  }
-
-  # cells and nets, from the start towards the ends
-  set end_nets {}
-  set repeaters 0
-  for {set node 0} {$node < $count} {incr node} {
-    if { $node == 0 } {
-      set net($node) $source
-      set odd($node) 0
-    } else {
-      set net($node) $net($parent($node))
-      set odd($node) $odd($parent($node))
-    }
-    if { [info exists repeater($node)] } {
-      set net($node) [add_cell $repeater($node) ${prefix}_[incr repeaters] {*}$position($node) $net($node)]
-      lappend ::clock_upper_nets [$net($node) getName]
-      set odd($node) [expr {!$odd($node)}]
-    }
-    if { ![dict exists $node_ends $node] } {
-      continue
-    }
-    foreach end [dict get $node_ends $node] {
-      lassign $end kind x y pins
-      set index [llength $end_nets]
-      if { $kind == "gate" } {
-        set input $net($node)
-        if { $odd($node) } {
-          set input [add_cell sky130_fd_sc_hd__clkinv_4 ${prefix}_upright_$index $x $y $input]
-        }
-        [lindex $pins 0] connect $input
-        lappend end_nets $input
-        continue
-      }
-      if { $levels != "" } {
-        foreach iterm $pins {
-          $iterm disconnect
-          $iterm connect $net($node)
-          if { ($odd($node) + $levels) % 2 } {
-            set inst [$iterm getInst]
-            set name [$inst getName]
-            set output [[$inst findITerm Y] getNet]
-            lassign [$inst getLocation] inst_x inst_y
-            odb::dbInst_destroy $inst
-            set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
-            $inst setLocation $inst_x $inst_y
-            $inst setPlacementStatus PLACED
-            [$inst findITerm A] connect $net($node)
-            [$inst findITerm X] connect $output
-          }
-        }
-        lappend end_nets $net($node)
-        continue
-      }
-      if { !$odd($node) && [llength $pins] <= 8 } {
-        foreach iterm $pins {
-          $iterm connect $net($node)
-        }
-        lappend end_nets $net($node)
-        continue
-      }
-      set cell [expr {$odd($node) ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkbuf_16"}]
-      set output [add_cell $cell ${prefix}_leaf_$index $x $y $net($node)]
-      foreach iterm $pins {
-        $iterm connect $output
-      }
-      lappend ::clock_leaf_nets [$output getName]
-      lappend end_nets $output
-    }
-  }
-  utl::info FLW 928 "$prefix: $count route points, $repeaters repeaters, [llength $end_nets] ends"
-  return $end_nets
+  utl::info FLW 928 "$prefix: [llength $nodes] leaves and gates under $index hubs"
 }
 
 # Groups that one driver serves, split at the median of their longer side
 # until the pin loads and the wires from their centre, in pF, stay within the
-# limit. Items are {name x y load}.
-proc load_groups {items limit} {
+# limit. Items are {name x y load}. The wires are taken as 0.65 of the star
+# from the centre, and never less than the half perimeter. Where asked for, a
+# large group's wires are taken as its Steiner length, about 0.75 sqrt(n A)
+# for n points over an area A.
+proc load_groups {items limit {steiner 0}} {
   global wire_cap
   set n [llength $items]
   set sum_x 0
@@ -401,27 +342,22 @@ proc load_groups {items limit} {
     lassign $item - x y
     incr wire [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
   }
-  if { $n == 1 || $pins + $wire * $wire_cap * ($n > 2 ? 0.65 : 1.0) <= $limit } {
-    return [list $items]
-  }
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { $n > 2 } {
+    set wire [expr {max(0.65 * $wire, $width + $height)}]
+    if { $steiner } {
+      set wire [expr {min($wire, max($width + $height, 0.75 * sqrt($n * double($width) * $height)))}]
+    }
+  }
+  if { $n == 1 || $pins + $wire * $wire_cap <= $limit } {
+    return [list $items]
+  }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
   set half [expr {$n / 2}]
-  return [concat [load_groups [lrange $sorted 0 $half-1] $limit] [load_groups [lrange $sorted $half end] $limit]]
-}
-
-proc group_load {group} {
-  global wire_cap
-  lassign [centroid $group] x y
-  set load 0.0
-  foreach item $group {
-    lassign $item - item_x item_y pin_load
-    set load [expr {$load + $pin_load + (abs($item_x - $x) + abs($item_y - $y)) * $wire_cap}]
-  }
-  return $load
+  return [concat [load_groups [lrange $sorted 0 $half-1] $limit $steiner] [load_groups [lrange $sorted $half end] $limit $steiner]]
 }
 
 set roots {
@@ -498,24 +434,12 @@ utl::info FLW 929 "clock roots at [join [lmap {domain point} $root_points {forma
   [expr {[lindex $point 0] / 1000.0}] [expr {[lindex $point 1] / 1000.0}]}] {, }]"
 
 # register trees
-# The sinks of a domain are grouped into leaves of at most 0.09 pF, so that a
-# clkbuf_16 leaf keeps a slew under 150 ps at the typical corner. The
-# registers behind a clock gate are grouped alone, and each of their leaves
-# gets its own copy of the gate beside it. A gate drives a leaf of up to
-# 0.035 pF itself and a larger one through a clkbuf_16. The leaf inputs are
-# then grouped level by level into groups of at most 0.2 pF, each behind a
-# clkinv_16 (clkinv_8 under 0.1 pF) at its centre, until four drivers or fewer
-# are left or the wires between them no longer allow a group. Every sink is
-# so the same number of inverters below the top, and
-# the skew left comes from the wires. A repeater tree from the root mux reaches
-# the top drivers, and a top driver becomes a buffer where the inversions
-# above it would leave the leaves inverted.
-set ::pin_cap {
-  sky130_fd_sc_hd__clkinv_16 0.0383
-  sky130_fd_sc_hd__clkinv_8 0.0204
-  sky130_fd_sc_hd__clkbuf_16 0.0075
-  sky130_fd_sc_hd__sdlclkp_4 0.0040
-}
+# The ungated sinks of a domain are grouped into leaves of at most 0.09 pF, so
+# that a clkbuf_16 leaf keeps a slew under 150 ps at the typical corner. A
+# clock gate drives its registers itself, up to 0.045 pF, so a widely spread
+# gated group gets a copy of the gate for each such share. A gate copy then
+# takes the place of a leaf, and both hang on the hubs above them.
+set ::gate_limit 0.045
 foreach {domain root} $roots {
   lassign [dict get $::clock_domain_ends $domain] mux_net sinks gates
   set root_inst [$block findInst $root]
@@ -530,23 +454,32 @@ foreach {domain root} $roots {
   set nodes {}
   set leaf_count 0
   set sink_items [lmap iterm $sinks {concat [list $iterm] [center $iterm] 0.002}]
-  foreach group [load_groups $sink_items 0.09] {
-    lassign [centroid $group] x y
-    set input_net [odb::dbNet_create $block ${prefix}_in_$leaf_count]
-    $input_net setSigType CLOCK
-    set output [add_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf_$leaf_count $x $y $input_net]
-    foreach item $group {
-      [lindex $item 0] connect $output
+  if { [llength $sink_items] } {
+    foreach group [load_groups $sink_items 0.09] {
+      lassign [centroid $group] x y
+      set input_net [odb::dbNet_create $block ${prefix}_in_$leaf_count]
+      $input_net setSigType CLOCK
+      set output [add_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf_$leaf_count $x $y $input_net]
+      foreach item $group {
+        [lindex $item 0] connect $output
+      }
+      lappend ::clock_leaf_nets [$output getName]
+      lappend nodes [list $input_net $x $y 0.0075]
+      incr leaf_count
     }
-    lappend ::clock_leaf_nets [$output getName]
-    lappend nodes [list $input_net $x $y 0.0075]
-    incr leaf_count
   }
+
+  # gate copies
+  set gate_nodes {}
   foreach gate $gates {
     set gated_net [[$gate findITerm GCLK] getNet]
-    set items [lmap iterm [net_loads $gated_net] {concat [list $iterm] [center $iterm] 0.002}]
+    set gated_pins [net_loads $gated_net]
+    set items [lmap iterm $gated_pins {concat [list $iterm] [center $iterm] 0.002}]
+    foreach iterm $gated_pins {
+      $iterm disconnect
+    }
     set first 1
-    foreach group [load_groups $items 0.09] {
+    foreach group [load_groups $items $::gate_limit] {
       lassign [centroid $group] x y
       if { $first } {
         set copy $gate
@@ -562,17 +495,7 @@ foreach {domain root} $roots {
         [$copy findITerm GCLK] connect $copy_net
       }
       foreach item $group {
-        [lindex $item 0] disconnect
-      }
-      if { [group_load $group] > 0.035 } {
-        set leaf_net [add_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_leaf_$leaf_count $x $y $copy_net]
-        lappend ::clock_leaf_nets [$leaf_net getName]
-        incr leaf_count
-      } else {
-        set leaf_net $copy_net
-      }
-      foreach item $group {
-        [lindex $item 0] connect $leaf_net
+        [lindex $item 0] connect $copy_net
       }
       $copy setLocation [expr {int($x)}] [expr {int($y)}]
       $copy setPlacementStatus PLACED
@@ -581,77 +504,68 @@ foreach {domain root} $roots {
       $input_net setSigType CLOCK
       [$copy findITerm CLK] connect $input_net
       incr leaf_count
-      lappend nodes [list $input_net $x $y 0.004]
+      lappend gate_nodes [list $input_net $x $y 0.004]
     }
   }
 
-  # levels
-  set level 0
-  set drivers 0
-  while { [llength $nodes] > 4 } {
-    set groups [load_groups $nodes 0.25]
-    if { [llength $groups] > 0.7 * [llength $nodes] } {
-      break
-    }
-    incr level
-    set next {}
-    foreach group $groups {
-      lassign [centroid $group] x y
-      set load [group_load $group]
-      set cell [expr {$load > 0.13 ? "sky130_fd_sc_hd__clkinv_16" : "sky130_fd_sc_hd__clkinv_8"}]
-      set input_net [odb::dbNet_create $block ${prefix}_in_l${level}_$drivers]
-      $input_net setSigType CLOCK
-      set output [add_cell $cell ${prefix}_l${level}_$drivers $x $y $input_net]
-      lappend ::clock_upper_nets [$output getName]
-      foreach item $group {
-        set child_net [lindex $item 0]
-        foreach iterm [$child_net getITerms] {
-          $iterm disconnect
-          $iterm connect $output
-        }
-        odb::dbNet_destroy $child_net
-      }
-      lappend next [list $input_net $x $y [dict get $::pin_cap $cell] ${prefix}_l${level}_$drivers]
-      incr drivers
-    }
-    set nodes $next
-  }
-
-  # top
-  set ends {}
-  foreach node $nodes {
-    lassign $node input_net x y
-    set pins [net_loads $input_net]
-    lappend ends [list leaf $x $y $pins]
-  }
-  set ::tree_level_count $level
-  add_tree $prefix $mux_net [list $root_x $root_y] $ends 0.06 0.22 [expr {$level % 2}]
-  foreach node $nodes {
-    odb::dbNet_destroy [lindex $node 0]
-  }
-  utl::info FLW 931 "$prefix: $leaf_count leaves, $level levels, $drivers level drivers"
+  set nodes [concat $nodes $gate_nodes]
+  add_trunks $prefix $mux_net [list $root_x $root_y] $nodes
+  utl::info FLW 931 "$prefix: $leaf_count leaves and gates"
 }
 
 # clock trunks
-# Each port drives a repeater tree to the controller inputs that it clocks:
-# core_clk and fab_clk to their controller's gate and own flops, axi_clk to
-# the register test mux, and scan_clk to every root mux. The port's modelled
-# driver takes 0.06 pF at most, so the first inverter stands near the pin.
+# Each port drives a chain of clkinv_16 to the controller inputs that it
+# clocks: core_clk and fab_clk to their controller's gate and own flops,
+# axi_clk to the register test mux, and scan_clk to every root mux. The
+# inverters are spaced evenly from the pin, at most port_step apart and an
+# even number of them, so the port's modelled driver sees one input.
+set port_step 750000
 foreach port {core_clk axi_clk fab_clk scan_clk} {
   set bterm [$block findBTerm $port]
   lassign [center $bterm] pin_x pin_y
   set pin_x [expr {min(max($pin_x, [$core xMin] + 5000), [$core xMax] - 5000)}]
   set pin_y [expr {min(max($pin_y, [$core yMin] + 5000), [$core yMax] - 5000)}]
+  if { $::region_boxes != {} } {
+    # The mouth of a channel holds no cells, so the first repeater stands in
+    # the nearest region that does.
+    set best {}
+    dict for {name boxes} $::region_boxes {
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x [expr {min(max($pin_x, $x0 + 15000), $x1 - 15000)}]
+        set y [expr {min(max($pin_y, $y0 + 3000), $y1 - 3000)}]
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if { $best == {} || $distance < [lindex $best 0] } {
+          set best [list $distance $x $y]
+        }
+      }
+    }
+    lassign $best - pin_x pin_y
+  }
   set net [$bterm getNet]
   set loads [net_loads $net]
   foreach iterm $loads {
     $iterm disconnect
   }
-  set ends {}
+  set index 0
   foreach group [clusters [pin_items $loads] 8 200000] {
-    lappend ends [list leaf {*}[centroid $group] [lmap item $group {lindex $item 0}]]
+    set corners [route [list $pin_x $pin_y] [centroid $group]]
+    set length [route_length $corners]
+    set count [expr {max(2, int(ceil(double($length) / $port_step)))}]
+    if { $count % 2 } {
+      incr count
+    }
+    set net [$bterm getNet]
+    for {set i 0} {$i < $count} {incr i} {
+      set point [point_along $corners [expr {$length * $i / $count}]]
+      set net [add_cell sky130_fd_sc_hd__clkinv_16 clock_trunk_${port}_${index}_$i {*}$point $net]
+      lappend ::clock_upper_nets [$net getName]
+    }
+    foreach item $group {
+      [lindex $item 0] connect $net
+    }
+    incr index
   }
-  add_tree clock_trunk_$port $net [list $pin_x $pin_y] $ends 0.06
 }
 
 # The gates stay free, since repair buffers their enables.
@@ -673,10 +587,24 @@ foreach name $::clock_upper_nets {
 }
 
 # regions
-# Once the floorplan writes its regions, the new tree cells join the region of
-# the net they serve before legalization.
-if { [file exists $::env(FLOW_DIR)/regions.tcl] && [llength [$block getRegions]] } {
-  source $::env(FLOW_DIR)/regions.tcl
+# Once the floorplan writes its regions, a tree cell that stands in a channel
+# segment, or within 10 um of it, joins that segment, and the other new cells
+# join the region of the net they serve before legalization. A leaf at the
+# store pins of a gap has its centre on the segment's edge.
+if { $::region_boxes != {} } {
+  set groups {}
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      dict set groups [$region getName] $group
+    }
+  }
+  foreach name $::clock_tree_cells {
+    set inst [$block findInst $name]
+    set place [region_at $::region_boxes {*}[box_center [$inst getBBox]] 10000]
+    if { [$inst getGroup] == "NULL" && [dict exists $groups $place] } {
+      [dict get $groups $place] addInst $inst
+    }
+  }
   assign_new_cells_to_regions
 }
 
