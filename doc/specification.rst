@@ -273,7 +273,7 @@ Coefficient access
 
 The register file passes each access to the coefficient window to the coefficient store as a request with the
 store number, tone, write flag, byte mask and data, and holds them until the store raises done. The store's
-sequencer lies in the spine. Port 0 of each coefficient store is driven by a set of port registers beside the
+sequencer lies in the band. Port 0 of each coefficient store is driven by a set of port registers beside the
 macro's port-0 pins, and the sequencer reaches the six sets over a narrow bus.
 
 .. table:: Coefficient access wires
@@ -305,7 +305,7 @@ register drives the address, write enable, byte mask and data pins, with the byt
    ==== ==============================================================================
 
 The sequencer raises the issue wire of the addressed store with the last beat. The port registers it, and the
-register drives the chip select, so the only logic between the spine and the port-0 pins is the chip-select gating
+register drives the chip select, so the only logic between the band and the port-0 pins is the chip-select gating
 by ``scan_en``. Because the issue is registered, the sequencer decides a write one cycle ahead from the release
 that the sample store makes in that cycle, whose read reaches port 1 in the same cycle as the write reaches port
 0. When that release reads the write's address, the issue waits one cycle, in which no release can follow. For a
@@ -583,12 +583,14 @@ The port-1 control pins are therefore all near the east end, and the port-0 cont
 Placement
 ---------
 
-From west to east the die holds a routing margin, a west column of five macros, a logic spine, an east column of
-five macros and a fabric column along the east edge. Rows are numbered 1 to 5 from the south. West-column macros
-are placed R0 or MX and east-column macros MY or R180. Each macro's port-1 end then faces the spine and its port-0
-end faces outward. Rows 1, 3 and 5 read to the north and rows 2 and 4 to the south, so the read edges of rows 1
-and 2, and of rows 3 and 4, face a shared gap, and row 5 reads into the north margin. The gaps between rows
-2 and 3 and between rows 4 and 5 carry the write data.
+From west to east the die holds a routing margin without rows, a west column of five macros, a logic band, an
+east column of five macros and a routing margin without rows along the east edge. Rows are numbered 1 to 5 from
+the south. Both columns place their macros R0 or MX, so each macro's port-0 end lies at its west side. The west
+column's port-1 ends face the band, and the east column's port-0 ends face the band while its port-1 ends face
+the east margin, which carries the shared read address, each store's ``csb1`` and its ``clk1`` branch. Rows 1, 3
+and 5 read to the north and rows 2 and 4 to the south, so the read edges of rows 1 and 2, and of rows 3 and 4,
+face a shared gap, and row 5 reads into the north margin. The gaps between rows 2 and 3 and between rows 4 and 5
+carry the write data.
 
 .. table:: Regions
 
@@ -599,94 +601,84 @@ and 2, and of rows 3 and 4, face a shared gap, and row 5 reads into the north ma
                     rows 4 and 5
    east column      coefficient store 2 in row 1, sample stores 1, 2 and 3 in rows 2, 3 and 4, coefficient store 5 in
                     row 5
-   spine            lanes 0 and 1 beside rows 1 to 3, lanes 2 and 3 beside rows 3 to 5, release and read control at
-                    mid-height, register file at the south end
-   fabric column    ingress FIFOs beside port 0 of their sample stores, egress framer, CRC and FIFO, the fabric pins
-   gaps and margins capture flops within 100 um of the read pins, write registers at port 0 (the port registers of
-                    each coefficient store), line ingress at the west end of the gap south of sample store 0 and
-                    line egress at the west end of the gap north of it
+   band             lanes 0 to 3, release and read control, the stores' writers, the register file, the fabric
+                    ingress FIFOs and the egress framer, CRC and FIFO
+   gap segments     read capture flops at the read pins, write and port registers at port 0 of each store, line
+                    ingress and egress at the west ends beside their pins, and the cells whose nets end only in
+                    that segment
    ================ ==================================================================================================
 
-The west pins form two groups. The line inputs, ``core_clk``, ``axi_clk`` and the two resets enter through the gap
-south of sample store 0, which also holds the write registers of that store and of coefficient store 1. The line
-outputs enter through the gap north of it, which holds no store's port 0 (run routability_4). The south pins enter
-through the spine. The east pins form two groups: the fabric inputs with ``fab_clk`` and ``fab_rst_n`` centred on
-row 3, beside the three ingress FIFOs and the port 0 of their stores, and the fabric outputs centred on row 5,
-where the egress gathers lanes 2 and 3.
+The line inputs, ``core_clk``, ``axi_clk`` and the two resets enter through the west end of the gap south of
+sample store 0, and the line outputs through the west end of the gap between rows 4 and 5. The south pins enter
+through the band. The 150 east pins stand on met3 tracks at least 0.68 um apart at the east ends of the six
+channels (the south margin, the four gaps and the north margin), shared among them by the tracks that each
+channel has left at its mouth beside the band.
 
-No macro passes a signal on any layer, so every wire that connects two rows runs vertically in the west margin, the
-spine or the fabric column. At the midline of each macro row the placed design of run routability_2 had 430 to 760
-such nets, with a 46-bit access bus to port 0 of every coefficient store and 32 read-back wires from each. The
-plan's figure of about 130 signals along the spine counts only the sample and coefficient buses. The lanes' own
-wiring, the coefficient stores' port-0 access and the fabric FIFOs add the rest. The narrow bus of section Memories
-reduces the port-0 access to 9 wires shared by all six stores and 9 wires of each store's own. The spine and the
-fabric column hold logic and offer about 2.4 usable vertical tracks per um of width on met2 and met4 after the grid
-and the router's margin, less what their own cells use. The west margin lies outside the core and holds no rows.
-The gaps and the south and north margins hold logic too. Soft blockages keep global placement out of the gap ends,
-over 150 um beside the spine, short of the first read pin, and over 100 um beside the fabric column in the east
-column, short of the first ``din0`` pin. Without them the lanes' operand stages and the fabric units were drawn
-into those ends, and their wires took the tracks that the stores' buses need along the gaps (run routability_6).
-Legalization, repair and the clock tree may still place cells there. After global placement, small groups of cells that lie in the gap
-on the far side of a macro from most of their connections, up to 200 um\ :sup:`2` a group and 400 um\ :sup:`2` more in
-any gap, are moved to the gap of their connections, since the placer's wire model lets a net cross a macro row at
-no cost and the router then sends it across the macro (run routability_7). The placer's routability mode is off, because
-its estimate counts every bin over a macro as overflowed and it then packs the spine and inflates lane cells out
-into the fabric column. The placement density is 0.60, above the spine's and the fabric column's own cell density
-of about 52%, so that their cells stay in them and do not spill into the gaps, whose wires would cross the macro
-columns (run routability_3).
+The floorplan script writes a region for every unit. A gap segment holds the registers bound to the pins that
+face it and the cells whose nets end only in that segment, and every other cell lies in the band. The ends of
+each gap beside the band and beside the east margin are closed to cells. Cells that the clock tree, scan
+stitching and repair add join the region of the net they serve before each legalization, so that no signal net
+has cells in two gaps of one column, where the router would send it across a macro (run routability_7).
+
+The script also counts, from the synthesized netlist and the region map, the nets that must cross each channel at
+its mouths and middle, each routing margin and the band at the midline of every row, by routing direction, and
+sets them against the tracks there. A layer offers the global router's 80% of its tracks, met1 over rows of cells
+also less its rails and the cells' pin access, and a fifth of the rest is kept in reserve. It also gives the
+band's cell density at the start of placement and after the repair that the tree adds. The channel heights are
+set from this cut table within the die-area goal, and ``make check-cuts`` fails while a cut or a region is over.
+The placer's routability mode is off, because its estimate counts every bin over a macro as overflowed, and the
+placement density is 0.60 (run routability_3).
 
 Outline and utilization
 -----------------------
 
 Starting utilization U is the standard-cell area A\ :sub:`cells` at the start of placement (scan flops and well
 taps in, before clock tree and repair) over the core area outside the macro footprints. With macro size
-w\ :sub:`M` x h\ :sub:`M`, spine width s, fabric column width f, row gap g and south and north margins
-m\ :sub:`sn`, the core measures
+w\ :sub:`M` x h\ :sub:`M`, band width b, channel heights g\ :sub:`i` and south and north margins m\ :sub:`s` and
+m\ :sub:`n`, the core measures
 
 .. math::
 
-   W = 2 w_M + s + f, \qquad H = 2 m_{sn} + 5 h_M + 4 g, \qquad
+   W = 2 w_M + b, \qquad H = m_s + m_n + 5 h_M + \sum_{i=1}^{4} g_i, \qquad
    U = \frac{A_{cells}}{W H - 10 \, w_M h_M} = 0.45
 
-The die adds the west routing margin m\ :sub:`w` of the plan and an east margin of two sites to the core's width,
-so that the n-well of the rows' east ends stays inside the die, and one row to its height at the south and north. The macro rows repeat at a whole number of 6.9 um GCells, the smallest that leaves a gap of at
-least 38 um, so g is 38.86 um, and the macros' top edges sit where the met3 and met4 tracks beside them stay
-usable. The margins are held to what their horizontal wiring needs. Each gap carries its stores' buses and every
-wire between the spine and an outer column, and at 31.96 um its tracks were full, so the router sent the rest
-across the macros. Gaps of 38.86 um halved that overflow, and 45.76 um gave no more (run routability_6). Every um
-of gap is taken from the spine and the fabric column, which keep their cells below the placement density. The
-outline is derived from the synthesized netlist at the chosen depth so that U is 0.45. The spine and the fabric
-column share the rest of the width in proportion to the cell area of the units that each holds, with the
-coefficient stores' port registers counted in the gaps. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells,
-which at 45% is about 7 um of width over the full height. The outline was fixed at RTL freeze (RTL of commit
-19d40db), and the table holds the outline derived from that synthesis.
+The die adds a routing margin of about 20 um at the west and east edges to the core's width, and one row to its
+height at the south and north. The macros' top edges sit 0.8 um above a multiple of 6.9 um, where the met3 and met4
+tracks beside them stay usable, and every gap is a whole number of 6.9 um GCells of at least 38 um. The gaps that
+the cut table finds short get further GCell rows while the die stays within the die-area goal, and the band takes
+the rest of the width for U = 0.45. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells, which at 45% is about
+7 um of band width over the full height. The RTL was frozen at commit 19d40db, and the outline was derived again
+from that synthesis for the floorplan revision (record floorplan_revision). The first floorplan, with a spine,
+mirrored east macros and a fabric column, is still built with FLOORPLAN_FORM=A.
 
 .. table:: Outline
 
-   ============================== ========================== ==========================================
-   quantity                       symbol                     value
-   ============================== ========================== ==========================================
-   west routing margin            m\ :sub:`w`                20.24 um
-   east margin                                               0.92 um (two sites)
-   macro width and height         w\ :sub:`M`, h\ :sub:`M`   683.1 um, 416.54 um
-   spine width                    s                          158.7 um
-   fabric column width            f                          165.6 um
-   gap between rows               g                          38.86 um (row pitch 455.4 um)
-   south and north margins        m\ :sub:`sn`               at least 20 um (23.14 and 20.80 um)
-   FIFO_DEPTH                                                16
-   die width and height                                      1,712.58 um, 2,287.52 um
-   core width and height          W, H                       1,691.42 um, 2,282.08 um
-   aspect (limit 2)               H / W (die)                1.34
-   area outside the macros                                   1.015 mm\ :sup:`2`
-   starting utilization           U                          45.3% (taps included)
-   cells at synthesis                                        51,384
-   ============================== ========================== ==========================================
+   ========================================= ========================== ==========================================
+   quantity                                  symbol                     value
+   ========================================= ========================== ==========================================
+   west and east routing margins                                        20.24 um, 20.00 um
+   macro width and height                    w\ :sub:`M`, h\ :sub:`M`   683.1 um, 416.54 um
+   band width                                b                          304.52 um
+   gaps, rows 1 to 5                         g\ :sub:`1` to g\ :sub:`4` 38.86, 52.66, 38.86, 52.66 um
+   south and north margins                   m\ :sub:`s`, m\ :sub:`n`   23.14 um, 20.40 um
+   FIFO_DEPTH                                                           16
+   die width and height                                                 1,711.88 um, 2,314.72 um
+   die area (goal at most 3.97 mm\ :sup:`2`)                            3.963 mm\ :sup:`2`
+   core width and height                     W, H                       1,671.64 um, 2,309.28 um
+   aspect (limit 2)                          H / W (die)                1.35
+   starting utilization                      U                          45.3% (taps included)
+   cells at synthesis                                                   51,384
+   ========================================= ========================== ==========================================
 
 Power grid and IR drop
 ----------------------
 
-The grid has met1 rails, vertical met4 straps and horizontal met5 straps. The straps also run over the macros,
-whose vccd1 and vssd1 rings join the met5 straps through via4. Signals route on met1 to met4. The chip grid
+The grid has met1 rails, vertical met4 straps and horizontal met5 straps. The met5 straps also run over the
+macros, whose vccd1 and vssd1 rings join them through via4. The macros' abstract blocks met4 except their rings,
+so the met4 straps stand in pairs, one of each net: one pair in the middle of each logic column and one in each
+macro column between data pins 16 and 17, which the macros cut into short straps that join the rails of every
+channel to the met5 straps. The rest of met4 is left to signals. A rail then runs at most about 340 um past its
+last strap, and OpenROAD's own analysis of a placed database gave about 1.3% of drop at 165 mW. Signals route on met1 to met4. The chip grid
 continues the met5 straps at the west and east edges, and the static IR analysis feeds each rail only there.
 
 The budget is 5 mW for each SRAM at full read rate and about 25 mW of logic, 75 mW in all, so each rail carries
@@ -705,37 +697,22 @@ the analysis decides, not this estimate.
 Clock trees
 -----------
 
-The core tree starts at its controller and the register tree at its test mux, both at mid-height in the spine.
-Both are reached from the west pins by a trunk of ``clkinv_16`` repeaters about 1,000 um apart on met3 and met4
-with a double-width rule. The fab tree starts at its controller in the fabric column beside the ``fab_clk`` pin
-and covers the fabric column and the east ends of the gaps. Each root mux drives one ``clkbuf_16`` beside it,
-which drives one tap route for each band between macro rows and each column, and a clock gate whose registers
-lie in several such regions has a copy in each. Delay cells ahead of the early taps bring their registers to
-within 0.25 to 0.75 ns of the domain's latest register at the slow corner.
-The macro clock pins are balanced with the capture flops, not given an early branch, so a store is never clocked
-ahead of the flops that capture its data. ``scan_clk`` reaches each root over its own trunk from its pin at the
-west end of the south pin group, about 60 um west of the spine's centre line.
+The flow's hook builds every tree down to its sinks, which are every register and both clock pins of every
+store, so a store is clocked with the flops that capture its data. Registers without a clock gate are grouped
+into leaves of at most 0.09 pF behind a ``clkbuf_16``, which holds the clock slew at tt under 150 ps, and a
+clock gate drives its own registers as a leaf, with a copy for each group of up to 0.045 pF. Leaves are
+gathered into hubs of at most 0.5 pF, each an inverter at its centre inside one logic column or channel, and
+each hub has its own straight chain of ``clkinv_16`` from the root, at most 1.3 mm between stages, on met3 and
+met4 with a double-width rule. Each clock port reaches its controller or test mux over a chain of the same
+kind, and each root sits in the logic column nearest the median of its sinks. Delay cells at the inputs of
+early subtrees bring every sink to within 0.3 ns of the domain's latest.
 
-Insertion delay is measured from the port that clocks the domain in each mode to every flop and SRAM clock pin.
-The estimates below use about 0.6 ns per mm of ``clkbuf_16`` trunk, 0.5 ns for the controller and 0.6 ns of leaf
-levels, and the wire to the farthest pin in the plan's outline. The farthest core pins are the ``clk0`` pins of
-the row 1 and row 5 macros at the outer edges, about 1.9 mm from the core root.
-
-.. table:: Insertion budget
-
-   ====== ============== ======== ==================== ======== ======
-   domain mode           port     wire to farthest pin estimate limit
-   ====== ============== ======== ==================== ======== ======
-   core   func, capture  core_clk 2.9 mm               2.8 ns   3.3 ns
-   core   shift          scan_clk 3.2 mm               3.0 ns   3.3 ns
-   axi    func           axi_clk  balanced to core     2.8 ns   3.3 ns
-   axi    shift, capture scan_clk balanced to core     3.0 ns   3.3 ns
-   fab    func, capture  fab_clk  1.0 mm               1.7 ns   3.0 ns
-   fab    shift          scan_clk 2.8 mm               2.8 ns   3.0 ns
-   ====== ============== ======== ==================== ======== ======
-
-The core and scan trunks are designed and not left to the tree builder, because the tree builder alone would spend
-the margin. Skew within each domain is 0.6 ns or less, macro clock pins included.
+Insertion delay is measured from the port that clocks the domain in each mode to every flop and store clock pin.
+The budget sums measured stage delays at ss with the late derate (record clock_budget in runs/): the port and
+its chain to the controller about 0.65 ns, the controller gate 0.35 ns, the root mux 0.45 ns, a root buffer
+0.35 ns, a trunk inverter 0.3 ns, a hub 0.45 ns and a leaf or gate copy 0.45 ns. In form B the fab domain's
+sinks lie in the band, 1.1 mm of channel from ``fab_clk`` on the east edge, and its path takes about 1.0 ns
+before its root mux. Skew within each domain is 0.6 ns or less, macro clock pins included.
 
 Budgets
 =======
