@@ -259,11 +259,11 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - Each domain's path is budgeted stage by stage from measured ss delays. The trees are built by the flow's
        own hook down to every register and both clock pins of every store, with leaves of at most 0.09 pF and
        levels of inverters, and balanced with delay cells of 0.15 to 0.5 ns. Insertion and skew at ss after the
-       tree gate detailed routing. Open: skew now meets 0.6 ns in every domain, but after the tree of form B the
-       core domain takes 4.19 ns and the fab domain 3.76 ns in func, because the distribution still has about
-       twice the budgeted stages.
-     - runs/clock_budget.rst, form_a_1 and form_b_1 (record floorplan_revision), ``make check-insertion`` on the
-       tree database
+       tree gate detailed routing. Each hub of leaves has its own trunk of strong inverters from the root. Open: after the
+       tree of form B every domain meets insertion and skew in every mode except the fab domain in func and
+       capture, at 3.27 ns against 3.0, and the core domain has 17 ps to spare (run form_b_2).
+     - runs/clock_budget.rst, form_a_1, form_b_1 and form_b_2 (record floorplan_revision),
+       ``make check-insertion`` on the tree database
    * - Form B puts the fab domain behind the east column.
      - high
      - fab_clk enters on the east edge. In form B the 3,538 fab sinks lie in the band, about 0.7 mm of trunk behind
@@ -272,7 +272,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - Insertion at ss in every domain and mode after the tree is a criterion for the choice of form, beside
        overflow and placed timing. Both forms were carried through the tree. Form B's fab domain is 0.52 ns later
        in func than form A's (3.76 against 3.24 ns), and earlier in shift. Form B was kept for its 38% lower
-       overflow, its placed slack and its other domains, and the fab insertion stays open.
+       overflow, its placed slack and its other domains. With the later trees the fab domain takes 3.27 ns in
+       form B, and it stays open (run form_b_2).
      - form_a_1 and form_b_1 (record floorplan_revision)
    * - With only pin registers in the gaps the logic region is too dense.
      - high
@@ -281,9 +282,10 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        the repair that the tree adds, against a placement density of 0.60.
      - A gap segment also holds the cells whose nets end only in that segment, and the cut table gives each
        logic region's density at the start and after repair. Where no width fits, the demand is cut in the RTL
-       under the freeze rule. Open: form B's band is at 0.562 at the start and 0.628 after the estimated repair,
-       and four channel cuts are over their tracks. No RTL cut has been made yet.
-     - ``make check-cuts`` (the cut table), form_b_1 (record floorplan_revision)
+       under the freeze rule. The channel heights are set from the calibrated table. Open: in form_b_2 the band is at
+       0.591 at the start and 0.660 after the estimated repair, six channel cuts are over their tracks, and the
+       global route after the tree overflows by 6,785 GCells. No RTL cut has been made yet.
+     - ``make check-cuts`` (the cut table), form_b_1 and form_b_2 (record floorplan_revision)
    * - Form B's east pins do not fit the gap mouths at the present pitch.
      - low
      - The east mouths of four gaps and two margins total 204.8 um. At 2.72 um they take about 73 of the 150 east
@@ -314,8 +316,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
    * - The leaf nets of the clock trees are overloaded.
      - medium
      - In route_2, 2,559 of 8,149 clock pins see up to 389 ps of slew at tt against 150 ps.
-     - The tree budget sets leaves of at most 0.09 pF behind a ``clkbuf_16``. After the tree of form A's
-       placement, the worst clock slew at tt is 131 ps, and no pin of 8,189 is over 150 ps. The figure on an
+     - The tree budget sets leaves of at most 0.09 pF behind a ``clkbuf_16``. After the trees of commit 3a696e9
+       on form_b_1's placement, the worst clock slew at tt is 125 ps, and no pin is over 150 ps. The figure on an
        extracted layout is not yet known.
      - runs/clock_budget.rst, the clocks check of the next full sign-off run
    * - The build stamps hash the input paths as well as their content.

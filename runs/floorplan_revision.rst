@@ -108,10 +108,79 @@ egress (teal); the read capture registers (yellow) and the stores' write registe
 Form B's overflowed GCells after the tree (yellow to red). form_a_congestion.png and form_a_global_route.png
 beside it show form A.
 
+Second build of form B
+======================
+
+Form B was built again (run form_b_2) from commit be017cf with the clock trees of commit 3a696e9, which the tree
+stage of the same build used, in a build folder of its own at NUM_CORES=8. Three changes of the floorplan went
+into it:
+
+* The cut table's supply was calibrated against the global router. A trial route of form_b_1's placement, read
+  GCell by GCell, offered 111 to 120 tracks across a 38.86 um mouth (met1 67 to 75, met3 44 to 45), and 82 to
+  110 at a gap's middle, where the old table counted 135 to 140 before its reserve. A layer now offers the
+  router's 80% of its tracks, met1 over rows also less its rails and the cells' pin access. The calibrated table
+  flags the nine cuts that the router overflowed on form_b_1's placement.
+* The channel heights are set from the table: the gaps between rows 2 and 3 and between rows 4 and 5 take two
+  more GCell rows (52.66 um), within the die-area goal, and the band narrows to 304.52 um. The line outputs move
+  to the gap between rows 4 and 5, and the east pins are shared among the channels by the tracks that each has
+  left at its mouth beside the band.
+* Store writers stay in the band. A trial that let the writer of sample store 0 join its gap took the trial
+  route from 9,343 to 3,317 GCells, but its worst placed path ran from the line ingress through the writer and
+  the release logic to a coefficient port at the far side of the die, and placed slack fell to -1.61 ns.
+
+.. table:: Form B, first and second build
+
+   ===================================== =========================== ===========================
+   figure                                form_b_1                    form_b_2
+   ===================================== =========================== ===========================
+   die (um), area                        1,731.66 x 2,287.52,        1,711.88 x 2,314.72,
+                                         3.961 mm2                   3.963 mm2
+   band, gaps (um)                       324.3, 38.86 each           304.52, 38.86 / 52.66 /
+                                                                     38.86 / 52.66
+   starting utilization                  45.3%                       45.3%
+   placed worst slack, TNS (ns)          -0.18, -0.93                0.00, 0.00
+   setup, hold after the tree (ns)       -0.151, +0.012              -0.008, +0.050
+   global route after the tree           13,031 GCells               6,785 GCells
+   by layer, met1 / met2 / met3 / met4   6,661 / 3,633 / 2,316 /     1,756 / 2,088 / 1,523 /
+                                         421                         1,418
+   over the east column, west column     7,357, 3,423                3,626, 528
+   setup, hold at global route (ns)      -1.375, -0.106              -0.852, -0.074
+   ===================================== =========================== ===========================
+
+.. table:: Insertion and skew at ss after the tree of form_b_2, estimated wires (``make check-insertion``), ns
+
+   ========================== =============== ===========
+   mode, clock, domain        form_b_2        limit
+   ========================== =============== ===========
+   func, core_clk, core       3.283 / 0.321   3.3 / 0.6
+   func, axi_clk, axi         3.001 / 0.072   3.3 / 0.6
+   func, fab_clk, fab         3.271 / 0.300   3.0 / 0.6
+   shift, scan_clk, core      2.965 / 0.321   3.3 / 0.6
+   shift, scan_clk, axi       3.022 / 0.072   3.3 / 0.6
+   shift, scan_clk, fab       2.892 / 0.300   3.0 / 0.6
+   ========================== =============== ===========
+
+Every domain meets its limits at tt and ff in every mode, and at ss every figure but the fab domain's insertion
+in func and capture, 0.27 ns over. Its sinks lie in the band, and fab_clk enters 1.1 mm of channel away on the
+east edge (runs/clock_budget.rst). The calibrated cut table still has six cuts over (the band-side mouths of
+east_0, east_1, east_3 and east_5 by 9 to 20 nets, and west_2 at its mouth and middle) and the band at density
+0.660 after the estimated repair.
+
+The remaining overflow lies over the east column, 2,191 GCells over rows 4 and 5 and 807 over row 2, and in the
+band (656). Shared out by the nets of each overflowed GCell, the largest groups are the coefficient read data
+(917), the buffered nets into the sample stores' port 0 (906), the sample read data (721), the fabric egress
+(294 and the ``m_fab`` ports 255) and coefficient port addresses (270).
+
+.. image:: floorplan_revision/form_b_2_congestion.png
+
+Form B's overflowed GCells after the tree of form_b_2. form_b_2_global_route.png beside it shows the layout.
+
 Gate
 ====
 
 Detailed routing starts only from a global route after the tree with zero overflow, and with insertion and skew
-at ss within the limits. Neither holds for either form, so the next work is the channels of form B (the cut
-table's calibration, the over-cuts by net class, the gap widths, and the RTL demand cuts where no width fits) and
-the clock paths (the core domain at 4.19 ns and the fab domain at 3.76 ns in func).
+at ss within the limits. form_b_2 has 6,785 GCells of overflow and the fab domain 0.27 ns over, so it was not
+routed in detail. The next work is the east column's mouths beside the band (read data of coefficient store 5
+and sample store 3, the egress outputs), the band's density, the RTL demand cuts where no channel height fits
+(each coefficient word carried only in the cycle that uses it takes 96 nets out of the band-side mouths), and one
+stage less on the fab domain's path.

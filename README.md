@@ -19,8 +19,8 @@ The design is not signed off. The RTL is frozen (record rtl_freeze in runs/). Th
 route_2, built on the first floorplan (form A) at commit 6b63194. The floorplan has since been revised (record
 floorplan_revision): the flow now builds form B by default, with one logic band between the two store columns,
 regions for every unit, a cut table of the channels, clock trees built from a stage budget and a grid set by
-its drop. Form B's global route after the tree overflows by 13,031 GCells (run form_b_1, commit 3e63491), and
-its insertion at ss misses in the core and fab domains, so it has not been routed in detail. The figures below
+its drop. Form B's global route after the tree overflows by 6,785 GCells (run form_b_2, commit 3a696e9), and
+its fab domain's insertion at ss is 0.27 ns over the limit, so it has not been routed in detail. The figures below
 are route_2's unless a row says otherwise.
 
 The design of route_2 is synthesized at full size,
@@ -46,11 +46,12 @@ Each miss stands in signoff/pending with its figure.
 | coverage, lines and branches | 90% | 98.7%, 98.5% | signoff coverage |
 | setup, every mode and corner | 0 ns | -2.953 ns at ss in func and capture (340 endpoints, worst from lane 3 to the fabric egress), -0.834 ns at ss in shift | route_2 |
 | hold, every mode and corner | 0 ns | -0.298 ns at ss in shift, -0.058 ns at ff in func | route_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 4.19 / 3.14 / 3.76 ns | route_2; form_b_1 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 3.83 / 3.09 / 3.12 ns | route_2; form_b_1 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.50 / 0.21 / 0.34 ns | route_2; form_b_1 |
-| global route after the tree, form B | 0 | 13,031 GCells (form A with regions: 21,088) | form_b_1 (form_a_1) |
-| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.961 mm2) | route_2 (form_b_1) |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.28 / 3.00 / 3.27 ns (fab not met) | route_2; form_b_2 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.97 / 3.02 / 2.89 ns | route_2; form_b_2 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.32 / 0.07 / 0.30 ns | route_2; form_b_2 |
+| global route after the tree, form B | 0 | 6,785 GCells (13,031 in form_b_1, and form A with regions 21,088) | form_b_2 |
+| placed worst slack, form B | 0 ns | 0.00 ns; -0.008 ns setup and +0.050 ns hold after the tree, -0.852 ns and -0.074 ns on global-route parasitics | form_b_2 |
+| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.963 mm2, aspect 1.35) | route_2 (form_b_2) |
 | power at tt over the workload | no limit (the grid is sized for 75 mW) | 134.7 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | route_2 |
 | static IR drop per rail | 3% | 0.46% (VDD), 0.44% (VSS) | route_2 |
 
@@ -59,8 +60,9 @@ The layout figures come from run route_2, built with `make signoff NUM_CORES=8 S
 the extracted layout. The insertion figures are from `make check-insertion` with the parasitics that the sign-off
 run extracted. The bench, mutant and coverage figures are the sign-off command's on the RTL and testbench of
 commit 6b63194, which the later commits leave unchanged. The form_a_1 and form_b_1 figures come from builds of
-commit 3e63491 to the global route after the tree (record floorplan_revision), with insertion from
-`make check-insertion` on the tree database and estimated wires.
+commit 3e63491 to the global route after the tree, and form_b_2 from a build of commit be017cf with the clock
+trees of commit 3a696e9 (record floorplan_revision), with insertion from `make check-insertion` on the tree
+database and estimated wires.
 
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
 Murphi models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over
@@ -78,12 +80,11 @@ port 1 of the stores to the release rule; hand-off views with the port registers
 models, one constraint file per mode, the insertion report and the controllers' check on the layout netlist.
 
 Open:
-- Routability. Form B's global route after the tree overflows by 13,031 GCells, 7,357 of them over the east
-  column near the band and 3,423 over the west column beside sample store 0 (run form_b_1). Its cut table has
-  four channel cuts over their tracks and the band at density 0.628 after the estimated repair, against 0.60
-  (`make check-cuts` fails). The cut table's supply is optimistic where the router overflows, the gap widths
-  are not yet set from it, and no RTL demand cut has been made. The first floorplan overflowed by 9,954 to
-  11,983 GCells (runs route_2, route_3), and with regions by 21,088 (run form_a_1).
+- Routability. Form B's global route after the tree overflows by 6,785 GCells, 3,626 of them over the east
+  column, most over rows 4 and 5 beside the band, and 656 in the band (run form_b_2). Its cut table, now
+  calibrated to the router, has six channel cuts over their tracks and the band at density 0.660 after the
+  estimated repair, against 0.60 (`make check-cuts` fails). No RTL demand cut has been made. The first
+  floorplan overflowed by 9,954 to 11,983 GCells (runs route_2, route_3).
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
@@ -96,10 +97,12 @@ Open:
   its own yet.
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains on the layout of
   record (route_2: core 4.71 ns at ss, 2,559 clock pins over 150 ps at tt, four fab port registers up to
-  0.606 ns from the mean against 0.5). The trees built from the stage budget meet skew after the tree in both
-  forms, and the clock slew at tt on form A's placement (131 ps at worst, runs/clock_budget.rst), but on form B the core domain takes 4.19 ns and the fab domain 3.76 ns in func (run
-  form_b_1), since the distribution still has about twice the budgeted stages and fab_clk reaches the band over
-  the east column.
+  0.606 ns from the mean against 0.5). The trees built from the stage budget meet insertion and skew after the
+  tree of form B in every domain and mode except the fab domain's insertion at ss in func and capture, 3.27 ns
+  against 3.0, since fab_clk enters 1.1 mm of channel from the band (run form_b_2). On form_b_1's placement the
+  same trees kept the clock slew at tt to 125 ps and the fab port registers within 0.18 ns of their mean
+  (runs/clock_budget.rst). The core domain has 17 ps to spare. None of this is yet measured on an
+  extracted layout.
 - The power of 134.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop
   stays at 0.46%, well inside the 3% limit. The revised grid, with one met4 pair per logic column and one
