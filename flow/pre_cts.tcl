@@ -418,6 +418,16 @@ proc domain_pins {domain} {
 set root_points {}
 lassign [root_point [concat [domain_pins core] [domain_pins axi]]] core_x core_y
 lassign [root_point [domain_pins fab]] fab_x fab_y
+
+# Where fab_clk reaches the fab root through a channel of a store column, the
+# root moves along its column to that channel's line. The port chain then ends
+# where the trunks start, and the southern hubs, which hold most of the fab
+# sinks on form B, come nearer.
+lassign [center [$block findBTerm fab_clk]] pin_x pin_y
+set pin_x [expr {min(max($pin_x, [$core xMin] + 5000), [$core xMax] - 5000)}]
+if { [column_of $pin_x] != [column_of $fab_x] } {
+  set fab_y [lindex [route [list $pin_x $pin_y] [list $fab_x $fab_y]] 3]
+}
 dict set root_points core [list $core_x $core_y]
 dict set root_points axi [list [expr {$core_x + 10000}] $core_y]
 dict set root_points fab [list $fab_x $fab_y]
@@ -519,6 +529,9 @@ foreach {domain root} $roots {
 # axi_clk to the register test mux, and scan_clk to every root mux. The
 # inverters are spaced evenly from the pin, at most port_step apart and an
 # even number of them, so the port's modelled driver sees one input.
+# Loads within 300 um share a chain. The fab root stands about 230 um from the
+# core root on form B, and scan_clk split over two chains slowed every
+# shift-mode domain by 0.15 ns, mostly at the port.
 set port_step 750000
 foreach port {core_clk axi_clk fab_clk scan_clk} {
   set bterm [$block findBTerm $port]
@@ -548,7 +561,7 @@ foreach port {core_clk axi_clk fab_clk scan_clk} {
     $iterm disconnect
   }
   set index 0
-  foreach group [clusters [pin_items $loads] 8 200000] {
+  foreach group [clusters [pin_items $loads] 8 300000] {
     set corners [route [list $pin_x $pin_y] [centroid $group]]
     set length [route_length $corners]
     set count [expr {max(2, int(ceil(double($length) / $port_step)))}]

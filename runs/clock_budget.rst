@@ -44,8 +44,9 @@ Tree
 ``flow/pre_cts.tcl`` builds every domain down to its sinks, and the flow's tree builder is not run.
 
 * Each root (controller gate and mux, or the register test mux) stands in the logic column nearest the median of
-  its sinks, midway between the lowest and the highest of them. On form B the core, register and fab roots all
-  stand in the middle of the band.
+  its sinks, midway between the lowest and the highest of them. Where fab_clk reaches the fab root through a
+  channel of a store column, the fab root then moves along its column to that channel's line. On form B the core
+  and register roots stand in the middle of the band and the fab root where fab_clk's channel meets the band.
 * The ungated sinks (every register and both clock pins of every store) are grouped into leaves of at most
   0.09 pF, each behind a ``clkbuf_16``. A clock gate drives its own registers up to 0.045 pF, so a gate whose
   registers are spread gets a copy for each such share, and the copy takes the place of a leaf.
@@ -58,6 +59,7 @@ Tree
 * Each clock port drives an even chain of ``clkinv_16`` to what it clocks (core_clk and fab_clk to their
   controller, axi_clk to the register test mux, scan_clk to the three roots), spaced at most 0.75 mm apart. Its
   first inverter stands in the channel region nearest the pin, since the mouths of the channels hold no cells.
+  Loads within 300 um of each other share one chain.
 * Trunk and hub nets take the double-width rule on met3 and met4. A tree cell in a channel, or within 10 um of
   one, joins that channel's region.
 
@@ -168,17 +170,73 @@ A gate that drove leaf buffers instead would add a leaf stage, about 0.4 ns, to 
 setup path after the repair is a gate copy's enable on form B, and a store port's enable register on form A,
 where the placement itself starts at -1.53 ns.
 
+Fab root on form B
+==================
+
+On form_b_2 the fab root stood at the middle of the band (856, 1157 um), midway between the lowest and the highest
+fab sink. Nine tenths of the 3,538 sinks lie below y = 786 um (median 438 um), and only the port registers in the
+north margin and the east column's gaps lie above the root. fab_clk enters at y = 932 um and crosses the east column
+in the channel at y = 924 um, so its chain ran 0.98 mm to the root, 0.23 mm of it back up the band. The root now
+stands on that channel's line (856, 924 um). The chain shortens to 0.75 mm and the trunks to the southern hubs by
+0.23 mm, while the northern trunks, which drive light hubs, lengthen by as much. scan_clk keeps a single chain to
+the three roots, because splitting it over two chains loaded the port twice and slowed every shift-mode domain by
+about 0.15 ns in a trial.
+
+Both trees were built by ``make cts`` from form_b_2's placement and scan stitching at NUM_CORES=8 and measured with
+``make check-insertion`` on the tree database. The latest fab sink is the same register on both
+(``u_fabric_ingress/g_peer[0].u_fifo/g_entry[5].word[28]``), and its stages are the mean of early and late:
+
+.. table:: Latest fab sink's path at ss, func (ns)
+
+   ================================ ============================ ========== ========== ==========
+   stage                            cells                        budget     form_b_2   root moved
+   ================================ ============================ ========== ========== ==========
+   port and trunk to the controller 2 ``clkinv_16``              0.65       0.65       0.60
+   controller gate                  ``dlclkp_4``                 0.35       0.39       0.36
+   root mux                         ``mux2_8``, 6 root buffers   0.45       0.39       0.40
+   root buffer                      ``clkbuf_16``, 4 trunks      0.35       0.45       0.46
+   trunk inverter                   ``clkinv_16``                0.30       0.37       0.33
+   hub                              ``clkinv_16``, 0.39 pF       0.45       0.46       0.44
+   gate copy                        ``sdlclkp_4``, 0.037 pF      0.45       0.55       0.53
+   total                                                         3.00       3.27       3.12
+   ================================ ============================ ========== ========== ==========
+
+.. table:: Insertion and skew at ss after the tree on form B (ns)
+
+   ========================== =============== =============== ===========
+   mode, clock, domain        form_b_2        root moved      limit
+   ========================== =============== =============== ===========
+   func, core_clk, core       3.283 / 0.321   3.236 / 0.322   3.3 / 0.6
+   func, axi_clk, axi         3.001 / 0.072   2.957 / 0.203   3.3 / 0.6
+   func, fab_clk, fab         3.271 / 0.300   3.117 / 0.328   3.0 / 0.6
+   shift, scan_clk, core      2.965 / 0.321   2.936 / 0.322   3.3 / 0.6
+   shift, scan_clk, axi       3.022 / 0.072   2.973 / 0.203   3.3 / 0.6
+   shift, scan_clk, fab       2.892 / 0.300   2.819 / 0.329   3.0 / 0.6
+   ========================== =============== =============== ===========
+
+Capture mode gives the func figures for core and fab and the shift figures for the register domain, and every
+domain meets both limits at tt and ff in every mode. Setup and hold after the tree's repair are -0.003 and
++0.053 ns (form_b_2 -0.008 and +0.050). The trees hold 1,817 cells against 1,815, and the balance adds 233 delay
+cells against 296. The register domain's skew grows to 0.20 ns, and its mean now lies 0.27 ns before the core
+domain's (0.12 ns on form_b_2).
+
+Lighter fab hubs (0.3 pF) with gates driving 0.03 pF were tried with the moved root. They took about 0.1 ns off the
+hub and the gate copy, but the 40 hubs needed ten root buffers, which slowed the root mux and the root buffer by
+0.13 ns on every path. Fab came to 3.206 ns in func and 3.019 ns in shift with setup at -0.175 ns, so they were not
+kept.
+
 What still misses
 =================
 
-On form B the fab domain misses by 0.26 ns in func and capture mode, and every other domain and mode meets its
-limit, core in func with 0.04 ns to spare. The fab path has the same stages as the core path. Its port, trunk and
-controller gate take 1.04 ns before the root mux, because fab_clk enters 1.1 mm of channel from the roots, and
-the distribution to 3,538 sinks spread over the whole band (860 leaves and gate copies under 23 hubs) takes the
-root mux, a root buffer, a trunk inverter, a hub and a gate copy, 2.22 ns. The stage budget itself sums to
-3.00 ns against the 2.86 ns that the fab limit leaves, so no sizing of these stages closes it. A tree under
-2.86 ns needs about 0.4 ns less: the controller within about 0.2 mm of fab_clk and the sinks within one trunk of
-it, as form A has, or one stage fewer between the root mux and the gate copies.
+On form B the fab domain misses by 0.12 ns in func and capture mode with its root on fab_clk's channel line, and
+every other domain and mode meets its limit, core in func with 0.06 ns to spare. The fab path has the same
+stages as the core path. Its port, trunk and controller gate take 0.96 ns before the root mux, because fab_clk's
+chain runs 0.75 mm of channel to the root, and the distribution to 3,538 sinks (855 leaves and gate copies under
+23 hubs) takes the root mux, a root buffer, a trunk inverter, a hub and a gate copy, 2.16 ns. The stage budget
+itself sums to 3.00 ns against the 2.86 ns that the fab limit leaves, so no sizing of these stages closes it. A
+tree under 2.86 ns needs about 0.26 ns less: the controller within about 0.2 mm of fab_clk and the sinks within
+one trunk of it, as form A has, or one stage fewer between the root mux and the gate copies. The root mux
+(``mux2_8``) cannot drive the 23 trunks itself, and lighter hubs only add root buffers, as the trial above shows.
 
 On form A the fab domain meets its limit in func and capture mode (2.85 ns), because its root stands in the
 fabric column beside fab_clk. The core domain misses by 0.20 ns, since its sinks lie in the spine, in both store
@@ -196,4 +254,6 @@ The trees are not routed, so the double-width rule and slew on extracted wires a
 figure is computed from the insertion check's arrivals over the registers that the timer finds on fabric port
 paths, not by sign-off. No global route, equivalence check or scan shift simulation ran on these tree databases.
 The floorplan of commit be017cf (channel heights from the cut table, east pins moved) was not built with these
-trees.
+trees. The moved fab root and the shared scan_clk chain were built on form B only. On form A the fab root
+stands in the column that fab_clk enters and should not move, but that form was not built again. Clock slew
+at tt and the fab port-register figure were not measured on the tree with the moved root.
