@@ -261,7 +261,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        levels of inverters, and balanced with delay cells of 0.15 to 0.5 ns. Insertion and skew at ss after the
        tree gate detailed routing. Each hub of leaves has its own trunk of strong inverters from the root. Open: after the
        tree of form B every domain meets insertion and skew in every mode except the fab domain in func and
-       capture, at 3.27 ns against 3.0, and the core domain has 17 ps to spare (run form_b_2).
+       capture, at 3.27 ns against 3.0 (run form_b_2), and 3.12 ns once the fab root stands on the line of the
+       channel that fab_clk crosses (runs/clock_budget.rst).
      - runs/clock_budget.rst, form_a_1, form_b_1 and form_b_2 (record floorplan_revision),
        ``make check-insertion`` on the tree database
    * - Form B puts the fab domain behind the east column.

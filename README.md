@@ -20,7 +20,8 @@ route_2, built on the first floorplan (form A) at commit 6b63194. The floorplan 
 floorplan_revision): the flow now builds form B by default, with one logic band between the two store columns,
 regions for every unit, a cut table of the channels, clock trees built from a stage budget and a grid set by
 its drop. Form B's global route after the tree overflows by 6,785 GCells (run form_b_2, commit 3a696e9), and
-its fab domain's insertion at ss is 0.27 ns over the limit, so it has not been routed in detail. The figures below
+its fab domain's insertion at ss is over the limit (3.12 ns against 3.0 with the trees of commit 5fc1c07), so it
+has not been routed in detail. The figures below
 are route_2's unless a row says otherwise.
 
 The design of route_2 is synthesized at full size,
@@ -46,7 +47,7 @@ Each miss stands in signoff/pending with its figure.
 | coverage, lines and branches | 90% | 98.7%, 98.5% | signoff coverage |
 | setup, every mode and corner | 0 ns | -2.953 ns at ss in func and capture (340 endpoints, worst from lane 3 to the fabric egress), -0.834 ns at ss in shift | route_2 |
 | hold, every mode and corner | 0 ns | -0.298 ns at ss in shift, -0.058 ns at ff in func | route_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.28 / 3.00 / 3.27 ns (fab not met) | route_2; form_b_2 |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.28 / 3.00 / 3.27 ns, and with the trees of commit 5fc1c07 3.24 / 2.96 / 3.12 ns (fab not met) | route_2; form_b_2 |
 | insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.97 / 3.02 / 2.89 ns | route_2; form_b_2 |
 | skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.32 / 0.07 / 0.30 ns | route_2; form_b_2 |
 | global route after the tree, form B | 0 | 6,785 GCells (13,031 in form_b_1, and form A with regions 21,088) | form_b_2 |
@@ -99,10 +100,12 @@ Open:
   record (route_2: core 4.71 ns at ss, 2,559 clock pins over 150 ps at tt, four fab port registers up to
   0.606 ns from the mean against 0.5). The trees built from the stage budget meet insertion and skew after the
   tree of form B in every domain and mode except the fab domain's insertion at ss in func and capture, 3.27 ns
-  against 3.0, since fab_clk enters 1.1 mm of channel from the band (run form_b_2). On form_b_1's placement the
-  same trees kept the clock slew at tt to 125 ps and the fab port registers within 0.18 ns of their mean
-  (runs/clock_budget.rst). The core domain has 17 ps to spare. None of this is yet measured on an
-  extracted layout.
+  against 3.0, since fab_clk enters 1.1 mm of channel from the band (run form_b_2). With the fab root moved to
+  the line of the channel that fab_clk crosses (commit 5fc1c07), the tree stage rerun on form_b_2's placement
+  gives 3.12 ns, with every other domain and mode within its limits and the core domain 0.06 ns inside. On
+  form_b_1's placement the trees of commit 3a696e9 kept the clock slew at tt to 125 ps and the fab port
+  registers within 0.18 ns of their mean, and neither was measured with the moved fab root
+  (runs/clock_budget.rst). None of this is yet measured on an extracted layout.
 - The power of 134.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop
   stays at 0.46%, well inside the 3% limit. The revised grid, with one met4 pair per logic column and one
