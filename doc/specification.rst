@@ -704,7 +704,8 @@ clock gate drives its own registers as a leaf, with a copy for each group of up 
 gathered into hubs of at most 0.5 pF, each an inverter at its centre inside one logic column or channel, and
 each hub has its own straight chain of ``clkinv_16`` from the root, at most 1.3 mm between stages, on met3 and
 met4 with a double-width rule. Each clock port reaches its controller or test mux over a chain of the same
-kind, and each root sits in the logic column nearest the median of its sinks. Delay cells at the inputs of
+kind, and each root sits in the logic column nearest the median of its sinks, on the line of the channel
+through which its port's chain crosses a store column where there is one (the fab root of form B). Delay cells at the inputs of
 early subtrees bring every sink to within 0.3 ns of the domain's latest.
 
 Insertion delay is measured from the port that clocks the domain in each mode to every flop and store clock pin.
