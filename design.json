@@ -14,6 +14,7 @@
     "rtl/vpe_sample_store.sv",
     "rtl/vpe_coefficient_port.sv",
     "rtl/vpe_coefficient_store.sv",
+    "rtl/vpe_coefficient_capture.sv",
     "rtl/vpe_read_capture.sv",
     "rtl/vpe_lane.sv",
     "rtl/vpe_line_egress.sv",

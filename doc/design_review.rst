@@ -9,8 +9,9 @@ plan was reviewed again in the same way. The first twelve rows are the first rev
 second review's cases. The next three rows were found later by the project's own models, checks and runs, the row
 after them is the review of the narrow coefficient access that the routing study led to, the next row is a finding
 of a later routing study with the pin change that followed it, and the next row was found by a probe run of the
-testbench. The last eight rows are the review of the floorplan revision after the first full pass (four rows) and
-a review of what the first full pass landed (four rows). All fixes are part of the Chameleon-VPE specification,
+testbench. The next eight rows are the review of the floorplan revision after the first full pass (four rows) and
+a review of what the first full pass landed (four rows), and the last row is the review of the RTL change made
+after the freeze. All fixes are part of the Chameleon-VPE specification,
 and each finding is covered by a testbench run, a model, a flow check or a run record. Six findings are still
 open, as their rows say.
 
@@ -329,3 +330,15 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        constraints source the file of the checkout that runs the stage.
      - one build folder used from two checkout paths, in which the second reported synthesis up to date and a
        changed constraint file ran it again
+   * - The coefficient capture after the freeze relies on releases three cycles apart.
+     - low
+     - The review of the RTL change that sends each coefficient store's words one per cycle worked a full-rate run,
+       release gaps of one to four cycles, a coefficient write to the tone being read, a core reset at every
+       offset inside a tone, scan shift and capture, and the lanes' unused loads. It found no fault. The capture
+       holds a tone's word for three cycles, and only the release spacing of the sample store keeps the next read
+       from overwriting it. A later change that broke the spacing would mix coefficient halves without a check
+       beside the capture.
+     - The spacing is a rule of the specification, and the store-read monitor holds every port-1 read at least
+       three edges after the last. The review's simulation of the old and the new capture and lanes side by side
+       gave 4,200 equal results, and 3,489 mismatches with the phase of the high half moved.
+     - ``make check-store-reads``, the bench and mutants of the sign-off command (record rtl_freeze)

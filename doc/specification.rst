@@ -46,7 +46,8 @@ results of lanes 1 to 3 are paired by tone, framed with a CRC and sent on ``m_fa
                                             limit, alignment
    coefficient store       core      800    six 512 x 32 stores, register access on port 0 through port registers
                                             beside each store, lane reads on port 1
-   read capture            core      1,000  320 capture flops at the stores' read pins, distribution to the lanes
+   read capture            core      1,000  320 capture flops at the stores' read pins, a coefficient select per
+                                            coefficient store, distribution to the lanes
    precoder lane (4)       core      14,000 one complex product per cycle, accumulation, shift, rounding, saturation
    line egress             core      300    four-entry output buffer whose head is the ``m_line`` port register
    fabric egress           core, fab 2,500  tone pairing, CRC-32 per frame, one dual-clock FIFO, credits per destination
@@ -164,12 +165,41 @@ the ``fab_clk`` cycles.
 Lanes
 =====
 
-One release reads four samples and six coefficient words. The read capture registers load them in the cycle after
-the read, and a distribution register per lane follows. Counting from the capture edge c, each lane forms its
-first product at c + 2 while the accumulator loads its own sample shifted by 7, its second at c + 3 while adding the
-first, its third at c + 4, and adds the third at c + 5. The shift, rounding and saturation are combinational into
-the result register loaded at c + 6. Each lane uses four 16 x 8 multipliers. Lanes 1 to 3 deliver the results of
-one tone in the same cycle.
+One release reads four samples and six coefficient words. The read capture registers take them at the edge after
+the read, the capture edge c. Releases are at least three cycles apart, so a tone has the coefficient capture
+registers to itself in the three cycles that follow c.
+
+The sample capture registers load at every edge. Each lane's distribution registers take its own sample and the
+three others at c + 1, and the three others then move one slot per cycle towards the multipliers.
+
+Each coefficient store has a capture of its own in the channel beside its read pins. Its 32 registers load only at
+the capture edge, with the enable as the only logic in front of them, and hold the word through the tone's three
+cycles. A phase register in the capture selects one 16-bit half for the lanes in each of these cycles, so that
+only 16 wires of each coefficient store leave its channel. Coefficient n of the list in section Memories is
+presented in the cycle after edge c + (n mod 3). In the cycle in which neither of a store's coefficients is used,
+its low half is presented.
+
+.. table:: Coefficients presented by the captures
+
+   ===== ============== ============== ==============
+   store after c        after c + 1    after c + 2
+   ===== ============== ============== ==============
+   0     c01            c02            (c01)
+   1     c10            (c03)          c03
+   2     (c12)          c12            c13
+   3     c20            c21            (c20)
+   4     c30            (c23)          c23
+   5     (c31)          c31            c32
+   ===== ============== ============== ==============
+
+A coefficient in parentheses is presented but not used. Lane k is connected to the captures of the two stores that
+hold its coefficients (stores 0 and 1 for lane 0, 1 and 2 for lane 1, 3 and 4 for lane 2, 4 and 5 for lane 3), and
+its coefficient register loads the one that it needs at c + 1, c + 2 and c + 3.
+
+Counting from the capture edge c, each lane forms its first product at c + 2 while the accumulator loads its own
+sample shifted by 7, its second at c + 3 while adding the first, its third at c + 4, and adds the third at c + 5.
+The shift, rounding and saturation are combinational into the result register loaded at c + 6. Each lane uses
+four 16 x 8 multipliers. Lanes 1 to 3 deliver the results of one tone in the same cycle.
 
 Output framing
 ==============
@@ -603,9 +633,9 @@ carry the write data.
                     row 5
    band             lanes 0 to 3, release and read control, the stores' writers, the register file, the fabric
                     ingress FIFOs and the egress framer, CRC and FIFO
-   gap segments     read capture flops at the read pins, write and port registers at port 0 of each store, line
-                    ingress and egress at the west ends beside their pins, and the cells whose nets end only in
-                    that segment
+   gap segments     read capture flops at the read pins with the coefficient selects, write and port registers at
+                    port 0 of each store, line ingress and egress at the west ends beside their pins, and the cells
+                    whose nets end only in that segment
    ================ ==================================================================================================
 
 The line inputs, ``core_clk``, ``axi_clk`` and the two resets enter through the west end of the gap south of
@@ -724,9 +754,11 @@ Budgets
    item             figure
    ================ ==================================================================================================
    store read       From the falling edge, 5.556 ns less 0.58 ns (clock to output with derate), 0.33 ns (uncertainty)
-                    and about 0.6 ns (setup, skew and OCV) leaves about 4.0 ns for the wire (estimate). The binding
-                    limit is the 27.6 fF load on each read pin, which with one flop input is about 120 um of met3, so
-                    each capture flop sits within 100 um of its pin with no logic between.
+                    and about 0.6 ns (setup, skew and OCV) leaves about 4.0 ns for the wire (estimate). The
+                    coefficient capture flops have their enable inside the flop cell, whose setup at ss is about
+                    0.5 ns longer, which leaves them about 3.5 ns. The binding limit is the 27.6 fF load on each
+                    read pin, which with one flop input is about 120 um of met3, so each capture flop sits within
+                    100 um of its pin with no logic between.
    west ports       11.111 - 4.4 - 0.33 = 6.4 ns inside the block, register at the pin
    east ports       16.0 - 8.0 - 0.5 = 7.5 ns inside the block
    south AXI ports  22.222 - 12.2 - 0.5 = 9.5 ns inside the block

@@ -268,7 +268,7 @@ module vpe #(
     // read capture
     logic              capture_valid;
     logic [3:0][31:0]  capture_sample;
-    logic [11:0][15:0] capture_coefficient;
+    logic [5:0][15:0]  capture_coefficient;
     logic [1:0]        capture_symbol;
     logic [8:0]        capture_tone;
     logic [3:0]        capture_shift;
@@ -296,7 +296,8 @@ module vpe #(
     logic [3:0][1:0]   result_symbol;
     logic [3:0][8:0]   result_tone;
 
-    // coefficient list c01 c02 c03 c10 c12 c13 c20 c21 c23 c30 c31 c32
+    // coefficient list c01 c02 c03 c10 c12 c13 c20 c21 c23 c30 c31 c32, two per store
+    // Coefficients 3k to 3k + 2 of lane k lie in stores 3k / 2 and 3k / 2 + 1, rounded down.
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
         vpe_lane #(
             .LANE            (lane)
@@ -306,7 +307,7 @@ module vpe #(
             .scan_en         (scan_en),
             .in_valid        (capture_valid),
             .in_samples      (capture_sample),
-            .in_coefficients (capture_coefficient[3 * lane +: 3]),
+            .in_coefficients (capture_coefficient[3 * lane / 2 +: 2]),
             .in_symbol       (capture_symbol),
             .in_tone         (capture_tone),
             .in_shift        (capture_shift),

@@ -7,7 +7,7 @@ module vpe_lane #(
 
     input  logic             in_valid,
     input  logic [3:0][31:0] in_samples,
-    input  logic [2:0][15:0] in_coefficients,
+    input  logic [1:0][15:0] in_coefficients,
     input  logic [1:0]       in_symbol,
     input  logic [8:0]       in_tone,
     input  logic [3:0]       in_shift,
@@ -43,7 +43,6 @@ module vpe_lane #(
     // take slot 0 and no select sits in front of them.
     logic [31:0]       own_sample;
     logic [2:0][31:0]  operand_sample;
-    logic [2:0][15:0]  operand_coefficient;
     logic [1:0]        distribution_symbol;
     logic [8:0]        distribution_tone;
     logic [3:0]        distribution_shift;
@@ -53,7 +52,6 @@ module vpe_lane #(
             own_sample <= in_samples[LANE];
             for (int i = 0; i < 3; i++) begin
                 operand_sample[i] <= in_samples[i < LANE ? i : i + 1];
-                operand_coefficient[i] <= in_coefficients[i];
             end
             distribution_symbol <= in_symbol;
             distribution_tone <= in_tone;
@@ -61,8 +59,22 @@ module vpe_lane #(
         end else begin
             operand_sample[0] <= operand_sample[1];
             operand_sample[1] <= operand_sample[2];
-            operand_coefficient[0] <= operand_coefficient[1];
-            operand_coefficient[1] <= operand_coefficient[2];
+        end
+    end
+
+    // coefficient for the next product
+    // The captures present one coefficient per store and cycle. The lane's
+    // three coefficients lie in two stores, and the second comes from the
+    // first of them in an even lane and from the second in an odd lane.
+    logic [15:0] operand_coefficient;
+
+    always_ff @(posedge lane_clk) begin
+        if (in_valid) begin
+            operand_coefficient <= in_coefficients[0];
+        end else if (stage_valid[0]) begin
+            operand_coefficient <= in_coefficients[LANE % 2];
+        end else begin
+            operand_coefficient <= in_coefficients[1];
         end
     end
 
@@ -132,8 +144,8 @@ module vpe_lane #(
 
     assign sample_i = operand_sample[0][31:16];
     assign sample_q = operand_sample[0][15:0];
-    assign coefficient_i = operand_coefficient[0][15:8];
-    assign coefficient_q = operand_coefficient[0][7:0];
+    assign coefficient_i = operand_coefficient[15:8];
+    assign coefficient_q = operand_coefficient[7:0];
     assign digits_i = {coefficient_i, 1'b0};
     assign digits_q = {coefficient_q, 1'b0};
 

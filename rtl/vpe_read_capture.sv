@@ -11,7 +11,7 @@ module vpe_read_capture (
 
     output logic              capture_valid,
     output logic [3:0][31:0]  capture_sample,
-    output logic [11:0][15:0] capture_coefficient,
+    output logic [5:0][15:0]  capture_coefficient,
     output logic [1:0]        capture_symbol,
     output logic [8:0]        capture_tone,
     output logic [3:0]        capture_shift
@@ -42,13 +42,24 @@ module vpe_read_capture (
         capture_shift <= read_shift;
     end
 
-    // capture flops
+    // sample capture flops
     // These load on every edge with no logic in front, because the macro
     // data is valid only until one nanosecond after the next rising edge and
     // the lanes take it in the following cycle.
     always_ff @(posedge clk) begin
         capture_sample <= sample_rdata;
-        capture_coefficient <= coefficient_rdata;
+    end
+
+    // coefficient capture, one coefficient per store and cycle
+    for (genvar store = 0; store < 6; store++) begin : g_coefficient
+        vpe_coefficient_capture #(
+            .STORE       (store)
+        ) u_capture (
+            .clk         (clk),
+            .read_valid  (read_valid),
+            .read_data   (coefficient_rdata[store]),
+            .coefficient (capture_coefficient[store])
+        );
     end
 
 endmodule

@@ -49,3 +49,37 @@ Known at the freeze
   wiring between the columns would change the RTL, and would go through the review with the report that calls
   for it.
 * Setup misses at the slow corner on paths that cross the east column (run route_2).
+
+Changes after the freeze
+========================
+
+One change was made under the freeze rule. Its reason is the design review's finding 15 (the logic region too
+dense with only pin registers in the gaps, and the demand cut in the RTL where no channel height fits) and the
+cut table of run form_b_2, in which the channel mouths beside the band carried every coefficient store's 32 read
+wires and four of them were over their tracks.
+
+Each coefficient store now has a capture module of its own (``vpe_coefficient_capture``) in the channel beside its
+read pins. Its 32 capture flops load only in the cycle after the read and hold the tone's word through its three
+cycles, and it sends the lanes one 16-bit coefficient per cycle, the one that a lane uses in that cycle. Each lane
+takes its coefficient from two stores into a single operand register. Function, latency and throughput are
+unchanged. The change was reviewed by one review that had no part in writing it and found no fault (its row in the
+design review table).
+
+.. table:: Function and size before and after the change (``signoff run signoff/vpe.toml --only
+   lock,design,bench,mutants,coverage`` on each RTL)
+
+   ================================ ========================= ========================= =========================
+   item                             limit                     frozen RTL                changed RTL
+   ================================ ========================= ========================= =========================
+   testbench runs                   every run passes          12 of 12 pass             12 of 12 pass
+   throughput, cycles per symbol    1,536                     1,536                     1,536
+   latency, last sample to result   16 cycles                 14 cycles                 14 cycles
+   mutants caught                   26 of 30, 14 of 20        29 of 30, 20 of 20        29 of 30, 20 of 20
+   line and branch coverage         90% each                  98.7%, 98.5%              98.7% (610 of 618),
+                                                                                        98.5% (268 of 272)
+   cells at synthesis                                         51,384                    51,873
+   ================================ ========================= ========================= =========================
+
+The one surviving mutant is the known one that removes the reset of the sample store's ``release_valid`` (numbered
+24 after the change). Its check stays ``make check-store-reads``. The coefficient words leave the channels on 16
+wires per store, so the band-side mouths carry 96 fewer read wires (record floorplan_revision).
