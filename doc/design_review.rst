@@ -10,10 +10,10 @@ second review's cases. The next three rows were found later by the project's own
 after them is the review of the narrow coefficient access that the routing study led to, the next row is a finding
 of a later routing study with the pin change that followed it, and the next row was found by a probe run of the
 testbench. The next eight rows are the review of the floorplan revision after the first full pass (four rows) and
-a review of what the first full pass landed (four rows), and the last row is the review of the RTL change made
-after the freeze. All fixes are part of the Chameleon-VPE specification,
-and each finding is covered by a testbench run, a model, a flow check or a run record. Six findings are still
-open, as their rows say.
+a review of what the first full pass landed (four rows), and the last two rows are the reviews of the RTL change
+made after the freeze and of a trial store arrangement of form B. All fixes are part of the Chameleon-VPE
+specification, and each finding is covered by a testbench run, a model, a flow check or a run record. Six findings
+are still open, as their rows say.
 
 A finding is high when it loses or corrupts data, hangs the block or misses a target, medium when it breaks an
 internal budget, a check or a test procedure, and low when it removes a margin.
@@ -342,3 +342,19 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        three edges after the last. The review's simulation of the old and the new capture and lanes side by side
        gave 4,200 equal results, and 3,489 mismatches with the phase of the high half moved.
      - ``make check-store-reads``, the bench and mutants of the sign-off command (record rtl_freeze)
+   * - Port buffers of the fabric outputs stand in the band, far from their pin-side registers.
+     - high
+     - A review of a trial store arrangement for form B (the four sample stores in the west column turned MY and
+       R180, the five coefficient stores in the east column) found the output port buffers, which the flow adds
+       after the region map, left in the band: ``m_fab_tdata[0]``'s register sat in its channel segment at
+       x = 1,351 um and its buffer in the band at x = 999 um, with the pin at the east edge. Each such bit
+       crosses its channel's mouth and middle three times where the cut table counts one, which matched the
+       router's overflow in the north margin and in the gap between rows 4 and 5 (run form_b_3). The review also
+       found that the trial put the coefficient ports, whose read-back registers spread along 400 um of channel,
+       into the east channels that the fabric wires cross.
+     - A new cell that connects a port and one channel segment joins that segment, across the closed mouth at
+       the east ends too, and a cell moved into its region goes to the point nearest the centre of what it
+       connects. The trial arrangement was built with this fix and overflowed by 20,786 tracks over the east
+       column's coefficient ports (run form_b_5), so form B keeps its store places. The floorplan check now also
+       holds each row's orientation.
+     - the floorplan check in CI, runs form_b_3 to form_b_7 (record floorplan_revision)

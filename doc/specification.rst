@@ -634,21 +634,26 @@ carry the write data.
    band             lanes 0 to 3, release and read control, the stores' writers, the register file, the fabric
                     ingress FIFOs and the egress framer, CRC and FIFO
    gap segments     read capture flops at the read pins with the coefficient selects, write and port registers at
-                    port 0 of each store, line ingress and egress at the west ends beside their pins, and the cells
-                    whose nets end only in that segment
+                    port 0 of each store, line ingress and egress at the west ends beside their pins, port buffers
+                    beside their port registers, and the cells whose nets end only in that segment
    ================ ==================================================================================================
 
-The line inputs, ``core_clk``, ``axi_clk`` and the two resets enter through the west end of the gap south of
-sample store 0, and the line outputs through the west end of the gap between rows 4 and 5. The south pins enter
-through the band. The 150 east pins stand on met3 tracks at least 0.68 um apart at the east ends of the six
-channels (the south margin, the four gaps and the north margin), shared among them by the tracks that each
-channel has left at its mouth beside the band.
+``core_clk``, ``axi_clk`` and the two resets enter through the west end of the gap south of sample store 0, the
+line inputs through the west end of the gap between rows 1 and 2, and the line outputs through the west end of the
+gap between rows 4 and 5. The south pins enter through the band. The 150 east pins stand on met3 tracks at least
+0.68 um apart at the east ends of the six channels (the south margin, the four gaps and the north margin).
+``fab_clk`` and ``fab_rst_n`` enter at the gap between rows 2 and 3, on whose line the fab root stands, midway
+between the fab domain's southern and northern registers. The other east pins are shared among the channels
+so that each channel's mouth beside the band keeps about the same number of tracks to spare after its store
+buses and its pins.
 
 The floorplan script writes a region for every unit. A gap segment holds the registers bound to the pins that
 face it and the cells whose nets end only in that segment, and every other cell lies in the band. The ends of
 each gap beside the band and beside the east margin are closed to cells. Cells that the clock tree, scan
 stitching and repair add join the region of the net they serve before each legalization, so that no signal net
-has cells in two gaps of one column, where the router would send it across a macro (run routability_7).
+has cells in two gaps of one column, where the router would send it across a macro (run routability_7). A port
+buffer joins the segment of its port register, across the closed mouth at the east ends, since a buffer left in
+the band sends its bit across the channel three times (run form_b_3).
 
 The script also counts, from the synthesized netlist and the region map, the nets that must cross each channel at
 its mouths and middle, each routing margin and the band at the midline of every row, by routing direction, and

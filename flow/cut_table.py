@@ -417,6 +417,8 @@ def net_kinds(nets, cells, macros):
         match = store_name.search(inst)
         return f"{match.group(1)} store {match.group(2)}"
 
+    capture_modules = {inst.rsplit("/", 1)[0]: store for inst, store in captured.items()
+                       if "u_capture" in inst}
     kinds = {}
     for name, net in nets.items():
         if len(net["pins"]) + len(net["ports"]) > GLOBAL_FANOUT:
@@ -433,6 +435,9 @@ def net_kinds(nets, cells, macros):
                     found.add(f"port 0, {short(inst)}")
             elif inst in captured and pin in ("Q", "Q_N"):
                 found.add(f"read data, {short(captured[inst])}")
+            elif inst not in captured and inst.rsplit("/", 1)[0] in capture_modules:
+                # the word select beside a coefficient store's capture flops
+                found.add(f"read data, {short(capture_modules[inst.rsplit('/', 1)[0]])}")
         if not found and net["ports"]:
             port = net["ports"][0]
             group = re.match(r"(s_line_|m_line_|s_fab_|m_fab_|s_axil_|scan_)?", port).group(1)

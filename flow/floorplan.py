@@ -97,11 +97,11 @@ STORE_PATH = re.compile(
 
 # pin groups by edge, in order along the edge
 WEST_PINS = ["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n", "m_line_"]
-# The line input enters at the gap south of sample store 0, beside the store's
-# write port. The gap north of it carries the read buses of that store and of
-# coefficient store 3, so the line output takes the gap between rows 4 and 5,
-# which carries only the write ports of coefficient stores 3 and 4.
-WEST_PIN_BLOCKS = [(["s_line_", "core_clk", "axi_clk", "core_rst_n", "axi_rst_n"], 2), (["m_line_"], 4)]
+# The clocks and resets enter at the gap south of sample store 0, the shortest
+# way to the roots in the middle of the band. The line input takes the gap
+# between rows 1 and 2 and the line output the gap between rows 4 and 5, the
+# west channels with the most tracks left beside their store buses.
+WEST_PIN_BLOCKS = [(["s_line_"], 1), (["core_clk", "axi_clk", "core_rst_n", "axi_rst_n"], 2), (["m_line_"], 4)]
 EAST_PINS = ["s_fab_", "fab_clk", "fab_rst_n", "m_fab_"]
 # Form A: the fabric input pins face the peer stores' middle row, where the
 # three ingress FIFOs sit beside their stores' port 0. The output pins face
@@ -111,9 +111,15 @@ EAST_PIN_BLOCKS = [(["s_fab_", "fab_clk", "fab_rst_n"], 3), (["m_fab_"], 5)]
 # Form B: the fabric pins enter at the east mouths of the east column's gaps
 # and margins, and their wires run along those channels to the band. Inputs
 # take the south half and outputs the north half, with the clock and reset
-# between them. Each channel takes pins in proportion to the tracks that its
-# band-side mouth has left after its store buses (cut table).
+# between them. The channels take pins so that their band-side mouths keep about
+# the same number of tracks to spare after their store buses (cut table).
 EAST_CHANNELS_B = [0, 1, 2, 3, 4, 5]
+# fab_clk and fab_rst_n enter at the gap between rows 2 and 3, on the line where
+# the fab root stands midway between the domain's southern and northern sinks.
+# Shared with the other pins by tracks alone, fab_clk entered two gaps further
+# north or south, and its chain to the root grew by up to 0.5 mm.
+EAST_CLOCK_PINS = {"fab_clk", "fab_rst_n"}
+EAST_CLOCK_CHANNEL = 2
 SOUTH_PINS = ["scan_clk", "test_mode", "scan_en", "scan_in", "scan_out", "s_axil_"]
 
 # region map
@@ -306,20 +312,30 @@ def die_area_goal():
 # The outline is then derived again, so the band gives up the width that the
 # channels take. Rows are added only while the die stays within its area goal
 # and the band's starting density within the placement density.
+def share_pins(spare, count):
+    """Pins per channel that leave every band-side mouth about the same tracks to spare."""
+    low, high = min(spare) - count, max(spare)
+    for _ in range(60):
+        level = (low + high) / 2
+        if sum(max(0.0, value - level) for value in spare) > count:
+            low = level
+        else:
+            high = level
+    return [max(0.0, value - high) for value in spare]
+
+
 def channel_sizes(table, layout, added, areas, macro_size, form, minimum_gap, die_goal):
     cuts = [row for row in table["cuts"] if row["kind"] == "channel"]
     pins = [0] * 6
     for port, key in layout.pin_channels.items():
         if isinstance(key, tuple) and key[0] == "east":
             pins[key[1]] += 1
-    weights = None
     planned = pins
     if form == "B":
         inner = {int(row["region"].split("_")[1]): row for row in cuts
                  if row["region"].startswith("east_") and row["cut"] == "inner mouth"}
         spare = [inner[channel]["supply"] - inner[channel]["demand"] + pins[channel] for channel in range(6)]
-        weights = [max(value, 1) for value in spare]
-        planned = [sum(pins) * weight / sum(weights) for weight in weights]
+        planned = share_pins(spare, sum(pins))
 
     short = [0] * 6
     for row in cuts:
@@ -344,6 +360,15 @@ def channel_sizes(table, layout, added, areas, macro_size, form, minimum_gap, di
         channel = min((c for c in range(6) if more[c] > added[c]), key=lambda c: short[c])
         more[channel] -= 1
         short[channel] -= 1
+
+    # The pins are shared again for the channel heights just chosen, each
+    # mouth's tracks scaled with its height.
+    weights = None
+    if form == "B":
+        heights = [outline["south_margin_um"], *outline["gaps_um"], outline["north_margin_um"]]
+        spare = [inner[channel]["supply"] * heights[channel] / inner[channel]["span"]
+                 - inner[channel]["demand"] + pins[channel] for channel in range(6)]
+        weights = share_pins(spare, sum(pins))
     return more, weights
 
 
@@ -364,12 +389,19 @@ def port_members(ports, prefix):
             or prefix.endswith("_") and p.startswith(prefix)]
 
 
-def pin_lines(ports, groups, edge, layer, positions):
+def pin_lines(ports, groups, edge, layer, positions, clock_at=None):
     lines = []
     ordered = []
     for prefix in groups:
         ordered += sorted(port_members(ports, prefix), key=port_order)
     places = positions(len(ordered))
+    if clock_at is not None:
+        # the clock and its reset move to the place nearest the given height,
+        # and the pins between keep their order
+        clock = [port for port in ordered if port in EAST_CLOCK_PINS]
+        rest = [port for port in ordered if port not in EAST_CLOCK_PINS]
+        index = min(range(len(places) - len(clock) + 1), key=lambda i: abs(places[i][1] - clock_at))
+        ordered = rest[:index] + clock + rest[index:]
     for port, (x, y) in zip(ordered, places):
         size = "{1.0 0.3}" if edge in ("west", "east") else "{0.3 1.0}"
         lines.append(f"place_pin -pin_name {{{port}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} "
@@ -708,8 +740,10 @@ def lay_out(form, areas, netlist, minimum_gap, added, east_weights):
     else:
         edges += [("east", EAST_PINS, "met3", east_mouth_positions)]
     edges += [("south", SOUTH_PINS, "met2", south_positions)]
+    clock_box = boxes[("east", EAST_CLOCK_CHANNEL)]
     for edge, groups, layer, positions in edges:
-        placed, lines, places = pin_lines(ports, groups, edge, layer, positions)
+        clock_at = (clock_box[1] + clock_box[3]) / 2 if form == "B" and edge == "east" else None
+        placed, lines, places = pin_lines(ports, groups, edge, layer, positions, clock_at)
         pin_script += lines
         for port, place in zip(placed, places):
             pin_sides[port] = edge

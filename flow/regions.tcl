@@ -234,8 +234,8 @@ proc block_gap_ends {} {
 # Cells that the flow adds after the map was applied (port buffers, repair and
 # tree buffers, scan cells) join the group of the region whose cells, store
 # pins and ports are their only connections, and every other new cell stays in
-# the top level. Each cell outside its region is then moved to the nearest
-# point inside it, so that detailed placement only has to legalize it locally.
+# the top level. Each cell outside its region is then moved inside it, so that
+# detailed placement only has to legalize it locally.
 # Nets that reach two segments of one column are split first. Call it before
 # every detailed placement that follows a netlist change.
 proc assign_new_cells_to_regions {} {
@@ -250,10 +250,11 @@ proc assign_new_cells_to_regions {} {
       dict set groups [$region getName] $group
     }
   }
-  # store pins lie on the macro edge, up to a row outside the segment's rows;
-  # ports lie on the die edge, across the routing margin
+  # Store pins lie on the macro edge, up to a row outside the segment's rows.
+  # Ports lie on the die edge, across the routing margin and, at the east ends
+  # of form B's channels, the closed mouth of 100 um.
   set pin_reach [expr {3 * $units}]
-  set port_reach [expr {25 * $units}]
+  set port_reach [expr {130 * $units}]
 
   set joined 0
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -311,7 +312,9 @@ proc assign_new_cells_to_regions {} {
     }
   }
 
-  # cells outside their region
+  # Cells outside their region go to the point of the region nearest the
+  # centre of what they connect, so that a port buffer stays between its
+  # register and its pin.
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -324,6 +327,29 @@ proc assign_new_cells_to_regions {} {
     lassign [box_center $box] x y
     if { [region_at $boxes $x $y] == $name } {
       continue
+    }
+    set points {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 64 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if { [$other getInst] != $inst } {
+          lappend points [box_center [[$other getInst] getBBox]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach pin_box [$bpin getBoxes] {
+            lappend points [box_center $pin_box]
+          }
+        }
+      }
+    }
+    if { [llength $points] > 0 } {
+      set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
     }
     set width [$master getWidth]
     set height [$master getHeight]

@@ -259,6 +259,7 @@ def main():
         fail(f"the floorplan summary names no form ({form})")
         form = "B"
     spine = plan["spine"]
+    rows = {item["instance"].replace("\\", ""): item["row"] for item in plan.get("macros", [])}
     for inst in macros:
         box = inst.getBBox()
         center = microns(block, (box.xMin() + box.xMax()) / 2)
@@ -266,11 +267,18 @@ def main():
         orient = inst.getOrient()
         if column == "spine" or orient not in COLUMN_ORIENTATIONS[form][column]:
             fail(f"{inst.getName()} is {orient} in the {column} column")
+        # rows 1, 3 and 5 read to the north, rows 2 and 4 to the south
+        row = rows.get(inst.getName().replace("\\", ""))
+        if row is None:
+            fail(f"{inst.getName()} is not in the floorplan summary")
+        elif (orient in ("R0", "MY")) != (row % 2 == 1):
+            fail(f"{inst.getName()} has orientation {orient} in row {row}, which reads to the "
+                 f"{'north' if row % 2 else 'south'}")
         if not inst.isFixed():
             fail(f"{inst.getName()} is not fixed")
     if macros and not any("orient" in f or "column" in f for f in failures):
-        passed("stores face port 1 to the spine in both columns" if form == "A" else
-               "west stores face port 1 and east stores port 0 to the band")
+        passed("stores face port 1 to the spine in both columns, rows alternate" if form == "A" else
+               "west stores face port 1 and east stores port 0 to the band, rows alternate")
 
     # pins by prefix
     wrong = []
