@@ -76,6 +76,15 @@ proc subtree_arrivals {tree_cells root_domains} {
     }
     set time [expr {[dict get $arrivals ${domain}_clk slow] * 1e9}]
     dict lappend figures $domain:sinks $time
+    set held 0
+    foreach name $chain {
+      if { [dict exists $::clock_delay_cells $name] } {
+        set held 1
+      }
+    }
+    if { !$held } {
+      dict lappend figures $domain:plain $time
+    }
     set parent $domain
     foreach name [lreverse $chain] {
       if { [dict exists $figures $name] } {
@@ -94,7 +103,7 @@ proc subtree_arrivals {tree_cells root_domains} {
 proc root_first {figures} {
   set depth {}
   dict for {name entry} $figures {
-    if { [string match *:sinks $name] } {
+    if { [string match *:* $name] } {
       continue
     }
     set level 0
@@ -109,23 +118,78 @@ proc root_first {figures} {
 }
 
 # delays of a cell driving one tree input at the slow corner, in ns
+# A round first takes back what the last one overshot: a delay cell whose
+# sinks now arrive after the domain's latest undelayed sink is stepped down to
+# the next shorter cell, and the shortest is removed, its cell then not
+# delayed again. The targets are the latest undelayed sinks, because a delay
+# cell's small input also speeds up the cells beside it.
 set delay_cells {
   1.10 sky130_fd_sc_hd__clkdlybuf4s50_2
   0.75 sky130_fd_sc_hd__clkdlybuf4s25_2
   0.55 sky130_fd_sc_hd__clkdlybuf4s15_2
   0.30 sky130_fd_sc_hd__clkbuf_8
 }
+set shorter {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s15_2
+  sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_8
+  sky130_fd_sc_hd__clkbuf_8 {}
+}
+set ::clock_delay_cells {}
+set undelayed {}
 set window 0.3
-set added 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set figures [subtree_arrivals $tree_cells $root_domains]
   set targets {}
   foreach domain {core fab} {
-    dict set targets $domain [tcl::mathfunc::max {*}[dict get $figures $domain:sinks]]
+    dict set targets $domain [tcl::mathfunc::max {*}[dict get $figures $domain:plain]]
   }
   set core_times [dict get $figures core:sinks]
   set core_mean [expr {[tcl::mathop::+ {*}$core_times] / [llength $core_times]}]
   dict set targets axi [expr {min($core_mean, 3.2)}]
+
+  set trimmed 0
+  foreach name [root_first $figures] {
+    if { ![dict exists $::clock_delay_cells $name] } {
+      continue
+    }
+    lassign [dict get $figures $name] domain parent count low high
+    if { $high <= [dict get $targets $domain] + 0.005 } {
+      continue
+    }
+    set delay_inst [$block findInst $name]
+    set next [dict get $shorter [[$delay_inst getMaster] getName]]
+    if { $next != "" } {
+      $delay_inst setDoNotTouch false
+      $delay_inst swapMaster [[ord::get_db] findMaster $next]
+      $delay_inst setDoNotTouch true
+    } else {
+      set fed [dict get $::clock_delay_cells $name]
+      set inst [$block findInst $fed]
+      set input [input_of $inst]
+      set source [[input_of $delay_inst] getNet]
+      set output [$input getNet]
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch false
+      $input disconnect
+      $input connect $source
+      $inst setDoNotTouch $held
+      $delay_inst setDoNotTouch false
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $output
+      dict unset tree_cells $name
+      dict unset ::clock_delay_cells $name
+      set ::clock_tree_cells [lsearch -all -inline -not -exact $::clock_tree_cells $name]
+      dict set undelayed $fed 1
+    }
+    incr trimmed
+  }
+  if { $trimmed } {
+    utl::info FLW 921 "subtree balance round $round: $trimmed delay cells stepped down, targets\
+ [join [lmap {domain value} $targets {format "%s %.3f ns" $domain $value}] {, }]"
+    estimate_parasitics -placement
+    continue
+  }
 
   set shift {}
   set changed 0
@@ -136,9 +200,9 @@ for {set round 0} {$round < 4} {incr round} {
     set room [expr {$target - $high - $above}]
     set needed [expr {$target - $window - $low - $above}]
     set delay 0.0
-    if { $needed > 0 } {
+    if { $needed > 0 && ![dict exists $undelayed $name] && ![dict exists $::clock_delay_cells $name] } {
       foreach {figure cell} $delay_cells {
-        if { $figure <= $room + 0.05 } {
+        if { $figure <= $room } {
           set inst [$block findInst $name]
           set input [input_of $inst]
           lassign [$inst getLocation] x y
@@ -161,6 +225,7 @@ for {set round 0} {$round < 4} {incr round} {
           $inst setDoNotTouch $held
           $delay_inst setDoNotTouch true
           dict set tree_cells ${name}_delay_$round 1
+          dict set ::clock_delay_cells ${name}_delay_$round $name
           lappend ::clock_tree_cells ${name}_delay_$round
           set delay $figure
           incr changed
@@ -175,10 +240,9 @@ for {set round 0} {$round < 4} {incr round} {
   if { $changed == 0 } {
     break
   }
-  incr added $changed
   estimate_parasitics -placement
 }
-utl::info FLW 923 "$added delay cells in the trees"
+utl::info FLW 923 "[dict size $::clock_delay_cells] delay cells in the trees"
 
 # finer steps
 # A delay cell adds 0.3 ns at least. A hub, trunk or root cell whose sinks

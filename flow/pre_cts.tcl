@@ -225,18 +225,22 @@ proc point_along {corners distance} {
 }
 
 # hubs and trunks
-# The leaves and gates are gathered into hubs of at most 0.5 pF, each driven
+# The leaves and gates are gathered into hubs of at most 0.3 pF, each driven
 # by a clkinv_16 at its centre. A hub serves one logic column or one channel
-# of a store column, so that its wires never go around a store. Each hub gets
-# a trunk of its own from the root, a chain of clkinv_16 spaced evenly along
-# its channel route at most 1.3 mm apart and ending in the hub, so every trunk
-# inverter drives one straight run and no branch hangs on another hub's trunk.
-# A chain takes one inverter more where the hub would otherwise be inverted.
-# The root mux drives up to four trunks. Beyond that, clkbuf_16 beside the
-# root drive up to four each, the hubs taken in order of their bearing from
-# the root.
+# of a store column, so that its wires never go around a store. Hubs near each
+# other share a trunk, a chain of clkinv_16 spaced evenly along the channel
+# route from the root towards the hubs' centre at most 1.3 mm apart, whose
+# last inverter drives the hub inputs, up to 0.3 pF with its wire. A chain
+# and its hubs hold an even number of inverters. The root mux drives up to
+# four trunks. Beyond that, clkbuf_16 beside the root drive up to four each,
+# the trunks taken in order of their bearing from the root.
+# Hubs of 0.5 pF with a trunk each cost 0.1 ns in the hub and its gate copies,
+# and lighter hubs with a trunk each needed more root buffers, which slowed the
+# root mux and every root buffer by more than that.
 set trunk_step 1300000
-set ::hub_limit 0.5
+set ::hub_limit 0.3
+set ::hub_input 0.0384
+set ::trunk_limit 0.3
 set ::root_share 4
 
 proc route_length {corners} {
@@ -266,20 +270,25 @@ proc add_trunks {prefix source start nodes} {
     }
     dict lappend places $place $node
   }
-  set hubs {}
+  set trunks {}
   dict for {place members} $places {
+    set hubs {}
     foreach group [load_groups $members $::hub_limit 1] {
       lassign [centroid $group] x y
-      lappend hubs [list $group $x $y [expr {atan2($y - $root_y, $x - $root_x)}]]
+      lappend hubs [list $group $x $y $::hub_input]
+    }
+    foreach hubs_of_trunk [trunk_groups $hubs $start] {
+      lassign [centroid $hubs_of_trunk] x y
+      lappend trunks [list $hubs_of_trunk $x $y [expr {atan2($y - $root_y, $x - $root_x)}]]
     }
   }
-  set hubs [lsort -real -index 3 $hubs]
+  set trunks [lsort -real -index 3 $trunks]
   set sources {}
-  if { [llength $hubs] > 4 } {
-    set roots [expr {int(ceil([llength $hubs] / double($::root_share)))}]
-    set share [expr {int(ceil([llength $hubs] / double($roots)))}]
+  if { [llength $trunks] > 4 } {
+    set roots [expr {int(ceil([llength $trunks] / double($::root_share)))}]
+    set share [expr {int(ceil([llength $trunks] / double($roots)))}]
     set index 0
-    foreach hub $hubs {
+    foreach trunk $trunks {
       if { $index % $share == 0 } {
         set root_net [add_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_root[expr {$index / $share}] {*}$start $source]
         lappend ::clock_upper_nets [$root_net getName]
@@ -288,33 +297,68 @@ proc add_trunks {prefix source start nodes} {
       incr index
     }
   } else {
-    set sources [lrepeat [llength $hubs] $source]
+    set sources [lrepeat [llength $trunks] $source]
   }
   set index 0
-  foreach hub $hubs net $sources {
-    lassign $hub group x y
+  set hub_count 0
+  foreach trunk $trunks net $sources {
+    lassign $trunk hubs x y
     set corners [route $start [list $x $y]]
     set length [route_length $corners]
     set count [expr {int(ceil(double($length) / $trunk_step)) + 1}]
     if { $count % 2 } {
       incr count
     }
-    for {set i 0} {$i < $count} {incr i} {
+    for {set i 0} {$i < $count - 1} {incr i} {
       set point [point_along $corners [expr {$length * $i / ($count - 1)}]]
       set net [add_cell sky130_fd_sc_hd__clkinv_16 ${prefix}_trunk${index}_$i {*}$point $net]
       lappend ::clock_upper_nets [$net getName]
     }
-    foreach node $group {
-      set node_net [lindex $node 0]
-      foreach iterm [net_loads $node_net] {
-        $iterm disconnect
-        $iterm connect $net
+    set hub_index 0
+    foreach hub $hubs {
+      lassign $hub group hub_x hub_y
+      set hub_net [add_cell sky130_fd_sc_hd__clkinv_16 ${prefix}_hub${index}_$hub_index $hub_x $hub_y $net]
+      lappend ::clock_upper_nets [$hub_net getName]
+      foreach node $group {
+        set node_net [lindex $node 0]
+        foreach iterm [net_loads $node_net] {
+          $iterm disconnect
+          $iterm connect $hub_net
+        }
+        odb::dbNet_destroy $node_net
       }
-      odb::dbNet_destroy $node_net
+      incr hub_index
+      incr hub_count
     }
     incr index
   }
-  utl::info FLW 928 "$prefix: [llength $nodes] leaves and gates under $index hubs"
+  utl::info FLW 928 "$prefix: [llength $nodes] leaves and gates under $hub_count hubs on $index trunks"
+}
+
+# Hubs near each other share a trunk, whose last inverter drives their
+# inputs. A group is split at the median of its longer side until that load,
+# with the wire from the root or from the trunk's last repeater, stays within
+# trunk_limit pF.
+proc trunk_groups {hubs start} {
+  global wire_cap trunk_step
+  set n [llength $hubs]
+  lassign [centroid $hubs] x y
+  set xs [lmap hub $hubs {lindex $hub 1}]
+  set ys [lmap hub $hubs {lindex $hub 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set length [route_length [route $start [list $x $y]]]
+  set count [expr {int(ceil(double($length) / $trunk_step)) + 1}]
+  if { $count % 2 } {
+    incr count
+  }
+  set wire [expr {double($length) / ($count - 1) + $width + $height}]
+  if { $n == 1 || $n * $::hub_input + $wire * $wire_cap <= $::trunk_limit } {
+    return [list $hubs]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $hubs]
+  set half [expr {$n / 2}]
+  return [concat [trunk_groups [lrange $sorted 0 $half-1] $start] [trunk_groups [lrange $sorted $half end] $start]]
 }
 
 # Groups that one driver serves, split at the median of their longer side
@@ -613,6 +657,26 @@ if { $::region_boxes != {} } {
   }
   foreach name $::clock_tree_cells {
     set inst [$block findInst $name]
+    lassign [box_center [$inst getBBox]] x y
+    if { [region_at $::region_boxes $x $y 10000] == "" } {
+      # A leaf at a store pin beyond the end of its channel segment would
+      # otherwise be legalized into the logic, hundreds of um from its pin.
+      set best {}
+      dict for {region boxes} $::region_boxes {
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          set new_x [expr {min(max($x, $x0 + 3000), $x1 - 3000)}]
+          set new_y [expr {min(max($y, $y0 + 1500), $y1 - 1500)}]
+          set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+          if { $best == {} || $distance < [lindex $best 0] } {
+            set best [list $distance $new_x $new_y]
+          }
+        }
+      }
+      lassign $best - new_x new_y
+      lassign [$inst getLocation] left bottom
+      $inst setLocation [expr {$left + $new_x - $x}] [expr {$bottom + $new_y - $y}]
+    }
     set place [region_at $::region_boxes {*}[box_center [$inst getBBox]] 10000]
     if { [$inst getGroup] == "NULL" && [dict exists $groups $place] } {
       [dict get $groups $place] addInst $inst

@@ -50,12 +50,16 @@ Tree
 * The ungated sinks (every register and both clock pins of every store) are grouped into leaves of at most
   0.09 pF, each behind a ``clkbuf_16``. A clock gate drives its own registers up to 0.045 pF, so a gate whose
   registers are spread gets a copy for each such share, and the copy takes the place of a leaf.
-* Leaves and gate copies are gathered into hubs of at most 0.5 pF (wires taken as their Steiner length), each
+* Leaves and gate copies are gathered into hubs of at most 0.3 pF (wires taken as their Steiner length), each
   within one logic column or one channel of a store column. A ``clkinv_16`` at the hub's centre drives them.
-* Every hub has a trunk of its own: a chain of ``clkinv_16`` from the root, spaced evenly along the channel route
-  at most 1.3 mm apart, with an even number of inverters, and ending in the hub. No branch hangs on another
-  hub's trunk. The root mux drives up to four trunks, and beyond that ``clkbuf_16`` beside the root drive four
-  each, the hubs taken in order of their bearing.
+* Hubs near each other share a trunk. A trunk is a chain of ``clkinv_16`` from the root, spaced evenly along the
+  channel route towards the centre of its hubs at most 1.3 mm apart. The last inverter of the chain drives the hub
+  inputs, up to 0.3 pF with its wire. A chain and its hubs hold an even number of inverters. The root mux drives
+  up to four trunks, and beyond that ``clkbuf_16`` beside the root drive four each, the trunks taken in order of
+  their bearing.
+* A tree cell that lies outside every region is moved to the nearest point inside one before legalization. This
+  keeps the leaf of an east store's ``clk1`` pin in its channel segment, 70 um from the pin. Otherwise the leaf
+  would be legalized into the band, 650 um away.
 * Each clock port drives an even chain of ``clkinv_16`` to what it clocks (core_clk and fab_clk to their
   controller, axi_clk to the register test mux, scan_clk to the three roots), spaced at most 0.75 mm apart. Its
   first inverter stands in the channel region nearest the pin, since the mouths of the channels hold no cells.
@@ -63,12 +67,16 @@ Tree
 * Trunk and hub nets take the double-width rule on met3 and met4. A tree cell in a channel, or within 10 um of
   one, joins that channel's region.
 
-``flow/post_cts.tcl`` then balances each subtree: from the root down, a cell whose sinks all arrive early gets a
-delay cell (``clkbuf_8``, 0.30 ns, or ``clkdlybuf4s15_2``, ``s25`` or ``s50``) at its input, the longest that
-keeps its latest sink under the domain's latest, until its earliest sink is within 0.3 ns. A delay cell stays in
-the channel region of the cell it feeds. As a finer step, a hub, trunk or root cell whose sinks are all still
-0.25 ns or more early is swapped for its half-size cell (about 0.1 to 0.25 ns more), and a domain whose latest
-sink moves takes its swaps back. The register domain is brought to the core mean, but no later than 3.2 ns.
+``flow/post_cts.tcl`` then balances each subtree. From the root down, a cell whose sinks all arrive early gets a
+delay cell (``clkbuf_8``, 0.30 ns, or ``clkdlybuf4s15_2``, ``s25`` or ``s50``) at its input. The delay cell is the
+longest one that keeps the cell's latest sink at or under the domain's latest undelayed sink. Cells are delayed
+until their earliest sink is within 0.3 ns of that sink. The target is the latest undelayed sink, not the latest
+sink, because a delay cell's small input also speeds up the cells beside it. Each round first takes back what the
+last one overshot. A delay cell whose sinks now arrive after the target is stepped down to the next shorter cell.
+A ``clkbuf_8`` that still overshoots is removed, and its cell is not delayed again. A delay cell stays in the
+channel region of the cell it feeds. As a finer step, a hub, trunk or root cell whose sinks are all still 0.25 ns
+or more early is swapped for its half-size cell (about 0.1 to 0.25 ns more), and a domain whose latest sink moves
+takes its swaps back. The register domain is brought to the core mean, but no later than 3.2 ns.
 
 Budget
 ======
@@ -91,7 +99,7 @@ about 1.9 mm of channel from the roots.
    root mux                         ``mux2_8``, 6 to 8 loads     0.45       0.46       0.39
    root buffer                      ``clkbuf_16``, 4 trunks      0.35       0.46       0.45
    trunk inverter                   ``clkinv_16``, to 1.3 mm     0.30       0.19       0.37
-   hub                              ``clkinv_16``, 0.5 pF        0.45       0.30       0.46
+   hub                              ``clkinv_16``, 0.3 pF        0.45       0.30       0.46
    leaf or gate copy                ``clkbuf_16``, ``sdlclkp_4`` 0.45       0.50       0.55
    balance                          ``clkbuf_8``                 \-         0.37       \-
    total                                                         3.00       3.26       3.26
@@ -225,35 +233,147 @@ hub and the gate copy, but the 40 hubs needed ten root buffers, which slowed the
 0.13 ns on every path. Fab came to 3.206 ns in func and 3.019 ns in shift with setup at -0.175 ns, so they were not
 kept.
 
+Shared trunks on form B
+=======================
+
+
+With the fab root on the channel line, the latest fab sink spent 2.16 ns between the root mux input and the
+register. Its hub and gate copy were the slowest stages: a hub of 0.36 pF took 0.41 ns and left a 0.39 ns slew,
+and the gate copy behind it took 0.52 ns. Each of the 23 fab hubs had a trunk of its own. The trunk inverters at
+the root drove 23 parallel runs down the band, up to 0.85 mm each. Lighter hubs with a trunk each were tried
+twice: with 0.3 pF hubs, and with a limit that falls by 0.15 to 0.25 pF per mm of trunk. In both trials the
+number of trunks grew (fab 37, core 53 to 61), so the root mux drove up to 16 root buffers. Fab came to
+3.11 to 3.13 ns and core to 3.30 to 3.36 ns.
+
+The hubs are now limited to 0.3 pF, and hubs near each other share a trunk, so the root keeps six root buffers
+for fab (23 trunks carry 39 hubs). The core domain has 33 trunks, which carry 45 hubs, under nine root buffers.
+On the core domain the old balance overshot by 0.085 ns. The target of its first round was the latest sink
+before any delay cell (3.262 ns). The delay cells then unloaded the root buffers, and the undelayed sinks settled
+at 3.151 ns, but the delayed ones stayed at 3.215 ns, and 3.236 ns after repair. The balance now aims at the
+latest undelayed sink and steps back what overshoots it.
+
+Both trees were built by ``make cts`` from form_b_2's placement and scan stitching at NUM_CORES=8 and measured
+with ``make check-insertion`` on the tree database (estimated wires, the late and early derates, and the mean
+of the two).
+
+.. table:: Insertion and skew at ss after the tree on form B (ns)
+
+   ========================== =============== =============== ===========
+   mode, clock, domain        root moved      shared trunks   limit
+   ========================== =============== =============== ===========
+   func, core_clk, core       3.236 / 0.322   3.167 / 0.321   3.3 / 0.6
+   func, axi_clk, axi         2.957 / 0.203   2.961 / 0.202   3.3 / 0.6
+   func, fab_clk, fab         3.117 / 0.328   2.984 / 0.251   3.0 / 0.6
+   shift, scan_clk, core      2.936 / 0.322   2.862 / 0.320   3.3 / 0.6
+   shift, scan_clk, axi       2.973 / 0.203   2.983 / 0.202   3.3 / 0.6
+   shift, scan_clk, fab       2.819 / 0.329   2.662 / 0.251   3.0 / 0.6
+   ========================== =============== =============== ===========
+
+Capture mode gives the func figures for core and fab and the shift figures for the register domain. Every domain
+meets both limits at ss, tt and ff in every mode. The fab latest sink in func mode is
+``u_fabric_ingress/g_peer[2].u_fifo/g_entry[5].word[32]`` and the core latest sink is
+``u_fabric_egress/u_fifo/g_entry[5].word[47]``. Both hang on a gate that holds a ``clkbuf_8`` delay cell, and
+they are 0.017 ns (fab) and 0.019 ns (core) later than the latest undelayed sink of their domain after the
+tree's repair.
+
+.. table:: Latest undelayed sink's path at ss, func (ns)
+
+   ==================== ============================= ============= ============= ============= =============
+   stage                cells                         fab, before   fab, after    core, before  core, after
+   ==================== ============================= ============= ============= ============= =============
+   port                 buf_4 model                   0.21          0.22          0.17          0.17
+   port chain           2 ``clkinv_16``               0.41          0.43          0.45          0.45
+   controller gate      ``dlclkp_4``                  0.34          0.33          0.35          0.35
+   root mux             ``mux2_8``                    0.40 (6)      0.40 (6)      0.44 (8)      0.45 (9)
+   root buffer          ``clkbuf_16``, 4 trunks       0.46 (0.157)  0.46 (0.157)  0.44 (0.128)  0.49 (0.159)
+   trunk inverter       ``clkinv_16``                 0.35 (0.239)  0.36 (0.246)  0.36 (0.271)  0.39 (0.283)
+   hub                  ``clkinv_16``                 0.42 (0.362)  0.31 (0.199)  0.43 (0.364)  0.36 (0.249)
+   gate copy            ``sdlclkp_4``                 0.52 (0.036)  0.46 (0.033)  0.52 (0.035)  0.49 (0.037)
+   total                                              3.117         2.967         3.151         3.148
+   ==================== ============================= ============= ============= ============= =============
+
+Loads in pF are in parentheses, and so is the number of root buffers on the root mux. Stages include the wire
+delay to the next cell. The fab sinks are ``g_peer[0].u_fifo/g_entry[5].word[28]`` before and
+``g_peer[0].u_fifo/g_entry[3].word[9]`` after, both at the south end of the band, 0.85 mm of trunk below the
+root. The core sinks are ``g_lane[3].u_lane/coefficient_i[5]`` before and
+``u_fabric_egress/u_fifo/g_entry[12].word[3]`` after, both at the north end of the band.
+
+.. table:: Other figures after the tree and its repair
+
+   ============================================== ==================== ====================
+   figure                                         root moved           shared trunks
+   ============================================== ==================== ====================
+   clock slew at tt, worst (pins over 150 ps)     198 ps (2)           130 ps (0)
+   fab port registers, largest from the mean, ss  0.181 ns             0.122 ns
+   fab port registers, largest from the mean, tt  0.112 ns             0.073 ns
+   setup, hold (ns)                               -0.003, +0.053       -0.077, +0.039
+   tree cells, gate copies, delay cells           1,817, 1,258, 233    1,858, 1,258, 341
+   ============================================== ==================== ====================
+
+The two pins over 150 ps on the earlier tree are ``clk1`` of sample store 3 and of coefficient store 5. Their
+leaves had been legalized into the band, 650 um from the pins. Slew was read at every register and store clock
+pin. The port-register figure is taken over the 3,366 registers that the netlist connects to a fabric input or
+output through logic alone, from the insertion check's arrivals in func mode (fab_clk) and shift mode (scan_clk,
+the same figure). Sign-off did not compute it.
+
+The worst setup path after the tree is a clock-gate enable of an ingress FIFO entry
+(``g_peer[0].u_fifo/g_entry[13].u_clock_gate``). It starts at ``s_fab_tid[0]`` and is budgeted from the port
+registers' mean arrival. The hubs now run 0.1 ns faster, so the early gate copies' clocks arrive further ahead
+of that mean. The setup repair in the closing hook leaves -0.077 ns, against -0.003 ns on the tree with the
+moved root. The worst hold slack is +0.039 ns (+0.053 ns before).
+
+.. table:: Trials on form_b_2 at ss, flow report after the balance and before repair (ns)
+
+   ================================================================== ============ ============
+   trial                                                              core         fab
+   ================================================================== ============ ============
+   tree with the moved root, rebuilt                                  3.215        3.112
+   hubs 0.45 pF less 0.25 pF per mm of trunk, a trunk per hub         3.355        3.110
+   hubs 0.5 pF less 0.35 pF per mm of trunk, a trunk per hub          3.302        3.133
+   hubs 0.3 pF on shared trunks of 0.3 pF, old balance                3.187        3.097
+   the same with the new balance                                      3.142        2.944
+   hubs 0.25 pF, trunks 0.4 pF                                        3.162        3.024
+   hubs 0.25 pF, trunks 0.25 pF                                       3.210        3.021
+   hubs 0.35 pF, trunks 0.25 pF                                       3.254        3.121
+   root buffers of three trunks                                       3.200        3.021
+   trunk inverters up to 2.0 mm apart                                 3.146        2.964
+   hubs 0.3 pF, trunks 0.3 pF, new balance, store leaves in segments  3.148        2.967
+   ================================================================== ============ ============
+
 What still misses
 =================
 
-On form B the fab domain misses by 0.12 ns in func and capture mode with its root on fab_clk's channel line, and
-every other domain and mode meets its limit, core in func with 0.06 ns to spare. The fab path has the same
-stages as the core path. Its port, trunk and controller gate take 0.96 ns before the root mux, because fab_clk's
-chain runs 0.75 mm of channel to the root, and the distribution to 3,538 sinks (855 leaves and gate copies under
-23 hubs) takes the root mux, a root buffer, a trunk inverter, a hub and a gate copy, 2.16 ns. The stage budget
-itself sums to 3.00 ns against the 2.86 ns that the fab limit leaves, so no sizing of these stages closes it. A
-tree under 2.86 ns needs about 0.26 ns less: the controller within about 0.2 mm of fab_clk and the sinks within
-one trunk of it, as form A has, or one stage fewer between the root mux and the gate copies. The root mux
-(``mux2_8``) cannot drive the 23 trunks itself, and lighter hubs only add root buffers, as the trial above shows.
 
-On form A the fab domain meets its limit in func and capture mode (2.85 ns), because its root stands in the
-fabric column beside fab_clk. The core domain misses by 0.20 ns, since its sinks lie in the spine, in both store
-columns and in the fabric column (the FIFO read sides and the egress write side), and its farthest hubs take
-four trunk inverters. Every shift-mode domain misses on form A, by 0.28 ns (core), 0.31 ns (register domain)
-and 0.55 ns (fab). scan_clk reaches the spine's roots about 0.4 ns later than on form B, where one chain serves
-the three roots side by side, and the register domain, held to the core domain's mean in func, carries that delay
-into shift mode. For the clocks form B is the better of the two: it misses in one domain by 0.26 ns, form A in
-four domain and mode lines by 0.20 to 0.55 ns.
+Every domain and mode meets the specification's limits after the tree, fab in func and capture mode with
+0.016 ns to spare. The margin asked for routing is not there. Fab is 0.18 ns over 2.80 ns in func and capture
+mode, and core is 0.12 ns over 3.05 ns there. Shift mode meets both margins (fab 2.66 ns, core 2.86 ns). The
+trials above show where the limit lies.
+
+* The fixed part takes 1.38 ns on fab and 1.42 ns on core before the first root buffer. It is made of the port,
+  two port-chain inverters over 0.75 mm (fab) or 1.08 mm (core), the controller gate and the root mux. A shorter
+  port chain would need the controller nearer the pin, and then every trunk, or scan_clk's chain, carries that
+  distance instead.
+* The root mux can drive about six ``clkbuf_16``. Each additional root buffer adds about 0.02 ns at the mux, and
+  a root buffer with four trunk inverters takes 0.45 ns. Fewer trunks per root buffer, more hubs or more trunks
+  all moved the latest sink later.
+* The trunk inverter to the south end of the band drives 0.85 mm of trunk (0.25 pF, 0.36 ns). Moving the fab root
+  south shortens it by as much as it lengthens fab_clk's chain, and the north port registers are then the latest.
+* A hub of 0.2 to 0.25 pF takes 0.30 to 0.36 ns, and a gate copy of 0.033 pF takes 0.46 ns, of which 0.35 ns is
+  the cell's own delay at no load.
+
+On core the lighter hubs gained 0.10 ns at the hub and gate copy, and the ninth root buffer and the heavier shared
+trunks lost as much again at the root mux, root buffer and trunk inverter. All of core's gain (3.236 to 3.167 ns)
+is the balance that no longer overshoots. Fab gained 0.18 ns at the hub and gate copy and lost 0.03 ns in the port
+chain and trunk inverter. Reaching 2.80 ns on fab would take one distribution stage fewer, about
+0.3 to 0.45 ns. The root mux (``mux2_8``) cannot drive the trunks itself, and with this cell set no parity of
+buffers and inverters removes a stage without loading the mux or a root buffer by as much as it saves.
 
 What was not checked
 ====================
 
-The trees are not routed, so the double-width rule and slew on extracted wires are unchecked. The port-register
-figure is computed from the insertion check's arrivals over the registers that the timer finds on fabric port
-paths, not by sign-off. No global route, equivalence check or scan shift simulation ran on these tree databases.
-The floorplan of commit be017cf (channel heights from the cut table, east pins moved) was not built with these
-trees. The moved fab root and the shared scan_clk chain were built on form B only. On form A the fab root
-stands in the column that fab_clk enters and should not move, but that form was not built again. Clock slew
-at tt and the fab port-register figure were not measured on the tree with the moved root.
+
+The trees are not routed. The double-width rule, slew on extracted wires and the routed insertion are unchecked.
+No global route, equivalence check or scan shift simulation ran on this tree database. The port-register figure is
+not sign-off's. The trials were run on the stitched database with the tree hooks and the balance, without the
+repair that follows, so their figures lie about 0.02 ns under those of ``make cts``. The setup miss on the
+ingress clock-gate enables was not repaired in the hooks.
