@@ -7,10 +7,11 @@ pin_access
 # The flow's own global-route step routes again after its repairs without
 # allowing congestion, and stops there while the route overflows. This step
 # routes once and keeps the overflow, which the congestion report lists.
-# On form_b_2's tree the router's extra iterations took the overflow from about
-# 8,600 to 3,900 between the 5th and the 20th, and it rose again after that.
+# More extra iterations lower the overflow before layer assignment but not
+# after it: on form_b_7's tree 20 iterations took it from 4,095 to 947 and
+# left 4,824 tracks after layer assignment, against 3,582 after 5.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 20 -congestion_report_iter_step 5 -allow_congestion -verbose
+  -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
