@@ -683,7 +683,8 @@ tracks beside them stay usable, and every gap is a whole number of 6.9 um GCells
 the cut table finds short get further GCell rows while the die stays within the die-area goal, and the band takes
 the rest of the width for U = 0.45. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells, which at 45% is about
 7 um of band width over the full height. The RTL was frozen at commit 19d40db, and the outline was derived again
-from that synthesis for the floorplan revision (record floorplan_revision). The first floorplan, with a spine,
+for the floorplan revision from the synthesis of the RTL as changed after the freeze (records rtl_freeze and
+floorplan_revision, run form_b_7). The first floorplan, with a spine,
 mirrored east macros and a fabric column, is still built with FLOORPLAN_FORM=A.
 
 .. table:: Outline
@@ -693,16 +694,16 @@ mirrored east macros and a fabric column, is still built with FLOORPLAN_FORM=A.
    ========================================= ========================== ==========================================
    west and east routing margins                                        20.24 um, 20.00 um
    macro width and height                    w\ :sub:`M`, h\ :sub:`M`   683.1 um, 416.54 um
-   band width                                b                          304.52 um
-   gaps, rows 1 to 5                         g\ :sub:`1` to g\ :sub:`4` 38.86, 52.66, 38.86, 52.66 um
-   south and north margins                   m\ :sub:`s`, m\ :sub:`n`   23.14 um, 20.40 um
+   band width                                b                          299.00 um
+   gaps, rows 1 to 5                         g\ :sub:`1` to g\ :sub:`4` 52.66, 38.86, 38.86, 52.66 um
+   south and north margins                   m\ :sub:`s`, m\ :sub:`n`   23.14 um, 28.56 um
    FIFO_DEPTH                                                           16
-   die width and height                                                 1,711.88 um, 2,314.72 um
-   die area (goal at most 3.97 mm\ :sup:`2`)                            3.963 mm\ :sup:`2`
-   core width and height                     W, H                       1,671.64 um, 2,309.28 um
-   aspect (limit 2)                          H / W (die)                1.35
-   starting utilization                      U                          45.3% (taps included)
-   cells at synthesis                                                   51,384
+   die width and height                                                 1,706.36 um, 2,322.88 um
+   die area (goal at most 3.97 mm\ :sup:`2`)                            3.964 mm\ :sup:`2`
+   core width and height                     W, H                       1,666.12 um, 2,317.44 um
+   aspect (limit 2)                          H / W (die)                1.36
+   starting utilization                      U                          45.4% (taps included)
+   cells at synthesis                                                   51,873
    ========================================= ========================== ==========================================
 
 Power grid and IR drop

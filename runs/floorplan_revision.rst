@@ -175,12 +175,150 @@ band (656). Shared out by the nets of each overflowed GCell, the largest groups 
 
 Form B's overflowed GCells after the tree of form_b_2. form_b_2_global_route.png beside it shows the layout.
 
+Coefficient words and pins
+==========================
+
+Four builds followed form_b_2, each from the tree through the flow's global route, in build folders of their own
+at NUM_CORES=8 (runs form_b_3 to form_b_6). Their overflow is the flow's final figure after layer assignment, the
+total of the per-layer overflow that the global route reports last, as for the runs before. The router's
+intermediate reports during its extra iterations give two to seven times less, since they are taken before
+layer assignment, and they were not used.
+
+form_b_3 took three changes. The RTL change after the freeze (record rtl_freeze) sends each coefficient store's
+words to the lanes one per cycle, so 16 read wires of each coefficient store leave its channel where 32 did. The
+line inputs enter at the gap between rows 1 and 2, which has the most tracks left in the west column once the
+coefficient reads are halved, and no longer at the gap south of sample store 0, whose middle carried 159 nets
+over 108 tracks. The east pins are shared among the channels by water filling on the tracks that each mouth beside
+the band has left, in place of shares in proportion to them. The cut table then fits every channel cut but the
+middle of west_2 (86 nets over 84 tracks), with the band at 0.664 after the estimated repair.
+
+Its global route after the tree still overflowed by 19,372 tracks. Of the 18,373 in its final congestion report,
+13,357 lie over the east column's rows 4 and 5, where the ``m_fab`` port nets and the egress take 6,332. The output port buffers had been left in the band,
+about 1,000 um from their pins: the flow adds them after the region map, and the pin-side reach that joins a new
+cell to a channel segment (25 um) did not cross the closed east mouth (100 um) and the routing margin. With the
+register in the segment, each output bit then runs from the band to the register, back to the buffer in the band
+and out to the pin, three crossings of the channel's mouth and middle where the cut table counts one. A new cell
+that connects a port and one segment now joins that segment across the mouth (reach 130 um), and a cell moved
+into its region goes to the point of the region nearest the centre of what it connects, so that a port buffer
+stands between its register and its pin.
+
+form_b_4 and form_b_5 tried a store arrangement for the east column's channels: the four sample stores in the
+west column, turned MY and R180 so that port 0 faces the band, and the five coefficient stores in the east column.
+Its cut table fitted with room at the east mouths (391 nets against 471 tracks). Built without and then with the
+port-buffer fix, it overflowed by 19,591 and 20,786 tracks, and 16,535 of the 19,331 in form_b_5's final report lie over the
+east column: the
+coefficient ports hold a 32-bit read-back register at their ``dout0`` pins, which spread over 400 um of channel,
+and two of them share each east write channel with the fabric wires. The west column of that arrangement was
+nearly clean, since a sample store's port 0 is wires only. The arrangement was not kept.
+
+.. image:: floorplan_revision/form_b_3_congestion.png
+
+form_b_3's overflowed tracks after the tree: the east column's rows 4 and 5 carry the output ports' three
+crossings. form_b_5_congestion.png beside it shows the trial arrangement with the coefficient ports in the east
+column.
+
+form_b_6 is form_b_3 with the port-buffer fix, the trees of runs/clock_budget.rst with shared trunks, and
+``fab_clk`` and ``fab_rst_n`` at the east mouth of the gap between rows 1 and 2, beside the south half of the band.
+The output port buffers now stand beside their pins (``m_fab_tdata[0]``'s at x = 1,530 um), and the overflow over
+the east column's rows 4 and 5 fell from 13,357 to 428 tracks in the final report. The flow's final overflow fell
+to 10,808 tracks (met1 3,427, met2 4,403, met3 1,742, met4 1,236), but it is still above form_b_2's 6,785. Of the
+10,025 in the final report, 4,512 lie over the east column's rows 1 and 2, where the water filling had put 54 of
+the 150 east pins into the gap between rows 1 and 2 (the ``s_fab_tdata`` wires alone take 1,590), and 1,966 over
+the west column's rows 2 and 3, beside the coefficient port of store 1 and the write port of sample store 0 in
+the gap between them.
+The router's last intermediate report before layer assignment gave 1,526, against 3,878 for form_b_2, so the
+channels' totals fit in two dimensions but not on their layers: a channel's long wires run on met3, since met1 is
+taken by the cells' pins and rails there, while the cut table still counts part of met1 over rows of cells. The water filling trusted that supply and crowded the mouths that it rated highest.
+
+``fab_clk`` in the gap between rows 1 and 2 lengthened the fab domain instead of shortening it: the fab root stays
+midway between the domain's southern and northern registers (931 um), and the chain ran 0.46 mm further, so
+insertion at ss rose to 3.19 ns. form_b_7 puts the two pins into the gap between rows 2 and 3, the line of the root.
+
+.. table:: form_b_6 after the tree at ss, estimated wires (``make check-insertion``), ns
+
+   ========================== =============== ===========
+   mode, clock, domain        form_b_6        limit
+   ========================== =============== ===========
+   func, core_clk, core       3.144 / 0.316   3.3 / 0.6
+   func, axi_clk, axi         2.772 / 0.075   3.3 / 0.6
+   func, fab_clk, fab         3.189 / 0.295   3.0 / 0.6
+   shift, scan_clk, core      2.844 / 0.316   3.3 / 0.6
+   shift, scan_clk, axi       2.807 / 0.075   3.3 / 0.6
+   shift, scan_clk, fab       2.731 / 0.295   3.0 / 0.6
+   ========================== =============== ===========
+
+Placed worst slack was -0.27 ns (TNS -0.34 ns), setup and hold after the tree's repair -0.490 and +0.043 ns, and at
+the global route -6.641 and -0.368 ns on parasitics of the overflowed route.
+
+.. image:: floorplan_revision/form_b_6_congestion.png
+
+form_b_6's overflowed tracks after the tree: the east rows 1 and 2 beside the gap that holds 54 east pins, and the
+coefficient ports and sample store 0's port in the west column.
+
+form_b_7 is the build of commit a421ca9, with ``fab_clk`` and ``fab_rst_n`` in the gap between rows 2 and 3 and
+otherwise the scripts of form_b_6, whose floorplan it repeats. Its tree was routed twice from the same database:
+with 20 extra iterations of the global router the overflow before layer assignment fell to 947, and 4,824 tracks
+remained after it; with 5, as the flow had run before and runs again from commit 3f6426b, 3,582 remained (met1
+288, met2 1,605, met3 466, met4 1,223). The figures of form_b_7 are those of the second route.
+
+.. table:: form_b_2 and form_b_7
+
+   ===================================== =========================== ===========================
+   figure                                form_b_2                    form_b_7
+   ===================================== =========================== ===========================
+   die (um), area                        1,711.88 x 2,314.72,        1,706.36 x 2,322.88,
+                                         3.963 mm2                   3.964 mm2
+   band, gaps (um)                       304.52, 38.86 / 52.66 /     299.0, 52.66 / 38.86 /
+                                         38.86 / 52.66               38.86 / 52.66
+   south and north margins (um)          23.14, 20.40                23.14, 28.56
+   starting utilization, aspect          45.3%, 1.35                 45.4%, 1.36
+   cut table, cuts or regions over       7                           2 (west_2 middle 86 over
+                                                                     84, band 0.664 after repair)
+   placed worst slack, TNS (ns)          0.00, 0.00                  0.00, 0.00
+   setup, hold after the tree (ns)       -0.008, +0.050              -0.221, +0.050
+   global route after the tree           6,785                       3,582
+   by layer, met1 / met2 / met3 / met4   1,756 / 2,088 / 1,523 /     288 / 1,605 / 466 /
+                                         1,418                       1,223
+   setup, hold at global route (ns)      -0.852, -0.074              -1.497, -0.098
+   ===================================== =========================== ===========================
+
+.. table:: form_b_7 after the tree at ss, estimated wires (``make check-insertion``), ns
+
+   ========================== =============== ===========
+   mode, clock, domain        form_b_7        limit
+   ========================== =============== ===========
+   func, core_clk, core       3.168 / 0.310   3.3 / 0.6
+   func, axi_clk, axi         2.895 / 0.210   3.3 / 0.6
+   func, fab_clk, fab         3.077 / 0.314   3.0 / 0.6
+   shift, scan_clk, core      2.859 / 0.310   3.3 / 0.6
+   shift, scan_clk, axi       2.924 / 0.210   3.3 / 0.6
+   shift, scan_clk, fab       2.756 / 0.314   3.0 / 0.6
+   ========================== =============== ===========
+
+Every domain meets its limits at tt and ff in every mode, and at ss every figure but the fab domain's insertion in
+func and capture, 0.08 ns over. Its latest sink is the register of ``m_fab_tdest[0]``, which now stands near its
+pin at the far end of the north margin, since its port buffer no longer pulls it toward the band.
+
+Of the 2,932 tracks in form_b_7's final report, 866 lie over sample store 1 beside its write pins (the buffered
+nets into its port 0 and its read data), 612 over coefficient store 1 in the west column, 507 in the band and 247
+over coefficient store 2 beside the ``s_fab_tdata`` pins. About 490 belong to clock trunk nets, most of them
+running straight across the stores of row 2, each over one macro's height, between tree cells in the gaps on its
+two sides: the split of nets that join two gaps of one column does not yet cover the tree's own nets.
+
+.. image:: floorplan_revision/form_b_7_congestion.png
+
+form_b_7's overflowed tracks after the tree: the trunk nets across the stores of row 2, sample store 1's write
+pins, and the band. form_b_7_global_route.png beside it shows the layout.
+
+
+
+
 Gate
 ====
 
 Detailed routing starts only from a global route after the tree with zero overflow, and with insertion and skew
-at ss within the limits. form_b_2 has 6,785 GCells of overflow and the fab domain 0.27 ns over, so it was not
-routed in detail. The next work is the east column's mouths beside the band (read data of coefficient store 5
-and sample store 3, the egress outputs), the band's density, the RTL demand cuts where no channel height fits
-(each coefficient word carried only in the cycle that uses it takes 96 nets out of the band-side mouths), and one
-stage less on the fab domain's path.
+at ss within the limits. form_b_7 has 3,582 tracks of overflow and the fab domain 0.08 ns over, so it was not
+routed in detail. The next work is the cut table's supply, calibrated against the router's final, layer-assigned
+report in place of its intermediate one, and the east pins shared again from it; tree nets that join two gaps of
+one column (about 490 tracks); sample store 1's write pins; and the fab domain's port registers in the north
+margin.

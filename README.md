@@ -15,14 +15,15 @@ column and cross the east column.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (record rtl_freeze in runs/). The layout of record is still
-route_2, built on the first floorplan (form A) at commit 6b63194. The floorplan has since been revised (record
-floorplan_revision): the flow now builds form B by default, with one logic band between the two store columns,
-regions for every unit, a cut table of the channels, clock trees built from a stage budget and a grid set by
-its drop. Form B's global route after the tree overflows by 6,785 GCells (run form_b_2, commit 3a696e9), and
-its fab domain's insertion at ss is over the limit (3.12 ns against 3.0 with the trees of commit 5fc1c07), so it
-has not been routed in detail. The figures below
-are route_2's unless a row says otherwise.
+The design is not signed off. The RTL is frozen (record rtl_freeze in runs/), with one change after the freeze:
+each coefficient store sends the lanes one 16-bit word a cycle, which takes 96 read wires out of the channels.
+The layout of record is still route_2, built on the first floorplan (form A) at commit 6b63194. The floorplan has
+since been revised (record floorplan_revision): the flow builds form B by default, with one logic band between the
+two store columns, regions for every unit, port buffers beside their port registers, a cut table of the channels,
+clock trees built from a stage budget and a grid set by its drop. Form B's global route after the tree still
+overflows by 3,582 tracks (run form_b_7, against 6,785 in form_b_2), and its fab domain's insertion at ss is over
+the limit (3.08 ns against 3.0), so it has not been routed in detail. The figures below are route_2's unless a row
+says otherwise.
 
 The design of route_2 is synthesized at full size,
 placed on its derived floorplan, scan-stitched into eight chains, given designed clock trunks and trees, routed and written to
@@ -37,22 +38,22 @@ Each miss stands in signoff/pending with its figure.
 | latency, last sample to local result | 16 cycles | 14 cycles | bench latency |
 | starting utilization | 45% | 45.3% (taps included) | route_2 |
 | outline aspect (die 1,712.58 x 2,287.52 um) | 2:1 at most | 1.34 | route_2 |
-| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,384 | route_2 |
+| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,384 (51,873 after the change to the coefficient capture) | route_2 (rtl_freeze) |
 | global route overflow | 0 | 11,983 GCells (9,954 at commit f6776ad, whose build reached detailed route) | route_2 (route_3) |
 | router violations | 0 | 53,906 after two passes (sign-off's checker: 17,341, and 15,918 shorts) | route_2 |
 | antenna violations | 0 | 738 nets | route_2 |
 | DRC (the kit's deck) | 0 | 18,136 markers (density not checked) | route_2 |
 | LVS | clean | 1,605 shorts | route_2 |
 | mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | signoff mutants |
-| coverage, lines and branches | 90% | 98.7%, 98.5% | signoff coverage |
+| coverage, lines and branches | 90% | 98.7%, 98.5% (610 of 618 and 268 of 272 after the change) | signoff coverage |
 | setup, every mode and corner | 0 ns | -2.953 ns at ss in func and capture (340 endpoints, worst from lane 3 to the fabric egress), -0.834 ns at ss in shift | route_2 |
 | hold, every mode and corner | 0 ns | -0.298 ns at ss in shift, -0.058 ns at ff in func | route_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.28 / 3.00 / 3.27 ns, and with the trees of commit 5fc1c07 3.24 / 2.96 / 3.12 ns (fab not met) | route_2; form_b_2 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.97 / 3.02 / 2.89 ns | route_2; form_b_2 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.32 / 0.07 / 0.30 ns | route_2; form_b_2 |
-| global route after the tree, form B | 0 | 6,785 GCells (13,031 in form_b_1, and form A with regions 21,088) | form_b_2 |
-| placed worst slack, form B | 0 ns | 0.00 ns; -0.008 ns setup and +0.050 ns hold after the tree, -0.852 ns and -0.074 ns on global-route parasitics | form_b_2 |
-| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.963 mm2, aspect 1.35) | route_2 (form_b_2) |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.17 / 2.90 / 3.08 ns (fab not met), and 3.17 / 2.96 / 2.98 ns with the same trees on form_b_2's placement | route_2; form_b_7 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.86 / 2.92 / 2.76 ns | route_2; form_b_7 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.31 / 0.21 / 0.31 ns | route_2; form_b_7 |
+| global route after the tree, form B | 0 | 3,582 tracks (6,785 in form_b_2, 13,031 in form_b_1, and form A with regions 21,088) | form_b_7 |
+| placed worst slack, form B | 0 ns | 0.00 ns; -0.221 ns setup and +0.050 ns hold after the tree, -1.497 ns and -0.098 ns on global-route parasitics | form_b_7 |
+| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.964 mm2, 1,706.36 x 2,322.88 um, aspect 1.36) | route_2 (form_b_7) |
 | power at tt over the workload | no limit (the grid is sized for 75 mW) | 134.7 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | route_2 |
 | static IR drop per rail | 3% | 0.46% (VDD), 0.44% (VSS) | route_2 |
 
@@ -60,14 +61,15 @@ The layout figures come from run route_2, built with `make signoff NUM_CORES=8 S
 6b63194 from an empty build folder, from the frozen RTL of commit 19d40db, and judged by the sign-off command on
 the extracted layout. The insertion figures are from `make check-insertion` with the parasitics that the sign-off
 run extracted. The bench, mutant and coverage figures are the sign-off command's on the RTL and testbench of
-commit 6b63194, which the later commits leave unchanged. The form_a_1 and form_b_1 figures come from builds of
-commit 3e63491 to the global route after the tree, and form_b_2 from a build of commit be017cf with the clock
-trees of commit 3a696e9 (record floorplan_revision), with insertion from `make check-insertion` on the tree
-database and estimated wires.
+commit 6b63194, and the figures after the change to the coefficient capture from the same runs on commit 22fe07c
+(record rtl_freeze). The form B figures come from a build of commit a421ca9 to the global route after the tree,
+routed as commit 3f6426b routes it (run form_b_7, record floorplan_revision), with insertion from `make check-insertion` on the tree database and
+estimated wires, and the earlier forms and builds are in that record.
 
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
 Murphi models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over
-a narrow bus, frozen at commit 19d40db; the self-checking testbench (12 runs, both goals met), with exact reset
+a narrow bus, frozen at commit 19d40db and changed once after the freeze so that each coefficient store sends one
+word a cycle (commit 22fe07c); the self-checking testbench (12 runs, both goals met), with exact reset
 windows on every domain's port monitors; mutants and coverage bars, both in CI; per-mode constraints with every
 crossing bounded and the scan ports constrained in every mode; synthesis, floorplan, power grid and placement;
 scan stitching into eight chains with a shift simulation through every chain (`make check-scan-shift`); designed
@@ -81,11 +83,14 @@ port 1 of the stores to the release rule; hand-off views with the port registers
 models, one constraint file per mode, the insertion report and the controllers' check on the layout netlist.
 
 Open:
-- Routability. Form B's global route after the tree overflows by 6,785 GCells, 3,626 of them over the east
-  column, most over rows 4 and 5 beside the band, and 656 in the band (run form_b_2). Its cut table, now
-  calibrated to the router, has six channel cuts over their tracks and the band at density 0.660 after the
-  estimated repair, against 0.60 (`make check-cuts` fails). No RTL demand cut has been made. The first
-  floorplan overflowed by 9,954 to 11,983 GCells (runs route_2, route_3).
+- Routability. Form B's global route after the tree overflows by 3,582 tracks (run form_b_7): about 490 on clock
+  trunk nets that cross the stores of row 2 between tree cells in two gaps of one column, 866 over sample store
+  1's write pins, 612 over coefficient store 1 and 507 in the band. The cut table fits every channel cut but the
+  middle of the gap south of sample store 0 (86 nets over 84 tracks), with the band at density 0.664 after the
+  estimated repair against 0.60 (`make check-cuts` fails). Its supply was calibrated against the router's report
+  before layer assignment, which a longer route drives far below the final figure (947 against 4,824 on the same
+  tree), so it is to be calibrated again against the final report, and the east pins shared again from it. The
+  first floorplan overflowed by 9,954 to 11,983 GCells (runs route_2, route_3).
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
@@ -98,14 +103,12 @@ Open:
   its own yet.
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains on the layout of
   record (route_2: core 4.71 ns at ss, 2,559 clock pins over 150 ps at tt, four fab port registers up to
-  0.606 ns from the mean against 0.5). The trees built from the stage budget meet insertion and skew after the
-  tree of form B in every domain and mode except the fab domain's insertion at ss in func and capture, 3.27 ns
-  against 3.0, since fab_clk enters 1.1 mm of channel from the band (run form_b_2). With the fab root moved to
-  the line of the channel that fab_clk crosses (commit 5fc1c07), the tree stage rerun on form_b_2's placement
-  gives 3.12 ns, with every other domain and mode within its limits and the core domain 0.06 ns inside. On
-  form_b_1's placement the trees of commit 3a696e9 kept the clock slew at tt to 125 ps and the fab port
-  registers within 0.18 ns of their mean, and neither was measured with the moved fab root
-  (runs/clock_budget.rst). None of this is yet measured on an extracted layout.
+  0.606 ns from the mean against 0.5). The trees built from the stage budget, with hubs on shared trunks, meet
+  insertion and skew after the tree in every domain and mode on form_b_2's placement (fab 2.98 ns, core 3.17 ns,
+  clock slew at tt 130 ps, fab port registers within 0.12 ns of their mean), but on form_b_7's placement the fab
+  domain takes 3.08 ns in func and capture, since the fabric output registers now stand beside their pins at the
+  far end of the north channels (runs/clock_budget.rst). The margin for routing that the trees were meant to keep
+  (fab 2.80, core 3.05 ns) is not reached, and none of this is yet measured on an extracted layout.
 - The power of 134.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop
   stays at 0.46%, well inside the 3% limit. The revised grid, with one met4 pair per logic column and one
