@@ -245,11 +245,15 @@ for {set round 0} {$round < 8} {incr round} {
 utl::info FLW 923 "[dict size $::clock_delay_cells] delay cells in the trees"
 
 # finer steps
-# A delay cell adds 0.3 ns at least. A hub, trunk or root cell whose sinks
-# all still arrive 0.25 ns or more ahead of the domain's latest is swapped for
-# the half-size cell, which adds about 0.1 to 0.25 ns under the same load.
-# Cells that drive registers keep their size for the clock slew at the pins.
-# A domain whose latest sink moves later takes its swaps back.
+# A delay cell adds 0.3 ns at least. A cell whose sinks all still arrive
+# 0.15 ns or more ahead of the domain's latest, and whose loads are leaves,
+# gate copies or delay cells, is swapped for its half-size cell, which adds
+# about 0.1 to 0.2 ns under the same load. These are the hubs. Cells that drive
+# a clkinv_16 keep their size, since their step is larger and reaches every hub
+# below them, and cells that drive registers keep theirs for the clock slew at
+# the pins. A swapped cell whose sinks now arrive after the domain's latest
+# takes its swap back, and a domain whose latest sink still moves later takes
+# back all.
 set half_size {
   sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
   sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
@@ -267,12 +271,13 @@ foreach name [root_first $figures] {
   dict set shift $name $above
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if { ![dict exists $half_size $master] || [dict get $targets $domain] - $high - $above < 0.25 } {
+  if { ![dict exists $half_size $master] || [dict get $targets $domain] - $high - $above < 0.15 } {
     continue
   }
   set inner 1
   foreach iterm [[[$inst findITerm [expr {[$inst findITerm Y] != "NULL" ? "Y" : "X"}]] getNet] getITerms] {
-    if { [$iterm isInputSignal] && ![dict exists $tree_cells [[$iterm getInst] getName]] } {
+    if { [$iterm isInputSignal] && (![dict exists $tree_cells [[$iterm getInst] getName]] ||
+         [[[$iterm getInst] getMaster] getName] == "sky130_fd_sc_hd__clkinv_16") } {
       set inner 0
     }
   }
@@ -284,6 +289,23 @@ foreach name [root_first $figures] {
     dict set shift $name [expr {$above + 0.25}]
   }
 }
+estimate_parasitics -placement
+set figures [subtree_arrivals $tree_cells $root_domains]
+set kept {}
+foreach domain {core axi fab} {
+  foreach cell [expr {[dict exists $resized $domain] ? [dict get $resized $domain] : {}}] {
+    lassign $cell inst master
+    set high [lindex [dict get $figures [$inst getName]] 4]
+    if { $high > [dict get $targets $domain] + 0.005 } {
+      $inst setDoNotTouch false
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setDoNotTouch true
+    } else {
+      dict lappend kept $domain $cell
+    }
+  }
+}
+set resized $kept
 estimate_parasitics -placement
 set figures [subtree_arrivals $tree_cells $root_domains]
 foreach domain {core axi fab} {

@@ -229,7 +229,7 @@ proc point_along {corners distance} {
 # by a clkinv_16 at its centre. A hub serves one logic column or one channel
 # of a store column, so that its wires never go around a store. Hubs near each
 # other share a trunk, a chain of clkinv_16 spaced evenly along the channel
-# route from the root towards the hubs' centre at most 1.3 mm apart, whose
+# route from the root towards the hubs' centre at most 2.2 mm apart, whose
 # last inverter drives the hub inputs, up to 0.3 pF with its wire. A chain
 # and its hubs hold an even number of inverters. The root mux drives up to
 # four trunks. Beyond that, clkbuf_16 beside the root drive up to four each,
@@ -237,8 +237,18 @@ proc point_along {corners distance} {
 # Hubs of 0.5 pF with a trunk each cost 0.1 ns in the hub and its gate copies,
 # and lighter hubs with a trunk each needed more root buffers, which slowed the
 # root mux and every root buffer by more than that.
-set trunk_step 1300000
+# The chain's parity turned every trunk over 1.3 mm into three inverters of
+# about 0.27 ns each, where one clkinv_16 drives 2 mm of met3 and its hub in
+# about 0.5 ns, so the step is 2.2 mm.
+set trunk_step 2200000
 set ::hub_limit 0.3
+
+# A hub beyond 1.0 mm of route from the root sits behind a longer trunk, so
+# its limit falls by 0.25 pF per mm down to 0.15 pF, and the balance holds
+# back the nearer hubs instead.
+set ::hub_near 1000000
+set ::hub_slope 0.00000025
+set ::hub_floor 0.15
 set ::hub_input 0.0384
 set ::trunk_limit 0.3
 set ::root_share 4
@@ -274,8 +284,12 @@ proc add_trunks {prefix source start nodes} {
   dict for {place members} $places {
     set hubs {}
     foreach group [load_groups $members $::hub_limit 1] {
-      lassign [centroid $group] x y
-      lappend hubs [list $group $x $y $::hub_input]
+      set reach [route_length [route $start [centroid $group]]]
+      set limit [expr {max($::hub_floor, min($::hub_limit, $::hub_limit - ($reach - $::hub_near) * $::hub_slope))}]
+      foreach part [load_groups $group $limit 1] {
+        lassign [centroid $part] x y
+        lappend hubs [list $part $x $y $::hub_input]
+      }
     }
     foreach hubs_of_trunk [trunk_groups $hubs $start] {
       lassign [centroid $hubs_of_trunk] x y

@@ -51,9 +51,11 @@ Tree
   0.09 pF, each behind a ``clkbuf_16``. A clock gate drives its own registers up to 0.045 pF, so a gate whose
   registers are spread gets a copy for each such share, and the copy takes the place of a leaf.
 * Leaves and gate copies are gathered into hubs of at most 0.3 pF (wires taken as their Steiner length), each
-  within one logic column or one channel of a store column. A ``clkinv_16`` at the hub's centre drives them.
+  within one logic column or one channel of a store column. A ``clkinv_16`` at the hub's centre drives them. A hub
+  more than 1.0 mm of channel route from its root is held to 0.25 pF less per mm beyond that, and to no less than
+  0.15 pF.
 * Hubs near each other share a trunk. A trunk is a chain of ``clkinv_16`` from the root, spaced evenly along the
-  channel route towards the centre of its hubs at most 1.3 mm apart. The last inverter of the chain drives the hub
+  channel route towards the centre of its hubs at most 2.2 mm apart. The last inverter of the chain drives the hub
   inputs, up to 0.3 pF with its wire. A chain and its hubs hold an even number of inverters. The root mux drives
   up to four trunks, and beyond that ``clkbuf_16`` beside the root drive four each, the trunks taken in order of
   their bearing.
@@ -74,9 +76,10 @@ until their earliest sink is within 0.3 ns of that sink. The target is the lates
 sink, because a delay cell's small input also speeds up the cells beside it. Each round first takes back what the
 last one overshot. A delay cell whose sinks now arrive after the target is stepped down to the next shorter cell.
 A ``clkbuf_8`` that still overshoots is removed, and its cell is not delayed again. A delay cell stays in the
-channel region of the cell it feeds. As a finer step, a hub, trunk or root cell whose sinks are all still 0.25 ns
-or more early is swapped for its half-size cell (about 0.1 to 0.25 ns more), and a domain whose latest sink moves
-takes its swaps back. The register domain is brought to the core mean, but no later than 3.2 ns.
+channel region of the cell it feeds. As a finer step, a hub whose sinks are all still 0.15 ns or more early is
+swapped for a ``clkinv_8`` (about 0.1 to 0.2 ns more). A hub whose sinks then arrive after the target takes its
+swap back, and a domain whose latest sink moves takes back all its swaps. The register domain is brought to the
+core mean, but no later than 3.2 ns.
 
 Budget
 ======
@@ -377,3 +380,115 @@ No global route, equivalence check or scan shift simulation ran on this tree dat
 not sign-off's. The trials were run on the stitched database with the tree hooks and the balance, without the
 repair that follows, so their figures lie about 0.02 ns under those of ``make cts``. The setup miss on the
 ingress clock-gate enables was not repaired in the hooks.
+
+Long trunks on form_b_7
+=======================
+
+On form_b_7 the fab domain came to 3.077 ns at ss in func and capture mode, over its 3.0 ns limit. Its latest sink
+was the register of ``m_fab_tdest[0]`` at the east end of the north margin, 1.9 mm of channel route from the fab
+root. Its path at ss with the late derate on form_b_7's tree database:
+
+.. code-block:: text
+
+   Fanout  Cap    Slew   Delay  Time
+        1  0.064  0.288  0.226  0.226 ^ fab_clk (in)
+        1  0.114  0.153  0.246  0.472 v clock_trunk_fab_clk_0_0_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        5  0.085  0.102  0.165  0.638 ^ clock_trunk_fab_clk_0_1_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        1  0.013  0.106  0.385  1.023 ^ u_fab_clock_controller/u_gate/GCLK (sky130_fd_sc_hd__dlclkp_4)
+        6  0.058  0.187  0.418  1.441 ^ u_fab_clock_controller/u_mux/u_cell/X (sky130_fd_sc_hd__mux2_8)
+        4  0.178  0.286  0.476  1.917 ^ clock_fab_root5_cell/X (sky130_fd_sc_hd__clkbuf_16)
+        1  0.169  0.206  0.294  2.211 v clock_fab_trunk21_0_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        1  0.177  0.187  0.265  2.476 ^ clock_fab_trunk21_1_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        1  0.172  0.197  0.267  2.743 v clock_fab_trunk21_2_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        6  0.087  0.110  0.202  2.945 ^ clock_fab_hub21_0_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        5  0.042  0.096  0.286  3.231 ^ clock_fab_leaf_60_cell/X (sky130_fd_sc_hd__clkbuf_16)
+
+The trunk held three inverters. A trunk took one inverter per 1.3 mm of route, and with its hub it must hold an
+even number, so every trunk of 1.3 to 2.6 mm took three of about 0.27 ns each. The same rule gave three to the
+egress FIFO read registers in a gap of the east column (3.174 ns late) and to five core trunks. One of them, to
+``clk0`` of coefficient store 0, held the core domain's latest undelayed sink (3.317 ns late). One ``clkinv_16``
+drives 1.9 mm of met3 and its hub, 0.45 pF, in 0.49 ns, so the step is now 2.2 mm and every trunk of the design has
+a single inverter. The wire's slew then slows the hub, and the register of ``m_fab_tdest[0]`` comes to 3.097 ns
+late:
+
+.. code-block:: text
+
+        4  0.178  0.286  0.476  1.917 ^ clock_fab_root5_cell/X (sky130_fd_sc_hd__clkbuf_16)
+        1  0.447  0.479  0.487  2.403 v clock_fab_trunk20_0_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        6  0.087  0.162  0.383  2.786 ^ clock_fab_hub20_0_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        5  0.042  0.096  0.311  3.097 ^ clock_fab_leaf_60_cell/X (sky130_fd_sc_hd__clkbuf_16)
+
+The next fab sinks were the other egress FIFO read registers, at the north end of the band (3.113 ns late),
+behind a hub of 0.25 pF 1.2 mm from the root. A hub beyond 1.0 mm of route now has a lower limit, 0.25 pF less
+per mm down to 0.15 pF, and that group is split into hubs that reach at most 2.991 ns late. The fab domain keeps its 24 trunks
+and six root buffers, and the core domain goes from 31 trunks under eight root buffers to 34 under nine.
+
+With the lower targets the balance left the enable register of coefficient store 3's port 0
+(``g_store[3].u_port/p0_enable``) 0.21 ns before the core domain's latest sink. That is too little room for a
+delay cell and under the finer step's 0.25 ns, so the register's clock came 0.10 ns earlier than on form_b_7, and
+the setup path into it from ``u_line_ingress/head_beat`` fell from -0.211 to -0.282 ns. The finer step now swaps
+hubs from 0.15 ns early and takes back a single hub that overshoots. In a trial that let trunk and root cells be
+swapped from 0.15 ns as well, the core domain kept none of its swaps. With hubs only the core domain keeps nine
+at half size and the fab domain six, and the register's clock comes 0.12 ns later again.
+
+Both steps were built by ``make cts`` from form_b_7's placement and scan stitching at NUM_CORES=8 and measured
+with ``make check-insertion`` on the tree database (estimated wires, the mean of the early and late arrival).
+
+.. table:: Insertion and skew at ss after the tree on form_b_7's placement (ns)
+
+   ========================== =============== =============== =============== ===========
+   mode, clock, domain        form_b_7        trunk step      hub steps       limit
+   ========================== =============== =============== =============== ===========
+   func, core_clk, core       3.168 / 0.310   3.123 / 0.334   3.123 / 0.306   3.3 / 0.6
+   func, axi_clk, axi         2.895 / 0.210   2.768 / 0.083   2.757 / 0.078   3.3 / 0.6
+   func, fab_clk, fab         3.077 / 0.314   2.950 / 0.296   2.950 / 0.318   3.0 / 0.6
+   shift, scan_clk, core      2.859 / 0.310   2.812 / 0.334   2.812 / 0.306   3.3 / 0.6
+   shift, scan_clk, axi       2.924 / 0.210   2.796 / 0.083   2.786 / 0.078   3.3 / 0.6
+   shift, scan_clk, fab       2.756 / 0.314   2.626 / 0.296   2.626 / 0.318   3.0 / 0.6
+   ========================== =============== =============== =============== ===========
+
+The trunk step is the 2.2 mm step with the far hubs, and the hub steps add the finer step on hubs. Capture mode
+gives the func figures for core and fab and the shift figures for the register domain, and every domain meets
+both limits at ss, tt and ff in every mode.
+
+.. table:: Other figures after the tree and its repair
+
+   ============================================== =============== =============== ===============
+   figure                                         form_b_7        trunk step      hub steps
+   ============================================== =============== =============== ===============
+   clock slew at tt, worst (pins over 150 ps)     123 ps (0)      124 ps (0)      124 ps (0)
+   fab port registers, largest from the mean, ss  0.192 ns        0.182 ns        0.210 ns
+   fab port registers, largest from the mean, tt  0.151 ns        0.114 ns        0.118 ns
+   setup, hold (ns)                               -0.221, +0.050  -0.282, +0.047  -0.194, +0.048
+   tree cells, gate copies, delay cells           1,793, 1,214,   1,785, 1,214,   1,785, 1,214,
+                                                  323             159             159
+   ============================================== =============== =============== ===============
+
+Slew was read at every register and store clock pin with the tt library and estimated wires. The port registers
+are the 3,366 registers that the netlist connects to a fabric input or output through logic alone, and their figure
+is taken from the insertion check's func arrivals. On form_b_7 the largest is the register of ``m_fab_tdest[0]``,
+after both steps the ingress write pointer ``g_peer[2].u_fifo/write_gray[1]`` at the early end. The worst setup
+path after the tree is a coefficient store's port enable in all three (store 5 on form_b_7, store 3 after). With
+the hub steps the earliest fab sink arrives 0.02 ns earlier than with the trunk step alone, and the fab skew and
+the port-register figure grow by as much. A swapped hub's smaller input speeds the trunk inverter above it and the
+hubs beside it, which is the likely cause, but it was not traced.
+
+The fab domain meets its limit with 0.05 ns to spare, but not the 2.80 ns that routing needs. Its latest sinks now
+lie in two places at nearly the same time: the north margin's port registers (3.097 ns late) and the ingress FIFO
+entries at the south end of the band (3.074 ns late), whose path has no long wire:
+
+.. code-block:: text
+
+        6  0.058  0.187  0.418  1.441 ^ u_fab_clock_controller/u_mux/u_cell/X (sky130_fd_sc_hd__mux2_8)
+        4  0.171  0.277  0.468  1.909 ^ clock_fab_root3_cell/X (sky130_fd_sc_hd__clkbuf_16)
+        3  0.253  0.280  0.355  2.264 v clock_fab_trunk13_0_cell/Y (sky130_fd_sc_hd__clkinv_16)
+       26  0.193  0.212  0.327  2.591 ^ clock_fab_hub13_0_cell/Y (sky130_fd_sc_hd__clkinv_16)
+        4  0.035  0.192  0.483  3.074 ^ .../g_entry[11].u_clock_gate/u_cell_copy924/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+
+Each of its stages drives a load that the limits above allow, so 2.80 ns still needs one distribution stage fewer
+for the whole domain, as the section above found. Core stays 0.07 ns over its 3.05 ns margin at the north end of
+the band, behind hubs of about 0.25 pF 1.1 mm from the root.
+
+The trees were not routed, and no global route ran on them, so the overflow of the single long trunks is not
+known. The port-register figure is not sign-off's. No equivalence check or scan shift simulation ran on these tree
+databases.
