@@ -737,9 +737,10 @@ The flow's hook builds every tree down to its sinks, which are every register an
 store, so a store is clocked with the flops that capture its data. Registers without a clock gate are grouped
 into leaves of at most 0.09 pF behind a ``clkbuf_16``, which holds the clock slew at tt under 150 ps, and a
 clock gate drives its own registers as a leaf, with a copy for each group of up to 0.045 pF. Leaves are
-gathered into hubs of at most 0.3 pF, each an inverter at its centre inside one logic column or channel, and
-hubs near each other share a straight chain of ``clkinv_16`` from the root, at most 1.3 mm between stages, whose
-last inverter drives them, on met3 and met4 with a double-width rule. Each clock port reaches its controller or test mux over a chain of the same
+gathered into hubs of at most 0.3 pF (less beyond 1.0 mm of route from the root, down to 0.15 pF), each an
+inverter at its centre inside one logic column or channel, and hubs near each other share a straight chain of
+``clkinv_16`` from the root, at most 2.2 mm between stages, whose last inverter drives them, on met3 and met4 with
+a double-width rule. Each clock port reaches its controller or test mux over a chain of the same
 kind, and each root sits in the logic column nearest the median of its sinks, on the line of the channel
 through which its port's chain crosses a store column where there is one (the fab root of form B). Delay cells at the inputs of
 early subtrees bring every sink to within 0.3 ns of the domain's latest sink without a delay cell.
