@@ -617,10 +617,14 @@ From west to east the die holds a routing margin without rows, a west column of 
 east column of five macros and a routing margin without rows along the east edge. Rows are numbered 1 to 5 from
 the south. Both columns place their macros R0 or MX, so each macro's port-0 end lies at its west side. The west
 column's port-1 ends face the band, and the east column's port-0 ends face the band while its port-1 ends face
-the east margin, which carries the shared read address, each store's ``csb1`` and its ``clk1`` branch. Rows 1, 3
-and 5 read to the north and rows 2 and 4 to the south, so the read edges of rows 1 and 2, and of rows 3 and 4,
-face a shared gap, and row 5 reads into the north margin. The gaps between rows 2 and 3 and between rows 4 and 5
-carry the write data.
+the east margin, which carries the shared read address, each store's ``csb1`` and its ``clk1`` branch. In the
+west column rows 1, 3 and 5 (R0) read to the north and rows 2 and 4 (MX) to the south, so the read edges of rows 1
+and 2, and of rows 3 and 4, face a shared gap, and the gaps between rows 2 and 3 and between rows 4 and 5 carry
+the write data. The east column is R0 in every row, so each of its gaps takes the read data of the store below
+and the write data of the store above, row 1 is written from the south margin and row 5 reads into the north
+margin. With rows 2 and 4 in MX, sample stores 1 and 3 were written from the band south of them and read by
+lanes north of them, and both buses crossed the band's busiest rows and, in the global route, the stores
+themselves (runs form_b_8 and form_b_9).
 
 .. table:: Regions
 

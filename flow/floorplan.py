@@ -71,8 +71,12 @@ COEFFICIENT_PORT = re.compile(r"^u_coefficient_store/g_store\[\d+\]\.u_port/")
 # 1 and 2, and rows 3 and 4, read (dout1, north edge in R0) into a shared gap and
 # row 5 reads into the north margin. West-column macros keep port 1 (east end in
 # R0) toward the logic. In form A the east column is mirrored about the y axis so
-# that its port 1 faces the spine too. In form B it keeps the west column's
-# orientations, so its port 0 faces the band and its port 1 the east margin.
+# that its port 1 faces the spine too. In form B the east column is R0 in every
+# row, so its port 0 faces the band and its port 1 the east margin, and each gap
+# takes the read data of the store below it and the write data of the store
+# above. With rows 2 and 4 in MX, sample stores 1 and 3 were written from the
+# band south of them and read by lanes north of them, and both buses crossed
+# the band's hottest rows and, in the global route, the stores themselves.
 STORE_PLACES = {
     ("coefficient", 0): ("west", 1),
     ("coefficient", 1): ("west", 2),
@@ -89,7 +93,7 @@ ORIENTATIONS = {
     "A": {"west": {1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0"},
           "east": {1: "MY", 2: "R180", 3: "MY", 4: "R180", 5: "MY"}},
     "B": {"west": {1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0"},
-          "east": {1: "R0", 2: "MX", 3: "R0", 4: "MX", 5: "R0"}},
+          "east": {1: "R0", 2: "R0", 3: "R0", 4: "R0", 5: "R0"}},
 }
 STORE_PATH = re.compile(
     r"u_(sample|coefficient)_store/g_(?:line|store)\\?\[(\d+)\\?\]\.u_sram[./]u_macro$"

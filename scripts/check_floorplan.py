@@ -18,11 +18,11 @@ PIN_EDGES = [
     ("east", ("s_fab_", "m_fab_", "fab_clk", "fab_rst_n")),
     ("south", ("s_axil_", "scan_clk", "test_mode", "scan_en", "scan_in", "scan_out")),
 ]
-# Form A turns port 1 of both columns toward the spine. Form B keeps one
-# pattern in both columns, so the east column's port 0 faces the band.
+# Form A turns port 1 of both columns toward the spine, and its rows alternate.
+# Form B's east column is R0 in every row, so its port 0 faces the band.
 COLUMN_ORIENTATIONS = {
     "A": {"west": {"R0", "MX"}, "east": {"MY", "R180"}},
-    "B": {"west": {"R0", "MX"}, "east": {"R0", "MX"}},
+    "B": {"west": {"R0", "MX"}, "east": {"R0"}},
 }
 LIMITS = Path(__file__).resolve().parent.parent / "signoff" / "vpe.limits.toml"
 MET3_PITCH = 0.68
@@ -267,18 +267,21 @@ def main():
         orient = inst.getOrient()
         if column == "spine" or orient not in COLUMN_ORIENTATIONS[form][column]:
             fail(f"{inst.getName()} is {orient} in the {column} column")
-        # rows 1, 3 and 5 read to the north, rows 2 and 4 to the south
+        # rows 1, 3 and 5 read to the north, rows 2 and 4 to the south, but
+        # every row of form B's east column reads to the north
         row = rows.get(inst.getName().replace("\\", ""))
+        alternate = not (form == "B" and column == "east")
         if row is None:
             fail(f"{inst.getName()} is not in the floorplan summary")
-        elif (orient in ("R0", "MY")) != (row % 2 == 1):
+        elif alternate and (orient in ("R0", "MY")) != (row % 2 == 1):
             fail(f"{inst.getName()} has orientation {orient} in row {row}, which reads to the "
                  f"{'north' if row % 2 else 'south'}")
         if not inst.isFixed():
             fail(f"{inst.getName()} is not fixed")
     if macros and not any("orient" in f or "column" in f for f in failures):
         passed("stores face port 1 to the spine in both columns, rows alternate" if form == "A" else
-               "west stores face port 1 and east stores port 0 to the band, rows alternate")
+               "west stores face port 1 and east stores port 0 to the band, west rows alternate, "
+               "east rows read north")
 
     # pins by prefix
     wrong = []
