@@ -313,12 +313,78 @@ pins, and the band. form_b_7_global_route.png beside it shows the layout.
 
 
 
+Trees, routing settings and the east column
+===========================================
+
+The trees of commit 1925432 (one clkinv_16 per trunk up to 2.2 mm, lighter hubs far from the root) were built on
+form_b_7's placement from commit 1fa20d8 (run form_b_8). They cost no overflow (3,663 tracks against 3,582) and
+bring every domain within its insertion limit at ss in every mode, fab 2.950 ns in func.
+
+Four routing settings were tried on form_b_7's tree and not kept. The alternative router (``global_route
+-use_cugr``) left 38,281 nets over. Clock layers met1 to met4 gave 2,869 tracks and met2 to met4 3,009, but the
+trunks belong on met3 and met4. Keeping the double-width rule on the 81 trunk nets gave 2,181, but the router
+dropped the rule from 73 of them over 44 restarts (GRT-0273), the stage took 4,534 s and setup at the global
+route fell to -2.621 ns.
+
+Three placement trials aimed at the fabric ingress FIFOs in rows 1 and 2 of the band, whose density rises from
+0.62 to up to 0.79 after the tree (707 gate copies and the leaf buffers). Sizing the gated registers to
+sdfxtp_4 during global placement and back after it spread them (0.72 to 0.76 after the tree) but raised the
+overflow to 4,619 tracks, and to 5,086 with the new trees. Routability-driven placement on top of it could not
+reach its target density (inflation 36.8%), and a lower overflow target made the placer diverge (GPL-0305). None
+was kept.
+
+Much of form_b_8's overflow lay over sample store 1 (912 tracks in the final congestion report) and in the band
+around it: with rows 2 and 4 of the east column in MX, sample stores 1 and 3 were written from the band south of
+them and read by lanes north of them. form_b_9 turns the east column R0 in every row, so each east gap carries the
+read data of the store below and the write data of the store above. Its cut table has the same two cuts over.
+
+.. table:: form_b_8 and form_b_9, builds of commits 1fa20d8 and 703bbab at NUM_CORES=8
+
+   ===================================== =========================== ===========================
+   figure                                form_b_8                    form_b_9
+   ===================================== =========================== ===========================
+   east column orientations              R0, MX, R0, MX, R0          R0 in every row
+   placed worst slack, TNS (ns)          0.00, 0.00                  0.00, 0.00
+   setup, hold after the tree (ns)       -0.194, +0.048              -0.129, +0.054
+   global route after the tree           3,663                       3,378
+   by layer, met1 / met2 / met3 / met4   311 / 1,679 / 491 / 1,182   910 / 893 / 744 / 831
+   setup, hold at global route (ns)      -1.333, -0.149              -1.678, -0.068
+   wire length (mm)                      4,231                       4,154
+   ===================================== =========================== ===========================
+
+.. table:: Insertion and skew at ss after the tree, estimated wires (``make check-insertion``), ns
+
+   ========================== =============== =============== ===========
+   mode, clock, domain        form_b_8        form_b_9        limit
+   ========================== =============== =============== ===========
+   func, core_clk, core       3.123 / 0.306   3.086 / 0.315   3.3 / 0.6
+   func, axi_clk, axi         2.757 / 0.078   2.820 / 0.175   3.3 / 0.6
+   func, fab_clk, fab         2.950 / 0.318   2.909 / 0.300   3.0 / 0.6
+   shift, scan_clk, core      2.812 / 0.306   2.797 / 0.315   3.3 / 0.6
+   shift, scan_clk, axi       2.786 / 0.078   2.850 / 0.175   3.3 / 0.6
+   shift, scan_clk, fab       2.626 / 0.318   2.620 / 0.300   3.0 / 0.6
+   ========================== =============== =============== ===========
+
+Both pass the insertion check at ss, tt and ff in every mode, and form_b_9 passes the floorplan check. A copy of
+its placement with sample store 1 turned MX fails it ("is MX in the east column").
+
+Of the 2,477 tracks in form_b_9's final congestion report, about 1,700 lie at the inner mouths of the east
+column's channels and over the corners of the stores beside them: coefficient store 2 (552, the ``s_fab_tdata``
+wires of the south margin and the gap between rows 1 and 2), coefficient store 5 (481, the egress and the sample
+read data at the gap between rows 4 and 5), that gap itself (276) and sample store 3 (199). The cut table fills
+those mouths to 95% of its supply or more (495 nets over 521 tracks in all), so the router's supply there is
+below the table's.
+
+.. image:: floorplan_revision/form_b_9_congestion.png
+
+form_b_9's overflowed tracks after the tree, at the east column's inner mouths. form_b_8_congestion.png beside it
+shows form_b_8, and form_b_9_global_route.png the layout.
+
+
 Gate
 ====
 
 Detailed routing starts only from a global route after the tree with zero overflow, and with insertion and skew
-at ss within the limits. form_b_7 has 3,582 tracks of overflow and the fab domain 0.08 ns over, so it was not
-routed in detail. The next work is the cut table's supply, calibrated against the router's final, layer-assigned
-report in place of its intermediate one, and the east pins shared again from it; tree nets that join two gaps of
-one column (about 490 tracks); sample store 1's write pins; and the fab domain's port registers in the north
-margin.
+at ss within the limits. form_b_9 meets insertion and skew but has 3,378 tracks of overflow, so it was not routed
+in detail. The next work is the supply at the east column's inner mouths, calibrated against the router's final
+report, and the demand there.

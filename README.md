@@ -21,8 +21,8 @@ The layout of record is still route_2, built on the first floorplan (form A) at 
 since been revised (record floorplan_revision): the flow builds form B by default, with one logic band between the
 two store columns, regions for every unit, port buffers beside their port registers, a cut table of the channels,
 clock trees built from a stage budget and a grid set by its drop. Form B's global route after the tree still
-overflows by 3,582 tracks (run form_b_7, against 6,785 in form_b_2), and its fab domain's insertion at ss is over
-the limit (3.08 ns against 3.0), so it has not been routed in detail. The figures below are route_2's unless a row
+overflows by 3,378 tracks (run form_b_9, against 6,785 in form_b_2), so it has not been routed in detail. Every
+domain meets insertion and skew at ss after the tree, on estimated wires. The figures below are route_2's unless a row
 says otherwise.
 
 The design of route_2 is synthesized at full size,
@@ -48,12 +48,12 @@ Each miss stands in signoff/pending with its figure.
 | coverage, lines and branches | 90% | 98.7%, 98.5% (610 of 618 and 268 of 272 after the change) | signoff coverage |
 | setup, every mode and corner | 0 ns | -2.953 ns at ss in func and capture (340 endpoints, worst from lane 3 to the fabric egress), -0.834 ns at ss in shift | route_2 |
 | hold, every mode and corner | 0 ns | -0.298 ns at ss in shift, -0.058 ns at ff in func | route_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.17 / 2.90 / 3.08 ns (fab not met), and 3.17 / 2.96 / 2.98 ns with the same trees on form_b_2's placement | route_2; form_b_7 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.86 / 2.92 / 2.76 ns | route_2; form_b_7 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.31 / 0.21 / 0.31 ns | route_2; form_b_7 |
-| global route after the tree, form B | 0 | 3,582 tracks (6,785 in form_b_2, 13,031 in form_b_1, and form A with regions 21,088) | form_b_7 |
-| placed worst slack, form B | 0 ns | 0.00 ns; -0.221 ns setup and +0.050 ns hold after the tree, -1.497 ns and -0.098 ns on global-route parasitics | form_b_7 |
-| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.964 mm2, 1,706.36 x 2,322.88 um, aspect 1.36) | route_2 (form_b_7) |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.09 / 2.82 / 2.91 ns | route_2; form_b_9 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.80 / 2.85 / 2.62 ns | route_2; form_b_9 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.32 / 0.18 / 0.30 ns | route_2; form_b_9 |
+| global route after the tree, form B | 0 | 3,378 tracks (3,582 in form_b_7, 6,785 in form_b_2, 13,031 in form_b_1, and form A with regions 21,088) | form_b_9 |
+| placed worst slack, form B | 0 ns | 0.00 ns; -0.129 ns setup and +0.054 ns hold after the tree, -1.678 ns and -0.068 ns on global-route parasitics | form_b_9 |
+| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.964 mm2, 1,706.36 x 2,322.88 um, aspect 1.36) | route_2 (form_b_9) |
 | power at tt over the workload | no limit (the grid is sized for 75 mW) | 134.7 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | route_2 |
 | static IR drop per rail | 3% | 0.46% (VDD), 0.44% (VSS) | route_2 |
 
@@ -62,8 +62,8 @@ The layout figures come from run route_2, built with `make signoff NUM_CORES=8 S
 the extracted layout. The insertion figures are from `make check-insertion` with the parasitics that the sign-off
 run extracted. The bench, mutant and coverage figures are the sign-off command's on the RTL and testbench of
 commit 6b63194, and the figures after the change to the coefficient capture from the same runs on commit 22fe07c
-(record rtl_freeze). The form B figures come from a build of commit a421ca9 to the global route after the tree,
-routed as commit 3f6426b routes it (run form_b_7, record floorplan_revision), with insertion from `make check-insertion` on the tree database and
+(record rtl_freeze). The form B figures come from a build of commit 703bbab to the global route after the tree
+(run form_b_9, record floorplan_revision), with insertion from `make check-insertion` on the tree database and
 estimated wires, and the earlier forms and builds are in that record.
 
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
@@ -83,14 +83,14 @@ port 1 of the stores to the release rule; hand-off views with the port registers
 models, one constraint file per mode, the insertion report and the controllers' check on the layout netlist.
 
 Open:
-- Routability. Form B's global route after the tree overflows by 3,582 tracks (run form_b_7): about 490 on clock
-  trunk nets that cross the stores of row 2 between tree cells in two gaps of one column, 866 over sample store
-  1's write pins, 612 over coefficient store 1 and 507 in the band. The cut table fits every channel cut but the
-  middle of the gap south of sample store 0 (86 nets over 84 tracks), with the band at density 0.664 after the
-  estimated repair against 0.60 (`make check-cuts` fails). Its supply was calibrated against the router's report
-  before layer assignment, which a longer route drives far below the final figure (947 against 4,824 on the same
-  tree), so it is to be calibrated again against the final report, and the east pins shared again from it. The
-  first floorplan overflowed by 9,954 to 11,983 GCells (runs route_2, route_3).
+- Routability. Form B's global route after the tree overflows by 3,378 tracks (run form_b_9, with the east
+  column R0 in every row). About 1,700 of the 2,477 in its final congestion report lie at the inner mouths of
+  the east column's channels and over the corners of the stores beside them, where the cut table fills each
+  mouth to 95% of its supply or more, so the router's supply there is below the table's. The cut table fits
+  every channel cut but the middle of the gap south of sample store 0 (86 nets over 84 tracks), with the band at
+  density 0.664 after the estimated repair against 0.60 (`make check-cuts` fails). Wider gated registers during
+  placement, routability-driven placement, the alternative router, lower clock layers and the trunks' double-width
+  rule kept through the route were tried and not kept (record floorplan_revision).
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
@@ -103,12 +103,10 @@ Open:
   its own yet.
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains on the layout of
   record (route_2: core 4.71 ns at ss, 2,559 clock pins over 150 ps at tt, four fab port registers up to
-  0.606 ns from the mean against 0.5). The trees built from the stage budget, with hubs on shared trunks, meet
-  insertion and skew after the tree in every domain and mode on form_b_2's placement (fab 2.98 ns, core 3.17 ns,
-  clock slew at tt 130 ps, fab port registers within 0.12 ns of their mean), but on form_b_7's placement the fab
-  domain takes 3.08 ns in func and capture, since the fabric output registers now stand beside their pins at the
-  far end of the north channels (runs/clock_budget.rst). The margin for routing that the trees were meant to keep
-  (fab 2.80, core 3.05 ns) is not reached, and none of this is yet measured on an extracted layout.
+  0.606 ns from the mean against 0.5). The trees built from the stage budget meet insertion and skew after the
+  tree in every domain and mode on form_b_9 (fab 2.91 ns, core 3.09 ns in func at ss, runs/clock_budget.rst),
+  but the margin for routing that they were meant to keep (fab 2.80, core 3.05 ns) is not reached, and none of
+  this is yet measured on an extracted layout.
 - The power of 134.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop
   stays at 0.46%, well inside the 3% limit. The revised grid, with one met4 pair per logic column and one
