@@ -139,6 +139,11 @@ PORT_REGISTER_LIMIT = 2
 # to this share of its rows, which leaves room for the repair that the tree adds
 # (about 12% of the cell area) under the placement density.
 SEGMENT_FILL = 0.52
+# Held channel cells are spread along their segment to this local density. With
+# each cell at the mean of its nets, a segment's cells piled up at its mouth
+# end, beside the port-0 pins, where every wire of the channel passes, and the
+# global route spilled over the stores there.
+SEGMENT_DENSITY = 0.35
 # share of a module's bound registers that takes the whole module to their segment
 MODULE_SHARE = 0.6
 # Soft blockages at the gap ends (pre_global_place.tcl), by column: the end beside
@@ -648,6 +653,30 @@ def region_map(form, cells, nets, macros, placements, pin_places, macro_size, pi
     return region, anchors
 
 
+def spread_along(items, low, high):
+    """Centres of spans (wanted x, length), in order, without overlap and nearest their wanted x."""
+    clusters = []
+    for wanted, length in items:
+        # start, length, sum of wanted starts less offsets, members
+        clusters.append([0.0, length, wanted, 1])
+        while True:
+            last = clusters[-1]
+            last[0] = min(max(last[2] / last[3], low), high - last[1])
+            if len(clusters) < 2 or clusters[-2][0] + clusters[-2][1] <= last[0]:
+                break
+            before = clusters.pop(-2)
+            clusters[-1] = [0.0, before[1] + last[1], before[2] + last[2] - last[3] * before[1], before[3] + last[3]]
+    result = []
+    index = 0
+    for start, _, _, count in clusters:
+        offset = 0.0
+        for _ in range(count):
+            result.append(start + offset + items[index][1] / 2)
+            offset += items[index][1]
+            index += 1
+    return result
+
+
 def segment_name(key):
     return f"{key[0]}_{key[1]}" if isinstance(key, tuple) else key
 
@@ -935,12 +964,13 @@ def main():
             continue
         x0, y0, x1, y1 = item["box"]
         rows = max(1, int(round((y1 - y0) / ROW_HEIGHT)))
-        names = sorted(members.get(item["name"], []),
-                       key=lambda inst: sum(store_x[inst]) / len(store_x[inst]) if store_x[inst]
-                       else position[inst][0])
-        for index, inst in enumerate(names):
-            x = sum(store_x[inst]) / len(store_x[inst]) if store_x[inst] else position[inst][0]
-            x = min(max(x, x0), x1 - 10.0)
+        wanted = {inst: sum(store_x[inst]) / len(store_x[inst]) if store_x[inst] else position[inst][0]
+                  for inst in members.get(item["name"], [])}
+        names = sorted(wanted, key=lambda inst: (wanted[inst], inst))
+        area = sum(cells[inst]["area"] for inst in names)
+        depth = rows * ROW_HEIGHT * max(SEGMENT_DENSITY, 1.1 * area / ((x1 - x0) * rows * ROW_HEIGHT))
+        spread = spread_along([(wanted[inst], cells[inst]["area"] / depth) for inst in names], x0, x1 - 10.0)
+        for index, (inst, x) in enumerate(zip(names, spread)):
             y = y0 + (index % rows) * ROW_HEIGHT
             places[inst] = (snap(x, SITE_WIDTH, core[0], mode="down"), round(y, 3))
 

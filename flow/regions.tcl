@@ -367,5 +367,65 @@ proc assign_new_cells_to_regions {} {
     $inst setLocation [expr {$nx - $width / 2}] [expr {$ny - $height / 2}]
     incr moved
   }
-  utl::info FLW 951 "$joined new cells joined a channel segment, $moved cells moved into their region"
+  set aligned [align_segment_buffers $block $boxes $pin_reach]
+  utl::info FLW 951 "$joined new cells joined a channel segment, $moved cells moved into their region,\
+    $aligned buffers moved level with their segment"
+}
+
+# A buffer or inverter of the logic region that feeds or is fed from one channel
+# segment goes level with that segment. Repair put such buffers beside the
+# middle of a store, and their wires to the segment then ran over the store.
+proc align_segment_buffers {block boxes reach} {
+  set aligned 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [$inst isFixed] || [$master getType] != "CORE" || [$inst getGroup] != "NULL" } {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $net
+      }
+    }
+    if { [llength $nets] != 2 || [lsearch -exact [lmap net $nets {$net getSigType}] CLOCK] >= 0 } {
+      continue
+    }
+    set segments {}
+    foreach net $nets {
+      if { [llength [$net getITerms]] > 64 } {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst == $inst } {
+          continue
+        }
+        if { [[$other_inst getMaster] isBlock] } {
+          set place [region_at $boxes {*}[box_center [$other getBBox]] $reach]
+        } elseif { [$other_inst getGroup] != "NULL" } {
+          set place [[$other_inst getGroup] getName]
+        } else {
+          continue
+        }
+        if { [regexp {^(west|east)_\d$} $place] } {
+          dict set segments $place 1
+        }
+      }
+    }
+    if { [dict size $segments] != 1 } {
+      continue
+    }
+    lassign [lindex [dict get $boxes [lindex [dict keys $segments] 0]] 0] x0 y0 x1 y1
+    set box [$inst getBBox]
+    set height [$master getHeight]
+    set y [$box yMin]
+    set ny [expr {min(max($y, $y0), $y1 - $height)}]
+    if { $ny != $y } {
+      $inst setLocation [$box xMin] $ny
+      incr aligned
+    }
+  }
+  return $aligned
 }
