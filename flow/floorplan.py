@@ -49,10 +49,13 @@ EAST_MARGIN = {"A": 2 * SITE_WIDTH, "B": 20.0}
 # Taps: one 0.46 x 2.72 um cell every 28 um of row (tapcell -distance 14, alternate rows offset).
 TAP_SHARE = (0.46 * 2.72) / (28.0 * 2.72)
 
-# Macro top edges that sit 0.8 um above a multiple of 6.9 um leave the met3 and met4
-# tracks beside them usable; other offsets overflowed in global route.
+# Macro top edges sit 0.6 um above a multiple of 6.9 um, the GCell size. The
+# GCell row above a store then ends below the centre of its met4 pins (0.53 um
+# down) and clear of its obstruction (0.62 um down). At 0.8 um the obstruction
+# reached 0.18 um into that row, which took every vertical track out of it, and
+# each pin on the edge overflowed by one.
 TOP_EDGE_PITCH = 6.9
-TOP_EDGE_OFFSET = 0.8
+TOP_EDGE_OFFSET = 0.6
 
 # pins
 WEST_PIN_PITCH = 1.36
