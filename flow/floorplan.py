@@ -739,8 +739,11 @@ def lay_out(form, areas, netlist, minimum_gap, added, east_weights):
         spans = []
         for channel in EAST_CHANNELS_B:
             _, y0, _, y1 = boxes[("east", channel)]
-            first = snap(y0 + MOUTH_CLEARANCE, MET3_PITCH, MET3_OFFSET, mode="up")
-            last = snap(y1 - MOUTH_CLEARANCE, MET3_PITCH, MET3_OFFSET, mode="down")
+            # within the channel's rows, which the floorplan check takes as its mouth
+            y0 = max(y0 + MOUTH_CLEARANCE, snap(y0 - 1e-6, ROW_HEIGHT, core[1], mode="up"))
+            y1 = min(y1 - MOUTH_CLEARANCE, snap(y1 + 1e-6, ROW_HEIGHT, core[1], mode="down"))
+            first = snap(y0, MET3_PITCH, MET3_OFFSET, mode="up")
+            last = snap(y1, MET3_PITCH, MET3_OFFSET, mode="down")
             spans.append((first, last, int(round((last - first) / MET3_PITCH)) + 1))
         capacity = sum(tracks for _, _, tracks in spans)
         if count > capacity:
