@@ -260,11 +260,10 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - Each domain's path is budgeted stage by stage from measured ss delays. The trees are built by the flow's
        own hook down to every register and both clock pins of every store, with leaves of at most 0.09 pF and
        levels of inverters, and balanced with delay cells of 0.15 to 0.5 ns. Insertion and skew at ss after the
-       tree gate detailed routing. Hubs of at most 0.3 pF share trunks of strong inverters from the root. Open: after the
-       tree of form B every domain meets insertion and skew in every mode except the fab domain in func and
-       capture, at 3.08 ns against 3.0 (run form_b_7). The same trees give 2.98 ns on form_b_2's placement, where
-       the fabric output registers stood nearer the band (runs/clock_budget.rst).
-     - runs/clock_budget.rst, form_a_1, form_b_1, form_b_2 and form_b_7 (record floorplan_revision),
+       tree gate detailed routing. Hubs of at most 0.3 pF share trunks of strong inverters from the root. After the
+       tree of form B every domain meets insertion and skew in every mode at ss, tt and ff on estimated wires
+       (form_b_12: fab 2.94 ns and core 3.14 ns in func at ss). Open: the figures on a routed, extracted layout.
+     - runs/clock_budget.rst, form_a_1, form_b_1, form_b_2, form_b_7 and form_b_12 (record floorplan_revision),
        ``make check-insertion`` on the tree database
    * - Form B puts the fab domain behind the east column.
      - high
@@ -274,9 +273,9 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - Insertion at ss in every domain and mode after the tree is a criterion for the choice of form, beside
        overflow and placed timing. Both forms were carried through the tree. Form B's fab domain is 0.52 ns later
        in func than form A's (3.76 against 3.24 ns), and earlier in shift. Form B was kept for its 38% lower
-       overflow, its placed slack and its other domains. With the later trees the fab domain takes 3.08 ns in
-       form B, with fab_clk on the line of the fab root, and it stays open (run form_b_7).
-     - form_a_1, form_b_1 and form_b_7 (record floorplan_revision)
+       overflow, its placed slack and its other domains. With the later trees and fab_clk on the line of the fab root
+       the fab domain takes 2.94 ns in form B after the tree (run form_b_12). Open: the figure on a routed layout.
+     - form_a_1, form_b_1, form_b_7 and form_b_12 (record floorplan_revision)
    * - With only pin registers in the gaps the logic region is too dense.
      - high
      - The core outside the stores is 1,014,571 um2, 27% of it gaps and margins. Gaps holding only about 35,000 um2
@@ -285,10 +284,12 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - A gap segment also holds the cells whose nets end only in that segment, and the cut table gives each
        logic region's density at the start and after repair. Where no width fits, the demand is cut in the RTL
        under the freeze rule. The channel heights are set from the calibrated table. The RTL now sends each coefficient
-       store's words one per cycle, which takes 96 read wires out of the channels (record rtl_freeze). Open: in
-       form_b_7 the band is at 0.664 after the estimated repair, one channel cut is over its tracks (86 nets over
-       84), and the global route after the tree overflows by 3,582 tracks.
-     - ``make check-cuts`` (the cut table), form_b_1, form_b_2 and form_b_7 (record floorplan_revision)
+       store's words one per cycle, which takes 96 read wires out of the channels (record rtl_freeze). The held cells of
+       each segment are spread along it to a local density of 0.35. Open: the band is at 0.664 after the
+       estimated repair, one channel cut is over its tracks (86 nets over 84), and the global route after the tree
+       overflows by 1,651 tracks (run form_b_12).
+     - ``make check-cuts`` (the cut table), form_b_1, form_b_2, form_b_7 and form_b_12 (record
+       floorplan_revision)
    * - Form B's east pins do not fit the gap mouths at the present pitch.
      - low
      - The east mouths of four gaps and two margins total 204.8 um. At 2.72 um they take about 73 of the 150 east

@@ -682,8 +682,9 @@ m\ :sub:`n`, the core measures
    U = \frac{A_{cells}}{W H - 10 \, w_M h_M} = 0.45
 
 The die adds a routing margin of about 20 um at the west and east edges to the core's width, and one row to its
-height at the south and north. The macros' top edges sit 0.8 um above a multiple of 6.9 um, where the met3 and met4
-tracks beside them stay usable, and every gap is a whole number of 6.9 um GCells of at least 38 um. The gaps that
+height at the south and north. The macros' top edges sit 0.6 um above a multiple of 6.9 um, the GCell size. The GCell
+row above each store then lies clear of the store's obstruction, which ends 0.62 um below its top edge, and holds
+the centre of every pin on that edge, and every gap is a whole number of 6.9 um GCells of at least 38 um. The gaps that
 the cut table finds short get further GCell rows while the die stays within the die-area goal, and the band takes
 the rest of the width for U = 0.45. Each FIFO entry adds about 7,000 um\ :sup:`2` of cells, which at 45% is about
 7 um of band width over the full height. The RTL was frozen at commit 19d40db, and the outline was derived again

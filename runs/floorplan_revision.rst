@@ -381,10 +381,89 @@ form_b_9's overflowed tracks after the tree, at the east column's inner mouths. 
 shows form_b_8, and form_b_9_global_route.png the layout.
 
 
+Channel cells and the store edges
+=================================
+
+form_b_9 was built again from commit 8803952 and gave the same route (3,378 tracks). Of the 2,477 in its final
+congestion report, 1,621 lie in GCells of no capacity, over the stores, where the router spilled wires that found
+no room in the channel beside them. Two causes were found in the router's own report and the placement, and
+neither is the cut table's supply.
+
+The floorplan script held each channel cell at the mean of its nets, clamped to its segment. Every cell pulled
+toward the band therefore stood at the segment's end beside the closed mouth, where the store's port-0 pins and
+every wire of the channel also pass: in the gap between rows 4 and 5 of the east column, 119 of coefficient store
+5's 198 port cells lay in the first 72 um, and the horizontal overflow there peaked at x = 1,100 to 1,180 um. The
+held cells are now spread along their segment, in the order of their wanted places, to a local density of 0.35
+(run form_b_10, the spreading alone). A second cause showed in form_b_10: repair buffers of the band that drive one
+segment's registers stood level with the middle of a store (``m_fab_tdata[7]``'s register at y = 1,863 um in the
+gap, its buffer at y = 2,064 um beside coefficient store 5), and their wires crossed the store. Such a buffer now
+moves level with its segment before each legalization (run form_b_11, commit 31f17a2).
+
+In form_b_11, 354 of the 1,644 tracks in the report were vertical overflows of one in the GCell row above each
+store, 35 per store with its read pins on the top edge, one per pin. The macro's obstruction ends 0.62 um below
+its top edge, and with the top edge 0.8 um above the GCell grid it reached 0.18 um into that row, which took every
+vertical track out of the row that holds the pins. The top edges now sit 0.6 um above the grid, so the row ends
+below the centre of the met4 pins (0.53 um down) and clear of the obstruction. The met2 supply of the route rose
+from 254,315 to 266,172. The first build of this change (commit 8abd021) gave 1,675 tracks, but the floorplan check
+in CI found one east pin between a store and the first row of its channel, which the check takes as the mouth, so
+the east pins now stay within their channel's rows (run form_b_12, commit ebd5b3e). A trial at 0.4 um, where the
+pins' centres fall into the store's own GCell row, gave 2,076 tracks, and a trial that moved the clock and reset
+pins to the west gap north of sample store 0 gave 2,173. Neither was kept.
+
+.. table:: form_b_9 to form_b_12, builds at NUM_CORES=8
+
+   ===================================== ============ ============ ============ ============
+   figure                                form_b_9     form_b_10    form_b_11    form_b_12
+   ===================================== ============ ============ ============ ============
+   change                                none         spreading    and buffers  and edges
+   placed worst slack, TNS (ns)          0.00, 0.00   not read     not read     -0.33, -0.33
+   global route after the tree           3,378        2,969        2,673        1,651
+   met1 / met2 / met3 / met4             910 / 893 /  777 / 767 /  549 / 621 /  341 / 203 /
+                                         744 / 831    631 / 794    538 / 965    431 / 676
+   final congestion report               2,477        2,058        1,644        844
+   setup, hold after the tree (ns)       -0.129,      -0.370,      -0.563,      -0.076,
+                                         +0.054       +0.052       +0.049       +0.054
+   setup, hold at global route (ns)      -1.678,      -1.232,      -1.426,      -0.629,
+                                         -0.068       -0.055       +0.006       -0.036
+   wire length (mm)                      4,154        4,130        4,084        4,035
+   ===================================== ============ ============ ============ ============
+
+.. table:: Insertion and skew at ss after the tree, estimated wires (``make check-insertion``), ns
+
+   ========================== =============== =============== =============== ===========
+   mode, clock, domain        form_b_9        form_b_11       form_b_12       limit
+   ========================== =============== =============== =============== ===========
+   func, core_clk, core       3.086 / 0.315   3.148 / 0.319   3.135 / 0.303   3.3 / 0.6
+   func, axi_clk, axi         2.820 / 0.175   2.841 / 0.136   2.818 / 0.110   3.3 / 0.6
+   func, fab_clk, fab         2.909 / 0.300   2.896 / 0.306   2.939 / 0.287   3.0 / 0.6
+   shift, scan_clk, core      2.797 / 0.315   2.824 / 0.319   2.810 / 0.303   3.3 / 0.6
+   shift, scan_clk, axi       2.850 / 0.175   2.868 / 0.136   2.848 / 0.110   3.3 / 0.6
+   shift, scan_clk, fab       2.620 / 0.300   2.619 / 0.306   2.627 / 0.287   3.0 / 0.6
+   ========================== =============== =============== =============== ===========
+
+Each passes the insertion check at ss, tt and ff in every mode. The spreading puts the port registers of the
+west stores at the outer end of their gaps, beside their pins, and the path from the line ingress through the
+writer of sample store 0 to ``p0_enable`` of coefficient store 3 (26 stages) became the worst placed path
+(-0.33 ns). Setup after the tree's repair was -0.563 ns in form_b_11 (the same path) and is -0.076 ns in
+form_b_12, and setup on global-route parasitics improved from -1.678 to -0.629 ns. The cut table still finds the
+same two cuts over, since it counts from the unspread places.
+
+Of the 844 tracks in form_b_12's report, 143 are overflows of one or two in the band, mostly vertical (GCells of
+18 or 19 vertical tracks) beside the fabric ingress FIFOs in rows 1 and 2 and the egress CRC in row 4. 101 lie in
+the west gap between rows 4 and 5 (coefficient stores 3 and 4 and the line egress), 130 in and over the north
+margin of the east column (the fabric outputs and the fab tree's hub), and about 220 in and beside the west gap
+between rows 2 and 3 (the write bus of sample store 0, which the cut table finds over its tracks, and the core and
+axi trunks, which run over the stores beside it).
+
+.. image:: floorplan_revision/form_b_12_congestion.png
+
+form_b_12's overflowed tracks after the tree. form_b_11_congestion.png beside it shows form_b_11, and
+form_b_12_global_route.png the layout.
+
+
 Gate
 ====
 
 Detailed routing starts only from a global route after the tree with zero overflow, and with insertion and skew
-at ss within the limits. form_b_9 meets insertion and skew but has 3,378 tracks of overflow, so it was not routed
-in detail. The next work is the supply at the east column's inner mouths, calibrated against the router's final
-report, and the demand there.
+at ss within the limits. form_b_12 meets insertion and skew but has 1,651 tracks of overflow, so it was not routed
+in detail.

@@ -21,7 +21,8 @@ The layout of record is still route_2, built on the first floorplan (form A) at 
 since been revised (record floorplan_revision): the flow builds form B by default, with one logic band between the
 two store columns, regions for every unit, port buffers beside their port registers, a cut table of the channels,
 clock trees built from a stage budget and a grid set by its drop. Form B's global route after the tree still
-overflows by 3,378 tracks (run form_b_9, against 6,785 in form_b_2), so it has not been routed in detail. Every
+overflows by 1,651 tracks (run form_b_12, against 3,378 in form_b_9 and 6,785 in form_b_2), so it has not been
+routed in detail. Every
 domain meets insertion and skew at ss after the tree, on estimated wires. The figures below are route_2's unless a row
 says otherwise.
 
@@ -48,12 +49,12 @@ Each miss stands in signoff/pending with its figure.
 | coverage, lines and branches | 90% | 98.7%, 98.5% (610 of 618 and 268 of 272 after the change) | signoff coverage |
 | setup, every mode and corner | 0 ns | -2.953 ns at ss in func and capture (340 endpoints, worst from lane 3 to the fabric egress), -0.834 ns at ss in shift | route_2 |
 | hold, every mode and corner | 0 ns | -0.298 ns at ss in shift, -0.058 ns at ff in func | route_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.09 / 2.82 / 2.91 ns | route_2; form_b_9 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.80 / 2.85 / 2.62 ns | route_2; form_b_9 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.32 / 0.18 / 0.30 ns | route_2; form_b_9 |
-| global route after the tree, form B | 0 | 3,378 tracks (3,582 in form_b_7, 6,785 in form_b_2, 13,031 in form_b_1, and form A with regions 21,088) | form_b_9 |
-| placed worst slack, form B | 0 ns | 0.00 ns; -0.129 ns setup and +0.054 ns hold after the tree, -1.678 ns and -0.068 ns on global-route parasitics | form_b_9 |
-| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.964 mm2, 1,706.36 x 2,322.88 um, aspect 1.36) | route_2 (form_b_9) |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.14 / 2.82 / 2.94 ns | route_2; form_b_12 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.81 / 2.85 / 2.63 ns | route_2; form_b_12 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.30 / 0.11 / 0.29 ns | route_2; form_b_12 |
+| global route after the tree, form B | 0 | 1,651 tracks (3,378 in form_b_9, 6,785 in form_b_2, 13,031 in form_b_1, and form A with regions 21,088) | form_b_12 |
+| placed worst slack, form B | 0 ns | -0.33 ns (TNS -0.33 ns, one endpoint); -0.076 ns setup and +0.054 ns hold after the tree, -0.629 ns and -0.036 ns on global-route parasitics | form_b_12 |
+| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.964 mm2, 1,706.36 x 2,322.88 um, aspect 1.36) | route_2 (form_b_12) |
 | power at tt over the workload | no limit (the grid is sized for 75 mW) | 134.7 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | route_2 |
 | static IR drop per rail | 3% | 0.46% (VDD), 0.44% (VSS) | route_2 |
 
@@ -62,8 +63,8 @@ The layout figures come from run route_2, built with `make signoff NUM_CORES=8 S
 the extracted layout. The insertion figures are from `make check-insertion` with the parasitics that the sign-off
 run extracted. The bench, mutant and coverage figures are the sign-off command's on the RTL and testbench of
 commit 6b63194, and the figures after the change to the coefficient capture from the same runs on commit 22fe07c
-(record rtl_freeze). The form B figures come from a build of commit 703bbab to the global route after the tree
-(run form_b_9, record floorplan_revision), with insertion from `make check-insertion` on the tree database and
+(record rtl_freeze). The form B figures come from a build of commit ebd5b3e to the global route after the tree
+(run form_b_12, record floorplan_revision), with insertion from `make check-insertion` on the tree database and
 estimated wires, and the earlier forms and builds are in that record.
 
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
@@ -83,10 +84,11 @@ port 1 of the stores to the release rule; hand-off views with the port registers
 models, one constraint file per mode, the insertion report and the controllers' check on the layout netlist.
 
 Open:
-- Routability. Form B's global route after the tree overflows by 3,378 tracks (run form_b_9, with the east
-  column R0 in every row). About 1,700 of the 2,477 in its final congestion report lie at the inner mouths of
-  the east column's channels and over the corners of the stores beside them, where the cut table fills each
-  mouth to 95% of its supply or more, so the router's supply there is below the table's. The cut table fits
+- Routability. Form B's global route after the tree overflows by 1,651 tracks (run form_b_12), after the
+  channel cells were spread along their gaps, the band's buffers for one gap moved level with it, and the stores'
+  top edges set 0.6 um above the GCell grid. Of the 844 in its final congestion report, 143 are overflows of one
+  or two in the band, and the rest lie in and over the west gaps between rows 2 and 3 and rows 4 and 5 and the
+  east column's north margin and south margin (record floorplan_revision). The cut table fits
   every channel cut but the middle of the gap south of sample store 0 (86 nets over 84 tracks), with the band at
   density 0.664 after the estimated repair against 0.60 (`make check-cuts` fails). Wider gated registers during
   placement, routability-driven placement, the alternative router, lower clock layers and the trunks' double-width
@@ -104,7 +106,7 @@ Open:
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains on the layout of
   record (route_2: core 4.71 ns at ss, 2,559 clock pins over 150 ps at tt, four fab port registers up to
   0.606 ns from the mean against 0.5). The trees built from the stage budget meet insertion and skew after the
-  tree in every domain and mode on form_b_9 (fab 2.91 ns, core 3.09 ns in func at ss, runs/clock_budget.rst),
+  tree in every domain and mode on form_b_12 (fab 2.94 ns, core 3.14 ns in func at ss, runs/clock_budget.rst),
   but the margin for routing that they were meant to keep (fab 2.80, core 3.05 ns) is not reached, and none of
   this is yet measured on an extracted layout.
 - The power of 134.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
