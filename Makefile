@@ -84,7 +84,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/pre_global_place.tcl flow
 SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
-ROUTE_INPUTS = $(STAMPS)/grt flow/route.mk
+ROUTE_INPUTS = $(STAMPS)/grt flow/route.mk flow/pre_detail_route.tcl
 FINAL_INPUTS = $(STAMPS)/route flow/stream_fill.py
 
 .PHONY: synth floorplan place model ci ci-place place-report place-congestion clean

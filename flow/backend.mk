@@ -11,7 +11,7 @@ export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
-# antennas are repaired once, with margin, in the closing hook
+# antennas are repaired in the closing hook
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # reports

@@ -134,7 +134,7 @@ the build folder, so a build folder serves a checkout at another path but not an
 | `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist, and the store-read simulation (`make check-store-reads`) on the RTL |
 | `make check-cuts` | the cut table of the floorplan: nets across each channel against its tracks, and the logic regions' density |
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
-| `make grt`, `make route`, `make final` | global route (kept with its overflow), detailed route (two passes), fill and GDS |
+| `make grt`, `make route`, `make final` | global route (kept with its overflow), detailed route (stops unless the global route has no overflow), fill and GDS |
 | `make eco` | post-route repair of slew, capacitance, hold and setup on the routed layout with the sign-off run's parasitics, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
 | `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, one SDC per mode, the insertion report and the controllers' check on the layout netlist; `make handoff-copy` copies the LEF and Liberty to handoff/ |
 | `make signoff` | every stage to the GDS, the `signoff` command in every mode and corner, then the project's own checks on the same layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
