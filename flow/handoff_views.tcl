@@ -18,7 +18,7 @@ file delete $out/vpe_tool.lef
 set obstruction_start [string first "\n  OBS\n" $abstract]
 set obstruction_end [string first "\n  END\nEND vpe\n" $abstract]
 if { $obstruction_start < 0 || $obstruction_end < $obstruction_start } {
-  utl::error FLW 970 "the abstract written by write_abstract_lef has no obstruction section"
+  utl::error FLW 991 "the abstract written by write_abstract_lef has no obstruction section"
 }
 
 set die [$block getDieArea]
@@ -48,13 +48,13 @@ foreach bterm [$block getBTerms] {
       set layer [[$box getTechLayer] getName]
       set span [list [$box yMin] [$box yMax]]
       if { $layer != "met5" } {
-        utl::error FLW 971 "supply pin [$bterm getName] on $layer, where only met5 straps end"
+        utl::error FLW 992 "supply pin [$bterm getName] on $layer, where only met5 straps end"
       } elseif { [$box xMin] == [$die xMin] } {
         lappend west $span
       } elseif { [$box xMax] == [$die xMax] } {
         lappend east $span
       } else {
-        utl::error FLW 972 "supply pin [$bterm getName] at x [expr {[$box xMin] / double($micron)}] um,\
+        utl::error FLW 993 "supply pin [$bterm getName] at x [expr {[$box xMin] / double($micron)}] um,\
  away from the west and east edges"
       }
       set depth [expr {max($depth, [$box xMax] - [$box xMin])}]
@@ -64,7 +64,7 @@ foreach bterm [$block getBTerms] {
 set west [lsort -unique -integer -index 0 $west]
 set east [lsort -unique -integer -index 0 $east]
 if { [llength $west] == 0 || $west != $east } {
-  utl::error FLW 973 "[llength $west] supply pins at the west edge and [llength $east] at the east edge\
+  utl::error FLW 994 "[llength $west] supply pins at the west edge and [llength $east] at the east edge\
  do not face each other"
 }
 utl::info FLW 974 "[llength $west] met5 straps end in supply pins at both edges"

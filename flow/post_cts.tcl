@@ -368,7 +368,7 @@ foreach inst [$block getInsts] {
     incr renamed
   }
 }
-utl::info FLW 926 "$renamed clock cells renamed apart from their nets"
+utl::info FLW 932 "$renamed clock cells renamed apart from their nets"
 
 # tree cell supplies
 # global_connect skips dont_touch cells, and the designed trunk and tree cells

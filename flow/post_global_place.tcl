@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
   incr moved
 }
-utl::info FLW 930 "$moved synchronizer first stages moved beside their second stage"
+utl::info FLW 933 "$moved synchronizer first stages moved beside their second stage"
 
 
 # Port buffers and the buffers that timing-driven placement kept are in the top

@@ -22,4 +22,4 @@ foreach net [[ord::get_db_block] getNets] {
     incr relaxed
   }
 }
-utl::info FLW 950 "double-width rule taken off $relaxed clock nets"
+utl::info FLW 955 "double-width rule taken off $relaxed clock nets"
