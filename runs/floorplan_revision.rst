@@ -455,6 +455,18 @@ margin of the east column (the fabric outputs and the fab tree's hub), and about
 between rows 2 and 3 (the write bus of sample store 0, which the cut table finds over its tracks, and the core and
 axi trunks, which run over the stores beside it).
 
+Three trials on form_b_12's scripts were not kept. Spreading the channel cells to a local density of 0.25 in
+place of 0.35 gave 1,747 tracks, with setup at -0.225 ns after the tree and -1.275 ns on global-route parasitics.
+With the clock and reset pins in the west gap north of sample
+store 0, where the cut table has room, the route overflowed by 1,817 tracks (the west gap between rows 2 and 3 fell
+from about 220 to 105 in the report, and the band and the east margins rose). With the west column in R0 in every
+row, so that each west gap carries one store's read data and the next store's port 0 as in the east column, it
+overflowed by 1,529 tracks (report 646, the west gaps nearly clean), but setup fell to -0.365 ns after the tree and
+-1.304 ns on global-route parasitics, and the cut table put the middle of the west gap between rows 1 and 2 at 125
+nets over 106 tracks, where the line ingress meets coefficient store 1's port. The floorplan check also holds the
+west rows to alternate. Builds that differ only in a few pins differ by up to 500 tracks in the router's result, so
+a change of less than that is not read as a gain on its own.
+
 .. image:: floorplan_revision/form_b_12_congestion.png
 
 form_b_12's overflowed tracks after the tree. form_b_11_congestion.png beside it shows form_b_11, and

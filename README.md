@@ -95,6 +95,8 @@ Open:
   rule kept through the route were tried and not kept (record floorplan_revision).
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
+  The flow now places diodes after global route without moving a cell (35 nets left on form_b_12's tree, run
+  antenna_1), and detailed route stops unless the global route has no overflow.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
   across the east column) and hold by up to 0.30 ns (fabric FIFO pointers into the other domain's synchronizers
   in shift, whose hold the flow constraints cut until commit 6ded86a, not yet rebuilt). The layout of record has
