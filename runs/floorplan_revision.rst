@@ -465,7 +465,8 @@ overflowed by 1,529 tracks (report 646, the west gaps nearly clean), but setup f
 -1.304 ns on global-route parasitics, and the cut table put the middle of the west gap between rows 1 and 2 at 125
 nets over 106 tracks, where the line ingress meets coefficient store 1's port. The floorplan check also holds the
 west rows to alternate. Builds that differ only in a few pins differ by up to 500 tracks in the router's result, so
-a change of less than that is not read as a gain on its own.
+a change of less than that is not read as a gain on its own. The build itself repeats: form_b_12 built again from
+an empty build folder at NUM_CORES=4 gave the same congestion report byte for byte and the same slack.
 
 .. image:: floorplan_revision/form_b_12_congestion.png
 
