@@ -232,8 +232,8 @@ proc point_along {corners distance} {
 # route from the root towards the hubs' centre at most 2.2 mm apart, whose
 # last inverter drives the hub inputs, up to 0.3 pF with its wire. A chain
 # and its hubs hold an even number of inverters. The root mux drives up to
-# four trunks. Beyond that, clkbuf_16 beside the root drive up to four each,
-# the trunks taken in order of their bearing from the root.
+# four trunks. Beyond that, clkbuf_16 beside the root drive up to four
+# neighbouring trunk slots each.
 # Hubs of 0.5 pF with a trunk each cost 0.1 ns in the hub and its gate copies,
 # and lighter hubs with a trunk each needed more root buffers, which slowed the
 # root mux and every root buffer by more than that.
@@ -293,10 +293,25 @@ proc add_trunks {prefix source start nodes} {
     }
     foreach hubs_of_trunk [trunk_groups $hubs $start] {
       lassign [centroid $hubs_of_trunk] x y
-      lappend trunks [list $hubs_of_trunk $x $y [expr {atan2($y - $root_y, $x - $root_x)}]]
+      lappend trunks [list $hubs_of_trunk $x $y]
     }
   }
-  set trunks [lsort -real -index 3 $trunks]
+  # trunk slots
+  # Trunks that all start at the root leave it as one bundle on met4, and with
+  # the core and fab roots in one column of the band that bundle of about 60
+  # wires overflowed the band's met4 along the root's column. Each trunk starts
+  # instead at its own slot on the root's row, the slots spread evenly across
+  # the logic column in the order of the trunks' targets from west to east, so
+  # that each vertical run stands near its target and the root reaches its
+  # slots on met3.
+  set trunks [lsort -real -index 1 $trunks]
+  lassign [lindex $::logic_columns [string range [column_of $root_x] 1 end]] column_x0 column_x1
+  set slot_x0 [expr {$column_x0 + 10000}]
+  set slot_pitch [expr {($column_x1 - $column_x0 - 20000) / double([llength $trunks])}]
+  set slots {}
+  for {set slot 0} {$slot < [llength $trunks]} {incr slot} {
+    lappend slots [list [expr {int($slot_x0 + ($slot + 0.5) * $slot_pitch)}] $root_y]
+  }
   set sources {}
   if { [llength $trunks] > 4 } {
     set roots [expr {int(ceil([llength $trunks] / double($::root_share)))}]
@@ -315,9 +330,9 @@ proc add_trunks {prefix source start nodes} {
   }
   set index 0
   set hub_count 0
-  foreach trunk $trunks net $sources {
+  foreach trunk $trunks net $sources slot $slots {
     lassign $trunk hubs x y
-    set corners [route $start [list $x $y]]
+    set corners [route $slot [list $x $y]]
     set length [route_length $corners]
     set count [expr {int(ceil(double($length) / $trunk_step)) + 1}]
     if { $count % 2 } {
