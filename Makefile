@@ -83,7 +83,7 @@ PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/pre_global_place.tcl flow
 	flow/regions.tcl flow/pre_detail_place.tcl
 SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
-GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl
+GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/overflow_map.py
 ROUTE_INPUTS = $(STAMPS)/grt flow/route.mk flow/pre_detail_route.tcl
 FINAL_INPUTS = $(STAMPS)/route flow/stream_fill.py
 
@@ -135,11 +135,13 @@ cts: scan
 # The global route is kept with its overflow, which its congestion report lists.
 grt: cts
 	$(call run_stage,grt,$(GRT_INPUTS),\
-		rm -f $(RESULTS)/5_1_grt.odb && \
+		rm -f $(RESULTS)/5_1_grt.odb $(ORFS_WORK)/reports/sky130hd/vpe/base/overflow_gcells.tsv && \
 		$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt && \
 		test -f $(RESULTS)/5_1_grt.odb && \
 		$(call SDC_SOURCE_BUILT,5_1_grt.sdc) && \
 		{ test ! -f $(ORFS_WORK)/reports/sky130hd/vpe/base/congestion.rpt || cp $(ORFS_WORK)/reports/sky130hd/vpe/base/congestion.rpt $(BUILD_DIR)/grt_congestion.rpt; } && \
+		python3 flow/overflow_map.py $(ORFS_WORK)/reports/sky130hd/vpe/base/overflow_gcells.tsv \
+			$(BUILD_DIR)/floorplan/floorplan.json > $(BUILD_DIR)/grt_overflow.txt && \
 		cp $(RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt.odb)
 
 route: grt

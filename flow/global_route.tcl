@@ -7,11 +7,34 @@ pin_access
 # The flow's own global-route step routes again after its repairs without
 # allowing congestion, and stops there while the route overflows. This step
 # routes once and keeps the overflow, which the congestion report lists.
-# More extra iterations lower the overflow before layer assignment but not
-# after it: on form_b_7's tree 20 iterations took it from 4,095 to 947 and
-# left 4,824 tracks after layer assignment, against 3,582 after 5.
+# More extra iterations buy overflow with detours. On form_b_7's tree 20
+# iterations left 4,824 tracks after layer assignment, against 3,582 after 5.
+# On form_b_12's the flow's 30 left 839 against 1,651, but the wire grew by 7%,
+# and on a tree with trunk slots they left 806 with a worst setup slack of
+# -4.2 ns after global route, on nets led around the west gaps.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# overflow by GCell and layer, which flow/overflow_map.py sorts by place
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set grid [$block getGCellGrid]
+set xs [concat [$grid getGridX] [[$block getDieArea] xMax]]
+set ys [concat [$grid getGridY] [[$block getDieArea] yMax]]
+set dump [open $::env(REPORTS_DIR)/overflow_gcells.tsv w]
+foreach name {met1 met2 met3 met4} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
+    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+      set over [expr {[$grid getUsage $layer $i $j] - [$grid getCapacity $layer $i $j]}]
+      if { $over > 0 } {
+        puts $dump [join [list $name {*}[lmap value [list [lindex $xs $i] [lindex $ys $j] \
+          [lindex $xs $i+1] [lindex $ys $j+1]] {expr {$value / $dbu}}] $over] \t]
+      }
+    }
+  }
+}
+close $dump
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
