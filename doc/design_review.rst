@@ -262,8 +262,9 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        levels of inverters, and balanced with delay cells of 0.15 to 0.5 ns. Insertion and skew at ss after the
        tree gate detailed routing. Hubs of at most 0.3 pF share trunks of strong inverters from the root. After the
        tree of form B every domain meets insertion and skew in every mode at ss, tt and ff on estimated wires
-       (form_b_12: fab 2.94 ns and core 3.14 ns in func at ss). Open: the figures on a routed, extracted layout.
-     - runs/clock_budget.rst, form_a_1, form_b_1, form_b_2, form_b_7 and form_b_12 (record floorplan_revision),
+       (form_b_13: fab 2.90 ns and core 3.08 ns in func at ss). Open: the figures on a routed, extracted layout.
+     - runs/clock_budget.rst, form_a_1, form_b_1, form_b_2, form_b_7, form_b_12 and form_b_13 (record
+       floorplan_revision),
        ``make check-insertion`` on the tree database
    * - Form B puts the fab domain behind the east column.
      - high
@@ -274,8 +275,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        overflow and placed timing. Both forms were carried through the tree. Form B's fab domain is 0.52 ns later
        in func than form A's (3.76 against 3.24 ns), and earlier in shift. Form B was kept for its 38% lower
        overflow, its placed slack and its other domains. With the later trees and fab_clk on the line of the fab root
-       the fab domain takes 2.94 ns in form B after the tree (run form_b_12). Open: the figure on a routed layout.
-     - form_a_1, form_b_1, form_b_7 and form_b_12 (record floorplan_revision)
+       the fab domain takes 2.90 ns in form B after the tree (run form_b_13). Open: the figure on a routed layout.
+     - form_a_1, form_b_1, form_b_7, form_b_12 and form_b_13 (record floorplan_revision)
    * - With only pin registers in the gaps the logic region is too dense.
      - high
      - The core outside the stores is 1,014,571 um2, 27% of it gaps and margins. Gaps holding only about 35,000 um2
@@ -287,8 +288,9 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        store's words one per cycle, which takes 96 read wires out of the channels (record rtl_freeze). The held cells of
        each segment are spread along it to a local density of 0.35. Open: the band is at 0.664 after the
        estimated repair, one channel cut is over its tracks (86 nets over 84), and the global route after the tree
-       overflows by 1,651 tracks (run form_b_12).
-     - ``make check-cuts`` (the cut table), form_b_1, form_b_2, form_b_7 and form_b_12 (record
+       overflows by 1,565 tracks, 708 of them in the band, whose vertical tracks are nearly spent at 0.679 after
+       the tree (run form_b_13).
+     - ``make check-cuts`` (the cut table), form_b_1, form_b_2, form_b_7, form_b_12 and form_b_13 (record
        floorplan_revision)
    * - Form B's east pins do not fit the gap mouths at the present pitch.
      - low

@@ -6,6 +6,8 @@ import zlib
 import odb
 
 # openroad -python -exit flow/congestion_image.py DATABASE REPORT IMAGE [WIDTH]
+# REPORT is the router's congestion report or the global-route step's
+# overflow_gcells.tsv, whose layers are summed in each GCell.
 database, report, image = sys.argv[1:4]
 width = int(sys.argv[4]) if len(sys.argv) > 4 else 600
 
@@ -24,8 +26,20 @@ overflow = [[0] * width for _ in range(height)]
 box = re.compile(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
 amount = 0
 total = 0
+
+def paint(x0, y0, x1, y1, amount):
+    for y in range(int(y0 * scale), min(height, int(y1 * scale) + 1)):
+        for x in range(int(x0 * scale), min(width, int(x1 * scale) + 1)):
+            overflow[height - 1 - y][x] += amount
+
+
 with open(report) as file:
     for line in file:
+        if report.endswith(".tsv"):
+            layer, x0, y0, x1, y1, amount = line.split("\t")
+            total += float(amount)
+            paint(float(x0), float(y0), float(x1), float(y1), float(amount))
+            continue
         found = re.search(r"overflow:(\d+)", line)
         if found:
             amount = int(found[1])
@@ -34,9 +48,7 @@ with open(report) as file:
         if found and amount:
             x0, y0, x1, y1 = (float(value) for value in found.groups())
             total += amount
-            for y in range(int(y0 * scale), min(height, int(y1 * scale) + 1)):
-                for x in range(int(x0 * scale), min(width, int(x1 * scale) + 1)):
-                    overflow[height - 1 - y][x] += amount
+            paint(x0, y0, x1, y1, amount)
             amount = 0
 
 # macros grey, overflow from yellow to red
@@ -66,4 +78,4 @@ with open(image, "wb") as file:
     file.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
     file.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     file.write(chunk(b"IEND", b""))
-print(f"wrote {image}: total overflow {total}, peak {peak} per pixel")
+print(f"wrote {image}: total overflow {total:.0f}, peak {peak:.0f} per pixel")

@@ -44,6 +44,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    form_b_11         global route         -1.426    not read  +0.006    2,673      not run not read    floorplan_revision
    form_b_12         global route         -0.629    not read  -0.036    1,651      not run not read    floorplan_revision
    antenna_1         global route         -0.629    not read  -0.036    1,651      not run not read    antenna_1
+   form_b_13         global route         -1.127    not read  -0.043    1,565      not run not read    floorplan_revision
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -64,7 +65,8 @@ build of commit a421ca9 with the global route of commit 3f6426b. form_b_8 is com
 with the trees of commit 1925432) and form_b_9 commit 703bbab (the east column R0), read the same way.
 form_b_10 is commit 8803952 with the channel cells spread (the spreading of commit 31f17a2 alone), form_b_11
 commit 31f17a2 and form_b_12 commit ebd5b3e (the stores' top edges 0.6 um above the GCell grid), read the same way. antenna_1
-is form_b_12's tree routed again with the antenna repair of commit 365789a. cts_3 ran
+is form_b_12's tree routed again with the antenna repair of commit 365789a, and form_b_13 is commit a96e91f (trunk
+slots on the root's row), read like form_b_12 with that repair in its global route. cts_3 ran
 on routability_3's trial 3, the placement of commit 6bf005d. cts_2's figures are those of its second pass, whose
 worst setup path is a clock-gating check in the fab domain. Its global route in the flow was stopped after two
 rounds of 30 extra iterations that did not converge, in which the router began to drop the clock nets' double-width

@@ -57,8 +57,9 @@ Tree
 * Hubs near each other share a trunk. A trunk is a chain of ``clkinv_16`` from the root, spaced evenly along the
   channel route towards the centre of its hubs at most 2.2 mm apart. The last inverter of the chain drives the hub
   inputs, up to 0.3 pF with its wire. A chain and its hubs hold an even number of inverters. The root mux drives
-  up to four trunks, and beyond that ``clkbuf_16`` beside the root drive four each, the trunks taken in order of
-  their bearing.
+  up to four trunks, and beyond that ``clkbuf_16`` beside the root drive four each. Each trunk starts at a slot of
+  its own on the root's row, the slots spread evenly across the band in the order of the trunks' targets from
+  west to east, and each root buffer drives four neighbouring slots.
 * A tree cell that lies outside every region is moved to the nearest point inside one before legalization. This
   keeps the leaf of an east store's ``clk1`` pin in its channel segment, 70 um from the pin. Otherwise the leaf
   would be legalized into the band, 650 um away.
@@ -492,3 +493,33 @@ the band, behind hubs of about 0.25 pF 1.1 mm from the root.
 The trees were not routed, and no global route ran on them, so the overflow of the single long trunks is not
 known. The port-register figure is not sign-off's. No equivalence check or scan shift simulation ran on these tree
 databases.
+
+
+Trunk slots
+===========
+
+Clock nets that drive no register are routed on met3 and met4 only. With every trunk starting at its root, and
+the core and fab roots in one column of the band (x = 853 um), about 60 trunks ran as one bundle of met4 tracks
+up and down the band, and in form_b_12's global route clock nets held 1,300 of the 4,150 met4 tracks in the band's
+overflowed GCells (record floorplan_revision). The trunks now start at slots spread across the band on the root's
+row, with the root buffers at the root, so that each vertical run stands near its target (commit a96e91f).
+
+.. table:: Insertion and skew at ss after the tree, estimated wires (``make check-insertion``), ns
+
+   ========================== =============== =============== ===========
+   mode, clock, domain        form_b_12       form_b_13       limit
+   ========================== =============== =============== ===========
+   func, core_clk, core       3.135 / 0.303   3.076 / 0.299   3.3 / 0.6
+   func, axi_clk, axi         2.818 / 0.110   2.803 / 0.074   3.3 / 0.6
+   func, fab_clk, fab         2.939 / 0.287   2.895 / 0.294   3.0 / 0.6
+   shift, scan_clk, core      2.810 / 0.303   2.790 / 0.299   3.3 / 0.6
+   shift, scan_clk, axi       2.848 / 0.110   2.837 / 0.074   3.3 / 0.6
+   shift, scan_clk, fab       2.627 / 0.287   2.626 / 0.294   3.0 / 0.6
+   ========================== =============== =============== ===========
+
+Both pass at ss, tt and ff in every mode. The core and fab domains gained 59 and 44 ps, likely because the root
+buffer now drives the horizontal run on met3 that each trunk inverter drove before, but this was not traced. With the root buffers at
+the middle of their slots instead, the root mux drove the spread and the fab domain came to 3.000 ns. Core trunks
+allowed 0.4 pF in place of 0.3 pF cut the core trunks from 39 to 28 at the same insertion (3.081 ns) but took
+setup after the tree to -0.261 ns, and were not kept. Clock slew and the port-register spread were not read on
+these trees.

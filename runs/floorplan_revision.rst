@@ -474,9 +474,106 @@ form_b_12's overflowed tracks after the tree. form_b_11_congestion.png beside it
 form_b_12_global_route.png the layout.
 
 
+Layers of the overflow and the clock trunks
+===========================================
+
+The router's congestion report lists the GCells that overflow in its two-dimensional route, while the total that
+the gate reads counts every layer after layer assignment. The global-route step now also writes each GCell's
+overflow by layer (``overflow_gcells.tsv`` in the flow's reports), and ``flow/overflow_map.py`` sorts it by place
+into ``build/vpe/grt_overflow.txt``. Its total equals the router's Total row. Read this way, form_b_12's 1,651 tracks
+are mostly the band's, where the report showed only 143 GCells.
+
+.. table:: Overflow after the tree by place and layer, tracks (form_b_12 from its database, which had no antenna
+   repair, form_b_13 from ``build/vpe/grt_overflow.txt``)
+
+   ============================================ ======================= =======================
+   place                                        form_b_12               form_b_13
+   ============================================ ======================= =======================
+   band                                         749 (11/64/26/648)      708 (9/78/15/606)
+   west gap between rows 4 and 5                201                     222
+   west gap between rows 2 and 3                231                     225
+   east north margin                            159                     135
+   east south margin                            76                      68
+   top GCell row of the west gap, rows 3 and 4  71                      84
+   rest                                         163                     123
+   total (met1/met2/met3/met4)                  1,651 (341/203/431/676) 1,565 (336/211/392/626)
+   ============================================ ======================= =======================
+
+Each gap and margin counts with the edges of the stores beside it (coefficient stores 3 and 4, coefficient store 1
+and sample store 0, coefficient store 5, coefficient store 2), where wires that found no room in the channel
+spilled over the store. The top GCell row of the west gap between rows 3 and 4 straddles coefficient store 3's
+edge and lies outside every region.
+
+In the band the overflow is met4, one track over in most GCells, while met2 in the same GCells mostly keeps one to
+four tracks free. Its vertical tracks are nearly spent: over the band's rows from 400 to 2,000 um, form_b_12's
+route used 83 to 92% of met2 and 86 to 96% of met4 (reserves included), against 24 to 66% of met3. After the
+tree the band's cells cover 0.679 of it (0.612 placed, 0.618 after scan, and 42,000 um2 more from the tree,
+28,000 of it in 1,239 clock-gate copies), and the rows of the fabric ingress FIFOs reach 0.757.
+
+Clock nets that drive no register are routed on met3 and met4 only, so every vertical run of a trunk or hub in the
+band takes a met4 track. In form_b_12, clock nets held 1,300 of the 4,150 met4 tracks in the band's 533 overflowed
+GCells, the core trunks alone 708. Every trunk of a domain started at its root, and both roots stand at
+x = 853 um, so about 60 trunks left one point and ran as a bundle. Each trunk now starts at a slot of its own on
+the root's row, the slots spread across the band in the order of the trunks' targets from west to east, while the
+root buffers stay at the root (commit a96e91f, run form_b_13). Insertion at ss fell by 59 ps in the core domain
+and 44 ps in the fab domain, and the overflow by 86 tracks, within the scatter of a changed build.
+
+.. table:: form_b_12 and form_b_13, builds at NUM_CORES=8
+
+   ===================================== =============== ===============
+   figure                                form_b_12       form_b_13
+   ===================================== =============== ===============
+   global route after the tree           1,651           1,565
+   final congestion report               844             860
+   setup, hold after the tree (ns)       -0.076, +0.054  -0.081, +0.054
+   setup, hold at global route (ns)      -0.629, -0.036  -1.127, -0.043
+   wire length (mm)                      4,035           4,022
+   func at ss: core, axi, fab (ns)       3.135 / 0.303,  3.076 / 0.299,
+   insertion / skew                      2.818 / 0.110,  2.803 / 0.074,
+                                         2.939 / 0.287   2.895 / 0.294
+   shift at ss: core, axi, fab (ns)      2.810, 2.848,   2.790, 2.837,
+   insertion                             2.627           2.626
+   ===================================== =============== ===============
+
+Both pass the insertion check at ss, tt and ff in every mode. The worst path at global route is still the one
+from the line ingress to ``p0_enable`` of coefficient store 3, now at -1.127 ns, and the next are the egress CRC
+state (-0.70 ns) and the enables of the ingress FIFOs' gate copies (-0.65 ns in the fab domain). form_b_13's
+antenna repair placed 9,467 diodes without moving a cell and left 47 nets over the rule. The database saved after
+it reads 1,162 tracks in its GCell grid, since the repair routes the nets that got diodes again, but the gate
+reads the route before the repair.
+
+Trials on form_b_12 and form_b_13 that were not kept:
+
+* The flow's own 30 extra iterations in place of 5 left 839 tracks on form_b_12's tree, but the wire grew by 7%
+  (4,330 mm). On a tree with trunk slots whose root buffers stood at their slots they left 806, with the worst
+  setup slack at global route at -4.224 ns and hold at -0.524 ns: the input ``m_line_tready`` reached its buffer
+  over 0.335 pF and the line egress's data over 0.466 pF, both led around the west gap between rows 4 and 5.
+  Marking the worst 10% of nets as critical (``-critical_nets_percentage 10``) gave the same route.
+* The router's three-dimensional engine (``-use_cugr``) left 68,761 tracks of wire overflow on 36,557 nets.
+* Layer adjustments of 0.2 on met3 and met4, the platform's value, left 3,541 tracks.
+* Root buffers placed at the middle of their slots moved the fab domain's insertion to 3.000 ns, at its limit.
+* The core trunks allowed 0.4 pF in place of 0.3 (28 trunks in place of 39) gave 1,417 tracks (band 619, met4
+  547) with insertion unchanged (core 3.081 ns), but setup after the tree fell to -0.261 ns and hold at global
+  route to -0.081 ns, and the change lies within the scatter.
+
+Zero overflow is therefore not in reach of the placement and tree settings on this form. The band needs about a
+tenth fewer vertical wires, and the east column's six band-side mouths carry 495 nets against the table's 520
+tracks. The outline at 45% starting utilization and the die-area goal leave neither a wider band nor higher gaps,
+and the region rules keep the band's cells out of the gaps. Two cuts in the RTL under the freeze rule would serve
+both: each sample store's read data sent to the lanes as two 16-bit halves (64 fewer read wires from the gaps
+to the lanes, and 16 fewer in each east gap from rows 2 to 4), and each sample store's write data as two halves
+written with the byte masks (16 fewer in each gap that holds a sample store's port 0, and an estimated 35 mm less
+vertical wire in the band's middle rows). Each adds a cycle to a store access, against one cycle of latency to
+spare, and neither has been made.
+
+.. image:: floorplan_revision/form_b_13_overflow.png
+
+form_b_13's overflowed tracks after the tree by GCell, every layer summed (from its ``overflow_gcells.tsv``).
+
+
 Gate
 ====
 
 Detailed routing starts only from a global route after the tree with zero overflow, and with insertion and skew
-at ss within the limits. form_b_12 meets insertion and skew but has 1,651 tracks of overflow, so it was not routed
+at ss within the limits. form_b_13 meets insertion and skew but has 1,565 tracks of overflow, so it was not routed
 in detail.

@@ -21,8 +21,8 @@ The layout of record is still route_2, built on the first floorplan (form A) at 
 since been revised (record floorplan_revision): the flow builds form B by default, with one logic band between the
 two store columns, regions for every unit, port buffers beside their port registers, a cut table of the channels,
 clock trees built from a stage budget and a grid set by its drop. Form B's global route after the tree still
-overflows by 1,651 tracks (run form_b_12, against 3,378 in form_b_9 and 6,785 in form_b_2), so it has not been
-routed in detail. Every
+overflows by 1,565 tracks (run form_b_13, against 1,651 in form_b_12, 3,378 in form_b_9 and 6,785 in form_b_2),
+so it has not been routed in detail. Every
 domain meets insertion and skew at ss after the tree, on estimated wires. The figures below are route_2's unless a row
 says otherwise.
 
@@ -49,12 +49,12 @@ Each miss stands in signoff/pending with its figure.
 | coverage, lines and branches | 90% | 98.7%, 98.5% (610 of 618 and 268 of 272 after the change) | signoff coverage |
 | setup, every mode and corner | 0 ns | -2.953 ns at ss in func and capture (340 endpoints, worst from lane 3 to the fabric egress), -0.834 ns at ss in shift | route_2 |
 | hold, every mode and corner | 0 ns | -0.298 ns at ss in shift, -0.058 ns at ff in func | route_2 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.14 / 2.82 / 2.94 ns | route_2; form_b_12 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.81 / 2.85 / 2.63 ns | route_2; form_b_12 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.30 / 0.11 / 0.29 ns | route_2; form_b_12 |
-| global route after the tree, form B | 0 | 1,651 tracks (3,378 in form_b_9, 6,785 in form_b_2, 13,031 in form_b_1, and form A with regions 21,088) | form_b_12 |
-| placed worst slack, form B | 0 ns | -0.33 ns (TNS -0.33 ns, one endpoint); -0.076 ns setup and +0.054 ns hold after the tree, -0.629 ns and -0.036 ns on global-route parasitics | form_b_12 |
-| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.964 mm2, 1,706.36 x 2,322.88 um, aspect 1.36) | route_2 (form_b_12) |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 4.71 / 3.75 / 3.52 ns (not met); form B after the tree, estimated wires: 3.08 / 2.80 / 2.90 ns | route_2; form_b_13 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 4.76 / 4.02 / 4.18 ns (not met); form B after the tree: 2.79 / 2.84 / 2.63 ns | route_2; form_b_13 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 1.29 / 0.06 / 0.95 ns (core and fab not met); form B after the tree: 0.30 / 0.07 / 0.29 ns | route_2; form_b_13 |
+| global route after the tree, form B | 0 | 1,565 tracks (1,651 in form_b_12, 3,378 in form_b_9, 6,785 in form_b_2, 13,031 in form_b_1, and form A with regions 21,088) | form_b_13 |
+| placed worst slack, form B | 0 ns | -0.33 ns (TNS -0.33 ns, one endpoint, form_b_12's placement, which form_b_13 repeats); -0.081 ns setup and +0.054 ns hold after the tree, -1.127 ns and -0.043 ns on global-route parasitics | form_b_12; form_b_13 |
+| die area | 3.97 mm2 at most | 3.918 mm2 (form B: 3.964 mm2, 1,706.36 x 2,322.88 um, aspect 1.36) | route_2 (form_b_13) |
 | power at tt over the workload | no limit (the grid is sized for 75 mW) | 134.7 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | route_2 |
 | static IR drop per rail | 3% | 0.46% (VDD), 0.44% (VSS) | route_2 |
 
@@ -63,9 +63,10 @@ The layout figures come from run route_2, built with `make signoff NUM_CORES=8 S
 the extracted layout. The insertion figures are from `make check-insertion` with the parasitics that the sign-off
 run extracted. The bench, mutant and coverage figures are the sign-off command's on the RTL and testbench of
 commit 6b63194, and the figures after the change to the coefficient capture from the same runs on commit 22fe07c
-(record rtl_freeze). The form B figures come from a build of commit ebd5b3e to the global route after the tree
-(run form_b_12, record floorplan_revision), with insertion from `make check-insertion` on the tree database and
-estimated wires, and the earlier forms and builds are in that record.
+(record rtl_freeze). The form B figures come from a build of commit a96e91f to the global route after the tree
+(run form_b_13, record floorplan_revision), with insertion from `make check-insertion` on the tree database and
+estimated wires, and the placed slack from form_b_12 (commit ebd5b3e), whose placement form_b_13 repeats byte for
+byte. The earlier forms and builds are in that record.
 
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
 Murphi models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over
@@ -84,15 +85,20 @@ port 1 of the stores to the release rule; hand-off views with the port registers
 models, one constraint file per mode, the insertion report and the controllers' check on the layout netlist.
 
 Open:
-- Routability. Form B's global route after the tree overflows by 1,651 tracks (run form_b_12), after the
-  channel cells were spread along their gaps, the band's buffers for one gap moved level with it, and the stores'
-  top edges set 0.6 um above the GCell grid. Of the 844 in its final congestion report, 143 are overflows of one
-  or two in the band, and the rest lie in and over the west gaps between rows 2 and 3 and rows 4 and 5 and the
-  east column's north margin and south margin (record floorplan_revision). The cut table fits
-  every channel cut but the middle of the gap south of sample store 0 (86 nets over 84 tracks), with the band at
-  density 0.664 after the estimated repair against 0.60 (`make check-cuts` fails). Wider gated registers during
-  placement, routability-driven placement, the alternative router, lower clock layers and the trunks' double-width
-  rule kept through the route were tried and not kept (record floorplan_revision).
+- Routability. Form B's global route after the tree overflows by 1,565 tracks (run form_b_13), after the
+  channel cells were spread along their gaps, the band's buffers for one gap moved level with it, the stores'
+  top edges set 0.6 um above the GCell grid and the clock trunks started from slots across the band. By layer
+  (`build/vpe/grt_overflow.txt`), 708 of them lie in the band, 606 of those on met4, where the band's vertical
+  tracks are nearly spent at a cell density of 0.679 after the tree, and the rest in and over the west gaps
+  between rows 2 and 3 and rows 4 and 5 and the east column's north and south margins (record
+  floorplan_revision). The cut table fits every channel cut but the middle of the gap south of sample store 0
+  (86 nets over 84 tracks), with the band at density 0.664 after the estimated repair against 0.60
+  (`make check-cuts` fails). Wider gated registers during placement, routability-driven placement, the
+  alternative router, lower clock layers, the trunks' double-width rule kept through the route, the flow's 30
+  extra iterations of global route (806 to 839 tracks, but detours that took setup at global route to -4.2 ns)
+  and shared core trunks were tried and not kept. Zero overflow needs fewer vertical wires in the band and fewer
+  wires through the east column, which the outline and the region rules do not allow, so the next attempt is a
+  cut in the RTL (the sample stores' read and write data in 16-bit halves), not yet made.
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
   The flow now places diodes after global route without moving a cell (35 nets left on form_b_12's tree, run
@@ -108,9 +114,9 @@ Open:
 - Clock trees miss insertion at ss in every domain and skew in the core and fab domains on the layout of
   record (route_2: core 4.71 ns at ss, 2,559 clock pins over 150 ps at tt, four fab port registers up to
   0.606 ns from the mean against 0.5). The trees built from the stage budget meet insertion and skew after the
-  tree in every domain and mode on form_b_12 (fab 2.94 ns, core 3.14 ns in func at ss, runs/clock_budget.rst),
-  but the margin for routing that they were meant to keep (fab 2.80, core 3.05 ns) is not reached, and none of
-  this is yet measured on an extracted layout.
+  tree in every domain and mode on form_b_13 (fab 2.90 ns, core 3.08 ns in func at ss, runs/clock_budget.rst and
+  record floorplan_revision), but the margin for routing that they were meant to keep (fab 2.80, core 3.05 ns) is
+  not reached, and none of this is yet measured on an extracted layout.
 - The power of 134.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop
   stays at 0.46%, well inside the 3% limit. The revised grid, with one met4 pair per logic column and one
@@ -136,7 +142,7 @@ the build folder, so a build folder serves a checkout at another path but not an
 | `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist, and the store-read simulation (`make check-store-reads`) on the RTL |
 | `make check-cuts` | the cut table of the floorplan: nets across each channel against its tracks, and the logic regions' density |
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
-| `make grt`, `make route`, `make final` | global route (kept with its overflow), detailed route (stops unless the global route has no overflow), fill and GDS |
+| `make grt`, `make route`, `make final` | global route (kept with its overflow, listed by place and layer in build/vpe/grt_overflow.txt), detailed route (stops unless the global route has no overflow), fill and GDS |
 | `make eco` | post-route repair of slew, capacitance, hold and setup on the routed layout with the sign-off run's parasitics, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
 | `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, one SDC per mode, the insertion report and the controllers' check on the layout netlist; `make handoff-copy` copies the LEF and Liberty to handoff/ |
 | `make signoff` | every stage to the GDS, the `signoff` command in every mode and corner, then the project's own checks on the same layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
