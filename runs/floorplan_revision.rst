@@ -555,6 +555,9 @@ Trials on form_b_12 and form_b_13 that were not kept:
 * The core trunks allowed 0.4 pF in place of 0.3 (28 trunks in place of 39) gave 1,417 tracks (band 619, met4
   547) with insertion unchanged (core 3.081 ns), but setup after the tree fell to -0.261 ns and hold at global
   route to -0.081 ns, and the change lies within the scatter.
+* The line output pins and the line egress in the west gap between rows 3 and 4, which carries only read data,
+  in place of the gap between rows 4 and 5 gave 2,291 tracks: the band rose to 974, and 179 tracks of met2 ran
+  over coefficient store 1 beside the band.
 
 Zero overflow is therefore not in reach of the placement and tree settings on this form. The band needs about a
 tenth fewer vertical wires, and the east column's six band-side mouths carry 495 nets against the table's 520
@@ -569,6 +572,37 @@ spare, and neither has been made.
 .. image:: floorplan_revision/form_b_13_overflow.png
 
 form_b_13's overflowed tracks after the tree by GCell, every layer summed (from its ``overflow_gcells.tsv``).
+
+
+Sample words in two halves
+==========================
+
+The first of the two cuts in the RTL was made on a branch and built as a trial. Each sample store's capture
+keeps its 32 flops loading at every edge, holds the Q half one cycle more in 16 flops, and sends the lanes 16 bits
+in each of two cycles, in a module of its own so that the region map keeps it in the store's channel. The lanes
+take the halves into their operand slots, hold each coefficient one cycle, and form their products one cycle
+later. The function checks of the sign-off command passed on it (``signoff run signoff/vpe.toml --only
+lock,design,bench,mutants,coverage``): 12 of 12 bench runs, 1,536 cycles per symbol, latency 15 cycles in the
+bench (14 before) and 16 in the specification's worst case, 29 of 30 and 20 of 20 mutants, line and branch
+coverage 98.7% and 98.6%. ``make checks`` passed, and synthesis gave 52,075 cells against 51,873. A review of
+the change that had no part in writing it found no fault in the RTL, after a side-by-side simulation of the old
+and new capture and lanes over 86,000 tones with release gaps of three to fourteen cycles and 265 core resets.
+It found that the latency run measures only the better phase of the ingress pointer's synchronizer in a
+zero-delay simulation, so that with the table at its limit one cycle more on the peer path would pass unseen.
+
+Built from an empty tree through the global route after the tree (NUM_CORES=8), the trial overflowed by 1,891
+tracks against form_b_13's 1,565 (final congestion report 1,031 GCells, wire 4,049 mm). The floorplan script
+sized the outline from the larger netlist and gave the gap between rows 3 and 4 one GCell row more, so the band
+narrowed from 299.46 to 297.16 um. The band fell to 692 tracks (540 on met4), but 407 tracks ran over coefficient
+store 1, most of them on met2, and the west gap between rows 3 and 4 took 207 on met3, where the cut table has 36
+of its 102 tracks in use at the band-side mouth. Setup after the tree was -0.540 ns and on
+global-route parasitics -1.266 ns, hold -0.064 ns. In the table the band-side mouths of the east gaps between rows
+2 and 3 and rows 4 and 5 lost 11 and 12 nets, as planned, but the router's overflow did not follow the table. The change was not kept, and the RTL of record is unchanged. The second cut, the write data in halves, has
+no cycle of latency left for it.
+
+.. image:: floorplan_revision/read_halves_overflow.png
+
+The trial's overflowed tracks after the tree by GCell, every layer summed.
 
 
 Gate

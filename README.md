@@ -97,8 +97,10 @@ Open:
   alternative router, lower clock layers, the trunks' double-width rule kept through the route, the flow's 30
   extra iterations of global route (806 to 839 tracks, but detours that took setup at global route to -4.2 ns)
   and shared core trunks were tried and not kept. Zero overflow needs fewer vertical wires in the band and fewer
-  wires through the east column, which the outline and the region rules do not allow, so the next attempt is a
-  cut in the RTL (the sample stores' read and write data in 16-bit halves), not yet made.
+  wires through the east column, which the outline and the region rules do not allow. A cut in the RTL that sends
+  each sample store's read data to the lanes in two 16-bit halves passed the function checks and a review, but
+  its trial build overflowed by 1,891 tracks, with wires spilled over coefficient store 1 beside the band, and
+  it was not kept (record floorplan_revision). The line output moved to the gap between rows 3 and 4 gave 2,291.
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
   The flow now places diodes after global route without moving a cell (35 nets left on form_b_12's tree, run
