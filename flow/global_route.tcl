@@ -15,6 +15,37 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 5 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# timing repair on the global route's parasitics
+# Setup after the tree reads -0.08 ns on estimated wires and -1.13 ns on the
+# global route's, on long nets that the tree's estimate did not see. The
+# repair runs here, before the diodes, as the flow's own global-route step
+# does, and the cells that it adds or resizes are legalized and their nets
+# routed again.
+proc place_repair_cells {} {
+  # New cells join the region of their place, as after the tree, and may move
+  # further where a region is full.
+  source $::env(FLOW_DIR)/regions.tcl
+  assign_new_cells_to_regions
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  if { [catch { detailed_placement }] } {
+    detailed_placement -max_displacement {600 400}
+  }
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design -max_wire_length 800 -verbose -match_cell_footprint
+global_route -start_incremental
+place_repair_cells
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+place_repair_cells
+global_route -end_incremental -allow_congestion
+
 # overflow by GCell and layer, which flow/overflow_map.py sorts by place
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -40,6 +71,7 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 source $::env(POST_GLOBAL_ROUTE_TCL)
+
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
