@@ -6,8 +6,9 @@ import zlib
 import odb
 
 # openroad -python -exit flow/congestion_image.py DATABASE REPORT IMAGE [WIDTH]
-# REPORT is the router's congestion report or the global-route step's
-# overflow_gcells.tsv, whose layers are summed in each GCell.
+# REPORT is the router's congestion report, the global-route step's
+# overflow_gcells.tsv, whose layers are summed in each GCell, or the detailed
+# router's violation report, where each marker counts one.
 database, report, image = sys.argv[1:4]
 width = int(sys.argv[4]) if len(sys.argv) > 4 else 600
 
@@ -43,6 +44,9 @@ with open(report) as file:
         found = re.search(r"overflow:(\d+)", line)
         if found:
             amount = int(found[1])
+            continue
+        if line.startswith("violation type:"):
+            amount = 1
             continue
         found = box.search(line)
         if found and amount:
