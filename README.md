@@ -104,7 +104,13 @@ Open:
 - Detailed route, antennas, DRC and LVS follow from the overflow (run route_2). The router stopped after two
   passes with 53,906 violations, antennas were repaired with jumpers only, and 738 nets still break the rule.
   The flow now places diodes after global route without moving a cell (35 nets left on form_b_12's tree, run
-  antenna_1), and detailed route stops unless the global route has no overflow.
+  antenna_1). The gate of zero overflow before detailed route is not met, and the route stage now starts from
+  a global route that overflows by no more than form_b_13's 1,565 tracks, so that form B gets wires to judge.
+  It runs 12 of the router's passes and no antenna repair after them. On form_b_13's global route the router
+  left 66,848 violations after its first pass and 3,030 after its tenth, about 10% fewer a pass by then, in a
+  trial that was stopped there. The global route step now also repairs slew, wires over 800 um and timing on its
+  own parasitics before the diodes (setup -0.543 ns with the diodes, against -1.127 ns without the repair). No
+  detailed route of form B has yet been judged by the sign-off command.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
   across the east column) and hold by up to 0.30 ns (fabric FIFO pointers into the other domain's synchronizers
   in shift, whose hold the flow constraints cut until commit 6ded86a, not yet rebuilt). The layout of record has
