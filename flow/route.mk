@@ -5,12 +5,12 @@ export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
 # The global route of the layout of record overflows by 1,565 tracks, against the
 # gate of zero (signoff/pending). A global route that overflows more stops the route.
 export ROUTE_OVERFLOW_LIMIT ?= 1565
-# The router's passes are bounded. On form_b_13's global route the violations fell
-# from 66,848 after the first pass to 3,030 after the ninth, about 10% a pass by then
-# at 5 to 12 minutes a pass on 8 threads, so a route to the flow's 64 passes would
-# not end within a working session. The route stops after 12 passes and keeps what
-# is left, which the sign-off run judges.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The router's passes are bounded. On the global route of run route_4 the violations
+# fell from 69,605 after the first pass to 6,547 after the ninth in 105 minutes on
+# 8 threads, and the next three passes took 88 minutes more for 4,059, so a route to
+# the flow's 64 passes would not end within a working session. The route stops after
+# nine passes (0 to 8) and keeps what is left, which the sign-off run judges.
+export DETAILED_ROUTE_END_ITERATION = 8
 # The antenna repair after the route runs the router again from its first pass for
 # each round. With the passes bounded it is skipped, and the nets that break the
 # rule after the diodes of the global route are counted by the sign-off run.

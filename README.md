@@ -106,9 +106,9 @@ Open:
   The flow now places diodes after global route without moving a cell (35 nets left on form_b_12's tree, run
   antenna_1). The gate of zero overflow before detailed route is not met, and the route stage now starts from
   a global route that overflows by no more than form_b_13's 1,565 tracks, so that form B gets wires to judge.
-  It runs 12 of the router's passes and no antenna repair after them. On form_b_13's global route the router
-  left 66,848 violations after its first pass and 3,030 after its tenth, about 10% fewer a pass by then, in a
-  trial that was stopped there. The global route step now also repairs slew, wires over 800 um and timing on its
+  It runs nine of the router's passes (0 to 8) and no antenna repair after them. On the global route of run
+  route_4 the router left 69,605 violations after its first pass, 6,547 after its ninth (105 minutes on 8
+  threads) and 4,059 after its twelfth, 88 minutes later, in a run that a restart of the machine ended. The global route step now also repairs slew, wires over 800 um and timing on its
   own parasitics before the diodes (setup -0.543 ns with the diodes, against -1.127 ns without the repair). No
   detailed route of form B has yet been judged by the sign-off command.
 - Timing on the extracted layout misses setup by 2.95 ns at ss (the worst path from lane 3 to the fabric egress,
