@@ -334,7 +334,8 @@ check-floorplan: place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb \
 		$(BUILD_DIR)/floorplan/floorplan.json flow/config.mk
 
-# Sign-off from a clean checkout: every stage to the GDS, the sign-off command in
+# Sign-off from a clean checkout: every stage to the GDS, the hand-off views, which
+# the sign-off command compares with those kept in handoff/, the sign-off command in
 # every mode and corner, then the project's own checks on the same layout, with
 # the parasitics that the sign-off run extracted. Every part runs, and the target
 # fails if any of them failed.
@@ -345,6 +346,7 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff check-floorplan
 signoff: final
 	@status=0; \
+	$(MAKE) --no-print-directory handoff-views || status=1; \
 	signoff run signoff/vpe.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-insertion INSERTION_ODB=$(BUILD_DIR)/final.odb \

@@ -10,6 +10,16 @@ synth = "build/vpe/synth.v"
 odb = "build/vpe/final.odb"
 gds = "build/vpe/final.gds"
 
+# The abstract and timing models kept in handoff/, as make handoff-copy took them
+# from a run, equal those that make signoff builds again from the same layout.
+[[rebuilt]]
+committed = "handoff/vpe.lef"
+built = "build/vpe/handoff/vpe.lef"
+
+[[rebuilt]]
+committed = "handoff/vpe_*.lib"
+built = "build/vpe/handoff/vpe_*.lib"
+
 # The layout is made with a run-time copy of the store's abstract that gives each
 # input pin a gate area for antenna repair, and timed with a copy of its view
 # that holds the address and mask inputs to 0.5 ns, the limit that the view
