@@ -50,7 +50,10 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
+# The nets that the repair changes get parasitics estimated from placement, not
+# from an incremental global route: on the layout of release_1_0 the incremental
+# route stopped at the first setup move with GRT-0703 (no segment reaches a pin),
+# with and without a full global route before it.
 
 # slew and capacitance
 repair_design_helper
@@ -74,7 +77,14 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+# New cells join the region of their place, as in the global route's repair, and
+# may move further where the locked cells leave no site near (on release_1_0 one
+# of 221 found none within 400 um).
+source $::env(FLOW_DIR)/regions.tcl
+assign_new_cells_to_regions
+if { [catch { detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS) }] } {
+  detailed_placement -max_displacement {600 400}
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -115,7 +125,9 @@ dict for {name pins} $after {
 }
 utl::info FLW 972 "$rerouted nets to route again"
 
-global_route -end_incremental -allow_congestion \
+# Guides for the router: a global route of every net. The nets that kept their
+# wires are not routed again by the detailed router.
+global_route -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # detailed route
