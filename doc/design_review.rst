@@ -86,8 +86,9 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - With all lanes at one crossing, about 320 wires pass beside row 3, half of its tracks before any lane net.
      - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
        global route sets its width.
-     - global-route congestion map (runs placement_2, routability_2 to routability_6, route_1, route_2); still
-       open, since the global route of the current layout overflows by 11,983 GCells after the tree (run route_2)
+     - global-route congestion map (runs placement_2, routability_2 to routability_6, route_1, route_2,
+       release_1_0); still open, since the global route of the layout of record (form B) overflows by 1,565 tracks
+       after the tree, most of it in the logic band (run release_1_0)
    * - The insertion estimate is low, and shift mode has no budget.
      - medium
      - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns
@@ -262,10 +263,13 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        levels of inverters, and balanced with delay cells of 0.15 to 0.5 ns. Insertion and skew at ss after the
        tree gate detailed routing. Hubs of at most 0.3 pF share trunks of strong inverters from the root. After the
        tree of form B every domain meets insertion and skew in every mode at ss, tt and ff on estimated wires
-       (form_b_13: fab 2.90 ns and core 3.08 ns in func at ss). Open: the figures on a routed, extracted layout.
+       (form_b_13: fab 2.90 ns and core 3.08 ns in func at ss). On the routed, extracted layout of release_1_0
+       skew meets 0.6 ns in every domain and mode (core 0.583, fab 0.537 ns at ss), but the latest sink at ss in
+       func and capture misses: core 3.451 ns against 3.3 and fab 3.188 ns against 3.0 (means 3.091 and
+       2.894 ns). Open: routing added 0.3 ns to the latest sinks, more than the tree's margin.
      - runs/clock_budget.rst, form_a_1, form_b_1, form_b_2, form_b_7, form_b_12 and form_b_13 (record
        floorplan_revision),
-       ``make check-insertion`` on the tree database
+       ``make check-insertion`` on the tree database and on the extracted layout (run release_1_0)
    * - Form B puts the fab domain behind the east column.
      - high
      - fab_clk enters on the east edge. In form B the 3,538 fab sinks lie in the band, about 0.7 mm of trunk behind
@@ -275,8 +279,9 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        overflow and placed timing. Both forms were carried through the tree. Form B's fab domain is 0.52 ns later
        in func than form A's (3.76 against 3.24 ns), and earlier in shift. Form B was kept for its 38% lower
        overflow, its placed slack and its other domains. With the later trees and fab_clk on the line of the fab root
-       the fab domain takes 2.90 ns in form B after the tree (run form_b_13). Open: the figure on a routed layout.
-     - form_a_1, form_b_1, form_b_7, form_b_12 and form_b_13 (record floorplan_revision)
+       the fab domain takes 2.90 ns in form B after the tree (run form_b_13), and 3.188 ns at its latest sink on the
+       routed layout (mean 2.894 ns, run release_1_0). Open: 0.19 ns over the limit at ss.
+     - form_a_1, form_b_1, form_b_7, form_b_12 and form_b_13 (record floorplan_revision), release_1_0
    * - With only pin registers in the gaps the logic region is too dense.
      - high
      - The core outside the stores is 1,014,571 um2, 27% of it gaps and margins. Gaps holding only about 35,000 um2
@@ -289,7 +294,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        each segment are spread along it to a local density of 0.35. Open: the band is at 0.664 after the
        estimated repair, one channel cut is over its tracks (86 nets over 84), and the global route after the tree
        overflows by 1,565 tracks, 708 of them in the band, whose vertical tracks are nearly spent at 0.679 after
-       the tree (run form_b_13).
+       the tree (run form_b_13). The detailed route of that layout leaves 4,118 of its 6,547 violations in the band
+       where the gap between store rows 2 and 3 meets it (run release_1_0).
      - ``make check-cuts`` (the cut table), form_b_1, form_b_2, form_b_7, form_b_12 and form_b_13 (record
        floorplan_revision)
    * - Form B's east pins do not fit the gap mouths at the present pitch.
@@ -306,7 +312,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        repaired them to 0.5 ns. The margin between the two was given away on an extrapolated view.
      - The run-time copy of the store's view that the flow and the sign-off command read gives these pins
        0.5 ns in place of 0.04 ns, and the listing is removed.
-     - electrical check of the next full sign-off run
+     - electrical check of run release_1_0, in which the stores' address and mask inputs are held to 0.5 ns and
+       24 of sample store 0's ``addr0`` pins miss at tt (0.82 ns), which stands in signoff/pending
    * - Mutant 23 of the sign-off command survives.
      - medium
      - The mutant keeps the sample store's release flag from clearing. When a release was decided in the cycle
@@ -323,9 +330,10 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - medium
      - In route_2, 2,559 of 8,149 clock pins see up to 389 ps of slew at tt against 150 ps.
      - The tree budget sets leaves of at most 0.09 pF behind a ``clkbuf_16``. After the trees of commit 3a696e9
-       on form_b_1's placement, the worst clock slew at tt is 125 ps, and no pin is over 150 ps. The figure on an
-       extracted layout is not yet known.
-     - runs/clock_budget.rst, the clocks check of the next full sign-off run
+       on form_b_1's placement, the worst clock slew at tt is 125 ps, and no pin is over 150 ps. On the extracted
+       layout of release_1_0, 4 of 8,034 clock pins exceed it, by up to 9.9 ps (159.9 ps at fabric ingress FIFO
+       registers). Open: those four pins.
+     - runs/clock_budget.rst, the clocks check of run release_1_0
    * - The build stamps hash the input paths as well as their content.
      - low
      - A build folder used from a checkout at another path runs every stage again, and a later session gets the

@@ -8,10 +8,11 @@ block across the die beyond its east edge, and the register bus and the test por
 function, clocking and floorplan are given in the Chameleon-VPE specification, and its ports and registers in the
 Chameleon-VPE interface.
 
-The block is not signed off. The views are written from a layout whose global route overflowed, and the detailed
-route that they come from holds shorts, spacing violations and antenna violations (the README lists them), so its
-parasitics and timing models are not final. They
-serve the chip's floorplan, grid and first timing, and are replaced by the views of the signed-off layout.
+The block is not signed off. The views of release 1.0 are written from the layout of run release_1_0 (commit
+6d5a415), whose global route overflowed and whose detailed route holds shorts, spacing violations and antenna
+violations (the README lists them), so its parasitics and timing models are not final. They serve the chip's
+floorplan, grid and first timing, and are replaced by the views of the signed-off layout. Every view named below
+was built by ``make handoff`` from that commit.
 
 Views
 =====
@@ -81,30 +82,38 @@ models list ``VDD`` and ``VSS`` as inputs without arcs, and the abstract marks t
 Outline and pins
 ================
 
-The block is a rectangle of 1,712.58 x 2,287.52 um with its origin at the lower left corner, and it is placed in R0
+The block is a rectangle of 1,706.36 x 2,322.88 um with its origin at the lower left corner, and it is placed in R0
 so that its pin groups face their neighbours. The abstract blocks li1 to met4 over the whole outline, and met5
 everywhere except the supply pins at the strap ends, so no chip wire crosses the block. The outline and the pin
-positions below are those of the layout of record, run route_2, on the first floorplan. The revised floorplan
-(form B) is 1,731.66 x 2,287.52 um, with a routing margin of 20 um at the east edge and the east pins spread over
-the east ends of the channels between the store rows, and this section is renewed with its first layout of
-record.
+positions below are those of the layout of record, run release_1_0, on the revised floorplan (form B).
 
-Signal pins are 0.3 um wide and 1 um deep, on met3 at the west and east edges and on met2 at the south edge. The
-positions below are the pin centres of the layout of run route_2. The abstract is the reference.
+Signal pins are 0.3 um wide and 1 um deep, on met3 at the west and east edges and on met2 at the south edge. They
+stand 1.36 um apart at the west edge, 0.92 um apart at the south edge and at least 0.68 um apart at the east edge.
+The west pins enter at the west ends of the gaps between store rows 1 and 2, 2 and 3, and 4 and 5 (rows counted
+from the south). The east pins enter at the east ends of the south margin, the four gaps and the north margin, in
+the order of the table. The 359 signal pins, 80 at the west, 150 at the east and 129 at the south edge, are every
+port of the block except the supplies. The positions below are the pin centres of the layout of run release_1_0. The
+abstract is the reference.
 
 .. table:: Signal pins
 
    ===== ===== ===== ================================================================ ====================
    edge  layer pins  ports                                                            position (um)
    ===== ===== ===== ================================================================ ====================
-   west  met3  42    ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``,          y 889.1 to 944.9
-                     ``s_line_*``
-   west  met3  38    ``m_line_*``                                                     y 1,347.4 to 1,397.7
-   east  met3  76    ``fab_clk``, ``fab_rst_n``, ``s_fab_*``                          y 1,042.1 to 1,246.1
-   east  met3  74    ``m_fab_*``                                                      y 1,956.0 to 2,154.6
-   south met2  19    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,       x 724.3 to 740.8
+   west  met3  38    ``s_line_*``                                                     y 443.7 to 494.0
+   west  met3  4     ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``         y 928.5 to 932.6
+   west  met3  38    ``m_line_*``                                                     y 1,823.4 to 1,873.7
+   east  met3  9     ``s_fab_credit[2:0]``, ``s_fab_tdata[5:0]``                      y 5.8 to 22.1
+   east  met3  56    ``s_fab_tdata[61:6]``                                            y 449.1 to 486.5
+   east  met3  4     ``fab_clk``, ``fab_rst_n``, ``s_fab_tdata[63:62]``               y 914.9 to 947.6
+   east  met3  7     ``s_fab_tid[1:0]``, ``s_fab_tlast``, ``s_fab_tuser[2:0]``,       y 1,369.9 to 1,402.5
+                     ``s_fab_tvalid``
+   east  met3  39    ``m_fab_credit[2:0]``, ``m_fab_tdata[35:0]``                     y 1,835.7 to 1,861.5
+   east  met3  35    ``m_fab_tdata[63:36]``, ``m_fab_tdest[1:0]``, ``m_fab_tlast``,   y 2,294.0 to 2,317.1
+                     ``m_fab_tuser[2:0]``, ``m_fab_tvalid``
+   south met2  19    ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,       x 794.2 to 810.8
                      ``scan_out[7:0]``
-   south met2  110   ``s_axil_*``                                                     x 741.8 to 842.0
+   south met2  110   ``s_axil_*``                                                     x 811.7 to 912.0
    ===== ===== ===== ================================================================ ====================
 
 Every port is registered inside the block, and no path runs combinationally from an input to an output.
@@ -113,18 +122,28 @@ Supply
 ======
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 1.8 V, which also feeds the stores' ``vccd1`` and ``vssd1``.
-Its grid has met1 rails, vertical met4 straps and horizontal met5 straps 3.2 um wide, with ``VDD`` and ``VSS``
-alternating every 30 um, so each net has a strap every 60 um. The met5 straps also run over the stores, whose
-rings join them through via4. Every met5 strap runs the full width of the block and ends in a pin at both the west
-and the east edge.
+Its grid has met1 rails 0.48 um wide, vertical met4 straps 1.6 um wide and horizontal met5 straps 3.2 um wide. The
+met5 straps alternate between ``VDD`` and ``VSS`` every 30 um, so each net has a strap every 60 um, with centres at
+y = 47.72 + 60k um for ``VDD`` (k = 0 to 37) and y = 17.72 + 60k um for ``VSS`` (k = 0 to 38). They also run
+over the stores, whose rings join them through via4. These 77 straps run the full width of the block and end in
+a pin 3.2 um wide and 4 um deep at both the west and the east edge, so each of the two edges has 77 supply pins on
+met5, 38 of ``VDD`` and 39 of ``VSS``. Four shorter met5 straps, two of each net, lie between x = 366.3 and
+1,353.2 um and have no pin.
+
+The met4 straps stand in three pairs of one ``VDD`` and one ``VSS`` strap, with centres 2.76 um apart. The pair in
+the middle of the logic band (``VDD`` at x = 851.0 um) runs the full height of the block. The pairs in the middle
+of the west and east store columns (``VDD`` at x = 367.1 and 1,349.6 um) are cut by the stores into short straps
+in the gaps and in the south and north margins, which tie the rails there to the met5 straps. The rest of met4 is
+left to signals.
 
 The chip grid must continue the met5 straps at the west and east edges, on the same tracks, and feed the block
 nowhere else. The block's static IR analysis feeds each rail only at these strap ends. Its limit is 3% of 1.8 V
 (54 mV) per rail at the typical corner, for a budget of 5 mW per store at full read rate and about 25 mW of logic,
 about 42 mA per rail, as the Chameleon-VPE specification derives in section Power grid and IR drop. The chip
 grid's drop up to the block's edges adds to the block's own, so the chip's IR limit must be shared between the
-two. The block's own drop, fed that way, was 0.46% on ``VDD`` and 0.44% on
-``VSS`` at 134.7 mW over the workload (run route_2), an estimate, since the stores' view is typical only.
+two. The block's own drop, fed that way, was 1.67% (30.1 mV) at 140.0 mW over the workload at tt, 99.9 mW of it
+in the stores (run release_1_0). These are estimates, since the stores' view is typical only, and the stores'
+estimate is twice their budget of 5 mW a store.
 
 Clocks
 ======
@@ -153,9 +172,23 @@ Clocks
 
 Insertion delay counts from the port that clocks a domain in the given mode to every flop and SRAM clock pin of
 the domain, and skew includes the SRAM clock pins. The neighbouring blocks are balanced to these limits, not to
-measured figures. The measured insertion delay and skew are given in the README, section Status, and the current
-clock trees do not yet meet the limits at the slow corner. The timing models carry the insertion delay of their
-own corner.
+measured figures. On the layout of record (run release_1_0, report runs/release_1_0/insertion_delay.rpt) the
+latest sink at ss in func is 3.446 ns in the core domain (sample store 0's ``clk0``), 3.082 ns in the register
+domain and 3.182 ns in the fab domain, so the core and fab domains miss their limits at ss by 0.15 and 0.18 ns;
+skew is 0.582, 0.171 and 0.532 ns, and every domain meets both limits at tt and ff and in shift. The timing
+models carry the insertion delay of their own corner at the port registers, without derates:
+
+.. table:: Clock insertion at the port registers in the timing models (min to max, ns, rising edge)
+
+   ======== ================ ================ ================ ===============
+   clock    ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     port registers
+   ======== ================ ================ ================ ===============
+   core_clk 2.663 to 3.077   1.500 to 1.751   1.011 to 1.172   261
+   axi_clk  2.686 to 2.736   1.515 to 1.545   1.009 to 1.030   96
+   fab_clk  2.334 to 2.869   1.281 to 1.629   0.854 to 1.076   3,372
+   ======== ================ ================ ================ ===============
+
+The figures are those that ``make handoff`` logged (FLW-0983) while it wrote the models of run release_1_0.
 
 Paths between ``core_clk`` and ``axi_clk`` are timed as synchronous, so the chip must deliver the two with their
 rising edges aligned at the block's pins. ``fab_clk`` is asynchronous to both, and every path between it and

@@ -45,6 +45,9 @@ the record says otherwise. Area is standard-cell area without well taps.
    form_b_12         global route         -0.629    not read  -0.036    1,651      not run not read    floorplan_revision
    antenna_1         global route         -0.629    not read  -0.036    1,651      not run not read    antenna_1
    form_b_13         global route         -1.127    not read  -0.043    1,565      not run not read    floorplan_revision
+   route_4           detailed route       -0.543    not read  +0.058    1,565      not run not read    route_4
+   release_1_0       GDS, sign-off        -3.056    -42.45    -0.014    1,565      1,277   535,678     release_1_0
+   eco_2             ECO on release_1_0   -3.365    -31.34    -0.013    not read   not run not read    release_1_0
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -73,5 +76,10 @@ rounds of 30 extra iterations that did not converge, in which the router began t
 rule (GRT-0273 on 25 nets). route_1 is the first routed layout: its slack and hold are the sign-off command's on
 the extracted layout, worst over every mode and corner, its overflow is that of the flow's global route after the
 tree, and its DRC count is the kit's deck on the GDS. route_2 is the first layout of the frozen RTL, read the
-same way. runs/signoff.csv holds the figures of route_2's sign-off run, written by
-``make signoff SIGNOFF_ARGS=--record``. The record rtl_freeze states the freeze and the state of the RTL at it.
+same way. runs/signoff.csv held the figures of route_2's sign-off run, written by
+``make signoff SIGNOFF_ARGS=--record`` then; it now holds those of release_1_0. The record rtl_freeze states the
+freeze and the state of the RTL at it. route_4 is the first detailed route of form B, from form_b_13's build
+carried forward to commit 1460ed1, with the slack and hold of its global route after the repair and diodes of
+that commit; a restart of the machine ended it during the router's last pass. release_1_0 is the release run of
+commit 6d5a415 from an empty build folder, read like route_2 (setup TNS at ss in func mode), with the overflow of
+its global route after the tree, which repeats form_b_13's. eco_2 is ``make eco`` on release_1_0, read like eco_1.
