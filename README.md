@@ -24,7 +24,7 @@ channels.
 Function, structure, power, the supply grid and IR drop pass, and form B brought the layout's router violations,
 DRC and LVS down by a factor of 8 to 14 against route_2 on form A, its clock skew within the limit in every
 domain and its clock slew within the limit on all but 4 pins. What misses: the global route still overflows by
-1,565 tracks, the bounded detailed route leaves 6,547 violations in the logic band where the gaps' wires enter it,
+1,565 tracks, the bounded detailed route leaves 6,547 violations, most of them in the logic band where the gaps' wires enter it,
 setup misses by 3.056 ns at ss on the fabric egress's credit counter, and insertion at ss misses in the core and
 fab domains at their latest sinks. Each miss stands in signoff/pending with its figure and cause.
 
