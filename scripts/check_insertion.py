@@ -43,6 +43,8 @@ METHOD = [
     "The controllers' own flops (scan enable synchronizer and pulse counter) run on the port clock ahead of the root "
     "and feed only the gate beside it. They are held to the domain's insertion limit on rows of their own and stay "
     "out of the domain's skew. They have no clock in shift.",
+    "Antenna diodes on a clock net are loads of that net, timed through its parasitics; they are counted below "
+    "and are neither sinks nor tree cells. Any other cell on a clock network fails the check.",
     "The stores have a typical Liberty view only, so their clock pins load the tree with typical capacitance at every "
     "corner, and the figures at those pins are estimates at ss and ff.",
 ]
@@ -93,7 +95,8 @@ def run_session(mode, corner, args, spef, work):
 
 
 def parse_session(mode, corner, lines):
-    session = {"clocks": set(), "roots": {}, "groups": {}, "others": [], "unreached": [], "unannotated": [],
+    session = {"clocks": set(), "roots": {}, "groups": {}, "others": [], "diodes": {}, "unreached": [],
+               "unannotated": [],
                "untimed": None, "sinks": {}}
     problems = []
     if not lines or lines[0].split("\t") != ["session", mode, corner]:
@@ -116,6 +119,8 @@ def parse_session(mode, corner, lines):
                 session["groups"][fields[1]] = int(fields[2])
             elif kind == "other" and len(fields) == 4:
                 session["others"].append(f"{fields[2]} ({fields[3]}, {fields[1]} network)")
+            elif kind == "diode" and len(fields) == 3:
+                session["diodes"].setdefault(fields[1], []).append(fields[2])
             elif kind == "unannotated" and len(fields) == 2:
                 session["unannotated"].append(fields[1])
             elif kind == "unreached" and len(fields) == 2:
@@ -226,10 +231,11 @@ def write_report(args, spef, sessions, rows, failures, work):
                      f"{row['mean_ns']:>7.3f} {row['skew_ns']:>7.3f} {limits:>9}  {row['result']:<6}  "
                      f"{row['latest_sink']}")
     lines.append("")
-    lines.append("Sessions, one openroad session a mode and corner:")
+    lines.append("Sessions, one openroad session a mode and corner, with the antenna diodes on each network:")
     for session in sessions:
+        diodes = ", ".join(f"{network} {count}" for network, count in sorted(session.get("diodes", {}).items()))
         lines.append(f"  {session['mode']:<8} {session['corner']:<13} {session['seconds']:6.0f} s  "
-                     f"{session['status']}")
+                     f"{session['status']}" + (f"  diodes: {diodes}" if diodes else ""))
     lines.append("")
     lines += [f"{NAME}: FAIL: {failure}" for failure in failures]
     lines.append(f"{NAME}: {'FAIL' if failures else 'PASS'}")
@@ -292,7 +298,8 @@ def main():
         failures += missed
         status = "not timed" if session["untimed"] else "unparsed" if problems else "timed"
         sessions.append({"mode": mode, "corner": corner, "seconds": round(seconds), "status": status,
-                         "roots": session["roots"]})
+                         "roots": session["roots"],
+                         "diodes": {network: len(pins) for network, pins in session["diodes"].items()}})
 
     write_report(args, spef, sessions, rows, failures, work)
     sys.exit(1 if failures else 0)

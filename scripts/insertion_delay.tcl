@@ -73,6 +73,12 @@ proc trace_network {domain net} {
       }
       set master [[$inst getMaster] getName]
       set input [[$iterm getMTerm] getName]
+      # An antenna diode is a load of the net, timed in its parasitics, and
+      # neither a sink nor a tree cell.
+      if { $master == "sky130_fd_sc_hd__diode_2" && $input == "DIODE" } {
+        puts $result "diode\t$domain\t[$inst getName]/$input"
+        continue
+      }
       if { ![regexp $tree_cell $master -> kind] || $input ni {A CLK} } {
         puts $result "other\t$domain\t[$inst getName]/$input\t$master"
         continue
