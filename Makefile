@@ -77,7 +77,7 @@ $(SRAM_LEF): $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
 SYNTH_INPUTS = $(VERILOG_FILES) $(SDC_FILE) flow/synth.mk $(SRAM_LIB) $(SRAM_LEF)
-FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/layer_rc.tcl flow/floorplan.py flow/cut_table.py \
+FLOORPLAN_INPUTS = $(STAMPS)/synth flow/config.mk flow/floorplan.py flow/cut_table.py \
 	flow/scan_replace.tcl flow/pdn.tcl flow/post_pdn.tcl
 PLACE_INPUTS = $(STAMPS)/floorplan flow/config.mk flow/pre_global_place.tcl flow/post_global_place.tcl \
 	flow/regions.tcl flow/pre_detail_place.tcl

@@ -46,8 +46,6 @@ export FOOTPRINT_TCL = $(FLOORPLAN_OUT)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOORPLAN_OUT)/macros.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-# the flow's layer parasitics, scaled at the slow corner toward sign-off's extraction
-export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
 # routing layers

@@ -34,24 +34,17 @@ proc place_repair_cells {} {
     detailed_placement -max_displacement {600 400}
   }
 }
-#
-# The repaired cells are legalized outside an incremental route and every net
-# is then routed again. In an incremental route, the parasitics update after
-# the repair legalized the new cells itself, ahead of their regions, and on
-# the slow corner's scaled parasitics 281 of 625 new buffers found no site
-# there (DPL-0036, EST-0104).
-proc route_again {} {
-  global_route -congestion_iterations 5 -allow_congestion -verbose
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -max_wire_length 800 -verbose -match_cell_footprint
+global_route -start_incremental
 place_repair_cells
-route_again
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing_helper
+global_route -start_incremental
 place_repair_cells
-route_again
+global_route -end_incremental -allow_congestion
 
 # overflow by GCell and layer, which flow/overflow_map.py sorts by place
 set block [ord::get_db_block]

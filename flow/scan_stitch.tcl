@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(BUILD_DIR)/placed.odb
 read_sdc $::env(SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set chain_count 8
