@@ -48,6 +48,8 @@ the record says otherwise. Area is standard-cell area without well taps.
    route_4           detailed route       -0.543    not read  +0.058    1,565      not run not read    route_4
    release_1_0       GDS, sign-off        -3.056    -42.45    -0.014    1,565      1,277   535,678     release_1_0
    eco_2             ECO on release_1_0   -3.365    -31.34    -0.013    not read   not run not read    release_1_0
+   rc_1              global route (trial) -2.039    not read  +0.050    3,537      not run not read    rc_1
+   rc_2              global route (trial) -3.763    not read  +0.050    3,537      not run not read    rc_1
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -83,3 +85,7 @@ carried forward to commit 1460ed1, with the slack and hold of its global route a
 that commit; a restart of the machine ended it during the router's last pass. release_1_0 is the release run of
 commit 6d5a415 from an empty build folder, read like route_2 (setup TNS at ss in func mode), with the overflow of
 its global route after the tree, which repeats form_b_13's. eco_2 is ``make eco`` on release_1_0, read like eco_1.
+rc_1 and rc_2 time the slow corner on layer parasitics scaled toward the extraction (commits a8746a8 and 0363b73,
+and rc_2 with one further change that its record gives); their slack is the flow's estimate on those values,
+rc_1's after the global route's timing repair and rc_2's after the diodes, and their overflow is that of the
+global route after the tree.

@@ -268,6 +268,45 @@ Before and after
 The overflow of route_2 counts GCells and that of release_1_0 tracks, as each run's report gave them. The IR drop
 rises since form B's grid has three met4 pairs where form A had straps every 108.8 um; it stays well inside 3%.
 
+Causes traced after the run
+===========================
+
+These were read on the run's databases after it ended, without changing them (scripts in OpenROAD and Python on
+``build/vpe`` of the release build; none of them is part of the flow).
+
+The credit counter's line. After global placement (``3_3_place_gp.odb``) the counter's gates already stand at
+x = 1,001.4 um, the last site before the east store column at 1,002.8 um, from about y = 720 to 1,820 um (for example
+``_1201_`` at y = 864, ``_1214_`` at 1,739 and ``_1216_`` at 1,328 um), and 854 cells of the band stand within
+8 um of that edge. Their nets lead to the port registers that the region map holds in the east channel between
+rows 4 and 5 (``credit_pulse`` at x = 1,458 to 1,532 um), 450 to 530 um beyond the edge, so global placement
+draws them against the store column, and the band's density (0.66 there, the placer's own floor for the free
+area) spreads them along it. The line is the placer's, not legalization's: detailed placement moved them by
+at most 4 um. The band's density over the placement density (0.664 against 0.60 in the cut table) and the
+stores' wall leave no room to pull the counter together without a change of the region rules or the outline.
+
+The gap between the estimate and the extraction. On this run's routed cells, the flow's estimate from placement
+with the platform's layer values reads setup +0.46 ns where the extraction at ss reads -3.05 ns, and the
+extracted wire capacitance is 1.33 times the estimate in sum. Repairs in the flow were therefore aimed at the
+lower figure. Runs rc_1 and rc_2 (record rc_1) repaired on scaled values, and the route they gave overflowed four
+to five times more, so the flow keeps the platform's values.
+
+The router's hot spots. Of the 6,547 markers, 2,676 lie in the band at x = 700 to 780 um and y = 880 to 960 um
+(where the west gap between rows 2 and 3 meets the band), 1,547 at x = 840 to 980 um at the same height, and
+1,136 at the band's east mouth of the gap between rows 1 and 2 (x = 920 to 1,003 um, y = 420 to 500 um). Counted
+in 20 um tiles of the band, the 117 tiles with at least 30 pins per 100 um2 and a horizontal demand of at least
+30% of the met1 and met3 tracks (from the pins' boxes) are 6.7% of the band and hold 57% of its markers; tiles
+that are dense but without horizontal load (lanes 2 and 3) are nearly free of them. Three things raise the
+horizontal demand at the south end of lanes 0 and 1: both mouths of the gap between rows 2 and 3 carry a
+sample store's port 0 (36 nets of sample store 0 from the west, 37 of sample store 2 from the east, and 112 and
+104 routed nets across the two mouths against the cut table's 81 and 88); 42 buffers of sizes 8 to 16 for store
+nets and the fab clock trunk take 15% of the cell area there against 1.4% at y = 1,200 um; and the six fab clock
+root buffers stand at x = 843 to 863 um, y = 919 to 941 um. At the east mouth of the gap between rows 1 and 2,
+332 of the 8,317 antenna diodes take 13% of the area (up to 33 diodes on one net, ``s_fab_tdata[23]``). The
+power grid, the clock wire widths, the stores' edges and the met1 rails were ruled out: a box on the same store
+edge at y = 1,200 um has no markers, and only 6 to 8% of the markers lie within 0.4 um of a rail against 29% for
+an even spread. These figures come from ``6_final.def``, the router's report and its guides; the usage per GCell
+was estimated from the guides, and pins were taken at their cells' centres. No change was tried on them yet.
+
 What failed or went unchecked
 =============================
 
@@ -275,11 +314,14 @@ What failed or went unchecked
 * The route is bounded at nine passes and left 6,547 violations; it was not run to convergence, and no antenna
   repair ran after it.
 * Setup misses by 3.056 ns at ss on the fabric egress's credit counter, whose cells stand in a line 1 mm long
-  along the band's east edge; the cause of that placement was not traced in this run.
+  along the band's east edge, where global placement drew them toward their port registers in the east channel
+  (section Causes traced after the run).
 * No repair ran after the route in the layout of record. The ECO trial made setup worse (-3.365 ns) and doubled
   the router's violations, so it was not kept.
-* Insertion at ss misses in the core and fab domains by 0.15 and 0.19 ns at the latest sink, and check-insertion
-  fails on diodes on clock nets as well.
+* Insertion at ss misses in the core and fab domains by 0.15 and 0.19 ns at the latest sink. check-insertion also
+  failed on the 30 antenna diodes on clock nets; the check now counts them as loads of their nets (21 core, 8 fab,
+  1 axi on this layout), and run again at commit 435ce8a on this run's database and parasitics it fails only on
+  the insertion at ss.
 * The hold miss at ff in shift (-0.014 ns) is on an input port timed on ``scan_clk``.
 * ``make handoff`` failed on its insertion part, so the hand-off holds an insertion report whose verdict is FAIL.
 * The ``[[rebuilt]]`` comparison has only compared a build with itself.

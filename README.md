@@ -57,6 +57,9 @@ a fresh clone and an empty build folder, judged by the sign-off command on the e
 and skew figures are `make check-insertion` in the same target, with the parasitics that the sign-off run
 extracted. The record is runs/release_1_0.rst. The figures of the earlier layout of record (route_2, form A, commit
 6b63194) and of the form B builds before it are in runs/ (records route_2, floorplan_revision and route_4).
+The stages that build the layout are those of commit 6d5a415 up to the commit of this README: the commits since
+add the hand-off models, the ECO stage's changes, the insertion check's count of antenna diodes on clock nets and
+the trials rc_1 and rc_2, whose flow change was taken out again (commit 6256cfc).
 
 ## Release 1.0
 
@@ -116,11 +119,19 @@ Open:
   they leave 6,547 violations (run release_1_0), 4,118 of them in the band between y = 860 and 960 um, where the
   west gap between store rows 2 and 3, the fab clock root and the east `fab_clk` gap meet the band. Passes 9 to 11
   took 88 minutes more for 4,059 (run route_4). The sign-off command counts 6,117 router-rule violations with
-  1,835 shorts, 174 antenna nets, 1,277 DRC markers and 126 LVS shorts.
+  1,835 shorts, 174 antenna nets, 1,277 DRC markers and 126 LVS shorts. 57% of the markers lie in 6.7% of the
+  band's tiles, where lanes 0 and 1's dense pins meet the horizontal demand of the gap mouths: both mouths of the
+  gap between rows 2 and 3 carry a sample store's port 0, store and clock buffers stand among the lane cells
+  there, and 332 antenna diodes take 13% of the area at the east mouth of the gap between rows 1 and 2 (record
+  release_1_0, section Causes traced after the run).
 - Timing. Setup misses by 3.056 ns at ss in func and capture (214 endpoints). The worst paths run through the
-  fabric egress's credit counter, whose cells stand in a line 1 mm long along the band's east edge since
-  placement and whose small gates drive up to 224 fF of routed wire; they read better than -0.543 ns on the global
-  route's parasitics. Lane 0's product register misses by 1.665 ns and the coefficient stores' port-0 enables by
+  fabric egress's credit counter, whose cells stand in a line 1 mm long along the band's east edge since global
+  placement, which draws them against the east store column toward their port registers in the east channel
+  between rows 4 and 5, and whose small gates drive up to 224 fF of routed wire; they read better than -0.543 ns
+  on the global route's parasitics. On the routed cells the flow's estimate reads +0.46 ns, its wire capacitance a
+  third under the extraction at ss; the flow's repairs on parasitics scaled to the extraction gave a global route
+  that overflowed by 3,537 tracks after the tree, and 6,120 to 6,997 after its repairs, so they were not kept
+  (runs rc_1 and rc_2, record rc_1). Lane 0's product register misses by 1.665 ns and the coefficient stores' port-0 enables by
   up to 0.659 ns. Hold misses by 0.014 ns at ff in shift on an input port. Slew misses on 1,322 pins and
   capacitance on 140 at ss. No repair runs after routing in `make signoff`.
 - The post-route ECO stage (`make eco`) is not part of `make signoff`. On route_2 it fixed every hold miss but its
@@ -130,9 +141,10 @@ Open:
   -3.365 ns with 10,289 router violations (run eco_2, record release_1_0), so it was not kept.
 - Clock insertion at ss misses at the latest sink in the core domain (3.451 ns at sample store 0's `clk0`,
   against 3.3) and the fab domain (3.188 ns, against 3.0), in func and capture; the means (3.091 and 2.894 ns),
-  skew and every other domain, mode and corner meet their limits. `make check-insertion` also fails on 30 antenna
-  diodes that the global route's repair put on clock nets, which it counts as neither sinks nor tree cells. Clock
-  slew misses at tt on 4 of 8,034 pins (159.9 ps against 150).
+  skew and every other domain, mode and corner meet their limits. The 30 antenna diodes that the global route's
+  repair put on clock nets are counted as loads of their nets since commit 435ce8a (before, the check failed on
+  them); on release_1_0's database the check then fails only on the two insertion figures. Clock slew misses at
+  tt on 4 of 8,034 pins (159.9 ps against 150).
 - The power of 140.0 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop is
   1.67%, inside the 3% limit.
