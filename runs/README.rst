@@ -50,6 +50,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    eco_2             ECO on release_1_0   -3.365    -31.34    -0.013    not read   not run not read    release_1_0
    rc_1              global route (trial) -2.039    not read  +0.050    3,537      not run not read    rc_1
    rc_2              global route (trial) -3.763    not read  +0.050    3,537      not run not read    rc_1
+   mx_1              tree (trial)         -0.407    not read  +0.060    2,318      not run not read    mx_1
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -88,4 +89,5 @@ its global route after the tree, which repeats form_b_13's. eco_2 is ``make eco`
 rc_1 and rc_2 time the slow corner on layer parasitics scaled toward the extraction (commits a8746a8 and 0363b73,
 and rc_2 with one further change that its record gives); their slack is the flow's estimate on those values,
 rc_1's after the global route's timing repair and rc_2's after the diodes, and their overflow is that of the
-global route after the tree.
+global route after the tree. mx_1 is form B with sample store 0 in MX, read after the tree, with the overflow of the
+global route after it; its global-route stage stopped in the repair that followed.

@@ -111,8 +111,10 @@ Open:
   routability-driven placement, the alternative router, lower clock layers, the trunks' double-width rule kept
   through the route, the flow's 30 extra iterations of global route and shared core trunks were tried and not
   kept; so were a cut in the RTL that sends each sample store's read data to the lanes in two 16-bit halves
-  (1,891 tracks) and the line output in the gap between rows 3 and 4 (2,291). Zero overflow needs fewer vertical
-  wires in the band and fewer wires through the east column, which the outline and the region rules do not allow.
+  (1,891 tracks), the line output in the gap between rows 3 and 4 (2,291), and sample store 0 in MX, which clears
+  the west channel's cut between rows 2 and 3 but overflows by 2,318 after the tree (run mx_1). Zero overflow
+  needs fewer vertical wires in the band and fewer wires through the east column, which the outline and the
+  region rules do not allow.
 - Detailed route, antennas, DRC and LVS. The gate of zero overflow before detailed route is not met, and the route
   stage starts from a global route that overflows by no more than 1,565 tracks, so that form B has wires to judge.
   It runs nine of the router's passes (0 to 8), about 93 minutes on 8 threads, and no antenna repair after them;
