@@ -70,6 +70,19 @@ module vpe_register_file (
     assign write_admit = s_axil_awvalid & s_axil_wvalid & ~(write_window & (core_in_reset | cfg_done));
     assign read_admit = s_axil_arvalid & ~(read_window & (core_in_reset | cfg_done));
 
+    // order of presentation
+    // A write is presented once its address and data are both valid. Waiting
+    // accesses are taken in the order in which they were presented, and the
+    // write first when a read and a write are presented in the same cycle.
+    // read_first makes that choice for the state machine and the payload
+    // capture alike, and the chosen access is taken once it is admitted.
+    logic write_presented;
+    logic read_older;
+    logic read_first;
+
+    assign write_presented = s_axil_awvalid & s_axil_wvalid;
+    assign read_first = s_axil_arvalid & (read_older | ~write_presented);
+
     // access state
     typedef enum logic [2:0] {
         IDLE,
@@ -127,15 +140,17 @@ module vpe_register_file (
             count_clear <= 1'b0;
             case (state)
                 IDLE: begin
-                    if (write_admit) begin
+                    if (read_first) begin
+                        if (read_admit) begin
+                            s_axil_arready <= 1'b1;
+                            cfg_write <= 1'b0;
+                            state <= READ_ACCEPT;
+                        end
+                    end else if (write_admit) begin
                         s_axil_awready <= 1'b1;
                         s_axil_wready <= 1'b1;
                         cfg_write <= 1'b1;
                         state <= WRITE_ACCEPT;
-                    end else if (read_admit) begin
-                        s_axil_arready <= 1'b1;
-                        cfg_write <= 1'b0;
-                        state <= READ_ACCEPT;
                     end
                 end
                 WRITE_ACCEPT: begin
@@ -204,10 +219,23 @@ module vpe_register_file (
         end
     end
 
+    // read_older: the waiting read was presented before the write that is
+    // presented now. It is set at an edge at which the read waits and no write
+    // waits, or the waiting write is taken, and it holds until the read is
+    // taken.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_older <= 1'b0;
+        end else begin
+            read_older <= s_axil_arvalid & ~s_axil_arready
+                & (read_older | ~write_presented | s_axil_awready);
+        end
+    end
+
     // access payload
     always_ff @(posedge clk) begin
         if (state == IDLE) begin
-            if (write_admit) begin
+            if (!read_first && write_admit) begin
                 word_address <= s_axil_awaddr[13:2];
                 cfg_wdata <= s_axil_wdata;
                 cfg_wstrb <= s_axil_wstrb;
