@@ -234,16 +234,21 @@ and the controller pulses in capture is given in the Chameleon-VPE specification
 Resets
 ======
 
-Each domain has its own active-low reset port, ``core_rst_n``, ``axi_rst_n`` and ``fab_rst_n``. In func mode the
-port may be asserted and released at any time, since it enters the domain through a two-stage synchronizer. Each
-reset path is bounded by one ``core_clk`` period (11.111 ns) inside the block and has no hold check. In test mode
-the synchronizers are bypassed and the tester drives the domain resets directly, changing them only while the
-clocks are stopped.
+Each domain has its own active-low reset port, ``core_rst_n``, ``axi_rst_n`` and ``fab_rst_n``. In func mode each
+port enters through a synchronizer of flip-flops without asynchronous clear, four stages on ``core_clk`` for
+``core_rst_n`` and two on ``axi_clk`` for ``axi_rst_n``. ``fab_rst_n`` passes through two synchronizers of two
+stages, one on ``fab_clk`` for the fab domain and one on ``core_clk`` for the core side of the FIFOs. A port may
+change at any time relative to its clock, but a reset acts only at edges of its own clock while that clock runs.
+Each reset must therefore be held low for its minimum pulse with its clocks running, ``fab_rst_n`` with both
+``fab_clk`` and ``core_clk``, as the Chameleon-VPE specification gives in section Resets, table Minimum reset pulse,
+clocks running. A ``fab_rst_n`` asserted while ``fab_clk`` is stopped resets the core side of the FIFOs and not the
+fab side. Each reset path is bounded by one ``core_clk`` period (11.111 ns) inside the block and has no hold check.
+In test mode the synchronizers are bypassed and the tester drives the domain resets directly, changing them only
+while the clocks are stopped.
 
-The minimum pulse of each reset is given in the Chameleon-VPE specification, section Resets. The fabric's sender
-must be reset together with ``fab_rst_n``, because both ends announce their credits again when the fab domain
-leaves reset. What a reset of one domain alone does at each port is given in the Chameleon-VPE interface, section
-Resets.
+The fabric's sender must be reset together with ``fab_rst_n``, because both ends announce their credits again
+when the fab domain leaves reset. What a reset of one domain alone does at each port is given in the
+Chameleon-VPE interface, section Resets.
 
 Scan
 ====

@@ -104,8 +104,9 @@ Samples and results share one format. The I part is in bits 31:16 and the Q part
 each a 16-bit two's complement number. A symbol is 512 tones sent in ascending order.
 
 On ``s_line`` and ``m_line`` each beat holds one tone. ``tuser[0]`` is set on the beat of tone 0,
-``tuser[2:1]`` carries the symbol number on every beat, and ``tlast`` is set on the beat of tone 511. The local
-output carries the same marks as the local input.
+``tuser[2:1]`` carries the symbol number on every beat, and ``tlast`` is set on the beat of tone 511. On
+``m_line`` the marks give each result's tone and the symbol number of its release, also for tones filled after a
+framing error.
 
 On ``s_fab`` each beat holds tones 2n and 2n + 1 of the peer line named by ``s_fab_tid``, tone 2n in bits 31:0.
 A symbol of one line is 256 beats. ``s_fab_tuser[0]`` is set on the beat of tones 0 and 1, ``s_fab_tuser[2:1]``
@@ -172,21 +173,26 @@ the rise and announces its own credits no earlier than cycle 16. For the block t
 event                                                       ``fab_clk`` rising edge, counted from the first edge
                                                             after ``fab_rst_n`` rises
 =========================================================== =======================================================
-fab domain leaves reset, ``m_fab_credit`` counted from here 2 or 3
-first announcement pulse on each bit of ``s_fab_credit``    16 to 19
+fab domain leaves reset                                     2 or 3
+first ``m_fab_credit`` pulse counted                        sampled on 3 or 4 (pulses sampled earlier are ignored)
+first announcement pulse on each bit of ``s_fab_credit``    driven on 19 or 20, first sampled on 20 or 21
 announcement                                                FIFO_DEPTH consecutive pulses on each of the three
                                                             bits, in parallel
 =========================================================== =======================================================
 
-Credits for words taken during the announcement follow it, none being lost.
+The later edge of each pair applies when the reset synchronizer resolves the rise one edge late. Credits for words
+taken during the announcement follow it, none being lost.
 
 Register interface
 ==================
 
 The slave handles one access at a time. It takes a write when both ``s_axil_awvalid`` and ``s_axil_wvalid`` are
 high, with ``s_axil_awready`` and ``s_axil_wready`` high in the same cycle, and a new access only after the previous
-response has been taken. When a read and a write are presented in the same cycle, the write is taken first, and
-the read follows its response. The number of cycles before ready and before a response is not specified.
+response has been taken. A write counts as presented once its address and data are both valid. Waiting accesses
+are taken in the order in which they were presented, and the write first when a read and a write are presented in
+the same cycle. An access that is held back, such as an access to the coefficient window while the core domain is
+in reset, therefore also holds back the accesses presented after it. A register read returns the register's value
+at the edge of its address handshake. The number of cycles before ready and before a response is not specified.
 Addresses are byte addresses, and bits 1:0 are ignored.
 
 Register map
@@ -208,7 +214,10 @@ address          name                         access reset       content
    ================ =========== =================== ==================================================================
    register         bits        field               meaning
    ================ =========== =================== ==================================================================
-   CONTROL          0           CLEAR_COUNTS        writing 1 clears the four framing-error counters, reads as 0
+   CONTROL          0           CLEAR_COUNTS        writing 1 clears the four framing-error counters at the two
+                                                    ``core_clk`` edges after the edge at which the write's response
+                                                    is presented, so a read taken after the response returns the
+                                                    cleared counts. Reads as 0.
    CONTROL          31:1                            ignored, read as 0
    SHIFT            4g + 3 : 4g SHIFT_g, g = 0 to 7 shift of tones 64g to 64g + 63, 0 to 15, reset 7
    STATUS           0           CORE_IN_RESET       1 while the core domain is in reset, and from two ``core_clk``
@@ -264,9 +273,9 @@ Where requests meet
    * - line write of tone t of symbol n + 1 before the read of tone t of symbol n
      - The write waits until the read has been taken (the write-ahead limit). The local line holds
        ``s_line_tready`` low, and a peer line stops taking words from its FIFO, so its credits stop.
-   * - AXI read and write presented in the same cycle
-     - The write is taken first, and the read is taken after the write's response. A read of the register just
-       written returns the new value.
+   * - AXI read and write both waiting
+     - They are taken in the order in which they were presented, the write first when both were presented in the
+       same cycle, and the second after the first's response. A read taken after the write returns the new value.
    * - CLEAR_COUNTS and a framing error in the same cycle
      - The order is free. The counter reads 0 or 1 afterwards.
    * - writes of the four lines in one cycle
@@ -371,7 +380,8 @@ the target symbol.
      - No effect.
    * - m_fab_credit
      - Counted as usual.
-     - Ignored during the reset, counted from the edge at which the fab domain leaves it.
+     - Pulses sampled up to the edge at which the fab domain leaves reset are ignored, and those sampled at later
+       edges are counted (table Announcement timing).
      - No effect.
    * - s_axil
      - Register accesses proceed. An access to the coefficient window is not taken while the core domain is in

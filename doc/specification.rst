@@ -204,8 +204,9 @@ four 16 x 8 multipliers. Lanes 1 to 3 deliver the results of one tone in the sam
 Output framing
 ==============
 
-The local output carries the marks of the local input. ``m_line_tuser[0]`` marks tone 0,
-``m_line_tuser[2:1]`` carries the symbol number modulo 4, and ``m_line_tlast`` marks tone 511.
+The marks on ``m_line`` give each result's tone and the symbol number of its release, also for tones filled after
+a framing error. ``m_line_tuser[0]`` marks tone 0, ``m_line_tuser[2:1]`` carries the symbol number modulo 4, and
+``m_line_tlast`` marks tone 511.
 
 The fabric egress pairs the results of tones 2n and 2n + 1 for each peer line. An even tone waits in a pair
 register per lane. When the odd tone arrives, three beats are written into the egress FIFO, for destinations 1, 2
@@ -248,10 +249,10 @@ Announcement timing
 
 Credits announced before the far side counts them would be lost for good. The rule for all sides of the fabric
 is therefore that each side counts credit pulses from at most 8 ``fab_clk`` cycles after ``fab_rst_n`` rises, and
-announces its own credits no earlier than cycle 16. The block counts ``m_fab_credit`` pulses from the first edge at
-which its fab domain is out of reset, at most 3 cycles after the rise. It counts its own announcement from its
-synchronized release, so that its first ``s_fab_credit`` pulse comes no earlier than the 16th ``fab_clk`` edge
-after the rise, and the FIFO_DEPTH pulses of each line follow in consecutive cycles. The exact window is given in
+announces its own credits no earlier than cycle 16. The block counts the ``m_fab_credit`` pulses that it samples
+from the first edge after its fab domain leaves reset, and ignores earlier ones. It times its own announcement
+from its synchronized release and drives its first ``s_fab_credit`` pulse 17 edges after that release, and the FIFO_DEPTH
+pulses of each line follow in consecutive cycles. Both meet the rule, and the exact edges are given in
 the Chameleon-VPE interface, section Announcement timing. The sender of each peer chip is reset by ``fab_rst_n``
 as well.
 
@@ -396,8 +397,10 @@ Framing check, zero fill and discard
 A line that breaks the framing rules is cut short and filled with zeros. The release keeps moving, and a bad
 line does not stop the others. Each line's write control is in one of three states. In RUN it expects the item at
 w\ :sub:`k`. In FILL it writes one zero word per cycle at w\ :sub:`k`, subject to the write-ahead limit, and
-leaves further items waiting. In DISCARD it drops items until one carries a tone-0 mark. Each line has a 16-bit
-framing-error counter that saturates at its maximum.
+leaves further items waiting. In DISCARD it drops items until one carries a tone-0 mark. The write-ahead limit
+holds back only writes, of samples and of fill words, so a line at its limit still drops erroneous and discarded
+items and counts their errors as they arrive. Each line has a 16-bit framing-error counter that saturates at its
+maximum.
 
 When the expected tone is 0, the item must carry a tone-0 mark. For a marked item the line computes
 d = (item symbol - w\ :sub:`k` symbol) modulo 4 and acts on it as follows.
@@ -432,7 +435,8 @@ Alignment after reset
 After a core reset, and whenever the core side sees ``fab_rst_n`` asserted, the store enters the ALIGN state, in
 which it releases nothing. In ALIGN each line accepts and drops all items and does not stall. Each line records
 whether it has taken a marked item since ALIGN began, and the symbol number of its latest marked item,
-cur\ :sub:`k`.
+cur\ :sub:`k`. While the core side sees ``fab_rst_n`` asserted, no line records a marked item, and the records
+start when it is released.
 
 The store leaves ALIGN in the first cycle in which all four lines have taken a marked item and all cur\ :sub:`k`
 are equal (N). The target is T = N + 1 modulo 4. The store sets r and all w\ :sub:`k` to tone 0 of symbol T, puts
@@ -442,10 +446,10 @@ item and writes it (d = 0).
 No tone is ever formed from samples of different symbols, because the lines never stall in ALIGN and leave it only
 while all of them are inside one symbol number. A line that starts four or more symbols after the others, with the
 same symbol number, is combined with them in the right time order, since the others have kept dropping their items
-meanwhile. The rule assumes what the store itself needs: the four lines' sources run at the symbol rate and their
-symbol starts lie within one symbol period of each other, since a store holds one symbol. Lines that stay further
-apart never show one symbol number together, and the block then stays in ALIGN with ALIGNED low in STATUS rather than
-combine different symbols.
+meanwhile. The rule assumes what the store itself needs: the four lines' sources run at the symbol rate without
+stopping, and their symbol starts lie within one symbol period of each other, since a store holds one symbol.
+Lines that stay further apart never show one symbol number together, and the block then stays in ALIGN with
+ALIGNED low in STATUS rather than combine different symbols.
 
 An earlier form of the rule took the newest of the lines' symbol numbers at the moment the last line started. The
 store model showed that a false tone-0 mark arriving while a line still finishes an older symbol is then read as
@@ -455,8 +459,13 @@ same-number rule has no such case in the model.
 Tones not released before ALIGN are abandoned. Frames in progress at the outputs end without their last beat, the
 local frame without ``tlast`` and the fabric frames without CRC beats, and the next frame starts with its tone-0
 mark. The block leaves ALIGN only after all lines have started. While one line is silent, nothing is released and the
-local line is taken and dropped. After alignment a silent line stops the release, and only a reset
-restarts it.
+local line is taken and dropped. After alignment a silent line stops the release, which restarts when the line
+returns. After a silence of one or two symbol periods the framing check fills the lost symbols, and the line rejoins
+at the right symbol. After three or more, its tones are combined with a different symbol of the other lines,
+because symbol numbers count modulo 4. A line that has taken a marked item in ALIGN and then stops keeps its
+record, and when it returns several periods later its tones can likewise be combined with a different symbol. A
+line that stops for three symbol periods or more, in ALIGN or after it, must therefore be followed by a core or fab
+reset, and until then its tones may be combined with other symbols.
 
 Clocks and modes
 ================
@@ -581,7 +590,8 @@ follows the same view.
        sticky bits OVERFLOW and BAD_TID
      - Core logic, registers and coefficients. The core side aligns, so all four lines restart at the target
        symbol, and tones released before the reset still leave on ``m_line``. The block announces FIFO_DEPTH
-       credits per peer line from cycle 16, and the peer senders, reset with it, announce theirs.
+       credits per peer line as section Announcement timing gives, and the peer senders, reset with it, announce
+       theirs.
    * - axi_rst_n
      - registers to their reset values, the access in progress
      - Coefficients, counters and the data path. Tones released after the reset use the reset shifts.
@@ -744,8 +754,9 @@ into leaves of at most 0.09 pF behind a ``clkbuf_16``, which holds the clock sle
 clock gate drives its own registers as a leaf, with a copy for each group of up to 0.045 pF. Leaves are
 gathered into hubs of at most 0.3 pF (less beyond 1.0 mm of route from the root, down to 0.15 pF), each an
 inverter at its centre inside one logic column or channel, and hubs near each other share a straight chain of
-``clkinv_16`` from the root, at most 2.2 mm between stages, whose last inverter drives them, on met3 and met4 with
-a double-width rule. Each clock port reaches its controller or test mux over a chain of the same
+``clkinv_16`` from the root, at most 2.2 mm between stages, whose last inverter drives them. The chains are routed
+on met3 and met4 at the default width and minimum spacing, because the global-route stage takes the tree stage's
+double-width rule off every clock net. Each clock port reaches its controller or test mux over a chain of the same
 kind, and each root sits in the logic column nearest the median of its sinks, on the line of the channel
 through which its port's chain crosses a store column where there is one (the fab root of form B). Delay cells at the inputs of
 early subtrees bring every sink to within 0.3 ns of the domain's latest sink without a delay cell.
@@ -912,4 +923,4 @@ The models found the following, and each case is a testbench run or a stated lim
   where the framing check fills the rest. Tone numbers are implicit, so this cannot be seen earlier (framing_peer).
 * The write-ahead limit must use the release count of the previous cycle, or a write meets the read of the same
   address in one macro cycle (line_ahead).
-* Credits announced before the sender counts are lost for good, so the announcement waits 16 cycles (reset_fab).
+* Credits announced before the sender counts are lost for good, so no side announces before cycle 16 (reset_fab).
