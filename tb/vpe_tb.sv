@@ -41,6 +41,11 @@ module vpe_tb;
     localparam logic [31:0] SHIFT_DEFAULT = 32'h7777_7777;
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
+    localparam int ORDER_CAPACITY = 48;
+    localparam int ORDER_PATIENCE = 4000;
+    localparam int ORDER_PRESENTED = 0;
+    localparam int ORDER_TAKEN = 1;
+    localparam int ORDER_ANSWERED = 2;
 
     `include "vpe_tb_model.svh"
 
@@ -326,6 +331,41 @@ module vpe_tb;
     int axi_last_ar_edge;
     int axi_last_b_edge;
     int axi_last_r_edge;
+
+    // access order script
+    int order_count;
+    string order_label [ORDER_CAPACITY];
+    bit order_write [ORDER_CAPACITY];
+    logic [13:0] order_address [ORDER_CAPACITY];
+    logic [31:0] order_data [ORDER_CAPACITY];
+    int order_after [ORDER_CAPACITY];
+    int order_after_event [ORDER_CAPACITY];
+    int order_delay [ORDER_CAPACITY];
+    int order_address_delay [ORDER_CAPACITY];
+    int order_data_delay [ORDER_CAPACITY];
+    int order_address_cycle [ORDER_CAPACITY];
+    int order_data_cycle [ORDER_CAPACITY];
+    int order_address_presented [ORDER_CAPACITY];
+    int order_data_presented [ORDER_CAPACITY];
+    int order_address_taken [ORDER_CAPACITY];
+    int order_data_taken [ORDER_CAPACITY];
+    int order_taken_cycle [ORDER_CAPACITY];
+    int order_answered [ORDER_CAPACITY];
+    int order_answered_cycle [ORDER_CAPACITY];
+    logic [1:0] order_response [ORDER_CAPACITY];
+    logic [31:0] order_read_data [ORDER_CAPACITY];
+    int order_meet_count;
+    int order_meet_read [ORDER_CAPACITY];
+    int order_meet_write [ORDER_CAPACITY];
+    int order_bready_after;
+    int order_bready_event;
+    int order_bready_delay;
+    int order_rready_after;
+    int order_rready_event;
+    int order_rready_delay;
+    int order_aw_index;
+    int order_w_index;
+    int order_ar_index;
 
     // reporting
 
@@ -2782,6 +2822,419 @@ module vpe_tb;
         expect_read(coefficient_address(0, 0), coef_word[0][0], 32'hffff_ffff, OKAY);
     endtask
 
+    // access order
+
+    task automatic order_start();
+        order_count = 0;
+        order_meet_count = 0;
+        order_bready_after = -1;
+        order_bready_event = ORDER_PRESENTED;
+        order_bready_delay = 0;
+        order_rready_after = -1;
+        order_rready_event = ORDER_PRESENTED;
+        order_rready_delay = 0;
+    endtask
+
+    // an access is presented a delay after an event of an earlier one, or after the start when after is -1
+    function automatic int order_add(input bit write, input string label, input logic [13:0] address, input logic [31:0] data,
+                                     input int after, input int after_event, input int delay);
+        int i;
+        i = order_count;
+        order_count++;
+        order_label[i] = label;
+        order_write[i] = write;
+        order_address[i] = address;
+        order_data[i] = data;
+        order_after[i] = after;
+        order_after_event[i] = after_event;
+        order_delay[i] = delay;
+        order_address_delay[i] = 0;
+        order_data_delay[i] = 0;
+        order_address_cycle[i] = -1;
+        order_data_cycle[i] = -1;
+        order_address_presented[i] = -1;
+        order_data_presented[i] = -1;
+        order_address_taken[i] = -1;
+        order_data_taken[i] = -1;
+        order_taken_cycle[i] = -1;
+        order_answered[i] = -1;
+        order_answered_cycle[i] = -1;
+        order_response[i] = 2'bxx;
+        order_read_data[i] = 32'hx;
+        return i;
+    endfunction
+
+    // bready or rready stays low until the event
+    task automatic order_hold(input bit write_response, input int after, input int after_event, input int delay);
+        if (write_response) begin
+            order_bready_after = after;
+            order_bready_event = after_event;
+            order_bready_delay = delay;
+        end else begin
+            order_rready_after = after;
+            order_rready_event = after_event;
+            order_rready_delay = delay;
+        end
+    endtask
+
+    // a read that must have waited together with a write, or with the write after it in the order presented when write is -1
+    task automatic order_meet(input int read, input int write);
+        order_meet_read[order_meet_count] = read;
+        order_meet_write[order_meet_count] = write;
+        order_meet_count++;
+    endtask
+
+    // a write counts as presented once both its address and its data are valid
+    function automatic int order_presented(input int i);
+        if (!order_write[i])
+            return order_address_presented[i];
+        if (order_address_presented[i] < 0 || order_data_presented[i] < 0)
+            return -1;
+        return (order_address_presented[i] > order_data_presented[i]) ? order_address_presented[i] : order_data_presented[i];
+    endfunction
+
+    function automatic int order_taken(input int i);
+        if (!order_write[i])
+            return order_address_taken[i];
+        if (order_address_taken[i] < 0 || order_data_taken[i] < 0)
+            return -1;
+        return (order_address_taken[i] > order_data_taken[i]) ? order_address_taken[i] : order_data_taken[i];
+    endfunction
+
+    function automatic int order_event_cycle(input int i, input int after_event);
+        if (after_event == ORDER_TAKEN)
+            return order_taken_cycle[i];
+        if (after_event == ORDER_ANSWERED)
+            return order_answered_cycle[i];
+        if (!order_write[i])
+            return order_address_cycle[i];
+        if (order_address_cycle[i] < 0 || order_data_cycle[i] < 0)
+            return -1;
+        return (order_address_cycle[i] > order_data_cycle[i]) ? order_address_cycle[i] : order_data_cycle[i];
+    endfunction
+
+    function automatic bit order_due(input int after, input int after_event, input int delay, input int cycle);
+        int known;
+        if (after < 0)
+            return cycle >= delay;
+        known = order_event_cycle(after, after_event);
+        return known >= 0 && cycle >= known + delay;
+    endfunction
+
+    function automatic int order_next(input bit write, input bit data_channel);
+        for (int i = 0; i < order_count; i++)
+            if (order_write[i] == write && (data_channel ? order_data_cycle[i] : order_address_cycle[i]) < 0)
+                return i;
+        return -1;
+    endfunction
+
+    // presentation order, the write first when a read and a write are presented at the same edge
+    function automatic bit order_before(input int a, input int b);
+        return order_presented(a) < order_presented(b) || (order_presented(a) == order_presented(b) && order_write[a] && !order_write[b]);
+    endfunction
+
+    // An access presented now can be taken at the second core edge from here, the next edge of axi_clk.
+    task automatic order_drive(input int cycle);
+        int i;
+        if (order_aw_index >= 0 && order_address_taken[order_aw_index] >= 0) begin
+            s_axil_awvalid = 0;
+            order_aw_index = -1;
+        end
+        if (order_w_index >= 0 && order_data_taken[order_w_index] >= 0) begin
+            s_axil_wvalid = 0;
+            order_w_index = -1;
+        end
+        if (order_ar_index >= 0 && order_address_taken[order_ar_index] >= 0) begin
+            s_axil_arvalid = 0;
+            order_ar_index = -1;
+        end
+
+        // two passes, so that an access may follow one presented in the same cycle
+        repeat (2) begin
+            i = order_next(1, 0);
+            if (order_aw_index < 0 && i >= 0 && order_due(order_after[i], order_after_event[i], order_delay[i] + order_address_delay[i], cycle)) begin
+                s_axil_awaddr = order_address[i];
+                s_axil_awvalid = 1;
+                order_address_cycle[i] = cycle;
+                order_address_presented[i] = core_edge + 2;
+                order_aw_index = i;
+            end
+            i = order_next(1, 1);
+            if (order_w_index < 0 && i >= 0 && order_due(order_after[i], order_after_event[i], order_delay[i] + order_data_delay[i], cycle)) begin
+                s_axil_wdata = order_data[i];
+                s_axil_wstrb = 4'hf;
+                s_axil_wvalid = 1;
+                order_data_cycle[i] = cycle;
+                order_data_presented[i] = core_edge + 2;
+                order_w_index = i;
+            end
+            i = order_next(0, 0);
+            if (order_ar_index < 0 && i >= 0 && order_due(order_after[i], order_after_event[i], order_delay[i], cycle)) begin
+                s_axil_araddr = order_address[i];
+                s_axil_arvalid = 1;
+                order_address_cycle[i] = cycle;
+                order_address_presented[i] = core_edge + 2;
+                order_ar_index = i;
+            end
+        end
+        s_axil_bready = order_due(order_bready_after, order_bready_event, order_bready_delay, cycle);
+        s_axil_rready = order_due(order_rready_after, order_rready_event, order_rready_delay, cycle);
+    endtask
+
+    // a response belongs to the oldest access of its kind that has been taken and not answered
+    task automatic order_answer(input bit write, input int cycle, input logic [1:0] response, input logic [31:0] data);
+        for (int i = 0; i < order_count; i++)
+            if (order_write[i] == write && order_taken(i) >= 0 && order_answered[i] < 0) begin
+                order_answered[i] = core_edge + 1;
+                order_answered_cycle[i] = cycle + 1;
+                order_response[i] = response;
+                order_read_data[i] = data;
+                return;
+            end
+    endtask
+
+    task automatic order_observe(input int cycle);
+        if (s_axil_awvalid && s_axil_awready)
+            order_address_taken[order_aw_index] = core_edge + 1;
+        if (s_axil_wvalid && s_axil_wready)
+            order_data_taken[order_w_index] = core_edge + 1;
+        if (s_axil_arvalid && s_axil_arready)
+            order_address_taken[order_ar_index] = core_edge + 1;
+        for (int i = 0; i < order_count; i++)
+            if (order_taken_cycle[i] < 0 && order_taken(i) >= 0)
+                order_taken_cycle[i] = cycle + 1;
+        if (s_axil_bvalid && s_axil_bready)
+            order_answer(1, cycle, s_axil_bresp, 32'h0);
+        if (s_axil_rvalid && s_axil_rready)
+            order_answer(0, cycle, s_axil_rresp, s_axil_rdata);
+    endtask
+
+    task automatic order_check(input string name);
+        int expected [$];
+        int taken [$];
+        int position;
+        int i;
+        int j;
+        int write;
+        logic [31:0] value;
+        string source;
+        string summary;
+        for (int n = 0; n < order_count; n++) begin
+            position = 0;
+            while (position < expected.size() && !order_before(n, expected[position]))
+                position++;
+            expected.insert(position, n);
+            position = 0;
+            while (position < taken.size() && order_taken(taken[position]) <= order_taken(n))
+                position++;
+            taken.insert(position, n);
+        end
+
+        // taken as presented
+        for (int k = 0; k < order_count; k++)
+            if (taken[k] != expected[k]) begin
+                i = expected[k];
+                j = taken[k];
+                report_error($sformatf("%s: %s presented at core edge %0d was taken at %0d, after %s presented at %0d and taken at %0d",
+                                       name, order_label[i], order_presented(i), order_taken(i), order_label[j], order_presented(j),
+                                       order_taken(j)));
+                break;
+            end
+
+        // one access at a time, a write's address and data together
+        for (int k = 1; k < order_count; k++)
+            if (order_taken(taken[k]) <= order_answered[taken[k - 1]])
+                report_error($sformatf("%s: %s was taken at core edge %0d, before the response of %s was taken at %0d", name,
+                                       order_label[taken[k]], order_taken(taken[k]), order_label[taken[k - 1]], order_answered[taken[k - 1]]));
+        for (int n = 0; n < order_count; n++)
+            if (order_write[n] && order_address_taken[n] != order_data_taken[n])
+                report_error($sformatf("%s: %s address taken at core edge %0d and data at %0d", name, order_label[n],
+                                       order_address_taken[n], order_data_taken[n]));
+
+        // a read returns the last write presented before it
+        for (int k = 0; k < order_count; k++) begin
+            i = expected[k];
+            if (order_response[i] !== OKAY)
+                report_error($sformatf("%s: %s response %b", name, order_label[i], order_response[i]));
+            if (order_write[i])
+                continue;
+            value = 32'hx;
+            source = "no write";
+            for (int m = 0; m < k; m++)
+                if (order_write[expected[m]] && order_address[expected[m]] == order_address[i]) begin
+                    value = order_data[expected[m]];
+                    source = order_label[expected[m]];
+                end
+            if (order_read_data[i] !== value)
+                report_error($sformatf("%s: %s read %h, expected %h written by %s", name, order_label[i], order_read_data[i], value,
+                                       source));
+        end
+
+        // a case counts only where the read and the write waited at one edge
+        for (int m = 0; m < order_meet_count; m++) begin
+            i = order_meet_read[m];
+            write = order_meet_write[m];
+            for (int k = 0; k < order_count - 1 && write < 0; k++)
+                if (expected[k] == i)
+                    for (int n = k + 1; n < order_count && write < 0; n++)
+                        if (order_write[expected[n]])
+                            write = expected[n];
+            if (write < 0)
+                report_error($sformatf("%s: no write follows %s, so its order was not tested", name, order_label[i]));
+            else if (order_presented(write) > order_taken(i) || order_presented(i) > order_taken(write))
+                report_error($sformatf("%s: %s and %s never waited together, so their order was not tested", name, order_label[i],
+                                       order_label[write]));
+        end
+
+        summary = "";
+        for (int k = 0; k < order_count; k++)
+            summary = {summary, $sformatf(" %s@%0d", order_label[taken[k]], order_taken(taken[k]))};
+        $display("access order, %s:%s", name, summary);
+    endtask
+
+    task automatic order_run(input string name);
+        int cycle;
+        bit finished;
+        order_aw_index = -1;
+        order_w_index = -1;
+        order_ar_index = -1;
+        axi_drive_point();
+        cycle = 0;
+        do begin
+            order_drive(cycle);
+            axi_sample_point();
+            order_observe(cycle);
+            axi_drive_point();
+            cycle++;
+            finished = 1;
+            for (int i = 0; i < order_count; i++)
+                if (order_answered[i] < 0)
+                    finished = 0;
+        end while (!finished && cycle < ORDER_PATIENCE);
+        s_axil_awvalid = 0;
+        s_axil_wvalid = 0;
+        s_axil_arvalid = 0;
+        s_axil_bready = 1;
+        s_axil_rready = 1;
+        if (!finished)
+            report_error($sformatf("%s: accesses not answered after %0d axi cycles", name, ORDER_PATIENCE));
+        else
+            order_check(name);
+    endtask
+
+    // a master whose read and write channels run apart
+    task automatic access_order_checks();
+        localparam int STORE = 2;
+        localparam int TONE = 301;
+        localparam int PACED = 12;
+        localparam int KEPT = 24;
+        localparam int KEPT_WORD = 16;
+        logic [13:0] word;
+        logic [31:0] saved;
+        int first;
+        int held;
+        int read;
+        int second;
+        int writes [KEPT];
+        word = coefficient_address(STORE, TONE);
+        saved = coef_word[STORE][TONE];
+
+        // a read and a write presented together, and the next write presented after the first response
+        for (int c = 0; c < 2; c++) begin
+            order_start();
+            first = order_add(1, "W1", c ? word : ADDRESS_SHIFT, 32'h1357_9bdf + c, -1, ORDER_PRESENTED, 0);
+            read = order_add(0, "R1", c ? word : ADDRESS_SHIFT, 32'h0, -1, ORDER_PRESENTED, 0);
+            second = order_add(1, "W2", c ? word : ADDRESS_SHIFT, 32'h2468_ace0 + c, first, ORDER_ANSWERED, 0);
+            void'(order_add(0, "R2", c ? word : ADDRESS_SHIFT, 32'h0, second, ORDER_ANSWERED, 0));
+            order_meet(read, second);
+            order_run(c ? "coefficient word, read and write together" : "SHIFT, read and write together");
+        end
+
+        // a read presented alone behind a held write response, and a write presented while it waits
+        for (int c = 0; c < 2; c++) begin
+            order_start();
+            first = order_add(1, "W0", ADDRESS_SHIFT, 32'h0f1e_2d3c + c, -1, ORDER_PRESENTED, 0);
+            read = order_add(0, "R1", ADDRESS_SHIFT, 32'h0, first, ORDER_TAKEN, 0);
+            second = order_add(1, "W2", c ? word : ADDRESS_SHIFT, 32'h4b5a_6978 + c, read, ORDER_PRESENTED, 1);
+            void'(order_add(0, "R2", c ? word : ADDRESS_SHIFT, 32'h0, second, ORDER_ANSWERED, 0));
+            order_hold(1, second, ORDER_PRESENTED, 2);
+            order_meet(read, second);
+            order_run(c ? "SHIFT read first behind a held write response, then a coefficient write"
+                        : "SHIFT, read first behind a held write response");
+        end
+
+        // the same behind a held read response, on the coefficient word
+        order_start();
+        first = order_add(1, "W0", word, 32'h8796_a5b4, -1, ORDER_PRESENTED, 0);
+        held = order_add(0, "R0", word, 32'h0, first, ORDER_ANSWERED, 0);
+        read = order_add(0, "R1", word, 32'h0, held, ORDER_TAKEN, 0);
+        second = order_add(1, "W2", word, 32'hc3d2_e1f0, read, ORDER_PRESENTED, 1);
+        void'(order_add(0, "R2", word, 32'h0, second, ORDER_ANSWERED, 0));
+        order_hold(0, second, ORDER_PRESENTED, 2);
+        order_meet(read, second);
+        order_run("coefficient word, read first behind a held read response");
+
+        // a waiting write whose address or data comes after the read
+        for (int c = 0; c < 2; c++) begin
+            order_start();
+            first = order_add(1, "W0", c ? word : ADDRESS_SHIFT, 32'h1122_3344 + c, -1, ORDER_PRESENTED, 0);
+            second = order_add(1, "W2", c ? word : ADDRESS_SHIFT, 32'h5566_7788 + c, first, ORDER_TAKEN, 0);
+            if (c)
+                order_address_delay[second] = 2;
+            else
+                order_data_delay[second] = 2;
+            read = order_add(0, "R1", c ? word : ADDRESS_SHIFT, 32'h0, first, ORDER_TAKEN, 1);
+            void'(order_add(0, "R2", c ? word : ADDRESS_SHIFT, 32'h0, second, ORDER_ANSWERED, 0));
+            order_hold(1, second, ORDER_PRESENTED, 2);
+            order_meet(read, second);
+            order_run(c ? "coefficient word, write address after the read" : "SHIFT, write data after the read");
+        end
+
+        // a read and a write presented together while the slave is busy
+        for (int c = 0; c < 2; c++) begin
+            order_start();
+            first = order_add(1, "W0", ADDRESS_SHIFT, 32'h99aa_bbcc + c, -1, ORDER_PRESENTED, 0);
+            read = order_add(0, "R1", ADDRESS_SHIFT, 32'h0, first, ORDER_TAKEN, 0);
+            second = order_add(1, "W2", c ? word : ADDRESS_SHIFT, 32'hddee_ff00 + c, first, ORDER_TAKEN, 0);
+            void'(order_add(0, "R2", c ? word : ADDRESS_SHIFT, 32'h0, second, ORDER_ANSWERED, 0));
+            order_hold(1, second, ORDER_PRESENTED, 2);
+            order_meet(read, second);
+            order_run(c ? "SHIFT read and coefficient write together behind a held write response"
+                        : "SHIFT, read and write together behind a held write response");
+        end
+
+        // a read presented at once after another read, behind a write that waits from before it
+        order_start();
+        first = order_add(1, "W0", ADDRESS_SHIFT, 32'h3c4b_5a69, -1, ORDER_PRESENTED, 0);
+        held = order_add(0, "R0", ADDRESS_SHIFT, 32'h0, first, ORDER_TAKEN, 0);
+        second = order_add(1, "W2", word, 32'h7887_9669, held, ORDER_PRESENTED, 1);
+        read = order_add(0, "R1", word, 32'h0, held, ORDER_TAKEN, 0);
+        order_hold(1, second, ORDER_PRESENTED, 2);
+        order_meet(read, second);
+        order_run("SHIFT read, then a coefficient write, then a coefficient read presented as the first read is taken");
+
+        // a read among writes that each follow the response of the one before
+        order_start();
+        for (int k = 0; k < PACED; k++)
+            writes[k] = order_add(1, $sformatf("W%0d", k + 1), ADDRESS_SHIFT, mix32(32'(k)), k ? writes[k - 1] : -1, ORDER_ANSWERED, 0);
+        read = order_add(0, "R", ADDRESS_SHIFT, 32'h0, writes[4], ORDER_TAKEN, 0);
+        order_meet(read, writes[5]);
+        order_run("SHIFT, read during writes paced by their responses");
+
+        // a read among writes kept presented, each following the address handshake of the one before
+        for (int c = 0; c < 2; c++) begin
+            order_start();
+            for (int k = 0; k < (c ? KEPT_WORD : KEPT); k++)
+                writes[k] = order_add(1, $sformatf("W%0d", k + 1), c ? word : ADDRESS_SHIFT, mix32(32'(100 * c + k)),
+                                      k ? writes[k - 1] : -1, ORDER_TAKEN, 0);
+            read = order_add(0, "R", c ? word : ADDRESS_SHIFT, 32'h0, writes[c ? 4 : 8], ORDER_TAKEN, c ? 0 : 1);
+            order_meet(read, -1);
+            order_run(c ? "coefficient word, read during writes kept presented" : "SHIFT, read during writes kept presented");
+        end
+
+        write_coefficient(STORE, TONE, saved, 4'hf, 0);
+    endtask
+
     // register accesses while the data flows, including a shift change that tones near it may or may not use
     task automatic traffic_register_checks();
         logic [1:0] write_response;
@@ -3066,6 +3519,7 @@ module vpe_tb;
         start_block();
         load_coefficients();
         register_checks();
+        access_order_checks();
         program_shift(generated_shift());
         model_mode = 1;
         period = '{0, 0, 0, 0};
