@@ -216,8 +216,11 @@ foreach {domain count} [list core $core_chains fab $fab_chains axi $axi_chains] 
 }
 
 # scan enable
-# Every scan register takes the enable behind the port buffer, and
-# repair_design below builds its tree.
+# Left to repair_design, the enable of eight thousand registers became a chain
+# of twenty buffers, over 20 ns long, where capture allows scan_en one
+# core_clk period. The registers are cut into groups by region and place, each
+# group gets a buffer at its middle, and the buffers are grouped the same way
+# up to one root on the net behind the port buffer.
 set scan_en_net [[$block findBTerm scan_en] getNet]
 foreach iterm [$scan_en_net getITerms] {
   set driver [$iterm getInst]
@@ -225,11 +228,78 @@ foreach iterm [$scan_en_net getITerms] {
     set scan_en_net [[$driver findITerm X] getNet]
   }
 }
+
+proc split_by_place {items size} {
+  if { [llength $items] <= $size } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] \
+    [split_by_place [lrange $sorted $half end] $size]]
+}
+
+# Each group's buffer starts on the member nearest the group's middle, so that
+# legalization finds a site close by.
+proc tree_level {groups master_name level} {
+  global block
+  set master [[ord::get_db] findMaster $master_name]
+  set drivers {}
+  set index 0
+  foreach group $groups {
+    set count [llength $group]
+    set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]]] / $count)}]
+    set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]]] / $count)}]
+    set nearest [lindex [lsort -integer -index 0 [lmap item $group {
+      list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] [lindex $item 0] [lindex $item 1]
+    }]] 0]
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+    $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
+    $buffer setPlacementStatus PLACED
+    foreach {pin net_name} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
+      [$buffer findITerm $pin] connect [$block findNet $net_name]
+    }
+    set net [odb::dbNet_create $block scan_enable_${level}_$index]
+    [$buffer findITerm X] connect $net
+    foreach item $group {
+      [lindex $item 2] connect $net
+    }
+    lappend drivers [list [lindex $nearest 1] [lindex $nearest 2] [$buffer findITerm A]]
+    incr index
+  }
+  return $drivers
+}
+
+# registers by region
+set places {}
 foreach {domain registers} [concat {*}$chains] {
   foreach inst $registers {
-    [$inst findITerm SCE] connect $scan_en_net
+    set group [$inst getGroup]
+    set region [expr {$group == "NULL" ? "" : [$group getName]}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend places $region [list $x $y [$inst findITerm SCE]]
   }
 }
+
+set groups {}
+dict for {region items} $places {
+  lappend groups {*}[split_by_place $items 32]
+}
+set drivers [tree_level $groups sky130_fd_sc_hd__buf_4 1]
+set level 1
+while { [llength $drivers] > 1 } {
+  incr level
+  set drivers [tree_level [split_by_place $drivers 12] sky130_fd_sc_hd__buf_8 $level]
+}
+[lindex $drivers 0 2] connect $scan_en_net
+utl::info FLW 915 "scan enable tree of $level levels for\
+ [::tcl::mathop::+ {*}[lmap {region items} $places { llength $items }]] registers"
 
 # registers outside the chains
 # The controllers' own registers stay out of the chains. Their scan enable and
