@@ -3,9 +3,11 @@
 # synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en low: each clock controller passes two pulses of its functional
-# clock, and scan flops take their functional inputs.
-set_case_analysis 0 [get_ports scan_en]
+# scan_en is left free, so that its fall is timed to every scan enable, clock
+# gate test enable and SRAM chip select. It falls while the controller muxes
+# have both inputs low and stays low through the capture pulses, so the muxes
+# are held on their gated functional clocks.
+set_case_analysis 0 [get_pins {u_core_clock_controller*u_mux*u_cell/S u_fab_clock_controller*u_mux*u_cell/S}]
 
 # clocks
 create_clock -name core_clk -period 11.111 [get_ports core_clk]
@@ -26,6 +28,16 @@ source constraints/vpe_common.sdc
 set_port_budget {s_line_* m_line_*} core_clk 4.4
 set_port_budget {s_fab_* m_fab_*} fab_clk 8.0
 set_port_budget {s_axil_*} scan_clk 12.2
+
+# scan enable
+# Each controller passes its first pulse two of its own cycles after its
+# first synchronizer flop takes the fall of scan_en, so the fall must reach
+# every load within two core_clk periods of reaching that flop. It is held
+# to one core_clk period, the bound of every asynchronous input.
+set_max_delay 11.111 -ignore_clock_latency -from [get_ports scan_en]
+# scan_en rises only after the controllers' gates have closed again, so no
+# hold check applies.
+set_false_path -hold -from [get_ports scan_en]
 
 # scan ports
 set scan_inputs [get_ports scan_in*]

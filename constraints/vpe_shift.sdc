@@ -2,9 +2,12 @@
 # high, and the reset synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en high: the chains shift, every clock gate is open and the SRAM chip
-# selects are held inactive.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its rise is timed to every scan enable, clock
+# gate test enable and SRAM chip select. Its high level shifts the chains,
+# opens every clock gate and holds the chip selects inactive. It rises while
+# the controller muxes have both inputs low and stays high through the shift,
+# so the muxes are held on scan_clk.
+set_case_analysis 1 [get_pins {u_core_clock_controller*u_mux*u_cell/S u_fab_clock_controller*u_mux*u_cell/S}]
 
 # The clock controllers' own synchronizer and pulse counter run on core_clk
 # and fab_clk directly, and are timed alike in func and capture. Shift

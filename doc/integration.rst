@@ -227,6 +227,12 @@ Each mode's constraint file is self-contained, with the common constraints and t
 port budgets written as delays against the clock pin of a register inside the block. The files therefore apply
 to the block's netlist, in block or flat timing, and not to the timing model.
 
+In shift and capture ``scan_en`` is timed, not held. In shift its rise is timed against ``scan_clk`` with the scan
+ports' budget of 18.0 ns. In capture its fall is bounded by one ``core_clk`` period (11.111 ns) to every scan
+enable, clock-gate test enable and SRAM chip select, with no hold check, because each clock controller passes its
+first pulse two of its own cycles after its synchronizer takes the fall. The controller muxes are held on
+``scan_clk`` in shift and on the gated functional clocks in capture.
+
 ``test_mode`` is static. The functional clocks must run throughout test mode, because the clock controllers count
 on them, and every domain is reset after test mode before functional use. The order of ``scan_en``, ``scan_clk``
 and the controller pulses in capture is given in the Chameleon-VPE specification, section Clocks and modes.
