@@ -193,8 +193,10 @@ proc split_gap_nets {} {
       foreach iterm $members {
         lappend pins [sta::find_pin [$iterm getName]]
       }
+      # Buffers and nets draw their numbers from one count, so a buffer and a
+      # net of the top level could share a name, which no netlist reader takes.
       insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [sta::find_net [$net getName]] -load_pins $pins \
-        -location [list $x $y] -buffer_name gap_split -net_name gap_split
+        -location [list $x $y] -buffer_name gap_split_buffer -net_name gap_split
       incr buffers
     }
   }
