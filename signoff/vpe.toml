@@ -90,19 +90,6 @@ modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers so the tester drives each domain's clears directly, and it changes them only with the clocks stopped"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["scan_en"]
-to = ["u_core_clock_controller*scan_en_meta*", "u_fab_clock_controller*scan_en_meta*"]
-modes = ["capture"]
-reason = "in capture each clock controller takes the fall of scan_en through two flops of its functional clock before it opens its gate"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_en"]
-modes = ["capture"]
-reason = "scan_en falls while every functional clock is stopped at its controller and stays low until the controllers' gates have closed again; its fall is bounded to reach the scan enables, clock-gate test enables and SRAM chip selects within one core_clk period, less than the two cycles that each controller waits after its synchronizer takes the fall"
-
-[[crossing]]
 scheme = "static"
 from = ["u_register_file*"]
 modes = ["capture"]
