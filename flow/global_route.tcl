@@ -30,9 +30,11 @@ proc place_repair_cells {} {
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  if { [catch { detailed_placement }] } {
-    detailed_placement -max_displacement {600 400}
-  }
+  # A failed legalization inside the incremental route leaves its parasitics
+  # unusable (EST-0104), so the wide search is the first and only one. The
+  # default's 500 sites and 100 rows left 117 long-wire buffers unplaced after
+  # the scan enable tree was added.
+  detailed_placement -max_displacement {600 400}
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
