@@ -30,20 +30,25 @@ proc place_repair_cells {} {
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  # A failed legalization inside the incremental route leaves its parasitics
-  # unusable (EST-0104), so the wide search is the first and only one. The
-  # default's 500 sites and 100 rows left 117 long-wire buffers unplaced after
-  # the scan enable tree was added.
-  detailed_placement -max_displacement {600 400}
+  if { [catch { detailed_placement }] } {
+    detailed_placement -max_displacement {600 400}
+  }
 }
+
+# The incremental route is opened on placement parasitics. On the global
+# route's, each netlist change in it updated them by legalizing the new cells
+# before they had joined their regions, and 117 long-wire buffers found no
+# site (DPL-0036, then EST-0104).
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_design -max_wire_length 800 -verbose -match_cell_footprint
+estimate_parasitics -placement
 global_route -start_incremental
 place_repair_cells
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 repair_timing_helper
+estimate_parasitics -placement
 global_route -start_incremental
 place_repair_cells
 global_route -end_incremental -allow_congestion
