@@ -17,9 +17,12 @@ violation markers are mapped in runs/release_1_0/markers.png.
 
 The design is not signed off. Release 1.0 (below) is the layout of record: form B of the revised floorplan, built
 at commit 6d5a415 from an empty build folder, routed and judged by the sign-off command, whose verdict is SIGNOFF
-OPEN (SIGNOFF FAIL under the release bars). The RTL is frozen (record rtl_freeze in runs/), with one change after
+OPEN (SIGNOFF FAIL under the release bars). The RTL is frozen (record rtl_freeze in runs/), with two changes after
 the freeze: each coefficient store sends the lanes one 16-bit word a cycle, which takes 96 read wires out of the
-channels.
+channels, and the register file takes waiting accesses in the order in which they were presented (commit
+138f1e5). The layout of record predates that change, the timing of `scan_en` in shift and capture and the scan
+stage's tree for the scan enable, so its figures are not those of this commit's design, and the timing of
+`scan_en` has not yet been judged on a layout.
 
 Function, structure, power, the supply grid and IR drop pass, and form B brought the layout's router violations,
 DRC and LVS down by a factor of 8 to 14 against route_2 on form A, its clock skew within the limit in every
@@ -57,9 +60,11 @@ a fresh clone and an empty build folder, judged by the sign-off command on the e
 and skew figures are `make check-insertion` in the same target, with the parasitics that the sign-off run
 extracted. The record is runs/release_1_0.rst. The figures of the earlier layout of record (route_2, form A, commit
 6b63194) and of the form B builds before it are in runs/ (records route_2, floorplan_revision and route_4).
-The stages that build the layout are those of commit 6d5a415 up to the commit of this README: the commits since
-add the hand-off models, the ECO stage's changes, the insertion check's count of antenna diodes on clock nets and
-the trials rc_1 and rc_2, whose flow change was taken out again (commit 6256cfc).
+The stages that build the layout differ from those of commit 6d5a415 in the register file (commit 138f1e5), the
+scan stage's tree for the scan enable (commit ddb8a50), the names of the buffers that split nets at the gap mouths
+(commit c939704) and the global route stage's incremental routes, opened on placement parasitics (commit
+b6bdb12); the route's overflow limit is 2,385 tracks (commit cefbf00). No layout of these stages has been judged
+yet.
 
 ## Release 1.0
 
@@ -85,9 +90,10 @@ and the hand-off goes on from this routed database.
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
 Murphi models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over
 a narrow bus, frozen at commit 19d40db and changed once after the freeze so that each coefficient store sends one
-word a cycle (commit 22fe07c); the self-checking testbench (12 runs, both goals met), with exact reset
-windows on every domain's port monitors; mutants and coverage bars, both in CI; per-mode constraints with every
-crossing bounded and the scan ports constrained in every mode; synthesis, floorplan, power grid and placement;
+word a cycle (commit 22fe07c), and with the register file's access order (commit 138f1e5); the self-checking
+testbench (12 runs, both goals met), with exact reset windows on every domain's port monitors and the register
+interface's access order checked in the coefficients run; mutants and coverage bars, both in CI; per-mode constraints with every
+crossing bounded, the scan ports constrained in every mode and `scan_en` timed in shift and capture; synthesis, floorplan, power grid and placement;
 scan stitching into eight chains with a shift simulation through every chain (`make check-scan-shift`); designed
 clock trunks and trees, with leaves sized for the clock slew limit; the insertion-delay and skew report for every
 domain, mode and corner (`make check-insertion`); the four-state reset and clock-controller netlist simulations;
@@ -116,7 +122,7 @@ Open:
   needs fewer vertical wires in the band and fewer wires through the east column, which the outline and the
   region rules do not allow.
 - Detailed route, antennas, DRC and LVS. The gate of zero overflow before detailed route is not met, and the route
-  stage starts from a global route that overflows by no more than 1,565 tracks, so that form B has wires to judge.
+  stage starts from a global route that overflows by no more than 2,385 tracks, so that form B has wires to judge.
   It runs nine of the router's passes (0 to 8), about 93 minutes on 8 threads, and no antenna repair after them;
   they leave 6,547 violations (run release_1_0), 4,118 of them in the band between y = 860 and 960 um, where the
   west gap between store rows 2 and 3, the fab clock root and the east `fab_clk` gap meet the band. Passes 9 to 11
@@ -154,8 +160,11 @@ Open:
   store's release flag from clearing, so the stores read port 1 at tone 0 at the first edge inside a core
   reset, which no output shows. The store-read simulation catches it, but the sign-off command refuses a bench
   that reaches inside the design, so its count is unchanged.
-- The `[[rebuilt]]` comparison of the kept LEF and Liberty has so far compared run release_1_0's build with
-  itself; the next `make signoff` from an empty build folder is its first rebuild.
+- The LEF and Liberty kept in handoff/ are those of release 1.0's layout. A layout built by this commit's stages
+  gives other views, so the `[[rebuilt]]` comparison is listed in signoff/pending until its own views are kept.
+- The bench accepts the first announcement pulse on `s_fab_credit` from edge 16 to 19 after the release of
+  `fab_rst_n`, while the interface also allows edge 20, where the reset synchronizer resolves one edge late. The
+  bench's reset timing never produces the late case, so it is not exercised.
 
 The design has one level, so flat timing across a hierarchy does not apply. The routing margins of a
 routability trial were withdrawn because they kept 45% over the core but not over the die (run routability_2).
@@ -172,7 +181,7 @@ the build folder, so a build folder serves a checkout at another path but not an
 | `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist, and the store-read simulation (`make check-store-reads`) on the RTL |
 | `make check-cuts` | the cut table of the floorplan: nets across each channel against its tracks, and the logic regions' density |
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
-| `make grt`, `make route`, `make final` | global route (kept with its overflow, listed by place and layer in build/vpe/grt_overflow.txt), detailed route of nine passes (stops if the global route overflows by more than ROUTE_OVERFLOW_LIMIT, 1,565 tracks, and warns if it overflows at all), fill and GDS |
+| `make grt`, `make route`, `make final` | global route (kept with its overflow, listed by place and layer in build/vpe/grt_overflow.txt), detailed route of nine passes (stops if the global route overflows by more than ROUTE_OVERFLOW_LIMIT, 2,385 tracks, and warns if it overflows at all), fill and GDS |
 | `make eco` | post-route repair of slew, capacitance, hold and setup on the routed layout with the sign-off run's parasitics, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
 | `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, one SDC per mode, the insertion report and the controllers' check on the layout netlist; `make handoff-copy` copies the LEF and Liberty to handoff/ |
 | `make signoff` | every stage to the GDS, the hand-off views (which the command compares with handoff/), the `signoff` command in every mode and corner, then the project's own checks on the same layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
