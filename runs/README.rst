@@ -51,6 +51,7 @@ the record says otherwise. Area is standard-cell area without well taps.
    rc_1              global route (trial) -2.039    not read  +0.050    3,537      not run not read    rc_1
    rc_2              global route (trial) -3.763    not read  +0.050    3,537      not run not read    rc_1
    mx_1              tree (trial)         -0.407    not read  +0.060    2,318      not run not read    mx_1
+   release_1_1       GDS, sign-off        -4.622    -232.8    +0.003    2,385      1,727   535,973     release_1_1
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route

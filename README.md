@@ -7,70 +7,78 @@ and sends the local result to the transmitter and the peers' results over the fa
 It is one flat level, `vpe`, in sky130hd with ten 512 x 32 SRAMs, four clocks (core_clk 90 MHz, axi_clk
 45 MHz, fab_clk 62.5 MHz, scan_clk 25 MHz) and three modes (func, shift, capture), timed at ss, 1.60 V, 100 C.
 
-![routed design](runs/release_1_0/routed.png)
+![routed design](runs/release_1_1/routed.png)
 
-The routed design (run release_1_0, the layout of record): ten stores in dark grey, the logic band between the two
+The routed design (run release_1_1, the layout of record): ten stores in dark grey, the logic band between the two
 store columns coloured by unit, and the port and channel cells in the gaps between the store rows. The router's
-violation markers are mapped in runs/release_1_0/markers.png.
+violation markers are mapped in runs/release_1_1/markers.png.
 
 ## Status
 
-The design is not signed off. Release 1.0 (below) is the layout of record: form B of the revised floorplan, built
-at commit 6d5a415 from an empty build folder, routed and judged by the sign-off command, whose verdict is SIGNOFF
-OPEN (SIGNOFF FAIL under the release bars). The RTL is frozen (record rtl_freeze in runs/), with two changes after
-the freeze: each coefficient store sends the lanes one 16-bit word a cycle, which takes 96 read wires out of the
-channels, and the register file takes waiting accesses in the order in which they were presented (commit
-138f1e5). The layout of record predates that change, the timing of `scan_en` in shift and capture and the scan
-stage's tree for the scan enable, so its figures are not those of this commit's design, and the timing of
-`scan_en` has not yet been judged on a layout.
+The design is not signed off. Release 1.1 (below) is the layout of record: form B of the revised floorplan, built
+in a fresh clone from the stages of commit b6bdb12, routed and judged by the sign-off command, whose verdict is
+SIGNOFF OPEN. The RTL is frozen (record rtl_freeze in runs/), with two changes after the freeze: each coefficient
+store sends the lanes one 16-bit word a cycle (commit 22fe07c), and the register file takes waiting accesses in
+the order in which they were presented (commit 138f1e5). `scan_en` is timed at sign-off in shift and capture, and
+the scan stage builds a tree for the scan enable.
 
-Function, structure, power, the supply grid and IR drop pass, and form B brought the layout's router violations,
-DRC and LVS down by a factor of 8 to 14 against route_2 on form A, its clock skew within the limit in every
-domain and its clock slew within the limit on all but 4 pins. What misses: the global route still overflows by
-1,565 tracks, the bounded detailed route leaves 6,547 violations, most of them in the logic band where the gaps' wires enter it,
-setup misses by 3.056 ns at ss on the fabric egress's credit counter, and insertion at ss misses in the core and
-fab domains at their latest sinks. Each miss stands in signoff/pending with its figure and cause.
+Function, structure, power, the supply grid and IR drop pass, and hold now meets in every mode and corner. What
+misses: the global route overflows by 2,385 tracks, the bounded detailed route leaves 8,548 violations, setup
+misses by 4.622 ns at ss on the fabric egress's credit counter, the fall of `scan_en` in capture misses its bound
+by 3.53 ns at one store's chip select, and insertion at ss misses in the core and fab domains. Release 1.1 is worse
+than release 1.0 in routing, DRC, LVS, setup and insertion (record release_1_1). Each miss stands in
+signoff/pending with its figure and cause.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, cycles per symbol | 1,536 | 1,536 | release_1_0 (bench workload) |
-| latency, last sample to local result | 16 cycles | 14 cycles | release_1_0 (bench latency) |
-| starting utilization | 45% | 45.4% (taps included) | release_1_0 |
-| outline aspect (die 1,706.36 x 2,322.88 um) | 2:1 at most | 1.36 | release_1_0 |
-| die area | 3.97 mm2 at most | 3.964 mm2 | release_1_0 |
-| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,883 | release_1_0 |
-| global route overflow | 0 | 1,565 tracks after the tree (1,156 in the map by place and layer after the global route's repair) | release_1_0 |
-| router violations | 0 | 6,547 after nine passes (sign-off's checker: 6,117, and 1,835 shorts) | release_1_0 |
-| antenna violations | 0 | 174 nets | release_1_0 |
-| DRC (the kit's deck) | 0 | 1,277 markers (density not checked) | release_1_0 |
-| LVS | clean | 126 shorts, 3 wires touching a store's inner met1 | release_1_0 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | release_1_0 |
-| coverage, lines and branches | 90% | 98.7%, 98.5% | release_1_0 |
-| setup, every mode and corner | 0 ns | -3.056 ns at ss in func and capture (214 endpoints, worst the fabric egress's credit counter; core -1.665 ns in lane 0); +0.168 ns at ss in shift | release_1_0 |
-| hold, every mode and corner | 0 ns | -0.014 ns at ff in shift (6 endpoints, s_axil_awaddr into the register file); +0.063 ns at ff in func | release_1_0 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 3.451 / 3.087 / 3.188 ns at the latest sink (core and fab not met), means 3.091 / 2.989 / 2.894 ns | release_1_0 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 3.184 / 3.127 / 2.983 ns | release_1_0 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 0.583 / 0.161 / 0.537 ns | release_1_0 |
-| clock slew at tt | 150 ps | 159.9 ps on 4 of 8,034 clock pins | release_1_0 |
-| power at tt over the workload | no limit (the grid is sized for 75 mW) | 140.0 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | release_1_0 |
-| static IR drop per rail | 3% | 1.67% (30.1 mV) | release_1_0 |
+| throughput, cycles per symbol | 1,536 | 1,536 | release_1_1 (bench workload) |
+| latency, last sample to local result | 16 cycles | 14 cycles | release_1_1 (bench latency) |
+| starting utilization | 45% | 45.4% (taps included) | release_1_0 (check-floorplan passes in release_1_1) |
+| outline aspect (die 1,706.36 x 2,322.88 um) | 2:1 at most | 1.36 | release_1_1 |
+| die area | 3.97 mm2 at most | 3.963 mm2 | release_1_1 |
+| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,829 | release_1_1 |
+| global route overflow | 0 | 2,385 tracks after the tree (2,909 in the map by place and layer after the global route's repair) | release_1_1 |
+| router violations | 0 | 8,548 after nine passes (sign-off's checker: 7,960, and 5,914 shorts) | release_1_1 |
+| antenna violations | 0 | 185 nets | release_1_1 |
+| DRC (the kit's deck) | 0 | 1,727 markers (density not checked) | release_1_1 |
+| LVS | clean | 182 shorts, 536 wires touching a store's inner met1 | release_1_1 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | release_1_1 |
+| coverage, lines and branches | 90% | 98.7%, 98.6% | release_1_1 (coverage check) |
+| setup, every mode and corner | 0 ns | -4.622 ns at ss in func (563 endpoints) and capture (609), worst the fabric egress's credit counter; `scan_en` to coefficient store 4's chip select -3.53 ns in capture; +0.449 ns at ss in shift | release_1_1 |
+| hold, every mode and corner | 0 ns | +0.003 ns at ff in shift, +0.057 ns at ff in func and capture | release_1_1 |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 3.544 / 3.088 / 3.062 ns at the latest sink (core and fab not met), means 3.153 / 2.924 / 2.874 ns | release_1_1 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 3.312 / 3.192 / 2.907 ns (core not met) | release_1_1 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 0.614 / 0.245 / 0.429 ns (core not met) | release_1_1 |
+| clock slew at tt | 150 ps | 157.0 ps on 24 of 8,035 clock pins | release_1_1 |
+| power at tt over the workload | no limit (the grid is sized for 75 mW) | 141.1 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | release_1_1 |
+| static IR drop per rail | 3% | 1.77% (31.8 mV) | release_1_1 |
 
-Every figure comes from run release_1_0: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` at commit 6d5a415 from
-a fresh clone and an empty build folder, judged by the sign-off command on the extracted layout; the insertion
-and skew figures are `make check-insertion` in the same target, with the parasitics that the sign-off run
-extracted. The record is runs/release_1_0.rst. The figures of the earlier layout of record (route_2, form A, commit
-6b63194) and of the form B builds before it are in runs/ (records route_2, floorplan_revision and route_4).
-The stages that build the layout differ from those of commit 6d5a415 in the register file (commit 138f1e5), the
-scan stage's tree for the scan enable (commit ddb8a50), the names of the buffers that split nets at the gap mouths
-(commit c939704) and the global route stage's incremental routes, opened on placement parasitics (commit
-b6bdb12); the route's overflow limit is 2,385 tracks (commit cefbf00). No layout of these stages has been judged
-yet.
+The figures come from run release_1_1: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone whose
+empty build folder was carried from commit 138f1e5 to b6bdb12, each stage built again where its inputs changed, so
+that every stage's inputs are those of b6bdb12 and of this commit. The insertion and skew figures are
+`make check-insertion` in the same target; the `scan_en` figure in capture is an OpenSTA reading on the same
+layout and extracted parasitics. The record is runs/release_1_1.rst, and that of release 1.0 (commit 6d5a415)
+is runs/release_1_0.rst. The post-route ECO stage (`make eco`) is outside `make signoff` and CI; it was last run
+at commit 6ffea7a, on release 1.0's layout (run eco_2), and not on release 1.1's.
+
+## Release 1.1
+
+Release 1.1 is the layout of run release_1_1, with the register file's access order, the timing of `scan_en` in
+shift and capture and the scan enable tree. The block is not signed off, and the hand-off goes on from this
+routed database.
+
+- `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`: SIGNOFF OPEN, 21 checks passed, 8 open (routing, antenna,
+  drc, lvs, slack, clocks, electrical, rebuilt); of the own checks, scan shift, floorplan, reset X, controllers
+  and store reads passed, and insertion and the cut table failed. `--release` was not run.
+- The rebuild comparison failed against the views kept from release 1.0, as listed before the run. `make
+  handoff-copy` then kept this run's LEF and three Liberty models in handoff/; no rebuild has compared them yet.
+- `make handoff-insertion` wrote the insertion report (runs/release_1_1/insertion_delay.rpt), which fails as
+  check-insertion does.
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit 6d5a415, made and judged in run release_1_0 and recorded, with the hand-off
-models that `make handoff` built from it, in the commit that carries this section. The block is not signed off,
-and the hand-off goes on from this routed database.
+Release 1.0 was the layout of commit 6d5a415, made and judged in run release_1_0, and the layout of record until
+release 1.1.
 
 - `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from an empty build folder: SIGNOFF OPEN, 21 checks passed,
   7 open (routing, antenna, drc, lvs, slack, clocks, electrical); of the own checks, scan shift, floorplan,
@@ -105,7 +113,7 @@ hand-off views (`make handoff`) with the port registers' clock insertion in the 
 file per mode, the insertion report and the controllers' check on the layout netlist, and the LEF and Liberty
 kept in handoff/ and compared with each rebuild.
 
-Open:
+Open (the figures of release 1.1 are in the table above and in signoff/pending; an item that names release_1_0 gives that run's cause, traced on its databases):
 - Routability. Form B's global route after the tree overflows by 1,565 tracks (runs form_b_13 and release_1_0),
   after the channel cells were spread along their gaps, the band's buffers for one gap moved level with it, the
   stores' top edges set 0.6 um above the GCell grid and the clock trunks started from slots across the band. After
@@ -160,8 +168,11 @@ Open:
   store's release flag from clearing, so the stores read port 1 at tone 0 at the first edge inside a core
   reset, which no output shows. The store-read simulation catches it, but the sign-off command refuses a bench
   that reaches inside the design, so its count is unchanged.
-- The LEF and Liberty kept in handoff/ are those of release 1.0's layout. A layout built by this commit's stages
-  gives other views, so the `[[rebuilt]]` comparison is listed in signoff/pending until its own views are kept.
+- The LEF and Liberty kept in handoff/ are release 1.1's, taken from the run itself, so the `[[rebuilt]]`
+  comparison has not yet compared them with another build.
+- `scan_en` in capture: its fall reaches coefficient store 4's `csb0` at 14.54 ns at ss against one `core_clk`
+  period (11.01 ns with the store's setup), behind a `nand2_1` chip-select gate that drives 380 fF of routed wire
+  and antenna diodes (run release_1_1). No repair runs after the route.
 - The bench accepts the first announcement pulse on `s_fab_credit` from edge 16 to 19 after the release of
   `fab_rst_n`, while the interface also allows edge 20, where the reset synchronizer resolves one edge late. The
   bench's reset timing never produces the late case, so it is not exercised.
