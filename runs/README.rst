@@ -81,12 +81,12 @@ rule (GRT-0273 on 25 nets). route_1 is the first routed layout: its slack and ho
 the extracted layout, worst over every mode and corner, its overflow is that of the flow's global route after the
 tree, and its DRC count is the kit's deck on the GDS. route_2 is the first layout of the frozen RTL, read the
 same way. runs/signoff.csv held the figures of route_2's sign-off run, written by
-``make signoff SIGNOFF_ARGS=--record`` then; it now holds those of release_1_0. The record rtl_freeze states the
+``make signoff SIGNOFF_ARGS=--record`` then; it now holds those of release_1_1. The record rtl_freeze states the
 freeze and the state of the RTL at it. route_4 is the first detailed route of form B, from form_b_13's build
 carried forward to commit 1460ed1, with the slack and hold of its global route after the repair and diodes of
 that commit; a restart of the machine ended it during the router's last pass. release_1_0 is the release run of
 commit 6d5a415 from an empty build folder, read like route_2 (setup TNS at ss in func mode), with the overflow of
-its global route after the tree, which repeats form_b_13's. eco_2 is ``make eco`` on release_1_0, read like eco_1.
+its global route after the tree, which repeats form_b_13's. eco_2 is ``make eco`` on release_1_0, read like eco_1. release_1_1 is read like release_1_0 (setup TNS at ss in func mode), from the build whose stages are those of commit b6bdb12.
 rc_1 and rc_2 time the slow corner on layer parasitics scaled toward the extraction (commits a8746a8 and 0363b73,
 and rc_2 with one further change that its record gives); their slack is the flow's estimate on those values,
 rc_1's after the global route's timing repair and rc_2's after the diodes, and their overflow is that of the

@@ -8,7 +8,8 @@ capture, and the layout of record from this run on. It was made in a fresh clone
 .. code-block:: text
 
    make signoff NUM_CORES=8 SIGNOFF_ARGS=--record     every stage, the sign-off command, the own checks
-   make handoff-insertion handoff-controller          the insertion report and the controllers on the views
+   make handoff-insertion                             the insertion report on the hand-off views
+   make handoff-controller                            the controllers on the layout netlist
 
 The clone started at commit 138f1e5 with an empty build folder and was brought forward as the flow was mended,
 so that each stage ran again where its inputs had changed: synthesis and floorplan at 138f1e5, placement, scan
@@ -190,6 +191,8 @@ Own checks
   3.544 ns against 3.3 with skew 0.614 ns against 0.6, and the latest fab sink 3.062 ns against 3.0; in shift at
   ss the core domain reads 3.312 ns and skew 0.615 ns. The hand-off's own extraction gives 3.536 and 3.055 ns
   (release_1_1/insertion_delay.rpt, from ``make handoff-insertion``).
+* ``make handoff-controller``: PASS, 112 captures in each controller on the layout netlist (224 pulses, 8.000 ns
+  wide for fab).
 
 Before and after
 ================
@@ -222,7 +225,6 @@ of it in the band and over coefficient store 5, carried into the router's violat
 What was not run
 ================
 
-* ``signoff run --release`` was not run. The controllers' simulation on the layout netlist
-  (``make handoff-controller``) was started and not read before the record was written.
+* ``signoff run --release`` was not run.
 * The paths from ``scan_en`` in shift were not read apart from the sign-off run's worst paths.
 * No repair or ECO ran after the route, and the capture miss of ``scan_en`` was not mended.

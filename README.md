@@ -74,6 +74,7 @@ routed database.
   handoff-copy` then kept this run's LEF and three Liberty models in handoff/; no rebuild has compared them yet.
 - `make handoff-insertion` wrote the insertion report (runs/release_1_1/insertion_delay.rpt), which fails as
   check-insertion does.
+- `make handoff-controller`: the controllers' simulation on the layout netlist passed (112 captures each).
 
 ## Release 1.0
 
