@@ -523,6 +523,20 @@ utl::info FLW 929 "clock roots at [join [lmap {domain point} $root_points {forma
 # gated group gets a copy of the gate for each such share. A gate copy then
 # takes the place of a leaf, and both hang on the hubs above them.
 set ::gate_limit 0.045
+
+# A gate copy's test enable joins the scan enable net of a register in its
+# share, as the scan stage joined each gate to one of its registers, so that
+# the copies need no wire of their own from the gate's.
+proc register_enable {group fallback} {
+  foreach item $group {
+    set enable [[[lindex $item 0] getInst] findITerm SCE]
+    if { $enable != "NULL" && [$enable getNet] != "NULL"
+         && [string match scan_enable_1_* [[$enable getNet] getName]] } {
+      return [$enable getNet]
+    }
+  }
+  return $fallback
+}
 foreach {domain root} $roots {
   lassign [dict get $::clock_domain_ends $domain] mux_net sinks gates
   set root_inst [$block findInst $root]
@@ -562,6 +576,10 @@ foreach {domain root} $roots {
       $iterm disconnect
     }
     set first 1
+    set gate_enable [$gate findITerm SCE]
+    if { $gate_enable != "NULL" } {
+      set gate_enable [$gate_enable getNet]
+    }
     foreach group [load_groups $items $::gate_limit] {
       lassign [centroid $group] x y
       if { $first } {
@@ -570,12 +588,15 @@ foreach {domain root} $roots {
         set first 0
       } else {
         set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy[incr ::clock_gate_copies]]
-        foreach pin {GATE SCE} {
-          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
+        [$copy findITerm GATE] connect [[$gate findITerm GATE] getNet]
         set copy_net [odb::dbNet_create $block clock_gated_copy$::clock_gate_copies]
         $copy_net setSigType CLOCK
         [$copy findITerm GCLK] connect $copy_net
+      }
+      if { $gate_enable != "NULL" } {
+        set enable [$copy findITerm SCE]
+        $enable disconnect
+        $enable connect [register_enable $group $gate_enable]
       }
       foreach item $group {
         [lindex $item 0] connect $copy_net

@@ -218,14 +218,32 @@ foreach {domain count} [list core $core_chains fab $fab_chains axi $axi_chains] 
 # scan enable
 # Left to repair_design, the enable of eight thousand registers became a chain
 # of twenty buffers, over 20 ns long, where capture allows scan_en one
-# core_clk period. The registers are cut into groups by region and place, each
-# group gets a buffer at its middle, and the buffers are grouped the same way
-# up to one root on the net behind the port buffer.
+# core_clk period. The registers are cut into groups by place, each group gets
+# a buffer at its middle, and the buffers are grouped the same way up to one
+# root on the net behind the port buffer.
 set scan_en_net [[$block findBTerm scan_en] getNet]
 foreach iterm [$scan_en_net getITerms] {
   set driver [$iterm getInst]
   if { [$iterm isInputSignal] && [string match *buf* [[$driver getMaster] getName]] } {
     set scan_en_net [[$driver findITerm X] getNet]
+  }
+}
+
+# The placement's repair has already buffered the enable. Its buffers are
+# traced here, so that the gates behind them can be found, and those left
+# without loads are removed once the tree has taken the registers.
+set placed_enable_nets [list $scan_en_net]
+set placed_enable_buffers {}
+for {set index 0} {$index < [llength $placed_enable_nets]} {incr index} {
+  foreach iterm [[lindex $placed_enable_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] } {
+      set output [[$inst findITerm X] getNet]
+      if { $output != "NULL" } {
+        lappend placed_enable_nets $output
+        lappend placed_enable_buffers $inst
+      }
+    }
   }
 }
 
@@ -244,32 +262,43 @@ proc split_by_place {items size} {
 }
 
 # Each group's buffer starts on the member nearest the group's middle, so that
-# legalization finds a site close by.
+# legalization finds a site close by. Items are {x y pin region}, and a group
+# that spans the logic and a channel takes its place from the logic.
+set tree_buffers 0
 proc tree_level {groups master_name level} {
-  global block
+  global block tree_buffers
   set master [[ord::get_db] findMaster $master_name]
   set drivers {}
-  set index 0
   foreach group $groups {
     set count [llength $group]
     set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]]] / $count)}]
     set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]]] / $count)}]
-    set nearest [lindex [lsort -integer -index 0 [lmap item $group {
-      list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] [lindex $item 0] [lindex $item 1]
+    set candidates {}
+    foreach item $group {
+      if { [lindex $item 3] == "" } {
+        lappend candidates $item
+      }
+    }
+    if { [llength $candidates] == 0 } {
+      set candidates $group
+    }
+    set nearest [lindex [lsort -integer -index 0 [lmap item $candidates {
+      list [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}] [lindex $item 0] [lindex $item 1] \
+        [lindex $item 3]
     }]] 0]
-    set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$index]
+    set buffer [odb::dbInst_create $block $master scan_enable_buffer_${level}_$tree_buffers]
     $buffer setLocation [lindex $nearest 1] [lindex $nearest 2]
     $buffer setPlacementStatus PLACED
     foreach {pin net_name} {VPWR VDD VPB VDD VGND VSS VNB VSS} {
       [$buffer findITerm $pin] connect [$block findNet $net_name]
     }
-    set net [odb::dbNet_create $block scan_enable_${level}_$index]
+    set net [odb::dbNet_create $block scan_enable_${level}_$tree_buffers]
     [$buffer findITerm X] connect $net
     foreach item $group {
       [lindex $item 2] connect $net
     }
-    lappend drivers [list [lindex $nearest 1] [lindex $nearest 2] [$buffer findITerm A]]
-    incr index
+    lappend drivers [list [lindex $nearest 1] [lindex $nearest 2] [$buffer findITerm A] [lindex $nearest 3]]
+    incr tree_buffers
   }
   return $drivers
 }
@@ -283,23 +312,83 @@ foreach {domain registers} [concat {*}$chains] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    dict lappend places $region [list $x $y [$inst findITerm SCE]]
+    dict lappend places $region [list $x $y [$inst findITerm SCE] $region]
   }
 }
 
-set groups {}
+# Each channel segment gets a subtree of its own up to one buffer, so that a
+# single enable wire enters it through its mouth. Groups of buffers that mixed
+# segments and the logic sent several wires through each mouth, and the tree
+# took a fifth more wire than the chain that repair_design had built.
+set tops {}
+set depth 0
 dict for {region items} $places {
-  lappend groups {*}[split_by_place $items 32]
+  set drivers [tree_level [split_by_place $items 32] sky130_fd_sc_hd__buf_4 1]
+  set level 1
+  while { [llength $drivers] > 1 } {
+    incr level
+    set drivers [tree_level [split_by_place $drivers 12] sky130_fd_sc_hd__buf_8 $level]
+  }
+  lappend tops {*}$drivers
+  set depth [expr {max($depth, $level)}]
 }
-set drivers [tree_level $groups sky130_fd_sc_hd__buf_4 1]
-set level 1
-while { [llength $drivers] > 1 } {
+set level $depth
+while { [llength $tops] > 1 } {
   incr level
-  set drivers [tree_level [split_by_place $drivers 12] sky130_fd_sc_hd__buf_8 $level]
+  set tops [tree_level [split_by_place $tops 12] sky130_fd_sc_hd__buf_8 $level]
 }
-[lindex $drivers 0 2] connect $scan_en_net
+[lindex $tops 0 2] connect $scan_en_net
+
+# clock gate test enables
+# A gate's test enable joins the enable net of the nearest register that it
+# clocks, in place of a second network of its own from the port.
+set joined 0
+foreach inst [$block getInsts] {
+  if { ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set enable [$inst findITerm SCE]
+  if { [lsearch -exact $placed_enable_nets [$enable getNet]] < 0 } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set nearest ""
+  set best 0
+  foreach iterm [$gated getITerms] {
+    set sce [[$iterm getInst] findITerm SCE]
+    if { $sce == "NULL" || [$sce getNet] == "NULL" || ![string match scan_enable_1_* [[$sce getNet] getName]] } {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if { $nearest == "" || $distance < $best } {
+      set nearest [$sce getNet]
+      set best $distance
+    }
+  }
+  if { $nearest != "" } {
+    $enable disconnect
+    $enable connect $nearest
+    incr joined
+  }
+}
+
+# unloaded buffers of the placement's enable network
+set removed 0
+foreach inst [lreverse $placed_enable_buffers] {
+  set output [[$inst findITerm X] getNet]
+  if { [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0 } {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
 utl::info FLW 915 "scan enable tree of $level levels for\
- [::tcl::mathop::+ {*}[lmap {region items} $places { llength $items }]] registers"
+ [::tcl::mathop::+ {*}[lmap {region items} $places { llength $items }]] registers and $joined clock gates, $removed unloaded enable buffers removed"
 
 # registers outside the chains
 # The controllers' own registers stay out of the chains. Their scan enable and
