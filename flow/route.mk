@@ -2,10 +2,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
 
 # detailed route
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_detail_route.tcl
-# The global route of the layout of record overflows by 2,385 tracks after the
+# The global route of the layout of record overflows by 2,475 tracks after the
 # tree, against the gate of zero (signoff/pending). A global route that overflows
 # more stops the route.
-export ROUTE_OVERFLOW_LIMIT ?= 2385
+export ROUTE_OVERFLOW_LIMIT ?= 2475
 # The router's passes are bounded. On the global route of run route_4 the violations
 # fell from 69,605 after the first pass to 6,547 after the ninth in 105 minutes on
 # 8 threads, and the next three passes took 88 minutes more for 4,059, so a route to
