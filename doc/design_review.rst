@@ -87,8 +87,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
        global route sets its width.
      - global-route congestion map (runs placement_2, routability_2 to routability_6, route_1, route_2,
-       release_1_0); still open, since the global route of the layout of record (form B) overflows by 1,565 tracks
-       after the tree, most of it in the logic band (run release_1_0)
+       release_1_0, release_1_2); still open, since the global route of the layout of record (form B) overflows by
+       2,475 tracks after the tree, most of it in the logic band and at the mouth of east_4 (run release_1_2)
    * - The insertion estimate is low, and shift mode has no budget.
      - medium
      - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns
@@ -263,10 +263,10 @@ internal budget, a check or a test procedure, and low when it removes a margin.
        levels of inverters, and balanced with delay cells of 0.15 to 0.5 ns. Insertion and skew at ss after the
        tree gate detailed routing. Hubs of at most 0.3 pF share trunks of strong inverters from the root. After the
        tree of form B every domain meets insertion and skew in every mode at ss, tt and ff on estimated wires
-       (form_b_13: fab 2.90 ns and core 3.08 ns in func at ss). On the routed, extracted layout of release_1_0
-       skew meets 0.6 ns in every domain and mode (core 0.583, fab 0.537 ns at ss), but the latest sink at ss in
-       func and capture misses: core 3.451 ns against 3.3 and fab 3.188 ns against 3.0 (means 3.091 and
-       2.894 ns). Open: routing added 0.3 ns to the latest sinks, more than the tree's margin.
+       (form_b_13: fab 2.90 ns and core 3.08 ns in func at ss). On the routed, extracted layout of release_1_2
+       skew meets 0.6 ns in every domain and mode (core 0.521, fab 0.375 ns at ss), but the latest sink at ss in
+       func and capture misses: core 3.404 ns against 3.3 and fab 3.119 ns against 3.0 (means 3.108 and
+       2.899 ns). Open: routing adds about 0.3 ns to the latest sinks, more than the tree's margin.
      - runs/clock_budget.rst, form_a_1, form_b_1, form_b_2, form_b_7, form_b_12 and form_b_13 (record
        floorplan_revision),
        ``make check-insertion`` on the tree database and on the extracted layout (run release_1_0)

@@ -52,6 +52,14 @@ the record says otherwise. Area is standard-cell area without well taps.
    rc_2              global route (trial) -3.763    not read  +0.050    3,537      not run not read    rc_1
    mx_1              tree (trial)         -0.407    not read  +0.060    2,318      not run not read    mx_1
    release_1_1       GDS, sign-off        -4.622    -232.8    +0.003    2,385      1,727   535,973     release_1_1
+   rebuild_1_0       global route         -0.543    not read  +0.058    1,565      not run not read    regression_1
+   tree_on_1_0       global route         -0.710    not read  +0.057    2,076      not run not read    regression_1
+   tree_1            global route         -0.772    not read  +0.050    2,141      not run not read    regression_1
+   tree_2            global route         -0.772    not read  +0.050    2,141      not run not read    regression_1
+   tree_3            global route         -0.669    not read  +0.049    1,962      not run not read    regression_1
+   edge_1            global route         -0.209    not read  +0.075    2,475      not run not read    regression_1
+   tree_route_1      GDS, sign-off        -3.741    -101.8    -0.013    1,962      1,492   536,487     regression_1
+   release_1_2       GDS, sign-off        -0.957    -208.0    +0.028    2,475      2,239   536,466     release_1_2
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -81,7 +89,7 @@ rule (GRT-0273 on 25 nets). route_1 is the first routed layout: its slack and ho
 the extracted layout, worst over every mode and corner, its overflow is that of the flow's global route after the
 tree, and its DRC count is the kit's deck on the GDS. route_2 is the first layout of the frozen RTL, read the
 same way. runs/signoff.csv held the figures of route_2's sign-off run, written by
-``make signoff SIGNOFF_ARGS=--record`` then; it now holds those of release_1_1. The record rtl_freeze states the
+``make signoff SIGNOFF_ARGS=--record`` then; it now holds those of release_1_2. The record rtl_freeze states the
 freeze and the state of the RTL at it. route_4 is the first detailed route of form B, from form_b_13's build
 carried forward to commit 1460ed1, with the slack and hold of its global route after the repair and diodes of
 that commit; a restart of the machine ended it during the router's last pass. release_1_0 is the release run of
@@ -91,4 +99,8 @@ rc_1 and rc_2 time the slow corner on layer parasitics scaled toward the extract
 and rc_2 with one further change that its record gives); their slack is the flow's estimate on those values,
 rc_1's after the global route's timing repair and rc_2's after the diodes, and their overflow is that of the
 global route after the tree. mx_1 is form B with sample store 0 in MX, read after the tree, with the overflow of the
-global route after it; its global-route stage stopped in the repair that followed.
+global route after it; its global-route stage stopped in the repair that followed. rebuild_1_0 to edge_1 are
+read like rc_2, after the diodes of the global-route stage: rebuild_1_0 is commit 6d5a415 built again,
+tree_on_1_0 the flow of release_1_1 on release 1.0's netlist, and tree_1 to edge_1 the attempts on release 1.1's
+netlist that the record gives (tree_2's database equals tree_1's). tree_route_1 and release_1_2 are read like
+release_1_0, from the builds of tree_3 (commit 787354d, route limit 1,962) and edge_1 (commit 019bd65).

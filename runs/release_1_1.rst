@@ -89,7 +89,7 @@ did not reach that update. The stage now opens each incremental route on placeme
 and the new cells join their regions before they are legalized, as in release 1.0.
 
 The global route after the tree overflows by 2,385 tracks (met1 582, met2 404, met3 506, met4 893) against
-release 1.0's 1,565, and its map by place and layer after the repair reads 2,909 tracks against 1,156: 566 in
+release 1.0's 1,565, and its map by place and layer after the repair reads 2,009 tracks against 1,156: 566 in
 the band (345 on met4), 514 over and at the north edge of coefficient store 5, and the rest at the other stores'
 edges and in the west gaps. The route's overflow limit was raised to 2,385 to route it (commit cefbf00). Of the
 guide segments in overflowing GCells, 2.9% belong to the scan enable tree; the lanes', stores' and fabric units'
