@@ -109,7 +109,7 @@ Sign-off
 
 The credit counter of the fabric egress, the worst path of every earlier release, is no longer the worst: the edge
 pass drew its logic from the band's east edge back toward its registers. The worst path now runs from the port
-``s_fab_tid[0]`` to the enable of a clock-gate copy in fabric ingress FIFO 1, within the port's budget.
+``s_fab_tid[0]`` to the enable of a clock-gate copy in fabric ingress FIFO 1, with the port's input budget.
 
 ``scan_en`` in capture, read in OpenSTA on the layout with the sign-off run's ss parasitics and
 constraints/vpe_capture.sdc (``report_checks -from scan_en``), meets its bound: the worst fall reaches coefficient
