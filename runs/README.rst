@@ -60,6 +60,12 @@ the record says otherwise. Area is standard-cell area without well taps.
    edge_1            global route         -0.209    not read  +0.075    2,475      not run not read    regression_1
    tree_route_1      GDS, sign-off        -3.741    -101.8    -0.013    1,962      1,492   536,487     regression_1
    release_1_2       GDS, sign-off        -0.957    -208.0    +0.028    2,475      2,239   536,466     release_1_2
+   edge_2            global route         -0.097    not read  +0.050    1,873      not run not read    regression_2
+   spread_1          global route         -0.267    not read  +0.045    1,925      not run not read    regression_2
+   mouth_1           global route         -0.019    not read  +0.055    2,373      not run not read    regression_2
+   edge_3            global route         -0.701    not read  +0.074    1,896      not run not read    regression_2
+   edge_route_1      GDS, sign-off        -1.008    -132.1    -0.054    1,873      1,712   534,889     regression_2
+   spread_route_1    GDS, sign-off        -1.353    -74.08    +0.030    1,925      2,106   537,888     regression_2
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -103,4 +109,6 @@ global route after it; its global-route stage stopped in the repair that followe
 read like rc_2, after the diodes of the global-route stage: rebuild_1_0 is commit 6d5a415 built again,
 tree_on_1_0 the flow of release_1_1 on release 1.0's netlist, and tree_1 to edge_1 the attempts on release 1.1's
 netlist that the record gives (tree_2's database equals tree_1's). tree_route_1 and release_1_2 are read like
-release_1_0, from the builds of tree_3 (commit 787354d, route limit 1,962) and edge_1 (commit 019bd65).
+release_1_0, from the builds of tree_3 (commit 787354d, route limit 1,962) and edge_1 (commit 019bd65). edge_2 to edge_3
+are read like rebuild_1_0, on the placements of the patches kept with record regression_2, and edge_route_1 and
+spread_route_1 like release_1_0, from the builds of edge_2 and spread_1 (route limits 1,873 and 1,925).

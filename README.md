@@ -30,7 +30,9 @@ and the insertion from `scan_clk` meet their limits in every domain. What misses
 ingress port path, and insertion at ss misses in the core and fab domains. Release 1.2 meets every target that
 release 1.0 met and is better than it in setup and insertion, but it is worse than release 1.0 in every routing
 figure, in clock slew and in the worst slew and capacitance. Each miss stands in signoff/pending
-with its figure and cause, and the attempts against release 1.0's figures are in record regression_1.
+with its figure and cause. The attempts against release 1.0's routing figures are in records regression_1 and
+regression_2, whose two routed attempts each improve the route but lose a target that release 1.2 meets (hold or
+core skew).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -108,32 +110,33 @@ Open (the figures of release 1.2 are in the table above and in signoff/pending):
 - Routability. The global route after the tree overflows by 2,475 tracks against release 1.0's 1,565, most in the
   band, where the vertical tracks of met2 and met4 are nearly spent, at the mouth of east_4 (the gap between rows 4
   and 5 of the east column) and over the stores beside it, and in the west gaps between rows 2 and 3 and rows 4
-  and 5. The edge pass draws the fabric egress's logic toward the mouth of east_4, where its port registers stand.
-  Three attempts are recorded (regression_1): the tree by channel segment (tree_1, 2,141 tracks), the same with
-  the gates' test enables on their registers' nets (tree_3, 1,962, routed as tree_route_1 with 8,419 router
-  violations but setup -3.741 ns, core skew 0.616 ns and hold -0.013 ns), and the edge pass on top (edge_1, routed
-  as release_1_2). The cut table still finds the middle of west_2 (86 nets over 84 tracks) and the band (density
-  0.665) over their supply (`make check-cuts` fails).
+  and 5. The edge pass draws the fabric egress's logic toward the mouth of east_4, where its port registers stand. The cut table finds the middle of west_2 (86 nets over 84 tracks) and the band
+  (density 0.665) over their supply (`make check-cuts` fails). Seven attempts with both repairs were made
+  against the overflow (records regression_1 and regression_2), and none reaches release 1.0's figures. The best
+  reached are 1,873 tracks after the tree and 10,237 router violations (run edge_route_1, the edge pass bounded by
+  the band's mean density), which misses hold by 0.054 ns and `scan_en` in capture by 0.555 ns, and 186 antenna nets, 252 store-edge wires and 15 clock
+  pins over the slew limit (run spread_route_1, with routability-driven placement), which misses core skew
+  (0.632 ns). Neither keeps every target that release 1.2 meets, so neither replaced it.
 - Detailed route, antennas, DRC and LVS. The route stage starts from a global route that overflows by no more than
   2,475 tracks (`ROUTE_OVERFLOW_LIMIT`) and runs nine of the router's passes with no antenna repair after them.
   They leave 14,136 violations, most at the mouth of east_4, in the band at the west gap between rows 2 and 3, and
   at the mouth of the east gap between rows 1 and 2. The sign-off command counts 11,774 router-rule violations
   with 8,843 shorts, 188 antenna nets, 2,239 DRC markers, and 163 LVS shorts with 282 wires at a store's inner
-  met1. Each is worse than release 1.0's after the three attempts above, whose global routes set it.
+  met1. Each is worse than release 1.0's. The best reached with both repairs are 9,516 router-rule violations
+  with 7,210 shorts and 1,712 DRC markers (run edge_route_1).
 - Timing. Setup misses by 0.957 ns at ss in func and capture (533 endpoints), worst from the port `s_fab_tid[0]`
-  to the enable of a fabric ingress clock-gate copy; the fabric egress's credit counter, the worst path of every
-  earlier release, no longer leads. The flow's estimate at ss is about a third under the extraction, so the repairs
-  see only part of each long wire. Slew misses on 942 pins and capacitance on 134 at ss (worst 3.87 ns and
-  403.2 fF, on a sample store write-address register). No repair runs after routing in `make signoff`.
+  to the enable of a fabric ingress clock-gate copy. The flow's estimate at ss is about a third under the
+  extraction, so the repairs see only part of each long wire. Slew misses on 942 pins and capacitance on 134 at
+  ss (worst 3.87 ns and 403.2 fF, on a sample store write-address register). No repair runs after routing in
+  `make signoff`.
 - Clock insertion at ss misses at the latest sink in the core domain (3.404 ns at a port register of coefficient
   store 1, against 3.3) and the fab domain (3.119 ns, against 3.0), in func and capture; skew and every other
   domain, mode and corner meet their limits. The tree is balanced to about 0.3 ns on estimated wires, and routing
   adds about 0.3 ns to the latest sinks. A smaller balance window does not bind (attempt tree_2 gave the same tree
   byte for byte), since the smallest delay cell adds 0.3 ns. Clock slew misses at tt on 21 of 8,035 pins
   (168.1 ps against 150).
-- The post-route ECO stage (`make eco`) is not part of `make signoff`. On route_2 it fixed every hold miss but its
-  reroutes detoured and setup fell to -4.425 ns (run eco_1); on release_1_0 its reroutes detoured through the
-  band and the sign-off command read -3.365 ns (run eco_2). It has not run on a later layout.
+- The post-route ECO stage (`make eco`) is not part of `make signoff` and has not run on release 1.2's layout.
+  Where it ran, its reroutes detoured through the band and setup worsened (runs eco_1 and eco_2).
 - The power of 139.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop is
   1.58%, inside the 3% limit.
