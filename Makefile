@@ -85,7 +85,8 @@ SCAN_INPUTS = $(STAMPS)/place flow/scan_stitch.tcl
 CTS_INPUTS = $(STAMPS)/scan flow/backend.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_report.tcl
 GRT_INPUTS = $(STAMPS)/cts flow/global_route.tcl flow/pre_global_route.tcl flow/post_global_route.tcl flow/overflow_map.py
 ROUTE_INPUTS = $(STAMPS)/grt flow/route.mk flow/pre_detail_route.tcl
-FINAL_INPUTS = $(STAMPS)/route flow/stream_fill.py
+FINAL_INPUTS = $(STAMPS)/route flow/stream_fill.py scripts/check_store_drc.py scripts/kit_simulation.py \
+	flow/store_edges.py flow/store_edges.tcl
 
 .PHONY: synth floorplan place model ci ci-place place-report place-congestion clean
 
@@ -149,12 +150,46 @@ route: grt
 		$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
 		cp $(RESULTS)/5_route.odb $(BUILD_DIR)/route.odb)
 
+# Fill, the GDS, and the repair at the stores' edges. The sign-off command takes
+# the kit's stores as black boxes and does not see what the router left within a
+# store's outline, so the routed layout is streamed and held to the kit's rules
+# over the stores (scripts/check_store_drc.py). Where that check finds markers,
+# the nets at them lose their wires and are routed again (flow/store_edges.tcl),
+# and the layout is streamed again. The layout streamed first stays in
+# build/vpe/route_final.gds; final_route.odb is the routed database of final.gds.
+EDGES_DIR = $(BUILD_DIR)/store_edges
+EDGES_RESULTS = $(ORFS_WORK)/results/sky130hd/vpe/edges
+ORFS_EDGES = $(ORFS_ROUTE) FLOW_VARIANT=edges
+
 final: route
 	$(call run_stage,final,$(FINAL_INPUTS),\
+		rm -rf $(EDGES_DIR) $(EDGES_RESULTS) && mkdir -p $(EDGES_DIR) && \
 		$(ORFS_ROUTE) do-finish do-gds && \
-		cp $(RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
-		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
-		$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds)
+		cp $(RESULTS)/6_final.odb $(BUILD_DIR)/route_final.odb && \
+		cp $(RESULTS)/6_final.gds $(BUILD_DIR)/route_final.gds && \
+		$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/route_final.odb $(BUILD_DIR)/route_final.gds && \
+		if python3 scripts/check_store_drc.py --gds $(BUILD_DIR)/route_final.gds --work $(EDGES_DIR)/check \
+			--threads $(NUM_CORES); then \
+			cp $(RESULTS)/5_route.odb $(BUILD_DIR)/final_route.odb && \
+			cp $(BUILD_DIR)/route_final.odb $(BUILD_DIR)/final.odb && \
+			cp $(BUILD_DIR)/route_final.gds $(BUILD_DIR)/final.gds; \
+		else \
+			test -f $(EDGES_DIR)/check/store_drc.json && \
+			$(OPENROAD) -python -exit flow/store_edges.py $(RESULTS)/5_route.odb $(EDGES_DIR)/check/store_drc.json \
+				$(EDGES_DIR)/nets.txt && \
+			test -s $(EDGES_DIR)/nets.txt && \
+			mkdir -p $(EDGES_RESULTS) && \
+			cp $(RESULTS)/5_route.odb $(EDGES_RESULTS)/5_4_routed.odb && \
+			printf 'set ::clock_tree_built 1\nsource $(SDC_NAME)\n' > $(EDGES_RESULTS)/5_route.sdc && \
+			STORE_EDGE_NETS=$(EDGES_DIR)/nets.txt $(ORFS_EDGES) run RUN_SCRIPT=$(CURDIR)/flow/store_edges.tcl \
+				RUN_LOG_NAME_STEM=5_4_store_edges && \
+			test -f $(EDGES_RESULTS)/5_route.odb && \
+			$(ORFS_EDGES) do-finish do-gds && \
+			cp $(EDGES_RESULTS)/5_route.odb $(BUILD_DIR)/final_route.odb && \
+			cp $(EDGES_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
+			cp $(EDGES_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
+			$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds; \
+		fi)
 
 # post-route repair
 # The repair reads the parasitics that the sign-off run extracted from the
@@ -170,7 +205,7 @@ ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 eco: final
 	$(call run_stage,eco,$(ECO_INPUTS) $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,\
 		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-		cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_4_routed.odb && \
+		cp $(BUILD_DIR)/final_route.odb $(ECO_RESULTS)/5_4_routed.odb && \
 		printf 'set ::clock_tree_built 1\nsource $(SDC_NAME)\n' > $(ECO_RESULTS)/5_route.sdc && \
 		ECO_PARASITICS=$(ECO_PARASITICS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		test -f $(ECO_RESULTS)/5_route.odb && \
@@ -329,6 +364,15 @@ checks:
 check-cuts: floorplan
 	python3 flow/cut_table.py $(BUILD_DIR)/floorplan/cut_table.json
 
+# The kit's rules over the stores, with their own layout, which the sign-off
+# command leaves out (it takes the kit's stores as black boxes). STORE_DRC_GDS
+# names another layout.
+STORE_DRC_GDS ?= $(BUILD_DIR)/final.gds
+
+.PHONY: check-store-drc
+check-store-drc:
+	python3 scripts/check_store_drc.py --gds $(STORE_DRC_GDS) --work $(CHECKS_DIR)/store_drc --threads $(NUM_CORES)
+
 # The floorplan and scan targets, with the starting utilization, on the placed design.
 check-floorplan: place
 	$(OPENROAD) -python -exit scripts/check_floorplan.py $(BUILD_DIR)/floorplan.odb $(BUILD_DIR)/placed.odb \
@@ -351,6 +395,7 @@ signoff: final
 	$(MAKE) --no-print-directory check-scan-shift SCAN_SHIFT_ODB=$(BUILD_DIR)/final.odb || status=1; \
 	$(MAKE) --no-print-directory check-insertion INSERTION_ODB=$(BUILD_DIR)/final.odb \
 		INSERTION_SPEF=$(SIGNOFF_OUT)/parasitics || status=1; \
+	$(MAKE) --no-print-directory check-store-drc || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-cuts || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -25,6 +25,7 @@ step() {
 step "reference model" python3 -m pytest -q model/test_model.py
 step "signoff lock, design, bench, mutants, coverage" \
     signoff run signoff/vpe.toml --only lock,design,bench,mutants,coverage --out "$out/ci_function"
+step "store DRC check on a bad and a good layout" python3 -m pytest -q tests/test_check_store_drc.py
 step "flow through placement" make ci-place
 step "reset, clock-controller and store-read simulations" make checks
 step "signoff early on the placed design" \
