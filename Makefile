@@ -153,10 +153,11 @@ route: grt
 # Fill, the GDS, and the repair at the stores' edges. The sign-off command takes
 # the kit's stores as black boxes and does not see what the router left within a
 # store's outline, so the routed layout is streamed and held to the kit's rules
-# over the stores (scripts/check_store_drc.py). Where that check finds markers,
-# the nets at them lose their wires and are routed again (flow/store_edges.tcl),
-# and the layout is streamed again. The layout streamed first stays in
-# build/vpe/route_final.gds; final_route.odb is the routed database of final.gds.
+# over the stores (scripts/check_store_drc.py). Where that check finds markers on
+# the cut layers, the nets at them lose their wires and are routed again
+# (flow/store_edges.py and store_edges.tcl), and the layout is streamed again.
+# The layout streamed first stays in build/vpe/route_final.gds; final_route.odb
+# is the routed database of final.gds.
 EDGES_DIR = $(BUILD_DIR)/store_edges
 EDGES_RESULTS = $(ORFS_WORK)/results/sky130hd/vpe/edges
 ORFS_EDGES = $(ORFS_ROUTE) FLOW_VARIANT=edges
@@ -177,7 +178,11 @@ final: route
 			test -f $(EDGES_DIR)/check/store_drc.json && \
 			$(OPENROAD) -python -exit flow/store_edges.py $(RESULTS)/5_route.odb $(EDGES_DIR)/check/store_drc.json \
 				$(EDGES_DIR)/nets.txt && \
-			test -s $(EDGES_DIR)/nets.txt && \
+			if [ ! -s $(EDGES_DIR)/nets.txt ]; then \
+				cp $(RESULTS)/5_route.odb $(BUILD_DIR)/final_route.odb && \
+				cp $(BUILD_DIR)/route_final.odb $(BUILD_DIR)/final.odb && \
+				cp $(BUILD_DIR)/route_final.gds $(BUILD_DIR)/final.gds; \
+			else \
 			mkdir -p $(EDGES_RESULTS) && \
 			cp $(RESULTS)/5_route.odb $(EDGES_RESULTS)/5_4_routed.odb && \
 			printf 'set ::clock_tree_built 1\nsource $(SDC_NAME)\n' > $(EDGES_RESULTS)/5_route.sdc && \
@@ -189,6 +194,7 @@ final: route
 			cp $(EDGES_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
 			cp $(EDGES_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
 			$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds; \
+			fi; \
 		fi)
 
 # post-route repair

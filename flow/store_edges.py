@@ -4,10 +4,10 @@ import sys
 import odb
 
 # openroad -python -exit flow/store_edges.py DATABASE STORE_DRC_JSON NETS_FILE
-# The nets whose routed wires or vias lie at the markers that the check of the
-# kit's rules over the stores found (scripts/check_store_drc.py), for the repair
-# stage to route again. Supply wires at a marker are printed too; the repair
-# routes signal nets only, and stops where no signal net lies at any marker.
+# The nets whose routed wires or vias lie at the cut-layer markers that the check
+# of the kit's rules over the stores found (scripts/check_store_drc.py), for the
+# repair stage to route again. Supply wires at a marker are printed too; the repair
+# routes signal nets only, and writes an empty list where none lies at a marker.
 database, faults_file, nets_file = sys.argv[1:4]
 
 # A marker's box is grown by this much to catch both shapes of a spacing pair.
@@ -18,7 +18,15 @@ odb.read_db(db, database)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-faults = json.load(open(faults_file))["fault_list"]
+# Only the markers of the cut layers (mcon and via to via4) are repaired. On
+# release 1.2's layout the nets at every marker, 80 of them, were tried first: the
+# router's spacing and short markers over the stores lie where it left shorts in
+# the congested gap mouths, which its own check and the sign-off run's routing
+# check already count, and routed again through those mouths the nets detoured
+# (one capture net to 1.07 pF), so setup fell from -0.957 to -2.301 ns and hold
+# from +0.028 to -0.091 ns (record release_1_3).
+CUT_RULES = ("ct.", "via")
+faults = [fault for fault in json.load(open(faults_file))["fault_list"] if fault["rule"].startswith(CUT_RULES)]
 boxes = []
 for fault in faults:
     x0, y0, x1, y1 = fault["box_um"]
@@ -54,16 +62,20 @@ for net in block.getNets():
                 if touches(box, shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
                     found[index].add(net.getName())
 
+# A clock net of the built tree is routed again only where no other net lies at
+# the marker, since the tree was balanced on its routed wire.
+clock_nets = {net.getName() for net in block.getNets() if net.getSigType() == "CLOCK"}
 nets = set()
 for fault, names, supplies in zip(faults, found, supply):
     x0, y0, x1, y1 = fault["box_um"]
     where = f"{fault['rule']} at ({(x0 + x1) / 2:.3f}, {(y0 + y1) / 2:.3f}) um"
+    chosen = (names - clock_nets) or names
     print(f"store_edges: {where}: signal nets {', '.join(sorted(names)) or 'none'}"
-          f"{'; supply ' + ', '.join(sorted(supplies)) if supplies else ''}")
-    nets |= names
+          f"{'; supply ' + ', '.join(sorted(supplies)) if supplies else ''}; routed again: {', '.join(sorted(chosen)) or 'none'}")
+    nets |= chosen
 with open(nets_file, "w") as stream:
     for name in sorted(nets):
         stream.write(name + "\n")
-print(f"store_edges: {len(nets)} nets to route again at {len(faults)} markers")
+print(f"store_edges: {len(nets)} nets to route again at {len(faults)} markers of the cut layers")
 if not nets:
-    sys.exit("store_edges: no signal net of the block lies at a marker, so routing again cannot clear any")
+    print("store_edges: no signal net of the block lies at a cut-layer marker, so none is routed again")

@@ -32,9 +32,7 @@ global_route -allow_congestion \
 
 # detailed route
 # On a routed layout the router's first pass routes only the nets that have no
-# wires, and the next two repair what it left. On release 1.2's layout, with 80
-# nets routed again, the router's count was 17,499 after the first pass and
-# 14,092 after the third, against 14,136 before the repair (run release_1_3).
+# wires, and the next two repair what it left.
 set arguments {}
 append_env_var arguments OR_SEED -or_seed 1
 set start [clock seconds]
