@@ -66,6 +66,8 @@ the record says otherwise. Area is standard-cell area without well taps.
    edge_3            global route         -0.701    not read  +0.074    1,896      not run not read    regression_2
    edge_route_1      GDS, sign-off        -1.008    -132.1    -0.054    1,873      1,712   534,889     regression_2
    spread_route_1    GDS, sign-off        -1.353    -74.08    +0.030    1,925      2,106   537,888     regression_2
+   release_1_3a      GDS, sign-off        -2.301    -219.3    -0.091    2,475      2,230   536,466     release_1_3
+   release_1_3       GDS, sign-off        -0.956    -207.9    +0.028    2,475      2,235   536,466     release_1_3
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -95,7 +97,7 @@ rule (GRT-0273 on 25 nets). route_1 is the first routed layout: its slack and ho
 the extracted layout, worst over every mode and corner, its overflow is that of the flow's global route after the
 tree, and its DRC count is the kit's deck on the GDS. route_2 is the first layout of the frozen RTL, read the
 same way. runs/signoff.csv held the figures of route_2's sign-off run, written by
-``make signoff SIGNOFF_ARGS=--record`` then; it now holds those of release_1_2. The record rtl_freeze states the
+``make signoff SIGNOFF_ARGS=--record`` then; it later held those of release_1_2. The record rtl_freeze states the
 freeze and the state of the RTL at it. route_4 is the first detailed route of form B, from form_b_13's build
 carried forward to commit 1460ed1, with the slack and hold of its global route after the repair and diodes of
 that commit; a restart of the machine ended it during the router's last pass. release_1_0 is the release run of
@@ -111,4 +113,7 @@ tree_on_1_0 the flow of release_1_1 on release 1.0's netlist, and tree_1 to edge
 netlist that the record gives (tree_2's database equals tree_1's). tree_route_1 and release_1_2 are read like
 release_1_0, from the builds of tree_3 (commit 787354d, route limit 1,962) and edge_1 (commit 019bd65). edge_2 to edge_3
 are read like rebuild_1_0, on the placements of the patches kept with record regression_2, and edge_route_1 and
-spread_route_1 like release_1_0, from the builds of edge_2 and spread_1 (route limits 1,873 and 1,925).
+spread_route_1 like release_1_0, from the builds of edge_2 and spread_1 (route limits 1,873 and 1,925). release_1_3a
+and release_1_3 are read like release_1_0, from the build of commit 831fcb6 through the route (release 1.2's
+stages), with the final stages of commits 831fcb6 (every net at a marker over the stores routed again) and 91e6ca6
+(the nets at cut-layer markers). runs/signoff.csv now holds the figures of release_1_3.

@@ -6,11 +6,11 @@ vpe,core_area_um2,3.86007e+06
 vpe,die_area_um2,3.9626e+06
 vpe,excepted_endpoints,26930
 vpe,exceptions,37
-vpe,hold_slack_ns,0.027604
+vpe,hold_slack_ns,0.027634
 vpe,max_delays_ns,11.111
 vpe,period_ns,11.111
-vpe,power_mw,139.734
-vpe,setup_slack_ns,-0.956597
+vpe,power_mw,139.736
+vpe,setup_slack_ns,-0.956469
 vpe,synth_cells,51829
 vpe,timed_endpoints,80115
-vpe,wire_length_um,3.25159e+06
+vpe,wire_length_um,3.25361e+06
