@@ -44,7 +44,7 @@ stamp_names = $(foreach input,$(patsubst $(CURDIR)/%,%,$(patsubst $(BUILD_DIR)/%
 
 define run_stage
 	@mkdir -p $(STAMPS)
-	@hash=$$({ echo "$(1) $(NUM_CORES) $(call stamp_names,$(2))"; cat $(2); } | sha256sum | cut -c1-32); \
+	@hash=$$({ echo "$(1) $(NUM_CORES)$(4) $(call stamp_names,$(2))"; cat $(2); } | sha256sum | cut -c1-32); \
 	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
 		echo "$(1): up to date"; \
 	else \
@@ -145,10 +145,14 @@ grt: cts
 			$(BUILD_DIR)/floorplan/floorplan.json > $(BUILD_DIR)/grt_overflow.txt && \
 		cp $(RESULTS)/5_1_grt.odb $(BUILD_DIR)/grt.odb)
 
+# The detailed route runs alone, on a thread count of its own that its stamp
+# records, since the router's passes repeat exactly only at a fixed count.
+ROUTE_CORES ?= 14
+
 route: grt
 	$(call run_stage,route,$(ROUTE_INPUTS),\
-		$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
-		cp $(RESULTS)/5_route.odb $(BUILD_DIR)/route.odb)
+		$(ORFS_ROUTE) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		cp $(RESULTS)/5_route.odb $(BUILD_DIR)/route.odb, route $(ROUTE_CORES))
 
 # Fill, the GDS, and the repair at the stores' edges. The sign-off command takes
 # the kit's stores as black boxes and does not see what the router left within a

@@ -1,11 +1,10 @@
 # global route overflow
 # The floorplan revision gates detailed routing on a global route after the tree
-# without overflow. The gate is not met: form B's best global route overflows by
-# 1,565 tracks (run form_b_13), and the miss stands in signoff/pending with its
-# cause. The route goes on from that global route so that the layout has wires
-# to judge, and the router's own violations decide what it leaves. A build whose
-# global route overflows by more than ROUTE_OVERFLOW_LIMIT tracks stops here, so
-# that a worse floorplan or tree is not routed unseen.
+# without overflow. The gate is not met, and the miss stands in signoff/pending
+# with its figure and cause. The route goes on from the global route so that the
+# layout has wires to judge, and the router's own violations decide what it
+# leaves. A build whose global route overflows by more than ROUTE_OVERFLOW_LIMIT
+# tracks stops here, so that a worse floorplan or tree is not routed unseen.
 set log_file $::env(LOG_DIR)/5_1_grt.log
 if { ![file exists $log_file] } {
   utl::error FLW 985 "no global route log at $log_file"
