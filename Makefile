@@ -202,22 +202,24 @@ final: route
 		fi)
 
 # post-route repair
-# The repair reads the parasitics that the sign-off run extracted from the
-# routed layout, so eco follows a sign-off run of the same database. It is not
-# part of make signoff, because on a layout whose global route overflows the
-# nets it routes again detour, and setup got worse (run eco_1).
-ECO_PARASITICS ?= $(CURDIR)/$(SIGNOFF_OUT)/parasitics
-ECO_INPUTS = $(STAMPS)/final flow/eco.tcl flow/stream_fill.py
+# Slew, capacitance and hold are repaired on the routed layout of the final
+# stage, timed on the parasitics extracted from its wires (flow/eco_extract.tcl
+# and eco.tcl), and the changed nets are routed again. It is not part of make
+# signoff: on release 1.3's layout its 76 buffers and 70 resized cells sent 383
+# nets through the congested band again, and the router's count rose from
+# 14,136 to 19,489 after its two passes.
+ECO_INPUTS = $(STAMPS)/final flow/eco_extract.tcl flow/eco.tcl flow/stream_fill.py
 ECO_RESULTS = $(ORFS_WORK)/results/sky130hd/vpe/eco
 ORFS_ECO = $(ORFS_ROUTE) FLOW_VARIANT=eco
 
 .PHONY: eco
 eco: final
-	$(call run_stage,eco,$(ECO_INPUTS) $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef,\
+	$(call run_stage,eco,$(ECO_INPUTS),\
 		rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
 		cp $(BUILD_DIR)/final_route.odb $(ECO_RESULTS)/5_4_routed.odb && \
 		printf 'set ::clock_tree_built 1\nsource $(SDC_NAME)\n' > $(ECO_RESULTS)/5_route.sdc && \
-		ECO_PARASITICS=$(ECO_PARASITICS) $(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+		$(ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 		test -f $(ECO_RESULTS)/5_route.odb && \
 		$(ORFS_ECO) do-finish do-gds && \
 		cp $(ECO_RESULTS)/6_final.odb $(BUILD_DIR)/eco.odb && \

@@ -5,19 +5,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # parasitics
 # Wires are estimated from placement first, so that each net the repair
-# changes gets an estimate, and the sign-off run's extraction then replaces
-# the estimate on every routed net. Its files use | as the hierarchy divider,
-# so the divider is switched while each is read.
+# changes gets an estimate, and the extraction of the routed wires then
+# replaces the estimate on every routed net, at both corners. The extraction
+# ran in a session of its own (flow/eco_extract.tcl), since it orders the
+# wires of the database and leaves diagonal pin connections in them that the
+# detailed router refuses (DRT-1010).
 estimate_parasitics -placement
-foreach {corner name} {slow ss_100C_1v60 fast ff_n40C_1v95} {
-  set spef $::env(ECO_PARASITICS)/$name.spef
-  if { ![file exists $spef] } {
-    utl::error FLW 970 "no parasitics for $name in $::env(ECO_PARASITICS)"
-  }
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef -corner $corner $spef
-  sta::set_path_divider /
-}
+read_spef $::env(RESULTS_DIR)/5_4_routed.spef
 report_parasitic_annotation
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -51,16 +45,20 @@ foreach inst [$block getInsts] {
 
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 # The nets that the repair changes get parasitics estimated from placement, not
-# from an incremental global route: on the layout of release_1_0 the incremental
-# route stopped at the first setup move with GRT-0703 (no segment reaches a pin),
-# with and without a full global route before it.
+# from an incremental global route, which stops at the first move on a routed
+# layout with GRT-0703 (no segment reaches a pin).
 
 # slew and capacitance
 repair_design_helper
 
-# hold, then setup
+# hold
+# Setup is not repaired here. The nets that a setup repair changes are routed
+# again through the congested band and detour, which costs more than the repair
+# gains.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_timing -setup -repair_tns 100 -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical_after.rpt
 
 # legalization
 # Unchanged cells are locked, so only new and resized cells move.
@@ -78,8 +76,7 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # New cells join the region of their place, as in the global route's repair, and
-# may move further where the locked cells leave no site near (on release_1_0 one
-# of 221 found none within 400 um).
+# may move further where the locked cells leave no site near.
 source $::env(FLOW_DIR)/regions.tcl
 assign_new_cells_to_regions
 if { [catch { detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS) }] } {
@@ -112,23 +109,41 @@ utl::info FLW 971 "$added cells added, $resized resized, $removed removed"
 # The router keeps a net's old wires, which end at the old pins, so every net
 # whose pins were reconnected, resized or moved loses its wires and is routed again.
 set after [net_signatures $block]
-set rerouted 0
+set rerouted {}
 dict for {name pins} $after {
   if { [dict exists $before $name] && [dict get $before $name] == $pins } {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set net [$block findNet $name]
+  set wire [$net getWire]
   if { $wire != "NULL" } {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
+  lappend rerouted $net
 }
-utl::info FLW 972 "$rerouted nets to route again"
+utl::info FLW 972 "[llength $rerouted] nets to route again"
+
+# nets without wires, whose global routes the router takes as guides
+set unrouted {}
+foreach net [$block getNets] {
+  if { [$net getWire] == "NULL" } {
+    lappend unrouted $net
+  }
+}
 
 # Guides for the router: a global route of every net. The nets that kept their
 # wires are not routed again by the detailed router.
 global_route -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# On a routed layout the global route also writes its own wires on the nets that
+# had none, with diagonal pin connections that the detailed router refuses
+# (DRT-1010), so those wires go again and the guides remain.
+foreach net $unrouted {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 
 # detailed route
 # The router's first three passes on a routed layout only route the nets that

@@ -18,13 +18,10 @@ odb.read_db(db, database)
 block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
-# Only the markers of the cut layers (mcon and via to via4) are repaired. On
-# release 1.2's layout the nets at every marker, 80 of them, were tried first: the
-# router's spacing and short markers over the stores lie where it left shorts in
-# the congested gap mouths, which its own check and the sign-off run's routing
-# check already count, and routed again through those mouths the nets detoured
-# (one capture net to 1.07 pF), so setup fell from -0.957 to -2.301 ns and hold
-# from +0.028 to -0.091 ns (record release_1_3).
+# Only the markers of the cut layers (mcon and via to via4) are repaired. The
+# metal markers over the stores lie where the router left shorts in congested gap
+# mouths, which its own check and the sign-off run's routing check count, and nets
+# routed again through those mouths detour.
 CUT_RULES = ("ct.", "via")
 faults = [fault for fault in json.load(open(faults_file))["fault_list"] if fault["rule"].startswith(CUT_RULES)]
 boxes = []

@@ -24,11 +24,28 @@ foreach name $names {
   utl::info FLW 962 "routing $name again"
 }
 
+# nets without wires, whose global routes the router takes as guides
+set unrouted {}
+foreach net [$block getNets] {
+  if { [$net getWire] == "NULL" } {
+    lappend unrouted $net
+  }
+}
+
 # Guides for the router: a global route of every net, with the layer adjustments
 # of the global route stage. The nets that kept their wires are not routed again.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_store_edges.rpt
+# On a routed layout the global route also writes its own wires on the nets that
+# had none, with diagonal pin connections that the detailed router refuses
+# (DRT-1010), so those wires go again and the guides remain.
+foreach net $unrouted {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
 
 # detailed route
 # On a routed layout the router's first pass routes only the nets that have no
