@@ -160,6 +160,8 @@ route: grt
 # over the stores (scripts/check_store_drc.py). Where that check finds markers on
 # the cut layers, the nets at them lose their wires and are routed again
 # (flow/store_edges.py and store_edges.tcl), and the layout is streamed again.
+# Where the router stops in that repair, the layout streamed first stands, and
+# check-store-drc counts its markers.
 # The layout streamed first stays in build/vpe/route_final.gds; final_route.odb
 # is the routed database of final.gds.
 EDGES_DIR = $(BUILD_DIR)/store_edges
@@ -190,14 +192,19 @@ final: route
 			mkdir -p $(EDGES_RESULTS) && \
 			cp $(RESULTS)/5_route.odb $(EDGES_RESULTS)/5_4_routed.odb && \
 			printf 'set ::clock_tree_built 1\nsource $(SDC_NAME)\n' > $(EDGES_RESULTS)/5_route.sdc && \
-			STORE_EDGE_NETS=$(EDGES_DIR)/nets.txt $(ORFS_EDGES) run RUN_SCRIPT=$(CURDIR)/flow/store_edges.tcl \
-				RUN_LOG_NAME_STEM=5_4_store_edges && \
-			test -f $(EDGES_RESULTS)/5_route.odb && \
-			$(ORFS_EDGES) do-finish do-gds && \
-			cp $(EDGES_RESULTS)/5_route.odb $(BUILD_DIR)/final_route.odb && \
-			cp $(EDGES_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
-			cp $(EDGES_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
-			$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds; \
+			if STORE_EDGE_NETS=$(EDGES_DIR)/nets.txt $(ORFS_EDGES) run RUN_SCRIPT=$(CURDIR)/flow/store_edges.tcl \
+				RUN_LOG_NAME_STEM=5_4_store_edges && test -f $(EDGES_RESULTS)/5_route.odb; then \
+				$(ORFS_EDGES) do-finish do-gds && \
+				cp $(EDGES_RESULTS)/5_route.odb $(BUILD_DIR)/final_route.odb && \
+				cp $(EDGES_RESULTS)/6_final.odb $(BUILD_DIR)/final.odb && \
+				cp $(EDGES_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
+				$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds; \
+			else \
+				echo "final: the repair at the stores' edges stopped, so the layout without it stands" && \
+				cp $(RESULTS)/5_route.odb $(BUILD_DIR)/final_route.odb && \
+				cp $(BUILD_DIR)/route_final.odb $(BUILD_DIR)/final.odb && \
+				cp $(BUILD_DIR)/route_final.gds $(BUILD_DIR)/final.gds; \
+			fi; \
 			fi; \
 		fi)
 
