@@ -200,7 +200,7 @@ final: route
 				cp $(EDGES_RESULTS)/6_final.gds $(BUILD_DIR)/final.gds && \
 				$(OPENROAD) -python -exit flow/stream_fill.py $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds; \
 			else \
-				echo "final: the repair at the stores' edges stopped, so the layout without it stands" && \
+				echo "final: the repair at the stores' edges stopped and the layout without it stands" && \
 				cp $(RESULTS)/5_route.odb $(BUILD_DIR)/final_route.odb && \
 				cp $(BUILD_DIR)/route_final.odb $(BUILD_DIR)/final.odb && \
 				cp $(BUILD_DIR)/route_final.gds $(BUILD_DIR)/final.gds; \

@@ -174,8 +174,9 @@ Open (the figures of release 1.3 are in the table above and in signoff/pending):
 
 The design has one level, so flat timing across a hierarchy does not apply. The routing margins of a
 routability trial were withdrawn because they kept 45% over the core but not over the die (run routability_2).
-The build stamps hash the thread count and the inputs' content, with inputs named relative to the checkout or
-the build folder, so a build folder serves a checkout at another path but not another NUM_CORES.
+The build stamps hash the thread count (NUM_CORES, and ROUTE_CORES for the detailed route) and the inputs'
+content, with inputs named relative to the checkout or the build folder, so a build folder serves a checkout at
+another path but not another thread count.
 
 ## Use
 
@@ -187,9 +188,9 @@ the build folder, so a build folder serves a checkout at another path but not an
 | `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist, and the store-read simulation (`make check-store-reads`) on the RTL |
 | `make check-cuts` | the cut table of the floorplan: nets across each channel against its tracks, and the logic regions' density |
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
-| `make grt`, `make route`, `make final` | global route (kept with its overflow, listed by place and layer in build/vpe/grt_overflow.txt), detailed route of nine passes (stops if the global route overflows by more than ROUTE_OVERFLOW_LIMIT, 2,475 tracks, and warns if it overflows at all), fill and GDS, then the store DRC check on that GDS and, where it finds cut-layer markers, the nets at them routed again and fill and GDS again (build/vpe/store_edges/) |
+| `make grt`, `make route`, `make final` | global route (kept with its overflow, listed by place and layer in build/vpe/grt_overflow.txt), detailed route of twelve passes on ROUTE_CORES threads (14; stops if the global route overflows by more than ROUTE_OVERFLOW_LIMIT, 1,896 tracks, and warns if it overflows at all), fill and GDS, then the store DRC check on that GDS and, where it finds cut-layer markers, the nets at them routed again and fill and GDS again (build/vpe/store_edges/) |
 | `make check-store-drc` | the kit's deck over the stores with each store's own layout, pins and fill counted as metal, on build/vpe/final.gds unless STORE_DRC_GDS names another (part of `make signoff`) |
-| `make eco` | post-route repair of slew, capacitance, hold and setup on the routed layout with the sign-off run's parasitics, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
+| `make eco` | post-route repair of slew, capacitance and hold on the layout of `make final`, timed on its own extraction of the routed wires, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
 | `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, one SDC per mode, the insertion report and the controllers' check on the layout netlist; `make handoff-copy` copies the LEF and Liberty to handoff/ |
 | `make signoff` | every stage to the GDS, the hand-off views (which the command compares with handoff/), the `signoff` command in every mode and corner, then the project's own checks on the same layout; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make check-scan-shift`, `make check-insertion`, `make check-floorplan` | scan shift simulation through every chain, insertion delay and skew per domain, mode and corner, floorplan and utilization; the first two read build/vpe/final.odb unless SCAN_SHIFT_ODB or INSERTION_ODB names another |
