@@ -87,8 +87,8 @@ internal budget, a check or a test procedure, and low when it removes a margin.
      - The lanes lie along the spine beside the stores that feed them. About 130 signals run its length, and
        global route sets its width.
      - global-route congestion map (runs placement_2, routability_2 to routability_6, route_1, route_2,
-       release_1_0, release_1_2); still open, since the global route of the layout of record (form B) overflows by
-       2,475 tracks after the tree, most of it in the logic band and at the mouth of east_4 (run release_1_2)
+       release_1_0, release_1_2, release_1_4); still open, since the global route of the layout of record (form
+       B) overflows by 1,896 tracks after the tree, most of it in the logic band (run release_1_4)
    * - The insertion estimate is low, and shift mode has no budget.
      - medium
      - The farthest ``clk0`` is about 2.9 mm of wire from ``core_clk`` and 3.0 mm from ``scan_clk``, about 3 ns

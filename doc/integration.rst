@@ -8,12 +8,12 @@ block across the die beyond its east edge, and the register bus and the test por
 function, clocking and floorplan are given in the Chameleon-VPE specification, and its ports and registers in the
 Chameleon-VPE interface.
 
-The block is not signed off. The views of release 1.3 are written from the layout of run release_1_3 (commit
-91e6ca6: release 1.2's layout with two nets routed again at the stores' edges), whose global route overflowed and
-whose detailed route holds shorts, spacing violations and antenna violations (the README lists them), so its
-parasitics and timing models are not final. They serve the chip's floorplan, grid and first timing, and are
-replaced by the views of the signed-off layout. Every view named below was built from that commit by ``make
-handoff-views``, part of ``make signoff``; the insertion report named below is release 1.2's.
+The block is not signed off. The views of release 1.4 are written from the layout of run release_1_4 (commit
+0fc5b6e, placed and routed at commit 8446b5a), whose global route overflowed and whose detailed route holds
+shorts, spacing violations and antenna violations (the README lists them), so its parasitics and timing models
+are not final. They serve the chip's floorplan, grid and first timing, and are replaced by the views of the
+signed-off layout. Every view named below was built from that commit by ``make handoff-views``, part of ``make
+signoff``; the insertion report named below is release 1.2's.
 
 Views
 =====
@@ -86,15 +86,15 @@ Outline and pins
 The block is a rectangle of 1,706.36 x 2,322.88 um with its origin at the lower left corner, and it is placed in R0
 so that its pin groups face their neighbours. The abstract blocks li1 to met4 over the whole outline, and met5
 everywhere except the supply pins at the strap ends, so no chip wire crosses the block. The outline and the pin
-positions below are those of the layout of record, run release_1_3, on the revised floorplan (form B); its
-abstract equals release 1.2's.
+positions below are those of the layout of record, run release_1_4, on the revised floorplan (form B); its
+abstract equals those of releases 1.2 and 1.3.
 
 Signal pins are 0.3 um wide and 1 um deep, on met3 at the west and east edges and on met2 at the south edge. They
 stand 1.36 um apart at the west edge, 0.92 um apart at the south edge and at least 0.68 um apart at the east edge.
 The west pins enter at the west ends of the gaps between store rows 1 and 2, 2 and 3, and 4 and 5 (rows counted
 from the south). The east pins enter at the east ends of the south margin, the four gaps and the north margin, in
 the order of the table. The 359 signal pins, 80 at the west, 150 at the east and 129 at the south edge, are every
-port of the block except the supplies. The positions below are the pin centres of the layout of run release_1_3. The
+port of the block except the supplies. The positions below are the pin centres of the layout of run release_1_4. The
 abstract is the reference.
 
 .. table:: Signal pins
@@ -143,8 +143,8 @@ nowhere else. The block's static IR analysis feeds each rail only at these strap
 (54 mV) per rail at the typical corner, for a budget of 5 mW per store at full read rate and about 25 mW of logic,
 about 42 mA per rail, as the Chameleon-VPE specification derives in section Power grid and IR drop. The chip
 grid's drop up to the block's edges adds to the block's own, so the chip's IR limit must be shared between the
-two. The block's own drop, fed that way, was 1.58% (28.4 mV) at 139.7 mW over the workload at tt, 99.9 mW of it
-in the stores (runs release_1_2 and release_1_3). These are estimates, since the stores' view is typical only, and the stores'
+two. The block's own drop, fed that way, was 1.53% (27.6 mV) at 139.2 mW over the workload at tt, 99.9 mW of it
+in the stores (run release_1_4). These are estimates, since the stores' view is typical only, and the stores'
 estimate is twice their budget of 5 mW a store.
 
 Clocks
@@ -186,13 +186,12 @@ models carry the insertion delay of their own corner at the port registers, with
    ======== ================ ================ ================ ===============
    clock    ss_100C_1v60     tt_025C_1v80     ff_n40C_1v95     port registers
    ======== ================ ================ ================ ===============
-   core_clk 2.679 to 3.031   1.509 to 1.721   1.017 to 1.152   261
-   axi_clk  2.532 to 2.591   1.427 to 1.463   0.952 to 0.979   97
-   fab_clk  2.425 to 2.798   1.337 to 1.566   0.893 to 1.042   3,372
+   core_clk 2.652 to 3.232   1.498 to 1.847   1.011 to 1.236   261
+   axi_clk  2.535 to 2.587   1.426 to 1.458   0.952 to 0.975   97
+   fab_clk  2.392 to 2.879   1.314 to 1.650   0.876 to 1.095   3,372
    ======== ================ ================ ================ ===============
 
-The figures are those that the hand-off views logged (FLW-0983) while they wrote the models of run release_1_3, and
-equal those of run release_1_2.
+The figures are those that the hand-off views logged (FLW-0983) while they wrote the models of run release_1_4.
 
 Paths between ``core_clk`` and ``axi_clk`` are timed as synchronous, so the chip must deliver the two with their
 rising edges aligned at the block's pins. ``fab_clk`` is asynchronous to both, and every path between it and

@@ -68,6 +68,9 @@ the record says otherwise. Area is standard-cell area without well taps.
    spread_route_1    GDS, sign-off        -1.353    -74.08    +0.030    1,925      2,106   537,888     regression_2
    release_1_3a      GDS, sign-off        -2.301    -219.3    -0.091    2,475      2,230   536,466     release_1_3
    release_1_3       GDS, sign-off        -0.956    -207.9    +0.028    2,475      2,235   536,466     release_1_3
+   rip_up_1          global route         -4.080    not read  +0.057    992        not run not read    release_1_4
+   eco_3             ECO on release_1_3   not read  not read  not read  not read   not run not read    release_1_4
+   release_1_4       GDS, sign-off        -0.933    -125.2    +0.028    1,896      1,180   535,132     release_1_4
    ================= ==================== ========= ========= ========= ========== ======= =========== ===================
 
 Hold was not read at placement because the clocks are still ideal there. Overflow is that of a trial global route
@@ -116,4 +119,8 @@ are read like rebuild_1_0, on the placements of the patches kept with record reg
 spread_route_1 like release_1_0, from the builds of edge_2 and spread_1 (route limits 1,873 and 1,925). release_1_3a
 and release_1_3 are read like release_1_0, from the build of commit 831fcb6 through the route (release 1.2's
 stages), with the final stages of commits 831fcb6 (every net at a marker over the stores routed again) and 91e6ca6
-(the nets at cut-layer markers). runs/signoff.csv now holds the figures of release_1_3.
+(the nets at cut-layer markers). rip_up_1 is read like rebuild_1_0, on edge_3's placement and tree with 30 rip-up
+rounds in the global route. eco_3 is ``make eco`` tried on release_1_3's routed layout and stopped after its
+router's two passes; its slack was not read after the repair. release_1_4 is read like release_1_0, from a build
+of commit 8446b5a through the route (edge_3's stages up to the global route) with the final stage of commit
+0fc5b6e. runs/signoff.csv now holds the figures of release_1_4.

@@ -7,95 +7,99 @@ and sends the local result to the transmitter and the peers' results over the fa
 It is one flat level, `vpe`, in sky130hd with ten 512 x 32 SRAMs, four clocks (core_clk 90 MHz, axi_clk
 45 MHz, fab_clk 62.5 MHz, scan_clk 25 MHz) and three modes (func, shift, capture), timed at ss, 1.60 V, 100 C.
 
-![routed design](runs/release_1_3/routed.png)
+![routed design](runs/release_1_4/routed.png)
 
-The routed design (run release_1_3, the layout of record): ten stores in dark grey, the logic band between the two
+The routed design (run release_1_4, the layout of record): ten stores in dark grey, the logic band between the two
 store columns coloured by unit, and the port and channel cells in the gaps between the store rows. The router's
-violation markers are mapped in runs/release_1_3/markers.png.
+violation markers are mapped in runs/release_1_4/markers.png.
 
 ## Status
 
-The design is not signed off. Release 1.3 (below) is the layout of record: release 1.2's layout, form B of the
-revised floorplan built at commit 019bd65, with the repair at the stores' edges of commit 91e6ca6, judged by the
-sign-off command, whose verdict is SIGNOFF OPEN. The
-RTL is frozen (record rtl_freeze in runs/), with two changes after the freeze: each coefficient store sends the
-lanes one 16-bit word a cycle (commit 22fe07c), and the register file takes waiting accesses in the order in which
-they were presented (commit 138f1e5). `scan_en` is timed at sign-off in shift and capture, and the scan stage
-builds a tree for the scan enable with one subtree per channel segment and the clock gates' test enables on their
-registers' enable nets. After global placement, cells strung along the band's edges are drawn back toward their
-nets. The final stage holds the routed layout to the kit's rules over the stores, with each store's own layout,
-and routes again the nets at the markers on the cut layers (`make check-store-drc` is the check).
+The design is not signed off. Release 1.4 (below) is the layout of record: form B of the revised floorplan,
+placed and routed anew at commit 8446b5a and finished at commit 0fc5b6e, judged by the sign-off command, whose
+verdict is SIGNOFF OPEN. The RTL is frozen (record rtl_freeze in runs/), with two changes after the freeze: each
+coefficient store sends the lanes one 16-bit word a cycle (commit 22fe07c), and the register file takes waiting
+accesses in the order in which they were presented (commit 138f1e5). `scan_en` is timed at sign-off in shift and
+capture, and the scan stage builds a tree for the scan enable with one subtree per channel segment and the clock
+gates' test enables on their registers' enable nets. After global placement, cells strung along the band's edges
+are drawn back toward their nets as far as the band's mean cell density allows, and cells on nets to a store, a
+channel segment or a port stay. The router runs twelve passes. The final stage holds the routed layout to the
+kit's rules over the stores, with each store's own layout, and routes again the nets at the markers on the cut
+layers (`make check-store-drc` is the check).
 
 Function, structure, power, the supply grid, IR drop, scan shift, hold and the timing of `scan_en` pass, and skew
 and the insertion from `scan_clk` meet their limits in every domain. What misses: the global route overflows by
-2,475 tracks, the bounded detailed route leaves 14,115 violations, setup misses by 0.956 ns at ss on a fabric
-ingress port path, insertion at ss misses in the core and fab domains, and the kit's deck finds 186 metal markers
-over the stores where the router left shorts into their pins and rings. The sign-off command's drc takes the kit's
-stores out of the GDS before its deck runs, so check-store-drc stands in for it there (a 'tool:' row in
-signoff/pending); the two via3 spacing faults that release 1.2's layout had over coefficient store 1 and sample
-store 3 are gone. Release 1.3 keeps every target that release 1.2 met; it is worse than release 1.0 in every
-routing figure, in clock slew and in the worst slew and capacitance. Each miss stands in signoff/pending
-with its figure and cause. The attempts against release 1.0's routing figures are in records regression_1 and
-regression_2, whose two routed attempts each improve the route but lose a target that release 1.2 meets (hold or
-core skew).
+1,896 tracks, the bounded detailed route leaves 5,950 violations, setup misses by 0.933 ns at ss on a fabric
+ingress port path, insertion at ss misses in the core and fab domains, antennas, DRC and LVS are not clean, and the
+kit's deck finds 143 markers over the stores, one of them on a cut layer, where the router left shorts into their
+pins and rings. The sign-off command's drc takes the kit's stores out of the GDS before its deck runs, so
+check-store-drc stands in for it there (a 'tool:' row in signoff/pending). Against release 1.0, the last layout
+before the register file's repair and the scan enable tree, release 1.4 is better in the router's count, the
+sign-off routing check and its shorts, DRC, the LVS shorts, the worst clock slew, the worst capacitance and setup,
+and worse in the global route's overflow, antenna nets, the wires at a store's inner met1, the count of clock pins
+over the slew limit, the worst slew and the core insertion (record release_1_4 has the table). Each miss stands in
+signoff/pending with its figure and cause.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput, cycles per symbol | 1,536 | 1,536 | release_1_3 (bench workload) |
-| latency, last sample to local result | 16 cycles | 14 cycles | release_1_3 (bench latency) |
-| starting utilization | 45% | 45.4% (taps included) | release_1_0 (check-floorplan passes in release_1_3) |
-| outline aspect (die 1,706.36 x 2,322.88 um) | 2:1 at most | 1.36 | release_1_3 |
-| die area | 3.97 mm2 at most | 3.963 mm2 | release_1_3 |
-| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,829 | release_1_3 |
-| global route overflow | 0 | 2,475 tracks after the tree (2,323 in the map by place and layer after the global route's repair) | release_1_3 (the global route of release_1_2) |
-| router violations | 0 | 14,115 after nine passes and the repair's three (sign-off's checker: 11,784, and 8,870 shorts) | release_1_3 |
-| antenna violations | 0 | 189 nets | release_1_3 |
-| DRC (the kit's deck) | 0 | 2,235 markers outside the stores (density not checked) | release_1_3 |
-| DRC over the stores (the kit's deck with each store's layout, `make check-store-drc`) | 0 | 186 markers, none on a cut layer (196 with two via3.2 on release 1.2's layout) | release_1_3 |
-| LVS | clean | 163 shorts, 282 wires touching a store's inner met1 | release_1_3 |
-| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | release_1_3 |
-| coverage, lines and branches | 90% | 98.7%, 98.6% | release_1_3 (coverage check) |
-| setup, every mode and corner | 0 ns | -0.956 ns at ss in func (534 endpoints) and capture (533), worst `s_fab_tid[0]` to a fabric ingress clock-gate copy; +0.717 ns at ss in shift; `scan_en` in capture +2.972 ns | release_1_3 |
-| hold, every mode and corner | 0 ns | +0.028 ns at ff in shift, +0.065 ns at ff in func and capture | release_1_3 |
-| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 3.404 / 3.133 / 3.119 ns at the latest sink (core and fab not met), means 3.108 / 2.846 / 2.899 ns | release_1_3 |
-| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 3.148 / 3.196 / 2.894 ns | release_1_3 |
-| skew per domain at ss, core / axi / fab | 0.6 ns | 0.521 / 0.344 / 0.375 ns | release_1_3 |
-| clock slew at tt | 150 ps | 168.1 ps on 21 of 8,035 clock pins | release_1_3 |
-| power at tt over the workload | no limit (the grid is sized for 75 mW) | 139.7 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | release_1_3 |
-| static IR drop per rail | 3% | 1.58% (28.4 mV) | release_1_3 |
+| throughput, cycles per symbol | 1,536 | 1,536 | release_1_4 (bench workload) |
+| latency, last sample to local result | 16 cycles | 14 cycles | release_1_4 (bench latency) |
+| starting utilization | 45% | 45.4% (taps included) | release_1_0 (check-floorplan passes in release_1_4) |
+| outline aspect (die 1,706.36 x 2,322.88 um) | 2:1 at most | 1.36 | release_1_4 |
+| die area | 3.97 mm2 at most | 3.963 mm2 | release_1_4 |
+| cells (synthesized, FIFO_DEPTH 16) | 36,000 planned | 51,829 | release_1_4 |
+| global route overflow | 0 | 1,896 tracks after the tree (1,679 in the map by place and layer after the global route's repair) | release_1_4 |
+| router violations | 0 | 5,950 after twelve passes (sign-off's checker: 5,541, with 1,708 shorted net pairs) | release_1_4 |
+| antenna violations | 0 | 178 nets | release_1_4 |
+| DRC (the kit's deck) | 0 | 1,180 markers outside the stores (density not checked) | release_1_4 |
+| DRC over the stores (the kit's deck with each store's layout, `make check-store-drc`) | 0 | 143 markers, one of them via.2 | release_1_4 |
+| LVS | clean | 114 shorts, 440 wires touching a store's inner met1 | release_1_4 |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | release_1_4 |
+| coverage, lines and branches | 90% | 98.7%, 98.6% | release_1_4 (coverage check) |
+| setup, every mode and corner | 0 ns | -0.933 ns at ss in func (455 endpoints) and capture (450), worst `s_fab_tid[0]` to a fabric ingress clock-gate copy; +0.384 ns at ss in shift; `scan_en` in capture +3.635 ns | release_1_4 |
+| hold, every mode and corner | 0 ns | +0.028 ns at ff in shift, +0.057 ns at ff in func, +0.070 ns at ff in capture | release_1_4 |
+| insertion delay at ss, core / axi / fab (func) | 3.3 / 3.3 / 3.0 ns | 3.500 / 3.040 / 3.180 ns at the latest sink (core and fab not met), means 3.111 / 2.834 / 2.901 ns | release_1_4 |
+| insertion delay at ss from scan_clk, core / axi / fab | 3.3 / 3.3 / 3.0 ns | 3.195 / 3.088 / 2.941 ns | release_1_4 |
+| skew per domain at ss, core / axi / fab | 0.6 ns | 0.592 / 0.258 / 0.491 ns | release_1_4 |
+| clock slew at tt | 150 ps | 154.7 ps on 10 of 8,035 clock pins | release_1_4 |
+| power at tt over the workload | no limit (the grid is sized for 75 mW) | 139.2 mW, 99.9 mW of it in the stores (an estimate, typical-only store view) | release_1_4 |
+| static IR drop per rail | 3% | 1.53% (27.6 mV) | release_1_4 |
 
-The figures come from run release_1_3: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone at
-commit 91e6ca6, whose build folder was carried from a build of commit 831fcb6 through the route (the stages of
-release 1.2 up to the route), so that only the final stage ran in the clone. The insertion and skew figures are
-`make check-insertion` in the same target; the `scan_en` figure in capture is an OpenSTA reading on the same layout
-and extracted parasitics. The record is runs/release_1_3.rst; those of release 1.2 (commit 019bd65), release 1.1
-(commit b6bdb12) and release 1.0 (commit 6d5a415) are runs/release_1_2.rst, runs/release_1_1.rst and
-runs/release_1_0.rst. The post-route ECO stage (`make eco`) is outside `make signoff` and CI; it was last run at
-commit 6ffea7a, on release 1.0's layout (run eco_2), and not on a later layout.
+The figures come from run release_1_4: `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a fresh clone at
+commit 0fc5b6e, whose build folder was carried from a build of commit 8446b5a through the route, so that the final
+stage and the checks ran in the clone. The insertion and skew figures are `make check-insertion` in the same
+target; the `scan_en` figure in capture is an OpenSTA reading on the same layout and extracted parasitics. The
+record is runs/release_1_4.rst; those of release 1.3 (commit 91e6ca6), release 1.2 (commit 019bd65), release 1.1
+(commit b6bdb12) and release 1.0 (commit 6d5a415) are runs/release_1_3.rst to runs/release_1_0.rst. The
+post-route repair (`make eco`) is outside `make signoff` and CI; at commit fc050eb it was tried on release 1.3's
+layout (run eco_3, record release_1_4) and not on release 1.4's.
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is release 1.2's layout with the repair at the stores' edges: the final stage found 196 markers of the
-kit's deck over the stores, two of them via3.2 faults (a via3 0.15 um from a via3 of coefficient store 1's vccd1
-ring at (697.765, 904.915) um, and two vias 0.03 um apart over sample store 3's vssd1 ring at (1169.665, 1820.700)
-um), and routed the two nets at them again. Both faults are gone; 186 metal markers over the stores remain, where
-the router left shorts into the stores' pins and rings beside east_4. The other figures equal release 1.2's or move
-by a few counts: router violations 14,115 against 14,136, sign-off's checker 11,784 with 8,870 shorts against
-11,774 with 8,843, DRC 2,235 against 2,239, antenna nets 189 against 188, slew over the limit at ss on 949 pins
-against 942. The block is not signed off, and the hand-off goes on from this routed database.
+Release 1.4 is placed and routed anew. The pass after global placement moves a cell at the band's edges only as
+far as its 20 um bin stays within the band's mean cell density and leaves the cells on nets to a store, a channel
+segment or a port where global placement put them, which takes the fabric egress's logic out of the mouth of
+east_4; the router runs twelve passes on 14 threads. The global route after the tree overflows by 1,896 tracks
+against release 1.3's 2,475, and the router's count after twelve passes is 5,950 against 14,115. The repair at the
+stores' edges stopped at its router's start (DRT-1231 on a pin of a net that it had not touched), so the layout
+before it stands and one via.2 marker over sample store 1 remains. The block is not signed off, and the hand-off
+goes on from this routed database.
 
 - `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`: SIGNOFF OPEN, 21 checks passed, 8 open (routing, antenna,
   drc, lvs, slack, clocks, electrical, rebuilt); of the own checks, scan shift, floorplan, reset X, controllers
   and store reads passed, and insertion, the cut table and the store DRC check failed. `--release` was not run.
-- The rebuild comparison failed against the views kept from release 1.2, as listed before the run (the LEF equal,
-  5 to 20 Liberty entries apart, on fabric port arcs). `make handoff-copy` then kept this run's Liberty models in
-  handoff/; no rebuild has compared them yet.
+- The rebuild comparison failed against the views kept from release 1.3, as listed before the run (the LEF equal,
+  1,281 to 1,400 Liberty entries apart). `make handoff-copy` then kept this run's Liberty models in handoff/; no
+  rebuild has compared them yet.
 - `make handoff-insertion` and `make handoff-controller` were not run on this layout.
 - To rebuild: `make signoff NUM_CORES=8` then `make handoff NUM_CORES=8` from a checkout of the release commit
-  with an empty build folder. The stages repeat figure for figure at 8 threads.
+  with an empty build folder. The stages repeat figure for figure at 8 threads, and the route at 14
+  (ROUTE_CORES).
 
-Release 1.2 (commit 019bd65, record release_1_2), release 1.1 (commit b6bdb12, record release_1_1) and release
-1.0 (commit 6d5a415, record release_1_0) were the earlier layouts of record, all SIGNOFF OPEN.
+Release 1.3 (commit 91e6ca6, record release_1_3), release 1.2 (commit 019bd65, record release_1_2), release 1.1
+(commit b6bdb12, record release_1_1) and release 1.0 (commit 6d5a415, record release_1_0) were the earlier layouts
+of record, all SIGNOFF OPEN. The patches of record regression_2 (edge_2 and edge_3 are in the flow since commit
+8446b5a; mouth_1 and spread_1 are not) apply to commit 85d14ed.
 
 Closed: the specification, interface, integration and review documents; the reference model and its vectors; two
 Murphi models (fabric credit link, store pipeline); the full RTL, with the coefficient stores' port 0 reached over
@@ -115,58 +119,53 @@ hand-off views (`make handoff`) with the port registers' clock insertion in the 
 file per mode, the insertion report and the controllers' check on the layout netlist, and the LEF and Liberty
 kept in handoff/ and compared with each rebuild; the scan enable tree by channel segment, with the clock gates'
 test enables on their registers' enable nets, and `scan_en` within its capture bound on the layout; the pass after
-global placement that draws the cells strung along the band's edges back toward their nets; the check of the
+global placement that draws the cells strung along the band's edges back toward their nets, bounded by the
+band's mean cell density; the check of the
 kit's rules over the stores with each store's own layout (`make check-store-drc`), and the repair in the final stage
 that routes again the nets at its cut-layer markers.
 
-Open (the figures of release 1.3 are in the table above and in signoff/pending):
-- Routability. The global route after the tree overflows by 2,475 tracks against release 1.0's 1,565, most in the
-  band, where the vertical tracks of met2 and met4 are nearly spent, at the mouth of east_4 (the gap between rows 4
-  and 5 of the east column) and over the stores beside it, and in the west gaps between rows 2 and 3 and rows 4
-  and 5. The edge pass draws the fabric egress's logic toward the mouth of east_4, where its port registers stand. The cut table finds the middle of west_2 (86 nets over 84 tracks) and the band
-  (density 0.665) over their supply (`make check-cuts` fails). Seven attempts with both repairs were made
-  against the overflow (records regression_1 and regression_2), and none reaches release 1.0's figures. The best
-  reached are 1,873 tracks after the tree and 10,237 router violations (run edge_route_1, the edge pass bounded by
-  the band's mean density), which misses hold by 0.054 ns and `scan_en` in capture by 0.555 ns, and 186 antenna nets, 252 store-edge wires and 15 clock
-  pins over the slew limit (run spread_route_1, with routability-driven placement), which misses core skew
-  (0.632 ns). Neither keeps every target that release 1.2 meets, so neither replaced it.
+Open (the figures of release 1.4 are in the table above and in signoff/pending):
+- Routability. The global route after the tree overflows by 1,896 tracks against release 1.0's 1,565, most in the
+  band (425 tracks, 278 of them on met4), where the vertical tracks of met2 and met4 are nearly spent, and at
+  coefficient store 5's north edge and sample store 1's north edge. The cut table finds the middle of west_2 (86
+  nets over 84 tracks) and the band (density 0.665) over their supply (`make check-cuts` fails). A global route
+  with 30 rip-up rounds took the overflow to 992 tracks but the wire up by 11% and setup to -4.080 ns (run
+  rip_up_1), so it was not kept.
 - Detailed route, antennas, DRC and LVS. The route stage starts from a global route that overflows by no more than
-  2,475 tracks (`ROUTE_OVERFLOW_LIMIT`) and runs nine of the router's passes with no antenna repair after them.
-  They leave 14,136 violations, and the repair at the stores' edges, whose three passes follow, 14,115, most at
-  the mouth of east_4, in the band at the west gap between rows 2 and 3, and at the mouth of the east gap between
-  rows 1 and 2. The sign-off command counts 11,784 router-rule violations with 8,870 shorts, 189 antenna nets,
-  2,235 DRC markers, and 163 LVS shorts with 282 wires at a store's inner met1. Each is worse than release 1.0's. The best reached with both repairs are 9,516 router-rule violations
-  with 7,210 shorts and 1,712 DRC markers (run edge_route_1).
-- DRC over the stores. The sign-off command's drc takes the kit's stores out of the GDS before its deck runs, so
-  it does not see the block's shapes against a store's own layout; check-store-drc stands in for it there, as
-  the 'tool:' row in signoff/pending says. It finds 186 markers (m1.2 86, m3.2 43, m4.2 42, m2.2 14, m3.7 1), 155
-  at coefficient store 5's south edge and 20 at sample store 3's north edge beside east_4, where the router left
-  its wires in the stores' pins and rings. The final stage routes again only the nets at cut-layer markers: routing
-  again the 80 nets at every marker (run release_1_3a) left 163 markers, and 36 after a second round, but detoured
-  the read captures' nets through the congested mouths, and setup fell to -2.301 ns, hold to -0.091 ns and core
-  skew to 0.671 ns, so those markers wait on the route's congestion.
-- Timing. Setup misses by 0.956 ns at ss in func and capture (534 endpoints), worst from the port `s_fab_tid[0]`
+  1,896 tracks (`ROUTE_OVERFLOW_LIMIT`) and runs twelve of the router's passes with no antenna repair after them.
+  They leave 5,950 violations, about 4,300 of them in the band at the inner mouths of west_2 and east_2, where
+  lane 0's arithmetic stands at 77% of the area beside the gap. The sign-off command counts 5,541 router-rule
+  violations with 1,708 shorted net pairs, 178 antenna nets (release 1.0: 174), 1,180 DRC markers, and 114 LVS
+  shorts with 440 wires at a store's inner met1 (release 1.0: 3), most at sample store 1's north edge and
+  coefficient store 5.
+- DRC over the stores. The sign-off command's drc takes the kit's stores out of the GDS before its deck runs (still
+  so in release 1.4's run), so it does not see the block's shapes against a store's own layout; check-store-drc
+  stands in for it there, as the 'tool:' row in signoff/pending says. It finds 143 markers (m2.2 68, m1.2 46, m3.2
+  15, m4.2 7, m2.7 3, m1.7 2, m3.7 1, via.2 1), 98 at sample store 1 and 40 at coefficient store 5. The final
+  stage's repair, which would route the net at the via.2 marker again, stopped with DRT-1231 on a pin of a net that
+  it had not touched; the tool notes' remedy, taking that net's wires off too and routing again, is not in the flow.
+- Timing. Setup misses by 0.933 ns at ss in func and capture (455 endpoints), worst from the port `s_fab_tid[0]`
   to the enable of a fabric ingress clock-gate copy. The flow's estimate at ss is about a third under the
-  extraction, so the repairs see only part of each long wire. Slew misses on 949 pins and capacitance on 135 at
-  ss (worst 3.87 ns and 403.2 fF, on a sample store write-address register). No repair runs after routing in
-  `make signoff`.
-- Clock insertion at ss misses at the latest sink in the core domain (3.404 ns at a port register of coefficient
-  store 1, against 3.3) and the fab domain (3.119 ns, against 3.0), in func and capture; skew and every other
-  domain, mode and corner meet their limits. The tree is balanced to about 0.3 ns on estimated wires, and routing
-  adds about 0.3 ns to the latest sinks. A smaller balance window does not bind (attempt tree_2 gave the same tree
-  byte for byte), since the smallest delay cell adds 0.3 ns. Clock slew misses at tt on 21 of 8,035 pins
-  (168.1 ps against 150).
-- The post-route ECO stage (`make eco`) is not part of `make signoff` and has not run on release 1.2's or 1.3's
-  layout.
-  Where it ran, its reroutes detoured through the band and setup worsened (runs eco_1 and eco_2).
-- The power of 139.7 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
+  extraction, so the repairs see only part of each long wire. Slew misses on 977 pins and capacitance on 133 at
+  ss (worst 2.86 ns at a sample store write-address gate and its diodes, against release 1.0's 2.39 ns). The
+  global route's diodes come after its electrical repair. No repair runs after routing in `make signoff`.
+- Clock insertion at ss misses at the latest sink in the core domain (3.500 ns at coefficient store 1's `clk1`,
+  against 3.3 and release 1.3's 3.404) and the fab domain (3.180 ns, against 3.0 and 3.119), in func and capture;
+  skew (0.592 ns in the core domain) and every other domain, mode and corner meet their limits. The tree is
+  balanced to about 0.3 ns on estimated wires, and routing adds about 0.3 ns to the latest sinks. A smaller balance
+  window does not bind (attempt tree_2 gave the same tree byte for byte), since the smallest delay cell adds
+  0.3 ns. Clock slew misses at tt on 10 of 8,035 pins (154.7 ps against 150; release 1.0: 4 pins).
+- The post-route repair (`make eco`) is not part of `make signoff`. Tried on release 1.3's layout with its own
+  extraction (run eco_3), it fixed most slew and capacitance misses but sent 383 nets to the router again, whose
+  count rose from 14,136 to 19,489 after two passes. It has not run on release 1.4's layout.
+- The power of 139.2 mW at tt is nearly twice the 75 mW for which the specification sizes the grid. Most of it is
   the stores' 99.9 mW, an estimate from their typical-only view against a budget of 5 mW a store. The drop is
-  1.58%, inside the 3% limit.
+  1.53%, inside the 3% limit.
 - Mutant 23 of the sign-off command survives (29 of 30 caught, against a bar of 26). It keeps the sample
   store's release flag from clearing, so the stores read port 1 at tone 0 at the first edge inside a core
   reset, which no output shows. The store-read simulation catches it, but the sign-off command refuses a bench
   that reaches inside the design, so its count is unchanged.
-- The LEF and Liberty kept in handoff/ are release 1.3's, taken from the run itself, so the `[[rebuilt]]`
+- The LEF and Liberty kept in handoff/ are release 1.4's, taken from the run itself, so the `[[rebuilt]]`
   comparison has not yet compared them with another build.
 - The bench accepts the first announcement pulse on `s_fab_credit` from edge 16 to 19 after the release of
   `fab_rst_n`, while the interface also allows edge 20, where the reset synchronizer resolves one edge late. The
