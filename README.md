@@ -187,7 +187,7 @@ another path but not another thread count.
 | `make checks` | the four-state reset simulation and the clock-controller netlist simulation on the synthesized netlist, and the store-read simulation (`make check-store-reads`) on the RTL |
 | `make check-cuts` | the cut table of the floorplan: nets across each channel against its tracks, and the logic regions' density |
 | `make scan`, `make cts` | scan stitching and the designed clock trees |
-| `make grt`, `make route`, `make final` | global route (kept with its overflow, listed by place and layer in build/vpe/grt_overflow.txt), detailed route of twelve passes on ROUTE_CORES threads (14; stops if the global route overflows by more than ROUTE_OVERFLOW_LIMIT, 1,896 tracks, and warns if it overflows at all), fill and GDS, then the store DRC check on that GDS and, where it finds cut-layer markers, the nets at them routed again and fill and GDS again (build/vpe/store_edges/) |
+| `make grt`, `make route`, `make final` | global route (kept with its overflow, listed by place and layer in build/vpe/grt_overflow.txt), detailed route of twelve passes on ROUTE_CORES threads (14; stops if the global route overflows by more than ROUTE_OVERFLOW_LIMIT, 1,896 tracks, and warns if it overflows at all), fill and GDS, then the store DRC check on that GDS and, where it finds cut-layer markers, the nets at them routed again and fill and GDS again (build/vpe/store_edges/), or the layout before that repair where its router stops |
 | `make check-store-drc` | the kit's deck over the stores with each store's own layout, pins and fill counted as metal, on build/vpe/final.gds unless STORE_DRC_GDS names another (part of `make signoff`) |
 | `make eco` | post-route repair of slew, capacitance and hold on the layout of `make final`, timed on its own extraction of the routed wires, then fill and GDS in build/vpe/eco.odb and eco.gds (not part of `make signoff`) |
 | `make handoff` | the hand-off views in build/vpe/handoff: GDS, LEF, netlists, SPEF and Liberty for each corner, one SDC per mode, the insertion report and the controllers' check on the layout netlist; `make handoff-copy` copies the LEF and Liberty to handoff/ |
