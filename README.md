@@ -93,8 +93,8 @@ goes on from this routed database.
   rebuild has compared them yet.
 - `make handoff-insertion` and `make handoff-controller` were not run on this layout.
 - To rebuild: `make signoff NUM_CORES=8` then `make handoff NUM_CORES=8` from a checkout of the release commit
-  with an empty build folder. The stages repeat figure for figure at 8 threads, and the route at 14
-  (ROUTE_CORES).
+  with an empty build folder. The stages up to the global route repeat figure for figure at 8 threads (this
+  build repeated run edge_3's global route); the route at 14 threads (ROUTE_CORES) has run once.
 
 Release 1.3 (commit 91e6ca6, record release_1_3), release 1.2 (commit 019bd65, record release_1_2), release 1.1
 (commit b6bdb12, record release_1_1) and release 1.0 (commit 6d5a415, record release_1_0) were the earlier layouts
