@@ -109,7 +109,7 @@ capacitance wait on a repair that costs the route less.
 Route
 =====
 
-The route took 13,902 s on 14 threads. Its eleventh pass (pass 10) spent about 40 minutes on one worker near the
+The route took 13,902 s on 14 threads. Its last pass (pass 11) spent about 40 minutes on one worker near the
 end, with one thread busy. The final stage streamed the layout and the check of the kit's rules over the stores
 found 143 markers, one of them via.2 on ``sample_rdata[42]``. The repair at the stores' edges, which routes that
 net again, stopped at its router's start:
